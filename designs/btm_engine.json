@@ -47,7 +47,18 @@
     "seconds": 40,
     "instance": "dut.u_engine0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=windows",
+      "+test=stall_alias",
+      "+test=long_wait",
+      "+test=regs",
+      "+test=bist",
+      "+test=resets",
+      "+test=resets +seed=2",
+      "+test=regs +seed=3",
+      "+test=bist_fault +ram_fault=96",
+      "+test=bist_fault +ram_fault=69"
     ]
   },
   "spec": "doc/specification.rst",

@@ -86,6 +86,13 @@ Run                             What it exercises
                                 each reset
 ==============================  =====================================================
 
+The testbench judges nothing until both resets have been held for their
+minimum length (4 cycles of each clock) with the clocks running. Until then
+its checks and the design's assertions are off, because gate-level runs
+start every flop and every testbench variable from random values or from
+all ones. The ``bist`` run writes 1,024 beam words before its traffic, so
+that the ring is full when BIST starts.
+
 The macro model in ``tb/`` takes ``+ram_fault=MASK``. Every macro whose bit
 ``2e + m`` is set in the mask (engine ``e``, macro ``m``, 0 even and 1 odd)
 gets bit 19 of word 421 stuck at one. The two ``bist_fault`` runs use the

@@ -137,7 +137,7 @@ module btm_tb;
   real        deadline_ns;
   int         core_edge;
   int         error_count;
-  bit         outputs_defined;
+  bit         checks_armed;
 
   task automatic read_options();
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -623,21 +623,41 @@ module btm_tb;
   logic [31:0] last_match_data;
 
   always @(negedge core_clk) begin
-    if (outputs_defined) begin
-      if ($isunknown(down_ready) || $isunknown(match_valid) || $isunknown(bist_done)) begin
-        fail($sformatf("unknown control output: down_ready %b match_valid %b bist_done %b",
-                       down_ready, match_valid, bist_done));
-      end
-      if (match_valid === 1'b1 && $isunknown(match_data)) begin
-        fail($sformatf("match_data %h has unknown bits while match_valid is high", match_data));
-      end
-      if (bist_done === 1'b1 && $isunknown(bist_pass)) begin
-        fail("bist_pass is unknown while bist_done is high");
-      end
+    if (match_ready !== 1'b1) begin
+      ready_low_edge = core_edge;
+    end
+    if (bist_run === 1'b1) begin
+      bist_run_low_cycles = 0;
+    end else begin
+      bist_run_low_cycles++;
+    end
+
+    if (checks_armed) begin
+      check_core_ports();
+    end
+
+    if (bist_done === 1'b1 && last_bist_done !== 1'b1) begin
+      bist_done_edge = core_edge;
+    end
+    last_stalled    = core_rst_n === 1'b1 && match_valid === 1'b1 && match_ready !== 1'b1;
+    last_match_data = match_data;
+    last_bist_done  = bist_done;
+  end
+
+  function automatic void check_core_ports();
+    if ($isunknown(down_ready) || $isunknown(match_valid) || $isunknown(bist_done)) begin
+      fail($sformatf("unknown control output: down_ready %b match_valid %b bist_done %b",
+                     down_ready, match_valid, bist_done));
+    end
+    if (match_valid === 1'b1 && $isunknown(match_data)) begin
+      fail($sformatf("match_data %h has unknown bits while match_valid is high", match_data));
+    end
+    if (bist_done === 1'b1 && $isunknown(bist_pass)) begin
+      fail("bist_pass is unknown while bist_done is high");
     end
 
     // Core reset
-    if (core_rst_n !== 1'b1 && outputs_defined) begin
+    if (core_rst_n !== 1'b1) begin
       if (down_ready !== 1'b0) begin
         fail("down_ready is high during the core reset");
       end
@@ -653,17 +673,12 @@ module btm_tb;
                        match_valid, match_data, last_match_data));
       end
     end
-    last_stalled    = core_rst_n === 1'b1 && match_valid === 1'b1 && match_ready !== 1'b1;
-    last_match_data = match_data;
 
     // Transfers at the next edge
-    if (match_ready !== 1'b1) begin
-      ready_low_edge = core_edge;
-    end
-    if (outputs_defined && match_valid === 1'b1 && match_ready === 1'b1) begin
+    if (match_valid === 1'b1 && match_ready === 1'b1) begin
       take_record(match_data, core_edge);
     end
-    if (outputs_defined && down_valid === 1'b1 && down_ready === 1'b1) begin
+    if (down_valid === 1'b1 && down_ready === 1'b1) begin
       take_track(down_data, core_edge + 1);
       track_taken      = 1'b1;
       track_taken_edge = core_edge + 1;
@@ -673,22 +688,13 @@ module btm_tb;
     if (bist_ready_check && core_edge >= bist_ready_edge && bist_done !== 1'b1 && down_ready !== 1'b0) begin
       fail("down_ready is high while BIST drains or runs");
     end
-    if (bist_done === 1'b1 && last_bist_done !== 1'b1) begin
-      bist_done_edge = core_edge;
-    end
     if (last_bist_done === 1'b1 && bist_done === 1'b0 && bist_run === 1'b1 && core_rst_n === 1'b1) begin
       fail("bist_done fell while bist_run stayed high");
-    end
-    last_bist_done = bist_done;
-    if (bist_run === 1'b1) begin
-      bist_run_low_cycles = 0;
-    end else begin
-      bist_run_low_cycles++;
     end
     if (bist_run_low_cycles > 2 * SYNC_ALLOWANCE && (bist_done !== 1'b0 || bist_pass !== 1'b0)) begin
       fail($sformatf("bist_done %b and bist_pass %b while no run is requested", bist_done, bist_pass));
     end
-  end
+  endfunction
 
   // A core reset drops every record in flight and the configuration
   bit own_beam;
@@ -700,13 +706,13 @@ module btm_tb;
     own_beam = 1'b0;
     own_seq  = 0;
     #(0.1);
-    if (outputs_defined && (down_ready !== 1'b0 || reg_ack !== 1'b0)) begin
+    if (checks_armed && (down_ready !== 1'b0 || reg_ack !== 1'b0)) begin
       fail($sformatf("core reset asserted but down_ready %b reg_ack %b", down_ready, reg_ack));
     end
   end
 
   always @(posedge down_ready) begin
-    if (core_rst_n === 1'b0) begin
+    if (checks_armed && core_rst_n === 1'b0) begin
       fail("down_ready rose during the core reset");
     end
   end
@@ -736,7 +742,7 @@ module btm_tb;
     if (first_ack_ns < 0.0) begin
       first_ack_ns = $realtime;
     end
-    if (core_rst_n === 1'b0) begin
+    if (checks_armed && core_rst_n === 1'b0) begin
       fail("reg_ack rose during the core reset");
     end
   end
@@ -761,19 +767,30 @@ module btm_tb;
     core_reset_mark = 1'b0;
     reg_reset_mark  = 1'b0;
 
-    if (outputs_defined) begin
-      if ($isunknown(reg_ack)) begin
-        fail("reg_ack is unknown");
-      end
-      if (reg_ack === 1'b1 && reg_write === 1'b0 && $isunknown(reg_rdata)) begin
-        fail($sformatf("reg_rdata %h has unknown bits with reg_ack", reg_rdata));
-      end
-      if (reg_rst_n !== 1'b1 && reg_ack !== 1'b0) begin
-        fail("reg_ack is high during the register reset");
-      end
-      if (core_rst_n !== 1'b1 && reg_ack !== 1'b0) begin
-        fail("reg_ack is high during the core reset");
-      end
+    if (checks_armed) begin
+      check_reg_port(reset_hit);
+    end
+    if (reset_hit) begin
+      reset_since_ack = 1'b1;
+    end
+
+    last_req   = reg_req;
+    last_ack   = reg_ack;
+    last_rdata = reg_rdata;
+  end
+
+  function automatic void check_reg_port(bit reset_hit);
+    if ($isunknown(reg_ack)) begin
+      fail("reg_ack is unknown");
+    end
+    if (reg_ack === 1'b1 && reg_write === 1'b0 && $isunknown(reg_rdata)) begin
+      fail($sformatf("reg_rdata %h has unknown bits with reg_ack", reg_rdata));
+    end
+    if (reg_rst_n !== 1'b1 && reg_ack !== 1'b0) begin
+      fail("reg_ack is high during the register reset");
+    end
+    if (core_rst_n !== 1'b1 && reg_ack !== 1'b0) begin
+      fail("reg_ack is high during the core reset");
     end
 
     // Four-phase handshake
@@ -789,9 +806,6 @@ module btm_tb;
       ack_given       = 1'b1;
       reset_since_ack = 1'b0;
     end
-    if (reset_hit) begin
-      reset_since_ack = 1'b1;
-    end
     if (last_ack === 1'b1 && reg_ack === 1'b0 && last_req === 1'b1 && reg_req === 1'b1 && !reset_hit) begin
       fail("reg_ack fell while reg_req stayed high");
     end
@@ -801,11 +815,7 @@ module btm_tb;
     if (reg_ack === 1'b1 && last_ack === 1'b1 && reg_write === 1'b0 && reg_rdata !== last_rdata) begin
       fail($sformatf("reg_rdata changed from %h to %h while reg_ack stayed high", last_rdata, reg_rdata));
     end
-
-    last_req   = reg_req;
-    last_ack   = reg_ack;
-    last_rdata = reg_rdata;
-  end
+  endfunction
 
   // =========================================================================
   // Stimulus driver
@@ -1502,8 +1512,11 @@ module btm_tb;
     set_deadline(40000);
     start_own_traffic();
 
-    // Traffic before the run, the last track offered with the request
+    // Traffic before the run, the last track offered with the request. A
+    // full ring of beam words goes first, so that an engine write count
+    // left uncleared by the run would mark the windows after it lost.
     own_beam_start();
+    repeat (RING_SLOTS) @(posedge core_clk);
     own_tracks(8, 8'd0);
     old_bin = last_match_bin;
     #(0.37 * core_period_ns);
@@ -1896,7 +1909,7 @@ module btm_tb;
   function automatic void initialise_bench();
     error_count         = 0;
     core_edge           = 0;
-    outputs_defined     = 1'b0;
+    checks_armed        = 1'b0;
     deadline_ns         = 0.0;
     cfg_count           = 0;
     beam_count          = 0;
@@ -1976,6 +1989,13 @@ module btm_tb;
     scan_en     = 1'b0;
     scan_in     = '0;
     set_deadline(5000);
+
+    // Gate-level runs start flops, macros and logic variables at random, and
+    // the clocks can show an edge at time 0. The bench's own checks and the
+    // design's assertions are therefore held off until each reset has been
+    // held for its minimum length with its clock running, counted below in
+    // edges of that clock.
+    $assertoff(0, dut);
     fork
       run_core_clock();
       run_reg_clock();
@@ -1983,9 +2003,13 @@ module btm_tb;
     join_none
 
     // Both resets from the start, long enough for either clock
+    fork
+      repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+      repeat (REG_RESET_CYCLES) @(posedge reg_clk);
+    join
+    checks_armed = 1'b1;
+    $asserton(0, dut);
     repeat (2) @(posedge core_clk);
-    outputs_defined = 1'b1;
-    repeat (12) @(posedge core_clk);
     #(reset_skew_ns);
     core_rst_n = 1'b1;
     @(posedge reg_clk);
