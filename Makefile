@@ -159,7 +159,13 @@ $(BUILD)/%/route.sum: $(BUILD)/%/6_cts.odb FORCE
 $(BUILD)/%/7_route.odb: $(BUILD)/%/route.sum
 	$(call openroad,route)
 
-$(BUILD)/%/finish.sum: $(BUILD)/%/7_route.odb FORCE
+$(BUILD)/%/eco.sum: $(BUILD)/%/7_route.odb FORCE
+	$(call digest,$< flow/common.tcl flow/eco.tcl $($*_SDC))
+
+$(BUILD)/%/7_eco.odb: $(BUILD)/%/eco.sum
+	$(call openroad,eco)
+
+$(BUILD)/%/finish.sum: $(BUILD)/%/7_eco.odb FORCE
 	$(call digest,$< flow/common.tcl flow/finish.tcl $($*_SDC))
 
 $(BUILD)/%/8_final.odb $(BUILD)/%/8_final.def $(BUILD)/%/8_final.v: $(BUILD)/%/finish.sum
@@ -220,6 +226,7 @@ $(BLOCKS:%=%-global-place): %-global-place: $(BUILD)/%/4_global_place.odb
 $(BLOCKS:%=%-place):        %-place:        $(BUILD)/%/5_place.odb
 $(BLOCKS:%=%-cts):          %-cts:          $(BUILD)/%/6_cts.odb
 $(BLOCKS:%=%-route):        %-route:        $(BUILD)/%/7_route.odb
+$(BLOCKS:%=%-eco):          %-eco:          $(BUILD)/%/7_eco.odb
 $(BLOCKS:%=%-finish):       %-finish:       $(BUILD)/%/8_final.odb
 $(BLOCKS:%=%-gds):          %-gds:          $(BUILD)/%/8_final.gds
 $(BLOCKS:%=%-abstract):     %-abstract:     $(BUILD)/%/views/slow.lib
@@ -235,6 +242,30 @@ signoff: $(BLOCKS:%=$(BUILD)/%/8_final.gds)
 	for block in $(BLOCKS); do \
 	  signoff run signoff/$$block.toml --out $(BUILD)/signoff/$$block || status=1; \
 	done; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# The project's own checks on the final databases, with each level's
+# extracted parasitics at every corner
+ENGINE_FINAL := $(BUILD)/btm_engine/8_final.odb
+TOP_FINAL    := $(BUILD)/btm_top/8_final.odb
+spefs = $(foreach corner,slow typical fast,$(1) $(corner)=$(BUILD)/$(2)/8_final.$(corner).spef)
+
+checks: $(ENGINE_FINAL) $(TOP_FINAL)
+	@status=0; \
+	run() { echo "check: $$*"; $(PIN) "$$@" || status=1; }; \
+	run python3 checks/scan_shift.py $(ENGINE_FINAL); \
+	run python3 checks/scan_shift.py $(TOP_FINAL) --engine $(ENGINE_FINAL); \
+	run python3 checks/reset_xprop.py; \
+	run python3 checks/bist_netlist.py $(TOP_FINAL) --engine $(ENGINE_FINAL); \
+	run python3 checks/memory_paths.py $(ENGINE_FINAL) $(call spefs,--spef,btm_engine); \
+	run python3 checks/flat_timing.py $(TOP_FINAL) --engine $(ENGINE_FINAL) \
+	  $(call spefs,--top-spef,btm_top) $(call spefs,--engine-spef,btm_engine); \
+	run python3 checks/clock_tree.py $(ENGINE_FINAL) $(call spefs,--spef,btm_engine); \
+	run python3 checks/clock_tree.py $(TOP_FINAL) --engine $(ENGINE_FINAL) \
+	  $(call spefs,--spef,btm_top) $(call spefs,--engine-spef,btm_engine); \
+	run openroad -python -exit flow/check_floorplan.py -- btm_engine $(ENGINE_FINAL); \
+	run openroad -python -exit flow/check_floorplan.py -- btm_top $(TOP_FINAL); \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -261,6 +292,6 @@ ci: $(BUILD)/btm_engine/4_global_place.odb
 clean:
 	rm -rf $(BUILD)/synth $(BLOCKS:%=$(BUILD)/%)
 
-.PHONY: synth ci signoff clean $(BLOCKS:%=%-floorplan) $(BLOCKS:%=%-pdn) \
-  $(BLOCKS:%=%-global-place) $(BLOCKS:%=%-place) $(BLOCKS:%=%-cts) $(BLOCKS:%=%-route) \
+.PHONY: synth ci signoff checks clean $(BLOCKS:%=%-floorplan) $(BLOCKS:%=%-pdn) \
+  $(BLOCKS:%=%-global-place) $(BLOCKS:%=%-place) $(BLOCKS:%=%-cts) $(BLOCKS:%=%-route) $(BLOCKS:%=%-eco) \
   $(BLOCKS:%=%-finish) $(BLOCKS:%=%-gds) $(BLOCKS:%=%-abstract) $(BLOCKS:%=%-views-placed)

@@ -20,11 +20,12 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 # Leaf trim
 # ---------------------------------------------------------------------------
 # The tree builder leaves some leaf clusters 0.3 to 0.6 ns ahead of the rest
-# of their clock at the slow corner. The median leaf of each clock sets the
-# target, and each round delays every leaf still more than the tolerance
-# ahead of it by one more clkbuf_4 on its input, about 0.2 ns there. The
-# small buffer keeps the area down in the crowded strip along the pin edge.
-# A leaf buffer is one that drives flop clock pins and no further clock cells.
+# of their clock at the slow corner. The leaf at the 90th percentile of each
+# clock sets the target, and each round delays every leaf still more than
+# the tolerance ahead of it by one more clkbuf_4 on its input, about 0.2 ns
+# there. A median target left the engine's dispatch registers 0.64 ns after
+# the mean arrival, where port registers may be 0.5 ns off it. A leaf buffer
+# is one that drives flop clock pins and no further clock cells.
 proc leaf_arrivals {} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
@@ -55,7 +56,7 @@ proc leaf_arrivals {} {
 proc trim_leaves {tolerance rounds} {
   dict for {clock entries} [leaf_arrivals] {
     set means [lsort -real [lmap entry $entries {lindex $entry 1}]]
-    set target($clock) [lindex $means [expr {[llength $means] / 2}]]
+    set target($clock) [lindex $means [expr {int(0.9 * ([llength $means] - 1))}]]
     puts [format "clock trim: %s has %d leaves from %.3f to %.3f ns, median %.3f ns" $clock \
       [llength $means] [lindex $means 0] [lindex $means end] [lindex $means [expr {[llength $means] / 2}]]]
   }
@@ -67,7 +68,7 @@ proc trim_leaves {tolerance rounds} {
         lassign $entry inst mean
         if {$target($clock) - $mean <= $tolerance} continue
         insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [list [$inst getName]/A] \
-          -buffer_name clktrim_${round}_$delayed -net_name clktrim_${round}_$delayed
+          -buffer_name clock_trim_${round}_ -net_name clock_trim_net_${round}_
         incr delayed
       }
     }

@@ -6,7 +6,7 @@
 set ::env(CORNERS) "slow typical fast"
 source flow/common.tcl
 
-read_db $build/7_route.odb
+read_db $build/7_eco.odb
 
 # ---------------------------------------------------------------------------
 # Fill
@@ -77,6 +77,8 @@ foreach corner $corners {
       $name $corner [mean_clock_arrival $name $corner]]
   }
 }
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
 
 # Worst register clock-pin slew over the corners, an upper bound on the
 # typical corner's

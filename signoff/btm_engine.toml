@@ -24,6 +24,14 @@ model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 lef   = "build/synth/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # ---------------------------------------------------------------------------
+# Coverage
+# ---------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "btm_rsqrt_rom"
+text   = ["6'd3:", "6'd6:", "6'd7:", "6'd11:", "6'd12:", "6'd14:", "6'd15:"]
+reason = "the index is below 16 only when it equals n = dtx^2 + dty^2, and none of these seven is a sum of two squares"
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 [[mode]]
@@ -54,6 +62,17 @@ input_ns  = [0.0, 7.0]
 output_ns = [0.0, 9.0]
 driver    = "sky130_fd_sc_hd__buf_4"
 load_ff   = 10
+
+# ---------------------------------------------------------------------------
+# Macro pins
+# ---------------------------------------------------------------------------
+# The ring macros limit the slew on their address and mask pins to 0.04 ns,
+# which no cell of the kit meets at the slow corner. These pins are held to
+# the SDC's 0.75 ns, as every other pin is, and their setup and hold times
+# come from the macro's own tables.
+[[timing.macro_pin]]
+name   = ["u_ring_*/u_macro/addr0*", "u_ring_*/u_macro/addr1*", "u_ring_*/u_macro/wmask0*"]
+reason = "the macro's 0.04 ns slew limit is met by no cell of the kit; the SDC's 0.75 ns holds these pins"
 
 # ---------------------------------------------------------------------------
 # Scan

@@ -25,12 +25,12 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 # Tree
 # ---------------------------------------------------------------------------
-# The logic lies in a strip about 70 um deep along the pin edge, so clusters
-# of 40 registers within 150 um keep the leaf level short and the tree
-# shallow.
+# Clusters of 16 registers within 60 um keep each leaf net near 0.1 pF, so
+# that the clock pins' slew stays within the typical corner's 150 ps. At 40
+# registers the leaves reached 260 ps there.
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 150 \
-  -distance_between_buffers 400 -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 60 \
+  -repair_clock_nets
 
 trim_leaves 0.10 2
 
@@ -114,7 +114,7 @@ foreach iterm $macro_clocks {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   $iterm connect $net

@@ -73,6 +73,91 @@ add_pdn_connect -grid core -layers {met1 met4}
 
 pdngen
 
+# ---------------------------------------------------------------------------
+# Straps clear of the macro pins
+# ---------------------------------------------------------------------------
+# The grid stops the straps at the macro outline, right on the met4 signal
+# pins along its top and bottom edges, where the router shorted them to the
+# supply. Every strap that meets those edges away from the macro's own bars
+# is cut back to the routing grid's 6.9 um cell beyond the pin row, with its
+# vias and pin shapes. The rails stay fed from both sides of each cut.
+set gcell [expr {round(6.9 * $dbu)}]
+set bar_zone [expr {15 * $dbu}]
+set cuts {}
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "met4"} continue
+      foreach inst $macros {
+        set outline [$inst getBBox]
+        if {[$box xMin] < [$outline xMin] + $bar_zone || [$box xMax] > [$outline xMax] - $bar_zone} continue
+        set y0 [$box yMin]
+        set y1 [$box yMax]
+        if {abs($y1 - [$outline yMin]) < $dbu} {
+          set y1 [expr {([$outline yMin] / $gcell) * $gcell}]
+          set gone [list [$box xMin] $y1 [$box xMax] [$box yMax]]
+        } elseif {abs($y0 - [$outline yMax]) < $dbu} {
+          set y0 [expr {([$outline yMax] / $gcell + 1) * $gcell}]
+          set gone [list [$box xMin] [$box yMin] [$box xMax] $y0]
+        } else {
+          continue
+        }
+        lappend cuts [list $net $wire $box $y0 $y1 $gone]
+      }
+    }
+  }
+}
+
+proc inside {box rect} {
+  lassign $rect x0 y0 x1 y1
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
+}
+
+set layer4 [[ord::get_db_tech] findLayer met4]
+foreach cut $cuts {
+  lassign $cut net wire box y0 y1 gone
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] old_x0 old_y0 old_x1 old_y1
+  odb::dbSBox_create $wire $layer4 $old_x0 $y0 $old_x1 $y1 STRIPE
+  odb::dbSBox_destroy $box
+  foreach other [[$block findNet $net] getSWires] {
+    foreach shape [$other getWires] {
+      if {[inside $shape $gone]} {
+        odb::dbSBox_destroy $shape
+      }
+    }
+  }
+  foreach bpin [[$block findBTerm $net] getBPins] {
+    foreach shape [$bpin getBoxes] {
+      if {[$shape xMin] != $old_x0 || [$shape yMin] != $old_y0 || [$shape xMax] != $old_x1 || [$shape yMax] != $old_y1} continue
+      odb::dbBox_destroy $shape
+      odb::dbBox_create $bpin $layer4 $old_x0 $y0 $old_x1 $y1
+    }
+  }
+}
+puts "pdn: [llength $cuts] straps cut back from the macro pin edges"
+
+# Every supply pin shape must lie on a strap of its net
+foreach net {VDD VSS} {
+  set straps {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach bpin [[$block findBTerm $net] getBPins] {
+    foreach shape [$bpin getBoxes] {
+      set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {$rect ni $straps} {
+        error "pdn: pin shape $rect of $net lies on no strap"
+      }
+    }
+  }
+}
+
 foreach bridge $bridges {
   lassign $bridge net layer x0 y0 x1 y1
   set wire [lindex [[$block findNet $net] getSWires] 0]
