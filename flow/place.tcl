@@ -11,6 +11,41 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+# Every port meets a buffer ahead of any logic. buffer_ports leaves out the
+# clocks and the inputs under case analysis (test_mode, scan_en), so those
+# that still reach logic get theirs from insert_buffer.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} continue
+  set loads {}
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match sky130_fd_sc_hd__buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    } elseif {[$bterm getIoType] eq "INPUT"} {
+      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  if {[$bterm getIoType] eq "INPUT" && [llength $loads]} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads \
+      -buffer_name port_buffer_ -net_name port_buffer_net_
+  } elseif {[$bterm getIoType] eq "OUTPUT" && !$buffered} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] \
+      -buffer_name port_buffer_ -net_name port_buffer_net_
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Electrical repair
 # ---------------------------------------------------------------------------
 repair_design -slew_margin 10 -cap_margin 10

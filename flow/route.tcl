@@ -76,7 +76,8 @@ macro_edge_overflow $reports/congestion.rpt 10
 # Repair on global-route parasitics
 # ---------------------------------------------------------------------------
 # Slews extracted after detailed routing came out up to 10% over the limit
-# that repair with a 10% margin had met here, so the margin is 30%.
+# that repair with a 10% margin had met here, so the margin is 30%. A
+# margin of 50% stopped on a net into a kept macro pin driver (RSZ-3006).
 estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0.05 -repair_tns 100

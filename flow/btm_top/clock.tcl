@@ -10,9 +10,10 @@ set block [ord::get_db_block]
 # registers (max_clock_tree_path), and the tree builder feeds the engine pins
 # that much ahead of the top's own registers.
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 150 \
-  -distance_between_buffers 400 -repair_clock_nets
-estimate_parasitics -placement
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 60 \
+  -repair_clock_nets
+
+trim_leaves 0.10 2
 
 # ---------------------------------------------------------------------------
 # Engine edges
@@ -56,15 +57,35 @@ set view [open [lindex $::env(MACRO_SLOW_LIBS) 0]]
 regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} [read $view] -> insertion
 close $view
 
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pin     [get_pins [$inst getName]/core_clk]
-  set arrival [expr {[get_property $pin arrival_max_rise] + $insertion}]
-  set latencies {}
-  foreach name [edge_registers $inst] {
-    lappend latencies [get_property [get_pins $name/CLK] arrival_max_rise]
+# Clock arrival at each engine's registers less that at the top's registers
+# on its edge, at the slow corner
+proc edge_offsets {insertion} {
+  estimate_parasitics -placement
+  set offsets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set arrival [expr {[get_property [get_pins [$inst getName]/core_clk] arrival_max_rise] + $insertion}]
+    set latencies [lmap name [edge_registers $inst] {get_property [get_pins $name/CLK] arrival_max_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    puts [format "clock: %s registers at %.3f ns, its top edge registers (%d) at %.3f ns, offset %+.3f ns" \
+      [$inst getName] $arrival [llength $latencies] $mean [expr {$arrival - $mean}]]
+    lappend offsets $inst [expr {$arrival - $mean}]
   }
-  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-  puts [format "clock: %s registers at %.3f ns, top edge registers (%d) at %.3f ns, offset %+.3f ns" \
-    [$inst getName] $arrival [llength $latencies] $mean [expr {$arrival - $mean}]]
+  return $offsets
 }
+
+# The tree builder reads the insertion delay as a wire length and leaves the
+# engines 0.3 to 0.5 ns early. Each round puts one more clkbuf_8, about 0.2 ns
+# at the slow corner, in front of every engine clock pin still more than
+# 0.1 ns early.
+for {set round 1} {$round <= 3} {incr round} {
+  set delayed 0
+  foreach {inst offset} [edge_offsets $insertion] {
+    if {$offset >= -0.10} continue
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [list [$inst getName]/core_clk] \
+      -buffer_name [$inst getName]_clock_$round -net_name [$inst getName]_clock_net_$round
+    incr delayed
+  }
+  if {!$delayed} break
+}
+edge_offsets $insertion
