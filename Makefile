@@ -160,9 +160,10 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/route.sum
 	$(call openroad,route)
 
 $(BUILD)/%/eco.sum: $(BUILD)/%/7_route.odb FORCE
-	$(call digest,$< flow/common.tcl flow/eco.tcl $($*_SDC))
+	$(call digest,$< flow/common.tcl flow/eco_check.tcl flow/eco.tcl $($*_SDC))
 
 $(BUILD)/%/7_eco.odb: $(BUILD)/%/eco.sum
+	$(call openroad,eco_check)
 	$(call openroad,eco)
 
 $(BUILD)/%/finish.sum: $(BUILD)/%/7_eco.odb FORCE

@@ -256,7 +256,7 @@ def session(script, flat, mode, corner, folder, threads=1, clock_tree=None):
 
 
 def unannotated(text):
-    """Drivers that the SPEF left out, tie cells and inputs without loads aside; None without SPEF."""
+    """Drivers that the SPEF left out, tie cells and pins without loads aside; None without SPEF."""
     block = re.search(r"Found \d+ unannotated drivers\.\n((?: .*\n)*)", text)
     if not block:
         return None

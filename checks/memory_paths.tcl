@@ -13,7 +13,8 @@ set groups {
   read1    {dout1[*]}  outputs
 }
 
-# Loads of a read-data pin that are neither buffers nor flop data pins
+# Loads of a read-data pin that are neither buffers nor flop data pins.
+# Antenna diodes carry no logic and are passed over.
 proc foreign_loads {pin} {
   set found {}
   set queue [list $pin]
@@ -23,7 +24,9 @@ proc foreign_loads {pin} {
       if {[get_property $load direction] ne "input"} continue
       set cell [get_property [get_cells -of_objects $load] ref_name]
       set name [get_property $load lib_pin_name]
-      if {[regexp {__(buf|clkbuf|dlygate|dlymetal)} $cell] && $name eq "A"} {
+      if {[regexp {__diode_} $cell]} {
+        continue
+      } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal)} $cell] && $name eq "A"} {
         lappend queue [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
       } elseif {![regexp {__s?e?df} $cell] || $name ne "D"} {
         lappend found "[get_full_name $load] ($cell)"

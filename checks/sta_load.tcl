@@ -27,6 +27,14 @@ if {[llength $::env(SPEF)]} {
       puts "UNLOADED [get_full_name $port]"
     }
   }
+
+  # The clock tree's dummy loads drive no net
+  foreach pin [get_pins -quiet -hierarchical -filter "direction == output" *] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] < 2} {
+      puts "UNLOADED [get_full_name $pin]"
+    }
+  }
 }
 
 # ---------------------------------------------------------------------------

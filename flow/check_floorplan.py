@@ -149,12 +149,12 @@ def check_layer(block, top_layer):
         wire = net.getWire()
         if wire is None:
             continue
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(wire)
-        shape = odb.dbShape()
-        while shapes.next(shape):
-            layer = shape.getTechLayer()
-            if layer is not None and (highest is None or layer.getRoutingLevel() > highest.getRoutingLevel()):
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while decoder.next() != odb.dbWireDecoder.END_DECODE:
+            layer = decoder.getLayer()
+            if layer is not None and layer.getRoutingLevel() > 0 and \
+                    (highest is None or layer.getRoutingLevel() > highest.getRoutingLevel()):
                 highest = layer
     limit = tech.findLayer(top_layer)
     check(limit is not None, f"routing limit layer {top_layer} exists")
@@ -244,11 +244,11 @@ def check_engine(block):
                     check(abs(x - centre) < 0.15 * half, f"pin {name} near the centre")
                 break
 
-    # Drivers of macro address and chip-select pins
+    # Drivers of macro signal inputs
     for inst in macros:
         for iterm in inst.getITerms():
             pin = iterm.getMTerm().getName()
-            if not re.match(r"(addr[01]\[\d+\]|csb[01])$", pin):
+            if not re.match(r"(addr[01]\[\d+\]|csb[01]|din0\[\d+\]|wmask0\[\d+\]|web0)$", pin):
                 continue
             net = iterm.getNet()
             drivers = [term for term in (net.getITerms() if net else []) if term.isOutputSignal()]

@@ -7,6 +7,7 @@ read_db $build/7_route.odb
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------------------
 # Nets to reroute
@@ -30,8 +31,15 @@ proc violation_nets {report} {
   lsort -unique $nets
 }
 
+# The top's router stops with thousands of violations, more than a reroute
+# of their nets clears, so the top's layout passes through unchanged and
+# the sign-off run lists what is left.
+set passes [dict get {btm_engine 30 btm_top 0} $::env(BLOCK)]
 set nets [violation_nets $reports/route_drc.rpt]
-puts "eco: [llength $nets] nets with routing violations: $nets"
+puts "eco: [llength $nets] nets with routing violations"
+if {!$passes} {
+  set nets {}
+}
 foreach name $nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -48,9 +56,99 @@ foreach name $nets {
 # ---------------------------------------------------------------------------
 set_thread_count $::env(ROUTE_CORES)
 if {[llength $nets]} {
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 30 -verbose 1
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $passes -verbose 1
 } else {
   file copy -force $reports/route_drc.rpt $reports/eco_drc.rpt
+}
+
+# ---------------------------------------------------------------------------
+# Electrical repair
+# ---------------------------------------------------------------------------
+# Slew and capacitance judged on the extracted wires came out over the SDC's
+# and the macros' limits on a few long nets that repair on global-route
+# parasitics had met. repair_design here sees no parasitics of its own and
+# left them, so each net that the check before this stage lists gets a
+# buf_8 beside its driver. Only the new cells may move, and every net whose
+# pins changed or moved is routed again.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set terms [lmap iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] {*}[$inst getLocation]
+    }]
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+set stream [open $reports/eco_nets.txt]
+set nets {}
+foreach name [split [string trim [read $stream]] "\n"] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: net $name of the electrical check is not in the database"
+  }
+  lappend nets $net
+}
+close $stream
+puts "eco: [llength $nets] nets over a slew or capacitance limit"
+if {$passes && [llength $nets]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend kept $inst
+    }
+  }
+  set pins [net_pins]
+  global_route -start_incremental
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+      }
+    }
+    insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_8 \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_buffer_ -net_name eco_net_
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+  set rerouted 0
+  dict for {name terms} [net_pins] {
+    if {[dict exists $pins $name] && [dict get $pins $name] eq $terms} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  global_route -end_incremental
+  puts "eco: $rerouted nets routed again after the repair"
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $passes -verbose 1
+
+  # The new buffers' nets are repaired for antennas as at the route stage
+  set round 0
+  while {[check_antennas] > 0 && $round < 3} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -allow_congestion
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $passes -verbose 1
+    incr round
+  }
+  puts "eco: $round antenna rounds after the repair"
 }
 
 set stream [open $reports/eco_drc.rpt]

@@ -7,7 +7,12 @@ source flow/scan.tcl
 read_db $build/3_pdn.odb
 read_constraints
 
-global_placement -timing_driven -routability_driven -density 0.60
+# The top's logic fills a tenth of its spine. At the engine's density it
+# packed the dispatch multiplexers into one block, and detailed routing of
+# the top ended its first pass with 52,000 violations, most of them met1
+# shorts.
+set density [dict get {btm_engine 0.60 btm_top 0.35} $::env(BLOCK)]
+global_placement -timing_driven -routability_driven -density $density
 
 # The channel density caps steer the global placer only. The detailed placer
 # would take them as full blockages, so they go now.
@@ -23,9 +28,11 @@ set dbu   [$block getDbUnitsPerMicron]
 # ---------------------------------------------------------------------------
 # Macro pin drivers
 # ---------------------------------------------------------------------------
-# Every address and chip-select pin of a macro gets its own buf_8, placed
-# 6 um outside the macro edge beside the pin. The macro allows 0.04 ns of
-# transition there, and the collar that drives the pin may be 300 um away.
+# Every signal input of a macro gets its own buf_8, placed 6 um outside the
+# macro edge beside the pin. The macro allows 0.04 ns of transition on its
+# address and mask pins, and the register that drives a pin may be 300 um
+# away. Data inputs driven from the logic strip below the macros reached
+# 0.86 ns at the slow corner after extraction, against the SDC's 0.75 ns.
 set driver_offset [expr {round(6.0 * $dbu)}]
 set drivers {}
 foreach inst [$block getInsts] {
@@ -33,7 +40,7 @@ foreach inst [$block getInsts] {
   set outline [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
-    if {![regexp {^(addr[01]\[[0-9]+\]|csb[01])$} $pin]} continue
+    if {![regexp {^(addr[01]\[[0-9]+\]|csb[01]|din0\[[0-9]+\]|wmask0\[[0-9]+\]|web0)$} $pin]} continue
     if {[$iterm getNet] eq "NULL"} continue
 
     set box [$iterm getBBox]

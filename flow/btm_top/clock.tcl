@@ -75,10 +75,10 @@ proc edge_offsets {insertion} {
 }
 
 # The tree builder reads the insertion delay as a wire length and leaves the
-# engines 0.3 to 0.5 ns early. Each round puts one more clkbuf_8, about 0.2 ns
+# engines 0.6 to 1.3 ns early. Each round puts one more clkbuf_8, about 0.2 ns
 # at the slow corner, in front of every engine clock pin still more than
-# 0.1 ns early.
-for {set round 1} {$round <= 3} {incr round} {
+# 0.1 ns early, eight rounds at most.
+for {set round 1} {$round <= 8} {incr round} {
   set delayed 0
   foreach {inst offset} [edge_offsets $insertion] {
     if {$offset >= -0.10} continue
