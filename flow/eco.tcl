@@ -31,15 +31,11 @@ proc violation_nets {report} {
   lsort -unique $nets
 }
 
-# The top's router stops with thousands of violations, more than a reroute
-# of their nets clears, so the top's layout passes through unchanged and
-# the sign-off run lists what is left.
-set passes [dict get {btm_engine 30 btm_top 0} $::env(BLOCK)]
+# The top's route stage stops after 8 passes, with a few hundred
+# violations left, and its ECO reroute takes up to 16 more.
+set passes [dict get {btm_engine 30 btm_top 16} $::env(BLOCK)]
 set nets [violation_nets $reports/route_drc.rpt]
 puts "eco: [llength $nets] nets with routing violations"
-if {!$passes} {
-  set nets {}
-}
 foreach name $nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -93,8 +89,11 @@ foreach name [split [string trim [read $stream]] "\n"] {
   lappend nets $net
 }
 close $stream
+# The top's list holds about a hundred nets, several of them driven by its
+# ports, and its misses are left to its sign-off run.
+set electrical [dict get {btm_engine 1 btm_top 0} $::env(BLOCK)]
 puts "eco: [llength $nets] nets over a slew or capacitance limit"
-if {$passes && [llength $nets]} {
+if {$electrical && [llength $nets]} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -112,6 +111,11 @@ if {$passes && [llength $nets]} {
   set pins [net_pins]
   global_route -start_incremental
   foreach net $nets {
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         lassign [$iterm getAvgXY] found x y

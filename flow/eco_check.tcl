@@ -22,11 +22,20 @@ set nets {}
 set stream [open $reports/eco_electrical.rpt]
 foreach line [split [read $stream] "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    error "eco check: pin $name of the electrical report is not found"
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm ne "NULL"} {
+    set net [$bterm getNet]
+  } else {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco check: pin $name of the electrical report is not found"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   }
-  lappend nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+  if {$net eq "NULL"} {
+    error "eco check: the net of $name is not in the database"
+  }
+  lappend nets [$net getName]
 }
 close $stream
 
