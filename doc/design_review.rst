@@ -64,15 +64,18 @@ covers it. Runs are the testbench's ``+test`` names and the flow's stages.
      - serious
      - Pin sides corrected, and each address and chip-select pin has a
        strong driver placed by script within about 40 um.
-     - floorplan check: 40 drivers 6 to 14 um from their pins, pass;
-       slew at sign-off: not run yet
+     - floorplan check on the routed engine: every macro input driven by
+       its own ``buf_8`` within 45 um, pass; slew at sign-off of the
+       engine: 0 pins over after the electrical ECO, pass (engine routing
+       and sign-off record)
    * - R6
      - About 140 south pins overfill the central channel's met2 and met4
        tracks.
      - moderate
      - A 50 um corridor along the south edge, pins spread by interface,
        routes up the channel and both side margins.
-     - top global route: not run yet
+     - top global route at 1.8:1: no overflow, pass; the top's detailed
+       routing is not clean (top-level clock and route record)
    * - R7
      - Dispatch only to engines that report free costs two cycles a track.
      - moderate
@@ -97,15 +100,18 @@ covers it. Runs are the testbench's ``+test`` names and the flow's stages.
      - moderate
      - Budgets count from the mean clock arrival at the registers on both
        sides, with the top balanced to the engines.
-     - flat timing over both levels on placement estimates: pass; port
-       budgets at sign-off: not run yet
+     - port register skew at sign-off: engine 0.429 ns (at most 0.5),
+       pass; top 0.796 ns on bin-table registers, fail; flat timing on
+       the final databases: setup -0.006 ns and hold -0.084 ns, the
+       worst on bin-table paths inside the top, fail (verification,
+       section 4.9)
    * - R11
      - Reset synchronisers on a chain clear registers in mid-shift.
      - moderate
      - ``test_mode`` holds every synchroniser's output released, and reset
        registers use ``sdfrtp``.
-     - scan shift simulation on the placed netlists: pass; on the final
-       netlists: not run yet
+     - scan shift simulation through every chain of the final netlists
+       of both levels: pass (verification, section 4.9)
    * - S1
      - A track held at the port or before lookup while the beam advances
        256 bins is looked up against a window of the same bin number 256

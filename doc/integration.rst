@@ -9,23 +9,24 @@ Volans-BTM integration notes
 1. Levels and views
 ===================
 
-``btm_top`` is built with four placed copies of the hardened partition
+``btm_top`` is built with four copies of the routed hardened partition
 ``btm_engine``. The engine is built first, and its views are written from
-its placed (later routed) database, one corner a session, so that each
-Liberty view carries that corner's delays alone. The following table gives
-the hand-off views of each level and the make target that writes them.
+its final database with the parasitics that its finish stage extracted, one
+corner a session, so that each Liberty view carries that corner's delays
+alone. The following table gives the hand-off views of each level and where
+the flow writes them.
 
 ==============  ===================================  ============================
 View            Engine                               Top
 ==============  ===================================  ============================
-netlist         ``build/synth/btm_engine.v``         ``build/synth/btm_top.v``
-placed layout   ``build/btm_engine/5_place.odb``     ``build/btm_top/5_place.odb``
+netlist         ``build/btm_engine/8_final.v``       ``build/btm_top/8_final.v``
+layout          ``build/btm_engine/8_final.odb``,    ``build/btm_top/8_final.odb``,
+                ``8_final.def``, ``8_final.gds``     ``8_final.def``, ``8_final.gds``
+parasitics      ``8_final.{slow,typical,fast}.spef``  the same, in ``build/btm_top/``
 LEF             ``build/btm_engine/views/``          not needed above the top
 Liberty         slow, typical and fast views         not needed above the top
 SDC             ``constraints/btm_engine.*.sdc``     ``constraints/btm_top.*.sdc``
 ==============  ===================================  ============================
-
-Routing, GDS and extracted parasitics follow in the next stages of the flow.
 
 2. Engine port budgets
 ======================
@@ -55,6 +56,19 @@ gets the rest of the period, about 6 ns after clock-to-output for the spine
 toward an engine input and about 8 ns from an engine output, so both
 directions close with repeaters alone.
 
+2.1 Budgets against flat timing
+-------------------------------
+
+``checks/flat_timing.py`` times the top's netlist with the engine's netlist
+at all four instances and each level's extracted parasitics, in every mode
+at the slow and fast corners (verification, section 4.9). The top's tree
+balances each engine's clock pin against the engine view's longest clock
+path, and the engine registers on the final databases lie 0.54 to 0.62 ns
+ahead of the top's mean arrival at the slow corner, against the 300 ps
+planned above. The worst setup and hold misses of the flat run (-0.006 ns
+and -0.084 ns) lie on the top's bin table, as in the top's own sign-off
+run. The balance and the misses are open (``signoff/pending``).
+
 3. Top ports
 ============
 
@@ -69,8 +83,7 @@ period.
 4. Building
 ===========
 
-``make synth`` synthesises both levels, ``make btm_engine-place`` and
-``make btm_top-place`` take each level to placement, and
-``make btm_engine-abstract`` writes the engine's views. Each stage saves a
-database in ``build/LEVEL/`` and runs again only when the content of its
-inputs changes.
+``make synth`` synthesises both levels, ``make btm_engine-gds`` and
+``make btm_top-gds`` take each level to GDS, and ``make btm_engine-abstract``
+writes the engine's views. Each stage saves a database in ``build/LEVEL/``
+and runs again only when the content of its inputs changes.

@@ -535,3 +535,28 @@ first synthesis. The following table gives the counts of that synthesis.
 
 ``PAIR_PIPES`` is therefore 1. The engine's outline and utilization follow
 from it (section 9).
+
+11. RTL freeze
+==============
+
+The RTL is frozen at commit 7d11a37, the carry-save pair pipe. Later
+commits change the testbench, the constraints and the flow, never
+``rtl/``. The following table gives the outlines and the utilization that
+they give, measured on the routed databases.
+
+==================  ======================  =========================================
+Level               Outline (um)            Utilization
+==================  ======================  =========================================
+``btm_engine``      1,523.1 x 631.0         0.45 of the logic strip below the macros
+                                            at placement, 0.394 of the core that the
+                                            macros leave free when routed
+``btm_top``         3,166.6 x 1,757.1       0.172 of the core that the engines
+                                            leave free (aspect 1.80)
+==================  ======================  =========================================
+
+The engine's utilization lies below the 50% start of the statement of
+work, because a core sized at 50% of its free area overflowed global
+routing (section 9). The top's is set by the outline around four engines.
+Its spine between the engine rows is 440.6 um tall, the most that the
+aspect limit of 1.8 allows, because a 2:1 die left 267 um, which the
+top's nets could not cross in global routing.

@@ -282,3 +282,42 @@ No SDC sets a clock-path transition limit yet, so clock slews were reported
 and not judged. The scan shift of the top took about three minutes and was
 run without its self-test, which was run on the engine. Nothing was run on
 extracted parasitics or on a final netlist, which do not exist yet.
+
+4.9 Results on the final databases
+----------------------------------
+
+The scripts were run on the final engine and top databases with each
+level's extracted parasitics at every corner (the runs of the engine
+routing and sign-off record and of the top-level clock and route record).
+The following table gives the results.
+
+=====================  ======================================================  ======
+Check                  Figure                                                  Result
+=====================  ======================================================  ======
+scan shift, engine     5 chains, 1,712 flops, 18 items                         pass
+scan shift, top        4 own chains of 831, 833, 831 (``core_clk``) and 82     pass
+                       (``reg_clk``), 20 engine chains of 342 to 343, 99 items
+reset X                17 controls known for 400 cycles after reset            pass
+BIST on netlists       5,137 cycles to ``bist_done`` (``BIST_CYCLES`` 5,128),  pass
+                       macro 5 alone fails with its fault
+memory paths           least slack 7.05 ns at addresses, 5.66 ns at write      pass
+                       data, 2.13 ns at read data (estimates)
+flat timing            setup WNS -0.006 ns (func, bist) at the slow corner     fail
+                       on two bin-table clock-gate enables, hold WNS -0.049
+                       ns (slow) and -0.084 ns (fast, 33 endpoints) on
+                       bin-table scan paths
+clock trees            top ``core_clk`` insertion 6.54 ns mean and 1.88 ns     fail
+                       skew at the slow corner, engines 3.10 ns from their
+                       pins, engine flops 0.54 to 0.62 ns ahead of the top's
+                       mean (within 0.3), utilization 0.394
+floorplan, engine      1,055 items                                             pass
+floorplan, top         629 items                                               pass
+=====================  ======================================================  ======
+
+The self-tests of ``memory_paths.py`` and ``check_floorplan.py`` were run on
+the engine, and that of ``clock_tree.py`` on the top, where both its
+faults are caught. On the engine alone the balance fault has no top to be
+measured against and is not caught. On the routed databases, antenna
+diodes on read-data nets and outputs that drive no net (the tree's dummy
+loads) are no longer counted against the read-path structure and the
+annotation.

@@ -115,3 +115,53 @@ cause and the fix.
      - 15 shorts, 11 antenna nets
      - \-
      - Engine global routing overflow
+   * - strap cut, macro-edge overflow
+     - engine
+     - GDS
+     - +1.76
+     - 0
+     - +0.05
+     - 2, macro edge
+     - 0
+     - \-
+     - Engine routing and sign-off
+   * - macro input drivers, electrical ECO
+     - engine
+     - sign-off
+     - +1.255
+     - 0
+     - +0.033
+     - 5, macro edge
+     - 0 (SIGNOFF PASS)
+     - 139,090
+     - Engine routing and sign-off
+   * - 2:1 die, spine of 267 um
+     - top
+     - global route
+     - \-
+     - \-
+     - \-
+     - not converged
+     - \-
+     - \-
+     - Top-level clock and route
+   * - 1.8:1 die, density 0.60
+     - top
+     - detailed route (2 passes)
+     - +1.15 (placed)
+     - 0
+     - \-
+     - 0
+     - 43,970 (stopped)
+     - \-
+     - Top-level clock and route
+   * - 1.8:1 die, density 0.35, 8 passes
+     - top
+     - sign-off
+     - -0.008
+     - -0.015
+     - -0.114
+     - 0
+     - 331 (router), 73 (DRC)
+     - 247,670
+     - Top-level clock and route

@@ -84,6 +84,32 @@ scheme = "synchroniser"
 from   = ["bist_run"]
 reason = "an outside level, synchronised to core_clk"
 
+# Register port: a request flag each way, and buses held while it stands
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.pending", "u_regs.done"]
+reason = "the pending flag (reg_clk) and the done flag (core_clk) of a register access, each synchronised in two stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.access_addr", "u_reg_port.access_wdata", "u_reg_port.access_write"]
+reason = "captured in reg_clk at the request and held until the acknowledge; the core reads them only after the synchronised pending flag"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.core_rdata"]
+to     = ["u_reg_port.reg_rdata"]
+reason = "held in core_clk until the acknowledge; reg_rdata loads it only after the synchronised done flag"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register is wider than 24 bits, so write-data bits 31 to 24 are not read"
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------

@@ -10,39 +10,52 @@ four times, holds one ring of two 512x32 1RW+1R SRAM macros and scores the
 candidates. Memory BIST (March C- on all eight macros) and full scan are
 built in.
 
-![Placed top level](runs/top-place.png)
+![Routed top level](runs/top-route.png)
 
-The design is not signed off. Both levels are placed at 12.5 ns with setup
-slack to spare. A first routed trial of the engine met setup (+1.415 ns) and
-hold (+0.036 ns) after extraction but left 15 shorts and 11 antenna nets.
-Clean routing, the top's tree and routing, GDS of both levels and the
-sign-off runs are open (`signoff/pending`).
+![Routed engine](runs/engine-route-clean.png)
+
+The engine is signed off: its full `signoff` run ends with SIGNOFF PASS
+(29 checks, every mode at every corner). The top is routed to GDS and has
+a full sign-off run in every mode at every corner, which passes 21 checks
+and fails 9. Its router was stopped after a planned 8 passes with 331
+violations, most of them in one area of the dispatch multiplexers, and
+routing, DRC, LVS and antennas fail with them. Slack, clock skew and slew
+fail by small margins on the bin table. Structure and crossings failed for
+want of entries in the top's configuration, and pass with the entries that
+were added after the run. Every miss stands in `signoff/pending` with its
+figure, and the run records in `runs/` give the causes and fixes.
+
+The RTL is frozen at commit 7d11a37 (specification, section 11). The engine
+is 1,523.1 x 631.0 um, placed at 0.45 of its logic strip, and its routed
+cells fill 0.394 of the core that its macros leave free. The die is
+3,166.6 x 1,757.1 um (aspect 1.80), and the top's cells fill 0.172 of the
+core that the engines leave free.
 
 ## Targets and results
 
 The following table gives each target of the specification's limits
-against the latest measured figure, with the run that gave it.
+against the latest measured figure, with the run that gave it. "Engine
+sign-off" is the engine's run in the engine routing and sign-off record,
+and "top sign-off" the top's run in the top-level clock and route record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Pair pipes (`PAIR_PIPES`) | 1 to 2 | 1 | bench, commit 07d72b8 |
-| Track interval x pipes | at most 8.0 cycles | 7.967 | bench `workload`, 07d72b8 |
-| Idle latency beyond the fetch | at most 24 cycles | 19 (51 - 32) | bench `workload`, 07d72b8 |
-| BIST cycles | at most 12,000 | 5,128 | bench `bist`, 07d72b8 |
-| Die aspect | 1.8 to 2.2 | 2.000 (3,166.6 x 1,583.0 um) | top placement |
-| Engine outline | | 1,523.1 x 631.0 um, logic strip at 0.45 | engine global routing overflow |
-| Engine cells | at most 36,000 | 14,877 (synthesis) | engine placement, carry-save pipe |
-| Top's own cells | at most 30,000 | 19,271 (synthesis), 22,833 placed | top placement |
-| Macro area per engine | at least 569,000 um2 | 569,077 um2 (two macros, LEF size) | engine placement |
-| Setup at placement, engine | -0.625 ns or better | +1.96 ns, TNS 0 | engine global routing overflow (logic strip) |
-| Setup at placement, top | -0.625 ns or better | +1.21 ns, TNS 0 (with the earlier, shorter engine) | top placement |
-| Coverage, lines and branches | 90% | 100%, 100% | signoff `coverage`, 07d72b8 |
-| Mutants caught | 26/30, 14/20 | 30/30, 19/20 (survivor proved equivalent) | signoff `mutants`, dc2326a |
-| Static IR drop per rail | 1.5% per level | not run | |
-| Setup and hold, every mode and corner | no negative slack | engine func only: +1.415 ns setup (ss), +0.036 ns hold (ff), routed trial | engine routing record |
-| DRC and LVS | clean | not run; the router still reports 15 shorts in the engine trial | engine routing record |
-
-The run records in `runs/` give the cause and fix behind each figure.
+| Pair pipes (`PAIR_PIPES`) | 1 to 2 | 1 | engine sign-off, `bench` |
+| Track interval x pipes | at most 8.0 cycles | 7.967 | engine sign-off, `bench` (`workload`) |
+| Idle latency beyond the fetch | at most 24 cycles | 19 (51 - 32) | engine sign-off, `bench` (`workload`) |
+| BIST cycles | at most 12,000 | 5,128 | engine sign-off, `bench` (`bist`) |
+| Die aspect | 1.8 to 2.2 | 1.80 (3,166.6 x 1,757.1 um) | top sign-off |
+| Engine cells | at most 36,000 | 14,875 synthesized, 18,101 placed | engine sign-off |
+| Top's own cells | 30,000 planned, 45,000 at most in synthesis | 19,277 synthesized (18,283 without buffers and ties), 29,156 placed | top sign-off |
+| Macro area per engine | at least 569,000 um2 | 569,077 um2 | engine sign-off |
+| Coverage, lines and branches | 90% | 100%, 100% | engine sign-off, `coverage` (also in CI) |
+| Mutants caught | 85% and 70% (engine) | 90% (27/30), 85% (17/20) | engine sign-off, `mutants` |
+| Setup and hold, every mode and corner, engine | no negative slack | +1.255 ns setup (func, ss), +0.033 ns hold (ff) | engine sign-off |
+| Setup and hold, every mode and corner, top | no negative slack | -0.008 ns setup (func, ss), -0.114 ns hold (tt), both on bin-table paths | top sign-off |
+| Static IR drop per rail | 1.5% | engine 0.46% (8.3 mV), top 0.017% (0.30 mV, its own cells) | engine and top sign-off |
+| DRC and LVS | clean | engine clean; top 73 DRC markers and 40 LVS shorts, from the router's violations | engine and top sign-off |
+| Power | | engine 31.4 mW (workload, tt), block 135.5 mW with four engines | engine and top sign-off |
+| Mutants caught, top | 85% and 70% | 100% (30/30), 95% (19/20) | top sign-off, `mutants` |
 
 ## Tools
 
@@ -67,13 +80,16 @@ holds the placed engine
 to the floorplan and scan targets (`flow/check_floorplan.py`, with its
 self-test), synthesises the top and runs `signoff --early` on both levels.
 
-It takes about 10 minutes on six cores. Other targets: `make synth`,
-`make btm_engine-place`, `make btm_engine-route`, `make btm_engine-gds`,
-`make btm_top-place` (which needs the routed engine's views) and
-`make signoff`, which builds every level to GDS and runs `signoff` on each.
-The project's own sign-off scripts are in `checks/` (see the verification
-document, section 4). `build/` holds every result and is rebuilt from
-the committed files.
+It takes about 10 minutes on four cores. Other targets: `make synth`,
+`make btm_engine-place`, `make btm_engine-gds`, `make btm_engine-abstract`
+(the engine's views), `make btm_top-gds` (which builds the engine first),
+`make checks` (the project's own scripts in `checks/` on the final
+databases, see the verification document, section 4) and `make signoff`,
+which builds every level to GDS, runs `signoff` on each and then the
+checks. Each stage saves a database in `build/LEVEL/` and runs again only
+when the content of its inputs changes. `build/` holds every result and is
+rebuilt from the committed files. On 10 cores the engine takes about 45
+minutes to GDS and the top about two hours.
 
 ## Layout of the repository
 
