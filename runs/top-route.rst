@@ -154,10 +154,14 @@ crossings     2,148 register-port crossings with no entry
 Bench, gate-level simulation, coverage (100% lines and branches), mutants
 (30 of 30 and 19 of 20), equivalence, grid, placement, IR drop (0.017%,
 the top's own cells), power (135.5 mW with each engine at 31.4 mW),
-constraints and ``levels`` pass. With the write-data bits listed under
-``[[allow]]`` and the register port's crossings listed (a synchroniser for
-the pending and done flags, qualified buses each way), a run of
-``structure`` and ``crossings`` alone passes both.
+constraints and ``levels`` pass. The write-data bits were then listed
+under ``[[allow]]`` and the register port's crossings under
+``[[crossing]]`` (a synchroniser for the pending and done flags, qualified
+buses each way), and every other miss in ``signoff/pending``. A second full
+run of the same layout ends with::
+
+  SIGNOFF OPEN btm_top (not signed off): 23 passed; open: routing, antenna,
+  drc, lvs, slack, clocks, electrical
 
 The bin table drives most of what is left. Its 1,024 registers feed six
 64:1 multiplexers a bit, about 3,000 select pins, and its 64 gated clocks
