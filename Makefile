@@ -148,7 +148,8 @@ $(BUILD)/%/5_place.odb: $(BUILD)/%/place.sum
 	$(call openroad,place)
 
 $(BUILD)/%/cts.sum: $(BUILD)/%/5_place.odb FORCE
-	$(call digest,$< flow/common.tcl flow/cts.tcl flow/$*/clock.tcl $($*_SDC) $(call macro_views,$*))
+	$(call digest,$< flow/common.tcl flow/cts.tcl flow/$*/clock.tcl $($*_SDC) $(call macro_views,$*) \
+	  $($*_MACRO_LATENCY))
 
 $(BUILD)/%/6_cts.odb: $(BUILD)/%/cts.sum
 	$(call openroad,cts)
@@ -216,7 +217,7 @@ $(BUILD)/%/views_placed/slow.lib: $(BUILD)/%/views_placed.sum
 	$(call openroad,abstract,VIEWS_FROM=5_place CORNERS=fast)
 
 $(BUILD)/%/views/abstract.lef $(BUILD)/%/views/slow.lib $(BUILD)/%/views/typical.lib \
-  $(BUILD)/%/views/fast.lib: $(BUILD)/%/abstract.sum
+  $(BUILD)/%/views/fast.lib $(BUILD)/%/views/slow.latency: $(BUILD)/%/abstract.sum
 	$(call openroad,abstract,CORNERS=slow)
 	$(call openroad,abstract,CORNERS=typical)
 	$(call openroad,abstract,CORNERS=fast)

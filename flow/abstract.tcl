@@ -27,6 +27,16 @@ if {$source eq "8_final"} {
 file mkdir $build/$views
 write_timing_model -scene $corners -library_name $::env(BLOCK)_$corners $build/$views/$corners.lib
 
+# The mean clock latency of the block's registers, which the level above
+# balances against its own registers. The view's max_clock_tree_path is the
+# longest latency, 0.2 ns above the mean in the engine.
+set stream [open $build/$views/$corners.latency w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  puts $stream [format "%s %.4f" $name [mean_clock_arrival $name $corners]]
+}
+close $stream
+
 # ---------------------------------------------------------------------------
 # LEF
 # ---------------------------------------------------------------------------

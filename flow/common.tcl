@@ -53,3 +53,20 @@ proc read_constraints {} {
   source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
   set_dont_use [concat $::env(DONT_USE)]
 }
+
+# The macro pin drivers are kept, and repair_design stops on a net whose
+# load is a kept cell (RSZ-3006), so they are released for the repair and
+# kept again after it.
+proc repair_design_released {args} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend kept $inst
+    }
+  }
+  repair_design {*}$args
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+}

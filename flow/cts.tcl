@@ -1,6 +1,10 @@
 # ===========================================================================
 # cts.tcl : clock tree, post-tree repair and legalisation
 # ===========================================================================
+# Hold is repaired at all three corners. The top's bin-table paths met
+# hold at the slow and fast corners and missed it by 0.114 ns at the
+# typical one.
+set ::env(CORNERS) "slow typical fast"
 source flow/common.tcl
 
 read_db $build/5_place.odb
@@ -138,7 +142,7 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_released -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.02
 

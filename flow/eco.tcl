@@ -31,9 +31,7 @@ proc violation_nets {report} {
   lsort -unique $nets
 }
 
-# The top's route stage stops after 8 passes, with a few hundred
-# violations left, and its ECO reroute takes up to 16 more.
-set passes [dict get {btm_engine 30 btm_top 16} $::env(BLOCK)]
+set passes 30
 set nets [violation_nets $reports/route_drc.rpt]
 puts "eco: [llength $nets] nets with routing violations"
 foreach name $nets {
@@ -89,11 +87,27 @@ foreach name [split [string trim [read $stream]] "\n"] {
   lappend nets $net
 }
 close $stream
-# The top's list holds about a hundred nets, several of them driven by its
-# ports, and its misses are left to its sign-off run.
-set electrical [dict get {btm_engine 1 btm_top 0} $::env(BLOCK)]
+# A net driven by a port gets its buffer beside the port.
 puts "eco: [llength $nets] nets over a slew or capacitance limit"
-if {$electrical && [llength $nets]} {
+
+# Hold was repaired on global-route parasitics. Each endpoint that the
+# check lists within 0.03 ns of a hold miss on the extracted wires gets a
+# dlygate4sd3_1 in front of it, where its setup slack leaves 1.5 ns for it.
+set stream [open $reports/eco_holds.txt]
+set holds {}
+foreach line [split [string trim [read $stream]] "\n"] {
+  if {$line eq ""} continue
+  lassign $line pin hold setup
+  if {$setup > 1.5} {
+    lappend holds $pin
+  } else {
+    puts [format "eco: hold at %s (%.3f ns) left, with %.3f ns of setup slack" $pin $hold $setup]
+  }
+}
+close $stream
+puts "eco: [llength $holds] endpoints given a hold delay"
+
+if {[llength $nets] || [llength $holds]} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -124,6 +138,16 @@ if {$electrical && [llength $nets]} {
     insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_8 \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name eco_buffer_ -net_name eco_net_
+  }
+  foreach pin $holds {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: pin $pin of the hold check is not in the database"
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -load_pins [list $pin] -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name hold_eco_ -net_name hold_eco_net_
   }
   detailed_placement
   foreach inst $locked {

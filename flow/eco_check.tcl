@@ -3,18 +3,24 @@
 # ===========================================================================
 # Extraction leaves the router's patches as wires that the detailed router
 # cannot read again (DRT-1010), so it runs in a session of its own, and the
-# ECO stage reads the list of nets that it writes.
+# ECO stage reads the lists of nets and pins that it writes.
+set ::env(CORNERS) "slow typical fast"
 source flow/common.tcl
 
 read_db $build/7_route.odb
 set ::clock_tree_built 1
 read_constraints
 
+set set_ups {slow max typical nom fast min}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file \
-  $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-write_spef $build/eco.slow.spef
-read_spef -corner slow $build/eco.slow.spef
+dict for {corner rc} $set_ups {
+  extract_parasitics -ext_model_file \
+    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+  write_spef $build/eco.$corner.spef
+}
+dict for {corner rc} $set_ups {
+  read_spef -corner $corner $build/eco.$corner.spef
+}
 
 report_check_types -max_slew -max_capacitance -violators -scenes slow > $reports/eco_electrical.rpt
 
@@ -44,3 +50,30 @@ set stream [open $reports/eco_nets.txt w]
 puts $stream [join $nets "\n"]
 close $stream
 puts "eco check: [llength $nets] nets over a slew or capacitance limit on extracted wires"
+
+# ---------------------------------------------------------------------------
+# Hold
+# ---------------------------------------------------------------------------
+# Endpoints within 0.03 ns of a hold miss at any corner, with their worst
+# hold slack and their setup slack at the slow corner
+set holds [dict create]
+foreach corner $corners {
+  report_checks -path_delay min -scenes $corner -slack_max 0.03 \
+    -group_path_count 10000 -endpoint_path_count 1 -format end > $reports/eco_hold_$corner.rpt
+  set stream [open $reports/eco_hold_$corner.rpt]
+  set report [read $stream]
+  close $stream
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+/\S+) \([^)]*\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \(} $line -> pin slack]} continue
+    if {![dict exists $holds $pin] || $slack < [dict get $holds $pin]} {
+      dict set holds $pin $slack
+    }
+  }
+}
+set stream [open $reports/eco_holds.txt w]
+dict for {pin slack} $holds {
+  set setup [get_property [sta::find_pin $pin] slack_max]
+  puts $stream [format "%s %.3f %.3f" $pin $slack $setup]
+}
+close $stream
+puts "eco check: [dict size $holds] endpoints within 0.03 ns of a hold miss on extracted wires"

@@ -10,8 +10,9 @@ read_constraints
 # The top's logic fills a tenth of its spine. At the engine's density it
 # packed the dispatch multiplexers into one block, and detailed routing of
 # the top ended its first pass with 52,000 violations, most of them met1
-# shorts.
-set density [dict get {btm_engine 0.60 btm_top 0.35} $::env(BLOCK)]
+# shorts. The engine's strip and gap hold its logic at about half, and at
+# 0.60 the placer spread it into the channels.
+set density [dict get {btm_engine 0.70 btm_top 0.35} $::env(BLOCK)]
 global_placement -timing_driven -routability_driven -density $density
 
 # The channel density caps steer the global placer only. The detailed placer
@@ -20,10 +21,36 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
-scan_stitch $::env(CHAINS)
-
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------------
+# Each clock gate goes to the middle of the registers that it clocks. The
+# placer left the bin table's 64 gates beside their enable logic, away from
+# their registers, and those gated clocks missed the skew and slew limits.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {__(sdlclkp|dlclkp)_} [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} continue
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  incr moved
+}
+puts "clock gates: $moved placed among their registers"
+
+scan_stitch $::env(CHAINS)
 
 # ---------------------------------------------------------------------------
 # Macro pin drivers

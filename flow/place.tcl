@@ -48,7 +48,7 @@ foreach bterm [$block getBTerms] {
 # ---------------------------------------------------------------------------
 # Electrical repair
 # ---------------------------------------------------------------------------
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_released -slew_margin 10 -cap_margin 10
 
 # ---------------------------------------------------------------------------
 # Legalisation and setup repair
@@ -61,7 +61,7 @@ detailed_placement
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_released -slew_margin 10 -cap_margin 10
 
 # The second electrical repair and legalisation can move cells far enough to
 # undo the setup repair, so timing is repaired once more on the legal result.

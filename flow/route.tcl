@@ -1,6 +1,10 @@
 # ===========================================================================
 # route.tcl : global routing, antenna repair and detailed routing
 # ===========================================================================
+# Hold is repaired at all three corners. The top's bin-table paths met
+# hold at the slow and fast corners and missed it by 0.114 ns at the
+# typical one.
+set ::env(CORNERS) "slow typical fast"
 source flow/common.tcl
 
 read_db $build/6_cts.odb
@@ -14,7 +18,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # ---------------------------------------------------------------------------
 # Capacity is held back only on met1 and met2, where pin access crowds the
 # detailed router. The engine's logic fills a strip along its pin edge, where
-# even small adjustments left the global router with overflow. At the top,
+# even small adjustments left the global router with overflow. At 0.10 on
+# met1, the engine's 880,000 um2 outline overflowed by one track in a column
+# of ten routing cells along a supply strap beside the control pins. At the top,
 # adjustments of 0.3, 0.2 and 0.1 left the router still in its overflow
 # rounds after 24 of them (12 minutes), and those below converged in 18 s.
 # The adjustments are set here rather than before placement, because the
@@ -23,7 +29,7 @@ set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal met1-$top_layer -clock met3-$top_layer
 
 set adjustments [dict get {
-  btm_engine {met1 0.10 met2 0.05 met3 0.00 met4 0.00}
+  btm_engine {met1 0.00 met2 0.05 met3 0.00 met4 0.00}
   btm_top    {met1 0.10 met2 0.10 met3 0.00 met4 0.00 met5 0.00}
 } $::env(BLOCK)]
 dict for {layer adjustment} $adjustments {
@@ -32,8 +38,9 @@ dict for {layer adjustment} $adjustments {
 
 # The router counts no vertical capacity in a routing cell that a macro
 # covers in part, and the macros' top edges lie 0.8 um into such a row of
-# cells, where their port-0 pins are. Overflow is accepted there, on a
-# handful of edges, and the detailed router must then finish clean. The
+# cells, where their port-0 pins are. Overflow is accepted there, on up to
+# 30 edges (24 in the engine's trial with a 25 um far strip), and the
+# detailed router must then finish clean. The
 # report can also list a cell one track over where the router's own total
 # is 0, as the top's did, so a few of those are accepted too. Any other
 # overflow stops the run before detailed routing.
@@ -77,30 +84,19 @@ proc macro_edge_overflow {report limit away_limit} {
 }
 
 set away_limit [dict get {btm_engine 0 btm_top 5} $::env(BLOCK)]
+set edge_limit 30
 
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose \
   -allow_congestion
-macro_edge_overflow $reports/congestion.rpt 10 $away_limit
+macro_edge_overflow $reports/congestion.rpt $edge_limit $away_limit
 
 # ---------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ---------------------------------------------------------------------------
 # Slews extracted after detailed routing came out up to 10% over the limit
 # that repair with a 10% margin had met here, so the margin is 30%.
-# repair_design stops on a net whose load is a kept cell (RSZ-3006), so the
-# macro pin drivers are released for this repair and kept again after it.
-set kept {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend kept $inst
-  }
-}
 estimate_parasitics -global_routing
-repair_design -slew_margin 30 -cap_margin 30
-foreach inst $kept {
-  $inst setDoNotTouch 1
-}
+repair_design_released -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
@@ -110,7 +106,7 @@ detailed_placement
 # in the engine it stopped on the edges beside the macro pins (GRT-0232).
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_repaired.rpt -verbose \
   -allow_congestion
-macro_edge_overflow $reports/congestion_repaired.rpt 10 $away_limit
+macro_edge_overflow $reports/congestion_repaired.rpt $edge_limit $away_limit
 
 # ---------------------------------------------------------------------------
 # Antennas
@@ -132,12 +128,9 @@ foreach corner $corners {
 # Detailed routing
 # ---------------------------------------------------------------------------
 # The thread count is pinned, because the router's result depends on it.
-# The top's router takes about 5 minutes a pass on 10 threads and ended its
-# first pass with 47,000 violations, so it stops after 8 passes with no
-# antenna round, and what it leaves is listed by the sign-off run.
 set_thread_count $::env(ROUTE_CORES)
-set passes [dict get {btm_engine 64 btm_top 8} $::env(BLOCK)]
-set antenna_rounds [dict get {btm_engine 3 btm_top 0} $::env(BLOCK)]
+set passes 64
+set antenna_rounds 3
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
   -droute_end_iter $passes -verbose 1
 

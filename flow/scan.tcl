@@ -91,6 +91,20 @@ proc scan_successor {flop} {
   return [$load getInst]
 }
 
+# The clock gate that drives a flop's clock pin, or nothing
+proc scan_gate {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {__(sdlclkp|dlclkp)_} [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
 # Chains of each clock are cut from its flops in location order. The flops
 # are split into as many columns as there are chains, and each chain climbs
 # the west half of its column and comes back down the east half, so that it
@@ -136,6 +150,34 @@ proc scan_stitch {chains} {
       }
       lassign [$head getLocation] x y
       lappend runs [list $x $y $run]
+    }
+
+    # The flops of a small gated clock stay together, in location order, so
+    # that a scan path between two gated trees is rare. The top's hold misses
+    # were on such paths between bin-table entries. A gated clock of more
+    # than 64 flops, such as the engine's pipe, is cut like the rest.
+    set gated   [dict create]
+    set ungated {}
+    foreach entry $runs {
+      set gate [scan_gate [lindex $entry 2 0]]
+      if {$gate eq ""} {
+        lappend ungated $entry
+      } else {
+        dict lappend gated $gate $entry
+      }
+    }
+    dict for {gate entries} $gated {
+      if {[llength [concat {*}[lmap entry $entries {lindex $entry 2}]]] > 64} {
+        lappend ungated {*}$entries
+        dict unset gated $gate
+      }
+    }
+    set runs $ungated
+    dict for {gate entries} $gated {
+      set entries [lsort -integer -index 1 [lsort -integer -index 0 $entries]]
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 0}]] / [llength $entries]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+      lappend runs [list $x $y [concat {*}[lmap entry $entries {lindex $entry 2}]]]
     }
 
     # Columns of near-equal length

@@ -22,19 +22,25 @@ set macro_height [expr {[[$west getMaster] getHeight] / double($dbu)}]
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
-# The core holds both macros side by side with a gap of at least 60 um and
-# margins of at least 30 um on the sides and along the far edge. The strip
-# below the macros takes the logic at 45%, so that repair and the clock tree
-# bring it to about half. Horizontal routes cannot cross the macros, and a
-# strip sized from the whole free area (60 um) overflowed global routing.
+# The outline holds both macros side by side with the logic in the strip
+# below them and in the gap between them. Each channel is sized from the pins
+# that it serves. The outer sides hold ten port-0 control pins and their
+# drivers, the far strip the 70 port-0 data pins of each macro with one row
+# of drivers and the tracks that reach them. The gap takes the port-1
+# address drivers and the write bus, and is open to the logic. At the
+# specification's 830,000 um2 the strip was 89 um tall and global routing
+# overflowed in every trial, so the die is 880,000 um2 and the strip 124 um.
 set site_width   0.46
 set row_height   2.72
 set die_margin_x [expr {12 * $site_width}]
 set die_margin_y [expr {2 * $row_height}]
-set side_margin  40.0
-set far_margin   35.0
-set gap          60.0
-set utilization  0.45
+set side_margin  15.0
+set far_margin   20.0
+set die_area     880000.0
+
+# The core keeps the 1,512 um width that the top's outline is planned on,
+# and the gap takes what the macros and sides leave.
+set gap [expr {1512.02 - 2 * $side_margin - 2 * $macro_width}]
 
 # Macro edges sit 0.8 um above a multiple of the 6.9 um global-routing cell.
 # At other offsets the partly covered cells along a pin edge overflowed.
@@ -54,9 +60,8 @@ set west_x      [on_gcell [expr {$die_margin_x + $side_margin}]]
 set east_x      [on_gcell [expr {$west_x + $macro_width + $gap}]]
 set core_right  [expr {$east_x + $macro_width + $side_margin}]
 set core_width  [expr {ceil(($core_right - $die_margin_x) / $site_width) * $site_width}]
-set logic_height [expr {$cell_area / $utilization / $core_width}]
-set core_height  [expr {$logic_height + $macro_height + $far_margin + 6.9}]
-set core_height  [expr {ceil($core_height / $row_height) * $row_height}]
+set core_height [expr {$die_area / ($core_width + 2 * $die_margin_x) - 2 * $die_margin_y}]
+set core_height [expr {floor($core_height / $row_height) * $row_height}]
 set die_width   [expr {$core_width + 2 * $die_margin_x}]
 set die_height  [expr {$core_height + 2 * $die_margin_y}]
 
@@ -66,8 +71,8 @@ initialize_floorplan -site unithd \
                    [expr {$die_margin_x + $core_width}] [expr {$die_margin_y + $core_height}]]
 source $::env(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
 
-puts [format "floorplan: cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, %.0f um2" \
+  $cell_area $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}]]
 
 # ---------------------------------------------------------------------------
 # Macro placement
@@ -83,22 +88,30 @@ place_macro -macro_name [$east getName] -location [list $east_x $macro_y] -orien
 foreach inst [list $west $east] {
   $inst setPlacementStatus FIRM
 }
+puts [format "floorplan: strip %.1f um, gap %.1f um, far strip %.1f um" \
+  [expr {$macro_y - $die_margin_y}] [expr {$east_x - $west_x - $macro_width}] \
+  [expr {$die_margin_y + $core_height - $macro_top}]]
 
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
-# Every pin is on the south edge, which faces the top's spine: dispatch and
-# ring write west of the centre, clock, reset, test and BIST at the centre,
-# records east of it. Each interface keeps its bus order.
+# Every pin is on the south edge, which faces the top's spine, and each
+# interface lies below the logic that it serves: the ring write under the
+# gap, where the write bus turns north to both macros' port 0, dispatch
+# under the west half, records under the east half, and clock, reset, test
+# and BIST between the ring and the records. Each interface keeps its bus
+# order.
 set centre [expr {$die_width / 2.0}]
 set spans [dict create \
-  west   [list [expr {$die_margin_x + $side_margin}] [expr {$centre - 60.0}]] \
-  centre [list [expr {$centre - 30.0}] [expr {$centre + 30.0}]] \
-  east   [list [expr {$centre + 60.0}] [expr {$centre + 180.0}]]]
+  dispatch [list [expr {$centre - 420.0}] [expr {$centre - 70.0}]] \
+  ring     [list [expr {$centre - 50.0}]  [expr {$centre + 50.0}]] \
+  control  [list [expr {$centre + 70.0}]  [expr {$centre + 130.0}]] \
+  records  [list [expr {$centre + 150.0}] [expr {$centre + 330.0}]]]
 set groups [dict create \
-  west   {disp_* ring_*} \
-  centre {core_clk core_rst_n test_mode scan_* bist_*} \
-  east   {rec_*}]
+  dispatch {disp_*} \
+  ring     {ring_*} \
+  control  {core_clk core_rst_n test_mode scan_* bist_*} \
+  records  {rec_*}]
 
 dict for {group patterns} $groups {
   set names {}
@@ -125,20 +138,16 @@ dict for {group patterns} $groups {
 # ---------------------------------------------------------------------------
 # Channels
 # ---------------------------------------------------------------------------
-# The gap, the side margins and the far strip carry the write bus and the
-# macros' side and far pins. Their density is capped so that the placer
-# does not fill them with pipe logic.
+# The outer sides and the far strip are kept for the macro pin drivers,
+# which are placed after global placement. Capped at 20%, they took pipe
+# logic whose nets crossed the macros, and global routing overflowed.
 set core_left   $die_margin_x
-set core_bottom $die_margin_y
 set core_top    [expr {$die_margin_y + $core_height}]
 set core_right  [expr {$die_margin_x + $core_width}]
-set channel_density 40
 
-create_blockage -max_density $channel_density \
-  -region [list [expr {$west_x + $macro_width}] $macro_y $east_x $macro_top]
-create_blockage -max_density $channel_density \
+create_blockage \
   -region [list $core_left $macro_y $west_x $macro_top]
-create_blockage -max_density $channel_density \
+create_blockage \
   -region [list [expr {$east_x + $macro_width}] $macro_y $core_right $macro_top]
-create_blockage -max_density $channel_density \
+create_blockage \
   -region [list $core_left $macro_top $core_right $core_top]

@@ -52,10 +52,14 @@ proc edge_registers {engine} {
   return [lsort -unique $registers]
 }
 
-# The engine's clock latency, as its slow view states it
-set view [open [lindex $::env(MACRO_SLOW_LIBS) 0]]
-regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} [read $view] -> insertion
+# The engine registers' mean clock latency at the slow corner, which its
+# views give beside the Liberty
+set view [open [file rootname [lindex $::env(MACRO_SLOW_LIBS) 0]].latency]
+if {![regexp -line {^core_clk ([-0-9.]+)$} [read $view] -> insertion]} {
+  error "clock: the engine's views give no core_clk latency"
+}
 close $view
+puts "clock: engine registers at $insertion ns from the engine's clock pin"
 
 # Clock arrival at each engine's registers less that at the top's registers
 # on its edge, at the slow corner

@@ -31,17 +31,17 @@ foreach inst [$block getInsts] {
 # its top edge, so no row too narrow for a tap is left beside an engine. The
 # side margins and the south corridor lie outside the core and carry only the
 # south pins' routes. The spine between the rows is set last, from the
-# die's aspect. At 2:1 the spine was 267 um tall and up to 960 nets crossed
-# one of its vertical cuts, which overflowed global routing. At 1.8:1, the
-# lowest aspect that the outline allows, it is 441 um, and global routing
-# of the placed top ended with no overflow.
+# die's aspect. With the first window lookup, up to 960 nets crossed one of
+# the spine's vertical cuts, and the die was held at 1.8:1 for a 441 um
+# spine, 5,564,000 um2 against the specification's 5,120,000. The banked
+# lookup needs far fewer, and at 2:1 the spine is 378 um.
 set site_width   0.46
 set row_height   2.72
 set side_margin  [expr {66 * $site_width}]
 set corridor     [expr {18 * $row_height}]
 set north_margin [expr {2 * $row_height}]
 set channel_max  60.0
-set aspect       1.8
+set aspect       2.0
 set spine_util   0.50
 
 set column_pitch [expr {floor(($engine_width + $channel_max) / $site_width) * $site_width}]

@@ -1,0 +1,103 @@
+.. ===========================================================================
+.. engine-floorplan.rst : engine outline trials at the 50% start
+.. ===========================================================================
+
+=====================================
+Run record: engine outline trials
+=====================================
+
+1. Goal
+=======
+
+The specification sets the engine's die area at 830,000 um2 at most, the
+outline at which the synthesized cells fill about half of the core that the
+two macros leave free. The routed engine of the first sign-off was
+1,523.1 x 631.0 um (961,112 um2). Each trial below was taken through
+placement (``make btm_engine-place``, four threads) and judged by global
+routing of the placed database on met1 to met4. The congestion pictures are
+those of the global router's heat map.
+
+2. Trials
+=========
+
+The first floorplan at the 50% start (1,523.1 x 535.8 um) kept the fixed
+channels of 40, 60 and 35 um, capped at 40%, and its strip below the macros
+was about 60 um tall. It overflowed by 33,747 (engine global routing
+overflow record).
+
+The next three trials took their channels from the pins that they serve.
+The outer sides are 15 um (ten port-0 control pins and their drivers), the
+far strip 20 um plus the routing-cell offset (the 70 port-0 data pins of
+each macro and one row of drivers), and the pins lie under the logic of
+their interface: the ring write under the gap, dispatch under the west
+half and records under the east half. The gap is open to the logic, and
+global placement runs at density 0.70.
+
+- Gap open. The engine keeps its 1,512 um core width and the gap takes
+  the rest (117.3 um). Die 1,525.8 x 530.4 um, strip 82.5 um.
+- Narrow. The gap stays at 60 um and the die narrows to 1,470.6 x 549.4 um,
+  for a strip of 96.3 um.
+- At the goal. The gap-open floorplan grown to 825,896 um2 (strip 89.4 um),
+  once with the sides and far strip capped at 20% and once with them closed
+  to the placer, so that only the macro pin drivers, which are placed after
+  global placement, stand there.
+
+The following table gives global routing of each trial at the flow's
+adjustments (0.10 on met1, 0.05 on met2), and in two trials with none.
+
+===================  ===========  =========  ==========  ==========  ============
+Trial                Die (um2)    Strip      Overflow    No adjust.  met1 / met2
+===================  ===========  =========  ==========  ==========  ============
+first (50%)          816,055      about 60   33,747      not run     not read
+gap open             809,295      82.5 um    4,252       1,539       77% / 76%
+narrow               808,017      96.3 um    5,327       not run     79% / 70%
+goal, capped         825,896      89.4 um    not run     5,378       79% / 76%
+goal, closed         825,896      89.4 um    7,494       4,238       81% / 75%
+880,000 um2, closed  879,849      123.9 um   24          not run     53% / 33%
+===================  ===========  =========  ==========  ==========  ============
+
+.. image:: engine-floorplan-gap-open.png
+
+.. image:: engine-floorplan-goal.png
+
+3. Diagnosis
+============
+
+In the gap-open trial the router's overflowed cells lay over the macros,
+where no horizontal track exists. The nets there join two points of the
+strip, for example a repair buffer chain from x = 788 um to x = 1,179 um at
+y = 44 um, which the router took round over the east macro because the
+strip had no horizontal track left::
+
+  violation type: Horizontal congestion
+    srcs: net:net1676
+    comment: capacity:0 usage:1 overflow:1
+    bbox = (821.1000, 345.0000) - (828.0000, 351.9000) on Layer -
+
+The strip carries the pair pipe along 1,500 um, and its horizontal demand
+on met1 and met3 grows faster than its height shrinks. Global routing
+demand rose from 94,000 to 141,000 between the 124 um and the 89 um strip,
+at the same netlist, as the placer's detours took the freed tracks. The
+narrow die, with a taller strip and a narrower gap, did no better, because
+its gap took less of the logic. Met4 stayed below 35% in every trial, so
+the shortage is on the horizontal layers, which the macros block.
+
+At 880,000 um2 the strip is 123.9 um and global routing overflows in 24
+cells, all in the row of routing cells that the macros' far edges cover in
+part, where the port-0 pins are. The route stage accepts up to 30 such
+cells, as it accepted two to five in the first sign-off.
+
+.. image:: engine-floorplan-880k.png
+
+4. Outcome
+==========
+
+The engine's die area stays a listed miss: 879,849 um2 against 830,000, the
+smallest outline of these trials whose global routing reached only the
+macro edges. Its routed result is in the engine routing and sign-off
+record. A trial at an area between the two was not run.
+
+One fault was found on the way. ``repair_design`` at the placement stage
+stopped on a net into a macro pin driver (RSZ-3006) once the logic moved
+away from the outer sides. The drivers are now released for every
+``repair_design`` of the flow, as the route stage already did.
