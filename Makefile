@@ -267,6 +267,10 @@ checks: $(ENGINE_FINAL) $(TOP_FINAL)
 	  $(call spefs,--spef,btm_top) $(call spefs,--engine-spef,btm_engine); \
 	run openroad -python -exit flow/check_floorplan.py -- btm_engine $(ENGINE_FINAL); \
 	run openroad -python -exit flow/check_floorplan.py -- btm_top $(TOP_FINAL); \
+	run openroad -python -exit checks/ir_levels.py -- $(BUILD)/signoff/btm_top/ir $(TOP_FINAL) \
+	  --engine $(BUILD)/signoff/btm_engine/ir $(ENGINE_FINAL); \
+	run openroad -python -exit checks/cell_sources.py -- $(TOP_FINAL) $(BUILD)/synth/btm_top.v \
+	  --engine $(ENGINE_FINAL) $(BUILD)/synth/btm_engine.v; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
