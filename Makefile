@@ -233,6 +233,8 @@ $(BLOCKS:%=%-gds):          %-gds:          $(BUILD)/%/8_final.gds
 $(BLOCKS:%=%-abstract):     %-abstract:     $(BUILD)/%/views/slow.lib
 $(BLOCKS:%=%-views-placed): %-views-placed: $(BUILD)/%/views_placed/slow.lib
 
+include flow/handoff.mk
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
@@ -293,6 +295,6 @@ ci: $(BUILD)/btm_engine/4_global_place.odb
 clean:
 	rm -rf $(BUILD)/synth $(BLOCKS:%=$(BUILD)/%)
 
-.PHONY: synth ci signoff checks clean $(BLOCKS:%=%-floorplan) $(BLOCKS:%=%-pdn) \
+.PHONY: synth ci signoff checks handoff clean $(BLOCKS:%=%-floorplan) $(BLOCKS:%=%-pdn) \
   $(BLOCKS:%=%-global-place) $(BLOCKS:%=%-place) $(BLOCKS:%=%-cts) $(BLOCKS:%=%-route) $(BLOCKS:%=%-eco) \
   $(BLOCKS:%=%-finish) $(BLOCKS:%=%-gds) $(BLOCKS:%=%-abstract) $(BLOCKS:%=%-views-placed)
