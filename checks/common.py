@@ -227,8 +227,8 @@ def top_name(netlist):
     return modules[0]
 
 
-def session(script, flat, mode, corner, folder, threads=1, clock_tree=None):
-    """One OpenSTA session of a flat design in one mode and corner."""
+def session(script, flat, mode, corner, folder, threads=1, clock_tree=None, extra=None):
+    """One OpenSTA session of a flat design in one mode and corner; extra adds to its environment."""
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     spef = []
@@ -250,6 +250,7 @@ def session(script, flat, mode, corner, folder, threads=1, clock_tree=None):
         "SDC": str(sdc),
         "CLOCK_TREE": "1" if tree else "0",
         "REPORTS": str(folder),
+        **(extra or {}),
     }
     return run(["sta", "-no_init", "-no_splash", "-threads", threads, "-exit", CHECKS / script],
                folder / "sta.log", env, timeout=900)

@@ -213,6 +213,19 @@ unclocked register, unconstrained endpoint, loop or faulty generated clock,
 and the setup and hold WNS are at least zero. Clocks are propagated once the
 trees are built, and ideal before.
 
+Each run also reports the engine's port groups (integration notes, section
+3.1): setup at the slow corner and hold at both. For each group it times the
+worst path through the group's pins on all four engines and splits it where
+it crosses an engine's edge, the crossing net counted in the top. It reports
+the slack, the path delay in the top and in the engine, the arrival at the
+engine's pin from the mean clock arrival at that engine's flops, and the
+clock latencies of launch and capture. A group that must be timed in the mode
+passes when its path is read, split and annotated. It fails when no engine
+pin matches its names, when its report is missing or cannot be split, or when
+any driver is left unannotated. The test inputs are never timed and the BIST
+select is not timed in ``bist``, because both are constant there. Budgets are
+reported and not judged.
+
 4.6 Clock trees
 ---------------
 
@@ -245,8 +258,10 @@ Script                Fault                                  Caught by
 ``bist_netlist.py``   the clean run held to 1,000 cycles     cycle limit
 ``memory_paths.py``   a margin of 13 ns                      every pin group
 ``memory_paths.py``   an inverter on one ``dout1`` pin       read-path structure
-``flat_timing.py``    engine netlist left out                link, ``check_setup``
-``flat_timing.py``    engine clock pins tied low             ``check_setup``
+``flat_timing.py``    engine netlist left out                link, ``check_setup``, port
+                                                             groups
+``flat_timing.py``    engine's ``core_clk`` loads tied low   no clock arrival, port groups
+``flat_timing.py``    engine SPEF left out                   annotation, port groups
 ``clock_tree.py``     a clock-path limit of 1 ps             slew
 ``clock_tree.py``     a balance of 0 ps                      balance
 ====================  =====================================  ==========================
@@ -291,32 +306,35 @@ level's extracted parasitics at every corner (the runs of the engine
 routing and sign-off record and of the top-level clock and route record).
 The following table gives the results.
 
-=====================  ======================================================  ======
-Check                  Figure                                                  Result
-=====================  ======================================================  ======
-scan shift, engine     5 chains, 1,712 flops, 18 items                         pass
-scan shift, top        4 own chains of 831, 833, 831 (``core_clk``) and 82     pass
-                       (``reg_clk``), 20 engine chains of 342 to 343, 99 items
-reset X                17 controls known for 400 cycles after reset            pass
-BIST on netlists       5,137 cycles to ``bist_done`` (``BIST_CYCLES`` 5,128),  pass
-                       macro 5 alone fails with its fault
-memory paths           least slack 7.05 ns at addresses, 5.66 ns at write      pass
-                       data, 2.13 ns at read data (estimates)
-flat timing            setup WNS -0.006 ns (func, bist) at the slow corner     fail
-                       on two bin-table clock-gate enables, hold WNS -0.049
-                       ns (slow) and -0.084 ns (fast, 33 endpoints) on
-                       bin-table scan paths
-clock trees            top ``core_clk`` insertion 6.54 ns mean and 1.88 ns     fail
-                       skew at the slow corner, engines 3.10 ns from their
-                       pins, engine flops 0.54 to 0.62 ns ahead of the top's
-                       mean (within 0.3), utilization 0.394
-floorplan, engine      1,055 items                                             pass
-floorplan, top         629 items                                               pass
-=====================  ======================================================  ======
+==================  ======================================================  ======
+Check               Figure                                                  Result
+==================  ======================================================  ======
+scan shift, engine  5 chains, 1,712 flops, 18 items                         pass
+scan shift, top     4 own chains of 831, 833, 831 (``core_clk``) and 82     pass
+                    (``reg_clk``), 20 engine chains of 342 to 343,
+                    99 items
+reset X             17 controls known for 400 cycles after reset            pass
+BIST on netlists    5,137 cycles to ``bist_done`` (``BIST_CYCLES`` 5,128),  pass
+                    macro 5 alone fails with its fault
+memory paths        least slack 7.05 ns at addresses, 5.66 ns at write      pass
+                    data, 2.13 ns at read data (estimates)
+flat timing         setup WNS -0.006 ns (func, bist) at the slow corner     fail
+                    on two bin-table clock-gate enables, hold WNS -0.049
+                    ns (slow) and -0.084 ns (fast, 33 endpoints) on
+                    bin-table scan paths; engine port groups keep at
+                    least +0.786 ns of setup (scan inputs, func and
+                    bist) and +0.139 ns of hold (records, fast)
+clock trees         top ``core_clk`` insertion 6.54 ns mean and 1.88 ns     fail
+                    skew at the slow corner, engines 3.10 ns from their
+                    pins, engine flops 0.54 to 0.62 ns ahead of the top's
+                    mean (within 0.3), utilization 0.394
+floorplan, engine   1,055 items                                             pass
+floorplan, top      629 items                                               pass
+==================  ======================================================  ======
 
 The self-tests of ``memory_paths.py`` and ``check_floorplan.py`` were run on
-the engine, and that of ``clock_tree.py`` on the top, where both its
-faults are caught. On the engine alone the balance fault has no top to be
+the engine, and those of ``clock_tree.py`` and ``flat_timing.py`` on the
+top, where all their faults are caught. On the engine alone the balance fault has no top to be
 measured against and is not caught. On the routed databases, antenna
 diodes on read-data nets and outputs that drive no net (the tree's dummy
 loads) are no longer counted against the read-path structure and the
