@@ -7,7 +7,8 @@ HANDOFF_MODES   := func bist shift
 
 handoff_names = $(1).gds $(1).lef $(HANDOFF_CORNERS:%=$(1).%.lib) $(1).v \
                 $(HANDOFF_CORNERS:%=$(1).%.spef) $(HANDOFF_MODES:%=$(1).%.sdc)
-HANDOFF_FILES := $(foreach level,$(BLOCKS),$(addprefix $(HANDOFF)/$(level)/,$(call handoff_names,$(level))))
+
+HANDOFF_FILES     := $(foreach level,$(BLOCKS),$(addprefix $(HANDOFF)/$(level)/,$(call handoff_names,$(level))))
 HANDOFF_VIEW_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/%/views/$(corner).lib)
 
 # A source that is missing or empty stops the copy
