@@ -83,7 +83,9 @@ It takes about 10 minutes on four cores. Other targets: `make synth`,
 `make btm_engine-place`, `make btm_engine-gds`, `make btm_engine-abstract`
 (the engine's views), `make btm_top-gds` (which builds the engine first),
 `make checks` (the project's own scripts in `checks/` on the final
-databases, see the verification document, section 4) and `make signoff`,
+databases, see the verification document, section 4), `make handoff`
+(GDS, LEF, Liberty, netlist, SPEF and SDC of both levels with a manifest,
+see the integration notes, section 1) and `make signoff`,
 which builds every level to GDS, runs `signoff` on each and then the
 checks. Each stage saves a database in `build/LEVEL/` and runs again only
 when the content of its inputs changes. `build/` holds every result and is
