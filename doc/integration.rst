@@ -34,8 +34,8 @@ File                       Content
 The Liberty views describe the functional mode and are written without the
 SDC's port drivers, because the timing model would count the clock port's
 driver into every arc. Each SDC is written from the final database with
-every port delay tied to the register that the project's SDC chose as the
-mean clock arrival of this layout, so it needs none of the project's Tcl.
+every port delay tied to the register whose clock arrival lies nearest the
+mean of this layout, so it needs none of the project's Tcl.
 On the databases of section 2, the written SDC of every mode gives the same
 worst setup slack, hold slack and TNS at every corner as the project's SDC.
 
@@ -55,8 +55,8 @@ The figures of sections 2 to 4 were read from the final databases and
 views built at commit ffa0019. The later commit 70104b8 changes only the
 limits, so the layout is the same. The engine's database has the SHA-256
 ``d25cc420`` (first eight digits) and the top's ``2a5ebe4f``. Power and IR
-drop are those of the sign-off runs on these databases. Every figure is read
-again from the layout that is handed off.
+drop are those of the sign-off runs on these databases. The figures hold for
+that layout alone.
 
 2.1 Outline and pins
 --------------------
@@ -134,13 +134,12 @@ Corner            Liberty min      Liberty max      Register mean
 ``ff_n40C_1v95``  0.78 ns          1.28 ns          1.17 ns
 ================  ===============  ===============  ===============
 
-The Liberty views count from a pin driven with no driver. The engine's pin
-must be reached ahead of the top's own registers by the register mean, not
-by the Liberty's longest path. The top's tree was built
-against the longest path, so in the flat design each engine's pin is
+The Liberty views take an ideal clock edge at the pin. The engine's pin must
+be reached ahead of the top's own registers by the register mean, not by the
+Liberty's longest path. The top's tree was built against the longest path, so in the flat design each engine's pin is
 reached at 2.82 to 2.90 ns at ss, its flops 3.10 ns later, and the engine
 flops lie 0.54 to 0.62 ns ahead of the top's mean arrival of 6.54 ns. The
-plan allows 0.3 ns, and this stands as an open item.
+plan holds them within 0.3 ns, so this stands as an open item.
 
 2.5 Power
 ---------
@@ -152,10 +151,10 @@ mode at ``tt_025C_1v80``, is 31.4 mW. Of that, 20.9 mW is in the two macros,
 3. Engine port budgets
 ======================
 
-Every engine port is registered next to its pin on both sides, and each
-budget counts from the mean clock arrival at the engine's registers
-(``at_mean_arrival`` in the SDC). The 12.5 ns period less the 0.375 ns
-setup uncertainty is shared as below.
+Every engine port is registered next to its pin inside the engine and
+again in the top, and each budget counts from the mean clock arrival at the
+engine's registers (``at_mean_arrival`` in the SDC). The 12.5 ns period less
+the 0.375 ns setup uncertainty is shared as below.
 
 =============  ========  ========  ==========================================
 Direction      Top       Engine    Derivation
@@ -165,14 +164,14 @@ engine to top  9.0 ns    3.125 ns  12.5 - 9.0 - 0.375
 hold           0.0 ns    0.0 ns    registers on both sides
 =============  ========  ========  ==========================================
 
-An input leaves a top register placed where its logic lies, so its path
-holds that register's clock-to-output and a spine wire of up to 3 mm with
-repeaters. An output leaves an engine port register next to its pin, and
-the top places its capture register next to the engine. The outside figures
-are therefore 7.0 ns in and 9.0 ns out, and the engine keeps 5.125 ns for its
-input buffer, the hold delay cells that its repair placed at the pins and
-the setup of its port register, or 3.125 ns for clock-to-output and its
-output buffer. The shift mode keeps the same figures at 50 ns.
+An input path starts at a register in the top's unit that drives it and
+carries that register's clock-to-output and a spine wire of up to 3 mm with
+repeaters, so the top takes 7.0 ns. The engine keeps 5.125 ns behind the
+pin for its input buffer, the hold delay cells that its repair placed at the
+pins and the setup of its port register. An output path starts at an engine
+port register next to the pin, so the engine needs only 3.125 ns for
+clock-to-output and its output buffer, and the top keeps 9.0 ns for its wire
+and capture register. The shift mode keeps the same figures at 50 ns.
 
 3.1 Budgets against flat timing
 -------------------------------
@@ -317,9 +316,9 @@ Corner            Clock       Liberty min      Liberty max      Register mean
 ``ff_n40C_1v95``  reg_clk     0.31 ns          0.42 ns          0.57 ns
 ================  ==========  ===============  ===============  ===============
 
-The Liberty views count from a clock pin driven with no driver, while the
-sign-off means include the SDC's ``clkbuf_8`` at the clock port, which is
-why the short ``reg_clk`` tree shows a mean above its Liberty maximum.
+The Liberty views take an ideal clock edge at the pin, while the sign-off
+means include the SDC's ``clkbuf_8`` at the clock port, so the short
+``reg_clk`` tree shows a mean above its Liberty maximum.
 
 The block's power from the top's workload run, in the functional mode at
 ``tt_025C_1v80``, is 135.5 mW. Of that, 125.6 mW is in the four engines
