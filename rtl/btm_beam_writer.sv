@@ -20,7 +20,8 @@ module btm_beam_writer
   output logic [9:0]                  ring_slot,
   output logic [31:0]                 ring_word,
 
-  output logic [TABLE_BINS-1:0][15:0] table_start,
+  input  logic [7:0][2:0]             bank_row,
+  output logic [7:0][15:0]            bank_start,
   output logic [7:0]                  newest_bin,
   output logic [5:0]                  table_depth,
   output logic                        table_started,
@@ -136,6 +137,11 @@ module btm_beam_writer
   // Bin table entries
   // -------------------------------------------------------------------------
 
+  localparam int TABLE_BANKS = 8;
+  localparam int TABLE_ROWS  = TABLE_BINS / TABLE_BANKS;
+
+  logic [TABLE_BINS-1:0][15:0] entry_start;
+
   // Every bin from the one after the newest up to the word's own bin gets
   // the word's sequence, so skipped bins read as empty.
   for (genvar i = 0; i < TABLE_BINS; i++) begin : g_entry
@@ -158,7 +164,24 @@ module btm_beam_writer
       entry_q <= write_seq_q;
     end
 
-    assign table_start[i] = entry_q;
+    assign entry_start[i] = entry_q;
+  end
+
+  // -------------------------------------------------------------------------
+  // Bank reads
+  // -------------------------------------------------------------------------
+
+  // Entry i lies in bank i mod 8, row i / 8. The lookup reads six
+  // consecutive entries, which fall in six different banks, so each bank
+  // makes one 8:1 read at the row that the dispatch gives.
+  for (genvar b = 0; b < TABLE_BANKS; b++) begin : g_bank
+    logic [TABLE_ROWS-1:0][15:0] row_start;
+
+    for (genvar r = 0; r < TABLE_ROWS; r++) begin : g_row
+      assign row_start[r] = entry_start[r * TABLE_BANKS + b];
+    end
+
+    assign bank_start[b] = row_start[bank_row[b]];
   end
 
   // -------------------------------------------------------------------------

@@ -21,7 +21,8 @@ module btm_dispatch
   output logic                        lookup_ready,
   output logic                        lookup_full,
 
-  input  logic [TABLE_BINS-1:0][15:0] table_start,
+  output logic [7:0][2:0]             bank_row,
+  input  logic [7:0][15:0]            bank_start,
   input  logic [7:0]                  newest_bin,
   input  logic                        table_started,
   input  logic [15:0]                 write_seq,
@@ -41,6 +42,7 @@ module btm_dispatch
 );
 
   localparam int WINDOW_EDGES = 6;
+  localparam int TABLE_BANKS  = 8;
 
   // Window overwritten by the ring, or close enough to be during its fetch
   function automatic logic ring_overrun(input logic [15:0] first_seq);
@@ -61,24 +63,46 @@ module btm_dispatch
   // Window lookup
   // -------------------------------------------------------------------------
 
-  // Start k is the first sequence of bin t - 2 + k. A bin after the newest
-  // has no entry yet and starts at the current write sequence.
+  // Start k is the first sequence of bin t - 2 + k, held in table entry
+  // first_index + k of bank (first_index + k) mod 8. Each bank reads the
+  // row of the one entry that falls in it, and two banks hold no edge. A
+  // bin after the newest has no entry yet and starts at the current write
+  // sequence.
   logic [7:0]                    lag;
   logic                          incomplete;
+  logic [5:0]                    first_index;
+  logic [2:0]                    first_bank;
+  logic [TABLE_BANKS-1:0][15:0]  rotate_1;
+  logic [TABLE_BANKS-1:0][15:0]  rotate_2;
+  logic [TABLE_BANKS-1:0][15:0]  rotate_4;
   logic [WINDOW_EDGES-1:0][15:0] start;
 
-  assign lag        = newest_bin - track_bin;
-  assign incomplete = $signed(lag) <= 8'sd2;
+  assign lag         = newest_bin - track_bin;
+  assign incomplete  = $signed(lag) <= 8'sd2;
+  assign first_index = track_bin[5:0] - 6'd2;
+  assign first_bank  = first_index[2:0];
+
+  for (genvar b = 0; b < TABLE_BANKS; b++) begin : g_bank
+    logic [2:0] edge_offset;
+    logic [5:0] index;
+
+    assign edge_offset = 3'(b) - first_bank;
+    assign index       = first_index + {3'd0, edge_offset};
+    assign bank_row[b] = index[5:3];
+  end
+
+  // Rotation by the first bank, so that edge k comes from bank first_bank + k
+  assign rotate_1 = first_bank[0] ? {bank_start[0], bank_start[7:1]} : bank_start;
+  assign rotate_2 = first_bank[1] ? {rotate_1[1:0], rotate_1[7:2]}   : rotate_1;
+  assign rotate_4 = first_bank[2] ? {rotate_2[3:0], rotate_2[7:4]}   : rotate_2;
 
   for (genvar k = 0; k < WINDOW_EDGES; k++) begin : g_start
     localparam logic signed [7:0] OFFSET = 8'(k - 2);
 
-    logic [5:0] index;
-    logic       after_newest;
+    logic after_newest;
 
-    assign index        = track_bin[5:0] + 6'(OFFSET);
     assign after_newest = $signed(lag) < OFFSET;
-    assign start[k]     = after_newest ? write_seq : table_start[index];
+    assign start[k]     = after_newest ? write_seq : rotate_4[k];
   end
 
   // -------------------------------------------------------------------------
