@@ -20,7 +20,7 @@ module btm_beam_writer
   output logic [9:0]                  ring_slot,
   output logic [31:0]                 ring_word,
 
-  input  logic [7:0][2:0]             bank_row,
+  input  logic [5:0]                  lookup_bin,
   output logic [7:0][15:0]            bank_start,
   output logic [7:0]                  newest_bin,
   output logic [5:0]                  table_depth,
@@ -171,17 +171,39 @@ module btm_beam_writer
   // Bank reads
   // -------------------------------------------------------------------------
 
-  // Entry i lies in bank i mod 8, row i / 8. The lookup reads six
-  // consecutive entries, which fall in six different banks, so each bank
-  // makes one 8:1 read at the row that the dispatch gives.
+  // Entry i lies in bank i mod 8, row i / 8. The lookup of bin t reads the
+  // entries of t - 2 to t + 3 (mod 64), one in each of six banks, and each
+  // lies in the row of t, the previous row or the next. The three row
+  // selects are rotations of one decode, which keeps adders off the path.
+  logic [3:0]            lookup_bank;
+  logic [TABLE_ROWS-1:0] row_here;
+  logic [TABLE_ROWS-1:0] row_previous;
+  logic [TABLE_ROWS-1:0] row_next;
+
+  assign lookup_bank  = {1'b0, lookup_bin[2:0]};
+  assign row_here     = TABLE_ROWS'(1) << lookup_bin[5:3];
+  assign row_previous = {row_here[0], row_here[TABLE_ROWS-1:1]};
+  assign row_next     = {row_here[TABLE_ROWS-2:0], row_here[TABLE_ROWS-1]};
+
   for (genvar b = 0; b < TABLE_BANKS; b++) begin : g_bank
-    logic [TABLE_ROWS-1:0][15:0] row_start;
+    logic                  use_previous;
+    logic                  use_next;
+    logic [TABLE_ROWS-1:0] row_select;
 
-    for (genvar r = 0; r < TABLE_ROWS; r++) begin : g_row
-      assign row_start[r] = entry_start[r * TABLE_BANKS + b];
+    // Bins t - 2 and t - 1 fall in the previous row when t's bank is 0 or
+    // 1, and bins t + 1 to t + 3 in the next row when it is 5 to 7.
+    assign use_previous = 4'(b) >= lookup_bank + 4'd6;
+    assign use_next     = 4'(b) + 4'd5 <= lookup_bank;
+    assign row_select   = ({TABLE_ROWS{use_previous}} & row_previous)
+                        | ({TABLE_ROWS{use_next}} & row_next)
+                        | ({TABLE_ROWS{~use_previous & ~use_next}} & row_here);
+
+    always_comb begin
+      bank_start[b] = '0;
+      for (int r = 0; r < TABLE_ROWS; r++) begin
+        bank_start[b] = bank_start[b] | (entry_start[r * TABLE_BANKS + b] & {16{row_select[r]}});
+      end
     end
-
-    assign bank_start[b] = row_start[bank_row[b]];
   end
 
   // -------------------------------------------------------------------------

@@ -21,7 +21,6 @@ module btm_dispatch
   output logic                        lookup_ready,
   output logic                        lookup_full,
 
-  output logic [7:0][2:0]             bank_row,
   input  logic [7:0][15:0]            bank_start,
   input  logic [7:0]                  newest_bin,
   input  logic                        table_started,
@@ -63,33 +62,20 @@ module btm_dispatch
   // Window lookup
   // -------------------------------------------------------------------------
 
-  // Start k is the first sequence of bin t - 2 + k, held in table entry
-  // first_index + k of bank (first_index + k) mod 8. Each bank reads the
-  // row of the one entry that falls in it, and two banks hold no edge. A
-  // bin after the newest has no entry yet and starts at the current write
-  // sequence.
+  // Start k is the first sequence of bin t - 2 + k, and the beam writer
+  // returns its table entry from bank (t - 2 + k) mod 8. A bin after the
+  // newest has no entry yet and starts at the current write sequence.
   logic [7:0]                    lag;
   logic                          incomplete;
-  logic [5:0]                    first_index;
   logic [2:0]                    first_bank;
   logic [TABLE_BANKS-1:0][15:0]  rotate_1;
   logic [TABLE_BANKS-1:0][15:0]  rotate_2;
   logic [TABLE_BANKS-1:0][15:0]  rotate_4;
   logic [WINDOW_EDGES-1:0][15:0] start;
 
-  assign lag         = newest_bin - track_bin;
-  assign incomplete  = $signed(lag) <= 8'sd2;
-  assign first_index = track_bin[5:0] - 6'd2;
-  assign first_bank  = first_index[2:0];
-
-  for (genvar b = 0; b < TABLE_BANKS; b++) begin : g_bank
-    logic [2:0] edge_offset;
-    logic [5:0] index;
-
-    assign edge_offset = 3'(b) - first_bank;
-    assign index       = first_index + {3'd0, edge_offset};
-    assign bank_row[b] = index[5:3];
-  end
+  assign lag        = newest_bin - track_bin;
+  assign incomplete = $signed(lag) <= 8'sd2;
+  assign first_bank = track_bin[2:0] - 3'd2;
 
   // Rotation by the first bank, so that edge k comes from bank first_bank + k
   assign rotate_1 = first_bank[0] ? {bank_start[0], bank_start[7:1]} : bank_start;

@@ -82,7 +82,6 @@ module btm_top
   logic                        ring_wen;
   logic [9:0]                  ring_slot;
   logic [31:0]                 ring_word;
-  logic [7:0][2:0]             bank_row;
   logic [7:0][15:0]            bank_start;
   logic [7:0]                  newest_bin;
   logic [5:0]                  table_depth;
@@ -156,7 +155,7 @@ module btm_top
     .ring_wen      (ring_wen),
     .ring_slot     (ring_slot),
     .ring_word     (ring_word),
-    .bank_row      (bank_row),
+    .lookup_bin    (track_bin[5:0]),
     .bank_start    (bank_start),
     .newest_bin    (newest_bin),
     .table_depth   (table_depth),
@@ -212,7 +211,6 @@ module btm_top
     .track_lost    (track_lost),
     .lookup_ready  (lookup_ready),
     .lookup_full   (lookup_full),
-    .bank_row      (bank_row),
     .bank_start    (bank_start),
     .newest_bin    (newest_bin),
     .table_started (table_started),
