@@ -13,7 +13,9 @@ The plan was reviewed against the statement of work before design work
 began, and again later by a second reading of the plan and the
 requirements. Each finding below gives the failing case, its severity, the
 fix taken into the specification and the testbench run or flow run that
-covers it. Runs are the testbench's ``+test`` names and the flow's stages.
+covers it. Row T1 records a change to the top's RTL after the freeze, with
+the failing case that led to it. Runs are the testbench's ``+test`` names
+and the flow's stages.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +139,19 @@ covers it. Runs are the testbench's ``+test`` names and the flow's stages.
        ``reg_clk`` flops at the request, and the core reads only those.
      - ``resets`` (register reset during a write with changing buses):
        pass
+   * - T1
+     - The window lookup read its six starts through six 64:1
+       multiplexers of the bin table, whose select lines served all
+       1,024 entry bits. Up to 1,075 of the top's nets crossed the middle
+       of the spine, and detailed routing of the top stopped with 331
+       violations, half of them among these multiplexers.
+     - serious
+     - The table is read in eight banks (entry mod 8), one 8:1 read a bank
+       in the beam writer, and the dispatch rotates the bank outputs by
+       the first bin's bank, in the same cycle and with the same results.
+       The synthesized top falls from 19,281 to 13,695 cells.
+     - every bench run on the RTL (``signoff --only bench``), with
+       ``windows`` for empty bins, the bin wrap and windows across bank
+       rows, and ``workload`` for 7.967 cycles a track and 51 cycles of
+       latency: pass; coverage and mutants: pass; the top is not yet
+       placed and routed again

@@ -203,7 +203,9 @@ The bin table holds, for each of the last 64 bins, the sequence number of
 the first beam word of that bin. An empty bin holds the sequence number of
 the next word written after it. The table also holds the newest bin
 ``NEWEST``, a started flag and a depth ``DEPTH`` (the number of bins known,
-1 to 60).
+1 to 60). Bin ``c`` is held in entry ``c mod 64``, and the 64 entries form
+eight banks of eight rows, with entry ``i`` in bank ``i mod 8`` at row
+``i / 8``.
 
 For each accepted beam word of bin ``b``:
 
@@ -246,6 +248,25 @@ The window is lost when the table is not started, when ``L + 2`` is at
 least ``DEPTH`` (its oldest bin is not among the bins known), or when
 ``(WSEQ - S) mod 65536 + 48`` is at least 1,024 (the ring may already have
 overwritten it, or will during the fetch).
+
+The six starts of bins ``t - 2`` to ``t + 3`` are read in the cycle that
+loads the lookup register, so the read adds no cycle to the latency of
+section 5. Their entries are consecutive and fall in six different banks,
+and each bank makes one 8:1 read. A bank reads the row of ``t``, except
+that bins ``t - 2`` and ``t - 1`` lie in the previous row when ``t mod 8``
+is 0 or 1, and bins ``t + 1`` to ``t + 3`` lie in the next row when
+``t mod 8`` is 5 to 7 (rows wrap mod 8). The dispatch then rotates the
+eight bank outputs by ``(t - 2) mod 8``, so that start ``k`` (0 to 5) is
+the output of bank ``(t - 2 + k) mod 8``. The two banks that hold no start
+are not used, and ``WSEQ`` replaces the start of every bin after
+``NEWEST``.
+
+The bank reads are made in the beam writer, beside the entries, from the
+low six bits of ``t``, and only the eight 16-bit bank outputs pass to the
+dispatch. The select lines of each read then serve the 128 bits of one bank
+rather than the whole table, and every cell that reads an entry belongs to
+the beam writer's instance (``u_beam_writer``), so the floorplan can place
+the table and its reads as one group.
 
 4.4 Lost tracking while a track waits
 -------------------------------------
@@ -539,10 +560,35 @@ from it (section 9).
 11. RTL freeze
 ==============
 
-The RTL is frozen at commit 7d11a37, the carry-save pair pipe. Later
-commits change the testbench, the constraints and the flow, never
-``rtl/``. The following table gives the outlines and the utilization that
-they give, measured on the routed databases.
+The RTL was first frozen at commit 7d11a37, the carry-save pair pipe. It
+was changed once after that, in the top's window lookup, and the freeze is
+now commit ``XXXXXXX``, which carries that change. Later commits change the
+testbench, the constraints and the flow, never ``rtl/``.
+
+The lookup read the six starts of section 4.3 through six 64:1
+multiplexers of the bin table, whose select lines served all 1,024 entry
+bits. They took about 11,400 of the top's placed cells, and 960 to 1,075
+of the top's nets crossed the middle of the spine, where detailed routing
+of the top stopped with 331 violations, half of them among these
+multiplexers. The banked read of section 4.3 gives the same starts, bit for
+bit, in the same cycle, and the engine's RTL is unchanged. The following
+table gives the synthesized top before and after the change (sky130hd at
+ss, 1.60 V, 100 C).
+
+==================================  ==============  ==============
+Figure                              7d11a37         Banked read
+==================================  ==============  ==============
+Top's own cells                     19,281          13,695
+Top's own cell area (um2)           131,798         107,453
+Window lookup cells                 7,548           1,925
+Window lookup cell area (um2)       34,692          9,297
+==================================  ==============  ==============
+
+The lookup's figures are the cells that a synthesis with the table read
+removed no longer holds, counted in the dispatch and the beam writer.
+
+The following table gives the outlines and the utilization that
+they give, measured on the routed databases built from commit 7d11a37.
 
 ==================  ======================  =========================================
 Level               Outline (um)            Utilization

@@ -77,7 +77,7 @@ module btm_dispatch
   assign incomplete = $signed(lag) <= 8'sd2;
   assign first_bank = track_bin[2:0] - 3'd2;
 
-  // Rotation by the first bank, so that edge k comes from bank first_bank + k
+  // Rotation by the first bank, so that start k comes from bank first_bank + k
   assign rotate_1 = first_bank[0] ? {bank_start[0], bank_start[7:1]} : bank_start;
   assign rotate_2 = first_bank[1] ? {rotate_1[1:0], rotate_1[7:2]}   : rotate_1;
   assign rotate_4 = first_bank[2] ? {rotate_2[3:0], rotate_2[7:4]}   : rotate_2;

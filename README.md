@@ -24,7 +24,8 @@ and antennas fail with them. Slack, clock skew and slew fail by small
 margins on the bin table. The run records in `runs/` give the causes and
 fixes.
 
-The RTL is frozen at commit 7d11a37 (specification, section 11). The engine
+The RTL is frozen at commit XXXXXXX, which changed the top's window lookup
+after the first freeze at 7d11a37 (specification, section 11). The engine
 is 1,523.1 x 631.0 um, placed at 0.45 of its logic strip, and its routed
 cells fill 0.394 of the core that its macros leave free. The die is
 3,166.6 x 1,757.1 um (aspect 1.80), and the top's cells fill 0.172 of the
