@@ -20,7 +20,8 @@ module btm_beam_writer
   output logic [9:0]                  ring_slot,
   output logic [31:0]                 ring_word,
 
-  output logic [TABLE_BINS-1:0][15:0] table_start,
+  input  logic [5:0]                  lookup_bin,
+  output logic [7:0][15:0]            bank_start,
   output logic [7:0]                  newest_bin,
   output logic [5:0]                  table_depth,
   output logic                        table_started,
@@ -136,6 +137,11 @@ module btm_beam_writer
   // Bin table entries
   // -------------------------------------------------------------------------
 
+  localparam int TABLE_BANKS = 8;
+  localparam int TABLE_ROWS  = TABLE_BINS / TABLE_BANKS;
+
+  logic [TABLE_BINS-1:0][15:0] entry_start;
+
   // Every bin from the one after the newest up to the word's own bin gets
   // the word's sequence, so skipped bins read as empty.
   for (genvar i = 0; i < TABLE_BINS; i++) begin : g_entry
@@ -158,7 +164,46 @@ module btm_beam_writer
       entry_q <= write_seq_q;
     end
 
-    assign table_start[i] = entry_q;
+    assign entry_start[i] = entry_q;
+  end
+
+  // -------------------------------------------------------------------------
+  // Bank reads
+  // -------------------------------------------------------------------------
+
+  // Entry i lies in bank i mod 8, row i / 8. The lookup of bin t reads the
+  // entries of t - 2 to t + 3 (mod 64), one in each of six banks, and each
+  // lies in the row of t, the previous row or the next. The three row
+  // selects are rotations of one decode, which keeps adders off the path.
+  logic [3:0]            lookup_bank;
+  logic [TABLE_ROWS-1:0] row_here;
+  logic [TABLE_ROWS-1:0] row_previous;
+  logic [TABLE_ROWS-1:0] row_next;
+
+  assign lookup_bank  = {1'b0, lookup_bin[2:0]};
+  assign row_here     = TABLE_ROWS'(1) << lookup_bin[5:3];
+  assign row_previous = {row_here[0], row_here[TABLE_ROWS-1:1]};
+  assign row_next     = {row_here[TABLE_ROWS-2:0], row_here[TABLE_ROWS-1]};
+
+  for (genvar b = 0; b < TABLE_BANKS; b++) begin : g_bank
+    logic                  use_previous;
+    logic                  use_next;
+    logic [TABLE_ROWS-1:0] row_select;
+
+    // Bins t - 2 and t - 1 fall in the previous row when t's bank is 0 or
+    // 1, and bins t + 1 to t + 3 in the next row when it is 5 to 7.
+    assign use_previous = 4'(b) >= lookup_bank + 4'd6;
+    assign use_next     = 4'(b) + 4'd5 <= lookup_bank;
+    assign row_select   = ({TABLE_ROWS{use_previous}} & row_previous)
+                        | ({TABLE_ROWS{use_next}} & row_next)
+                        | ({TABLE_ROWS{~use_previous & ~use_next}} & row_here);
+
+    always_comb begin
+      bank_start[b] = '0;
+      for (int r = 0; r < TABLE_ROWS; r++) begin
+        bank_start[b] = bank_start[b] | (entry_start[r * TABLE_BANKS + b] & {16{row_select[r]}});
+      end
+    end
   end
 
   // -------------------------------------------------------------------------
