@@ -562,7 +562,7 @@ from it (section 9).
 
 The RTL was first frozen at commit 7d11a37, the carry-save pair pipe. It
 was changed once after that, in the top's window lookup, and the freeze is
-now commit ``XXXXXXX``, which carries that change. Later commits change the
+now commit ``ce0e289``, which carries that change. Later commits change the
 testbench, the constraints and the flow, never ``rtl/``.
 
 The lookup read the six starts of section 4.3 through six 64:1

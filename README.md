@@ -24,7 +24,7 @@ and antennas fail with them. Slack, clock skew and slew fail by small
 margins on the bin table. The run records in `runs/` give the causes and
 fixes.
 
-The RTL is frozen at commit XXXXXXX, which changed the top's window lookup
+The RTL is frozen at commit ce0e289, which changed the top's window lookup
 after the first freeze at 7d11a37 (specification, section 11). The engine
 is 1,523.1 x 631.0 um, placed at 0.45 of its logic strip, and its routed
 cells fill 0.394 of the core that its macros leave free. The die is
