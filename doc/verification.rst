@@ -68,10 +68,12 @@ Run                             What it exercises
                                 always ready; gives ``cycles_per_track``,
                                 ``idle_latency_cycles`` and ``pair_pipes``
 ``backpressure``                beam at one word a cycle, ``match_ready`` low for 50
-                                to 300 cycles at a time
+                                to 300 cycles at a time, about half the records
+                                above ``THRESHOLD``
 ``windows``                     window edges, bin wrap, gap, empty bins, steps of 63
                                 and 64, parallel pairs, ties, thresholds, weights,
-                                distance products just below a multiple of 2^20
+                                distance products just below a multiple of 2^20,
+                                a distance with bit 12 set
 ``stall_alias``                 a track held at the port while the beam advances
                                 256 bins (record lost)
 ``long_wait``                   tracks waiting while more than 65,536 writes pass
@@ -92,6 +94,53 @@ its checks and the design's assertions are off, because gate-level runs
 start every flop and every testbench variable from random values or from
 all ones. The ``bist`` run writes 1,024 beam words before its traffic, so
 that the ring is full when BIST starts.
+
+The ``windows`` run sets ``W_D`` to 19, whose radix-4 Booth digits are -1,
++1 and +1, so that each digit row of the pair pipe's score product carries
+a partial product. Its last tracks see two parallel pairs at plane distances
+4,200 and 3,000, and the second wins only if bit 12 of 4,200 (2^16 in the
+third row) is counted. In ``backpressure`` the records of code 3 wait in
+the engines' result queues while ``match_ready`` is low, so a stored entry
+delivers bit 0 of the code, which a record of code 0 or 2 leaves at 0.
+
+3.1 Mutants that no run can catch
+---------------------------------
+
+Two mutants of the sign-off draw change no output for any input, and the
+following table gives them. The sign-off check reports them as survivors,
+because its own proof did not finish within its time limit.
+
+======  ================================================  ===================
+Level   Mutant                                            Reason
+======  ================================================  ===================
+engine  ``u_fetch.latched_index[0]`` bit 0 stuck at 0     ties with one pipe
+        (``btm_cand_fetch.sv``, line 218)
+top     ``u_engine3.u_mbist.op_read`` stuck at 1 in the   idle BIST reads
+        port 0 select (``btm_mbist.sv``, line 216)
+======  ================================================  ===================
+
+The candidate index travels beside the read data only to order equal scores
+in the best-select unit, where it sits below the score in each key, and it
+is not part of the record. With ``PAIR_PIPES`` at 1 the fetch reads one slot
+a cycle in index order, so the unit compares two entrants at most: the
+running best of the track (entrant 0) and the new candidate. The mutant
+clears bit 0 of the index of a candidate read from the even macro, which
+turns an odd index ``i`` into ``i - 1`` and leaves every other index as it
+is. The new candidate's index therefore stays at or above the index that the
+running best holds, with or without the mutant. Equal keys go to entrant 0,
+as lower keys do, so every comparison has the same winner, and the slot,
+score and code of every record are unchanged. With two pipes the two
+candidates of one cycle are compared with each other, and the mutant would
+give a tie to the younger one, so this holds only for ``PAIR_PIPES`` at 1.
+
+In BIST the top mutant selects port 0 of both macros of ``u_engine3`` in
+every cycle. In a cycle with neither a March read nor a March write,
+``web0`` is high, so the extra access is a read, and no memory word changes.
+Port 0 data reach ``bist_fail`` only through the compare, which is enabled
+two edges after a March read. At that edge the capture flops hold the data
+of that read, whatever the macro reads in the cycle after it. No fail bit,
+``bist_done`` or other output changes. Outside BIST the select is the
+unmutated one.
 
 The macro model in ``tb/`` takes ``+ram_fault=MASK``. Every macro whose bit
 ``2e + m`` is set in the mask (engine ``e``, macro ``m``, 0 even and 1 odd)
@@ -296,7 +345,8 @@ Check                  Figure                                                  R
 =====================  ======================================================  ======
 scan shift, engine     5 chains, 1,712 flops, 18 items                         pass
 scan shift, top        4 own chains of 831, 833, 831 (``core_clk``) and 82     pass
-                       (``reg_clk``), 20 engine chains of 342 to 343, 99 items
+                       (``reg_clk``), 20 engine chains of 342 to 343,
+                       99 items
 reset X                17 controls known for 400 cycles after reset            pass
 BIST on netlists       5,137 cycles to ``bist_done`` (``BIST_CYCLES`` 5,128),  pass
                        macro 5 alone fails with its fault

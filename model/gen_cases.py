@@ -522,7 +522,10 @@ def build_backpressure(pair_pipes):
     run = Run("backpressure", 23, pair_pipes)
     run.write("WEIGHTS", 0x0301)
     run.write("SCORE_SHIFT", 2)
-    run.write("THRESHOLD", 0x600)
+
+    # About half the best scores lie above 40, so records of code 0 and
+    # code 3 both wait in the queues while match_ready is low.
+    run.write("THRESHOLD", 40)
     rng = run.rng
 
     # match_ready low for 50 to 300 cycles at a time
@@ -565,8 +568,10 @@ def build_backpressure(pair_pipes):
 def build_windows(pair_pipes):
     run = Run("windows", 31, pair_pipes)
     run.write("DZ", 0x0C0)
-    run.write("WEIGHTS", 0x0503)
-    run.write("THRESHOLD", 600)
+    # W_D = 19 gives the Booth digits -1, +1 and +1 to the distance weight,
+    # so that every digit row of the score product carries a partial product.
+    run.write("WEIGHTS", 0x0513)
+    run.write("THRESHOLD", 3800)
     run.write("SCORE_SHIFT", 2)
     run.write("N_FLOOR", 40)
     run.write("GAP_LIMIT", 512)
@@ -678,9 +683,9 @@ def build_windows(pair_pipes):
         run.fill(b, count)
     run.put(120)
     run.idle(6)
-    # d 40 and dt 16 give 3 * 40 + 5 * 16 = 200
+    # d 40 and dt 16 give 19 * 40 + 5 * 16 = 840
     run.offer(track=wide, note="40 candidates, best beyond the scan",
-              check=code_is(model.CODE_MATCH, 1, 0, score=50, slot=wide_slot))
+              check=code_is(model.CODE_MATCH, 1, 0, score=210, slot=wide_slot))
     run.offer(112, note="exactly 32", check=code_is(model.CODE_MATCH, 0, 0))
     run.offer(117, note="33, truncated", check=code_is(model.CODE_MATCH, 1, 0))
     settle(3)
@@ -712,11 +717,11 @@ def build_windows(pair_pipes):
     run.put(145)
     run.idle(6)
     run.offer(track=parallel, note="parallel pair",
-              check=code_is(model.CODE_MATCH, score=36, slot=parallel_slot))
+              check=code_is(model.CODE_MATCH, score=228, slot=parallel_slot))
     run.offer(track=near, note="one LSB of slope",
-              check=code_is(model.CODE_MATCH, score=114, slot=near_slot))
-    run.offer(track=floor_table, note="n at N_FLOOR", check=code_is(model.CODE_MATCH, score=70))
-    run.offer(track=floor_plane, note="n below N_FLOOR", check=code_is(model.CODE_MATCH, score=75))
+              check=code_is(model.CODE_MATCH, score=722, slot=near_slot))
+    run.offer(track=floor_table, note="n at N_FLOOR", check=code_is(model.CODE_MATCH, score=446))
+    run.offer(track=floor_plane, note="n below N_FLOOR", check=code_is(model.CODE_MATCH, score=475))
     settle(4)
 
     # Saturated record scores, and a large score against a small one
@@ -735,7 +740,7 @@ def build_windows(pair_pipes):
     run.offer(track=saturated, note="both saturate, lower full score wins",
               check=code_is(model.CODE_ABOVE, score=1023, slot=saturated_slot))
     run.offer(track=mixed, note="large and small score",
-              check=code_is(model.CODE_MATCH, score=15, slot=mixed_slot))
+              check=code_is(model.CODE_MATCH, score=95, slot=mixed_slot))
     settle(2)
 
     # Equal scores: the older candidate wins
@@ -760,18 +765,18 @@ def build_windows(pair_pipes):
               check=code_is(model.CODE_MATCH, slot=mirror_slot))
     settle(2)
 
-    # Threshold edges: 600 matches, 601 is above
+    # Threshold edges: 3800 matches, 3801 is above
     at_threshold = base_track(182, x_e=-200, y_e=0, tx=0, ty=0)
     run.put(182, craft(at_threshold, 200, 0, 0, 0))
     run.put(185)
-    above = base_track(188, x_e=-197, y_e=0, tx=0, ty=0)
-    run.put(188, craft(above, 197, 0, 0, 0, fine_step=2))
+    above = base_track(188, x_e=-199, y_e=0, tx=0, ty=0)
+    run.put(188, craft(above, 199, 0, 0, 0, fine_step=4))
     run.put(192)
     run.idle(6)
     run.offer(track=at_threshold, note="score equal to THRESHOLD",
-              check=code_is(model.CODE_MATCH, score=150))
+              check=code_is(model.CODE_MATCH, score=950))
     run.offer(track=above, note="score one above THRESHOLD",
-              check=code_is(model.CODE_ABOVE, score=150))
+              check=code_is(model.CODE_ABOVE, score=950))
     for _ in range(4):
         run.offer(rng.randint(180, 189), shape="random", note="random geometry", check=one_record)
     settle(6)
@@ -866,9 +871,9 @@ def build_windows(pair_pipes):
 
     # tx_d, ty_d, dx, dy, dtx, dty, record score (d 127, 61, 79)
     product_pairs = (
-        (-145, -276,  120,  -52,  385,  516,  95),
-        ( 287,   -4,  -12,   72, -543,  228,  45),
-        (   4,    0,  -48,   64,   92,   48,  59),
+        (-145, -276,  120,  -52,  385,  516, 603),
+        ( 287,   -4,  -12,   72, -543,  228, 289),
+        (   4,    0,  -48,   64,   92,   48, 375),
     )
     product_tracks = []
     for b, (tx, ty, dx, dy, dtx, dty, score) in zip(range(450, 468, 6), product_pairs):
@@ -887,6 +892,21 @@ def build_windows(pair_pipes):
             run.offer(track=track, note="product near a multiple of 2^20", spacing=1,
                       check=code_is(model.CODE_MATCH, 0, 0, score=score, slot=slot))
         settle(timing.ENGINES)
+
+    # Distance with bit 12 set
+    # The plane distances 4200 and 3000 score 79,800 and 57,000, so the
+    # second word wins. Bit 12 of 4200 weighs 2^16 in the third Booth digit
+    # row of W_D * d, and a score that lost it would make the first word win.
+    distant = base_track(472, x_e=-2000, y_e=-2000, tx=0, ty=0)
+    run.put(472, craft(distant, 2800, 2800, 0, 0))
+    distant_slot = next_slot()
+    run.put(472, craft(distant, 2400, 1200, 0, 0))
+    run.put(475)
+    run.idle(6)
+    for _ in range(timing.ENGINES):
+        run.offer(track=distant, note="distance with bit 12 set", spacing=1,
+                  check=code_is(model.CODE_ABOVE, 0, 0, score=1023, slot=distant_slot))
+    settle(timing.ENGINES)
     return run
 
 # ---------------------------------------------------------------------------
