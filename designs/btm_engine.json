@@ -55,7 +55,7 @@
       "+test=regs",
       "+test=bist",
       "+test=resets",
-      "+test=resets +seed=2",
+      "+test=resets +seed=2 +verilator+rand+reset+2",
       "+test=regs +seed=3",
       "+test=bist_fault +ram_fault=96",
       "+test=bist_fault +ram_fault=69"

@@ -83,16 +83,16 @@ Run                             What it exercises
                                 after it; gives ``bist_cycles``
 ``bist_fault`` (two masks)      BIST behind a lone track in flight, then two runs in
                                 a row with macro faults injected
-``resets``, ``resets +seed=2``  each reset alone and together at minimum length, in
-                                every cycle of a register access, first access after
-                                each reset
+``resets`` (two seeds)          each reset alone and together at minimum length, at
+                                power-up, in traffic and in every cycle of a register
+                                access, first access after each reset (section 3.1)
 ==============================  =====================================================
 
-The testbench judges nothing until both resets have been held for their
-minimum length (4 cycles of each clock) with the clocks running. Until then
-its checks and the design's assertions are off, because gate-level runs
-start every flop and every testbench variable from random values or from
-all ones. The ``bist`` run writes 1,024 beam words before its traffic, so
+The testbench judges neither side of the register port until the reset of
+that side has been held for its minimum length (4 cycles of its clock) with
+the clocks running. Until then its checks of that side and the design's
+assertions are off, because gate-level runs start every flop and every
+testbench variable from random values or from all ones. The ``bist`` run writes 1,024 beam words before its traffic, so
 that the ring is full when BIST starts.
 
 The ``windows`` run sets ``W_D`` to 19, whose radix-4 Booth digits are -1,
@@ -103,7 +103,70 @@ third row) is counted. In ``backpressure`` the records of code 3 wait in
 the engines' result queues while ``match_ready`` is low, so a stored entry
 delivers bit 0 of the code, which a record of code 0 or 2 leaves at 0.
 
-3.1 Mutants that no run can catch
+3.1 Reset cases
+---------------
+
+The reset rules of the specification (section 8.3) and the outcomes of the
+interface document where a reset meets a register access (section 5) are
+tested in the runs of the following table. The two ``resets`` runs are
+``+test=resets`` and ``+test=resets +seed=2 +verilator+rand+reset+2``. The
+first starts every flop, memory word and testbench variable at 0. The second
+starts them at random values, and its ``reg_clk`` has another phase against
+``core_clk``. The gate-level runs of sign-off repeat every run on the
+netlists from three random starts and from all ones.
+
+==============================  ================  ===============================================
+Case                            Run               Stimulus and check
+==============================  ================  ===============================================
+``core_rst_n`` alone, minimum   ``resets``        case file: resets at cycles 900 and 3,300 (the
+length, in traffic                                second with ``match_ready`` low) among 250
+                                                  tracks, records of tracks in flight may be
+                                                  missing; own traffic: after the last track of
+                                                  an epoch is accepted
+``reg_rst_n`` alone, minimum    ``resets``        case file: cycle 1,700; own traffic: 20 to 60
+length, in traffic                                cycles into an epoch; every record must come
+Both together, minimum length,  ``resets``        case file: cycle 2,500; own traffic, as for
+in traffic                                        the core reset
+First access after the core     ``resets``        a track driven in the last cycle of the reset
+reset: track                                      (case file and own traffic) must be accepted
+                                                  once, after ``down_ready`` rises
+First access after the core     ``resets``        a beam word in the first cycle after the
+reset: beam word                                  release, which may be written or dropped;
+                                                  every later slot is checked for one of the two
+First access after either       ``resets``        a read of ``WEIGHTS`` requested as the reset
+reset: register request                           ends, after the directed resets and in every
+                                                  step of the register and both-reset sweeps
+Power-up from a random start,   ``resets``        both resets from time 0, each released after
+each reset at its minimum                         exactly 4 edges of its clock, a track waiting
+length                                            through the core reset and a read requested as
+                                                  the register reset ends
+Resets from traffic states      ``resets``        six resets, the kinds in turn, with 4 to 10
+                                                  tracks at the port, in the engines and in the
+                                                  queues, ``match_ready`` high or low and a
+                                                  register access in flight, cut 0 to 40 core
+                                                  cycles after its request; tracks still at the
+                                                  port must get a lost record
+Core reset in each core cycle   ``resets``        from the request to 4 ``reg_clk`` cycles past
+of a register write and of a                      the fall of ``reg_ack``, one access a step,
+read                                              the register read back as the reset ends and
+                                                  again once the port is idle
+Register reset in each core     ``resets``        as above, the request dropped at the reset;
+cycle of a write and of a read                    a write that the core saw may land
+Both resets in each core cycle  ``resets``        as above; the register must hold its reset
+of a write and of a read                          value
+Register reset in each          ``resets``        9 steps, request held until the reset and the
+``reg_clk`` cycle of a write,                     inputs changed under it; the register must
+inputs changing                                   hold the old or the captured value
+Core reset with the request's   ``regs``          the write must use the copies taken in the
+inputs changed after its                          first cycle of the request
+first cycle
+Register reset keeps, core      ``regs``          every configuration register read back after
+reset clears the registers                        each reset
+Core reset during BIST          ``bist_fault``    a run cut by a core reset once it has started,
+                                                  with ``bist_run`` low; no new run may follow
+==============================  ================  ===============================================
+
+3.2 Mutants that no run can catch
 ---------------------------------
 
 Two mutants of the sign-off draw change no output for any input, and the

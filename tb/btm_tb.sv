@@ -137,6 +137,8 @@ module btm_tb;
   real        deadline_ns;
   int         core_edge;
   int         error_count;
+  bit         core_armed;
+  bit         reg_armed;
   bit         checks_armed;
 
   task automatic read_options();
@@ -632,7 +634,7 @@ module btm_tb;
       bist_run_low_cycles++;
     end
 
-    if (checks_armed) begin
+    if (core_armed) begin
       check_core_ports();
     end
 
@@ -699,12 +701,20 @@ module btm_tb;
   // A core reset drops every record in flight and the configuration
   bit own_beam;
   int own_seq;
+  bit own_seq_unsure;
+  bit first_beam_word;
+  bit open_tracks_lost;
 
   always @(negedge core_rst_n) begin
     clear_held_tracks();
     reset_shadow();
-    own_beam = 1'b0;
-    own_seq  = 0;
+    if (open_tracks_lost) begin
+      expect_lost_if_open();
+    end
+    own_beam        = 1'b0;
+    own_seq         = 0;
+    own_seq_unsure  = 1'b0;
+    first_beam_word = 1'b0;
     #(0.1);
     if (checks_armed && (down_ready !== 1'b0 || reg_ack !== 1'b0)) begin
       fail($sformatf("core reset asserted but down_ready %b reg_ack %b", down_ready, reg_ack));
@@ -712,7 +722,7 @@ module btm_tb;
   end
 
   always @(posedge down_ready) begin
-    if (checks_armed && core_rst_n === 1'b0) begin
+    if (core_armed && core_rst_n === 1'b0) begin
       fail("down_ready rose during the core reset");
     end
   end
@@ -767,7 +777,7 @@ module btm_tb;
     core_reset_mark = 1'b0;
     reg_reset_mark  = 1'b0;
 
-    if (checks_armed) begin
+    if (reg_armed) begin
       check_reg_port(reset_hit);
     end
     if (reset_hit) begin
@@ -894,6 +904,11 @@ module btm_tb;
       end
     end else if (own_beam) begin
       own_beam_word();
+    end else if (first_beam_word) begin
+      beam_valid      = 1'b1;
+      beam_data       = {8'(own_bin), 9'(FILLER_X), 9'sd0, 5'(OWN_TX), 5'(OWN_TY), 4'd0};
+      first_beam_word = 1'b0;
+      own_seq_unsure  = 1'b1;
     end else if (burst_left > 0) begin
       beam_valid = 1'b1;
       beam_data  = {8'((BIST_DROPPED - burst_left) / 2), 9'sd0, 9'sd0, 5'(OWN_TX), 5'(OWN_TY), 4'(burst_left)};
@@ -1058,8 +1073,17 @@ module btm_tb;
     while (own_bin < match_bin + 5) begin
       @(posedge core_clk);
     end
-    push_track(own_track_word(id, match_bin, match_x, match_y, match_fine), flags,
-               {id, 10'(match_seq), 10'd0, 1'b0, 1'b0, CODE_MATCH}, 32'd0);
+
+    // A beam word in the first cycle after a core reset may have been
+    // written or dropped, which moves every later slot by one or not.
+    if (own_seq_unsure) begin
+      push_track(own_track_word(id, match_bin, match_x, match_y, match_fine), flags | 8'd1,
+                 {id, 10'(match_seq), 10'd0, 1'b0, 1'b0, CODE_MATCH},
+                 {id, 10'(match_seq + 1), 10'd0, 1'b0, 1'b0, CODE_MATCH});
+    end else begin
+      push_track(own_track_word(id, match_bin, match_x, match_y, match_fine), flags,
+                 {id, 10'(match_seq), 10'd0, 1'b0, 1'b0, CODE_MATCH}, 32'd0);
+    end
   endtask
 
   task automatic own_tracks(int count, logic [7:0] flags);
@@ -1706,8 +1730,8 @@ module btm_tb;
   // Directed resets
   // =========================================================================
 
-  // The first-cycle track is driven in the last cycle of the reset, so
-  // the first edge after the release already samples it.
+  // The first-cycle track and beam word are driven in the last cycle of
+  // the reset, so the first edge after the release already samples them.
   task automatic core_reset_with_first_accesses(bit with_register_reset);
     logic [31:0] value;
     bit          acknowledged;
@@ -1721,6 +1745,7 @@ module btm_tb;
     end
     #((CORE_RESET_CYCLES - 1) * core_period_ns);
     push_lost_track(own_bin);
+    first_beam_word = 1'b1;
     #(core_period_ns);
     core_rst_n = 1'b1;
 
@@ -1878,6 +1903,16 @@ module btm_tb;
       check_config($sformatf("register reset %0d cycles into a write", step));
     end
 
+    // Each reset kind in each core cycle of a read and of a write
+    sweep_access_resets(8'd1, 1'b0);
+    for (int kind = 2; kind <= 3; kind++) begin
+      sweep_access_resets(8'(kind), 1'b1);
+      sweep_access_resets(8'(kind), 1'b0);
+    end
+
+    // Resets from states that traffic leaves
+    reset_from_traffic_states(6);
+
     // Traffic once more
     write_defaults();
     own_beam_start();
@@ -1885,6 +1920,270 @@ module btm_tb;
     wait_for_records();
     own_beam = 1'b0;
     repeat (20) @(posedge core_clk);
+    check_all_records();
+  endtask
+
+  // =========================================================================
+  // Resets that cut a register access
+  // =========================================================================
+
+  bit access_abandoned;
+
+  function automatic string access_name(bit write);
+    if (write) begin
+      return "write";
+    end
+    return "read";
+  endfunction
+
+  function automatic string reset_name(logic [7:0] kind);
+    case (kind)
+      8'd1    : return "core reset";
+      8'd2    : return "register reset";
+      default : return "both resets";
+    endcase
+  endfunction
+
+  // A reset of the given kind (1 core, 2 register, 3 both) asserts a number
+  // of core cycles after a request to WEIGHTS. A register reset also drops
+  // the request, because the requester's own logic is reset with the port.
+  task automatic access_under_reset(logic [7:0] kind, bit write, logic [31:0] intended, int step,
+                                    output bit acknowledged, output logic [31:0] read_data,
+                                    output bit acked_before);
+    real reset_ns;
+    int  waited;
+
+    acknowledged = 1'b0;
+    read_data    = '0;
+    reset_ns     = 0.0;
+    while (reg_ack !== 1'b0) begin
+      @(negedge reg_clk);
+    end
+    @(posedge reg_clk);
+    #(REG_DRIVE_NS);
+    access_abandoned = 1'b0;
+    reg_write        = write;
+    reg_addr         = register_address(REG_WEIGHTS);
+    reg_wdata        = intended;
+    reg_req          = 1'b1;
+
+    fork
+      begin
+        waited = 0;
+        while (!acknowledged && !access_abandoned && waited < REG_TIMEOUT) begin
+          @(negedge reg_clk);
+          waited++;
+          if (reg_ack === 1'b1 && !access_abandoned) begin
+            acknowledged = 1'b1;
+            read_data    = reg_rdata;
+          end
+        end
+        if (!acknowledged && !access_abandoned) begin
+          fail($sformatf("no reg_ack within %0d reg_clk cycles under a %s %0d cycles in", REG_TIMEOUT,
+                         reset_name(kind), step));
+        end
+        if (acknowledged) begin
+          @(posedge reg_clk);
+          #(REG_DRIVE_NS);
+        end
+        if (!access_abandoned) begin
+          reg_req = 1'b0;
+        end
+        reg_write = 1'($urandom);
+        reg_addr  = 16'($urandom);
+        reg_wdata = $urandom;
+
+        // A core reset holds reg_ack low, so the port must see the request
+        // low at an edge before the next one starts.
+        @(posedge reg_clk);
+      end
+      begin
+        repeat (step + 1) @(posedge core_clk);
+        #(reset_skew_ns);
+        reset_ns = $realtime;
+        if (kind != 8'd1) begin
+          access_abandoned = reg_req === 1'b1;
+          reg_req          = 1'b0;
+        end
+        case (kind)
+          8'd1 : pulse_core_reset();
+          8'd2 : pulse_reg_reset();
+          default : begin
+            fork
+              pulse_core_reset();
+              pulse_reg_reset();
+            join
+          end
+        endcase
+      end
+    join
+    acked_before = first_ack_ns >= 0.0 && first_ack_ns < reset_ns;
+  endtask
+
+  // WEIGHTS held the value previous before the access. A read comes back
+  // with it unless a core reset made the port repeat the access. A write
+  // lands when a core reset arrives before its acknowledge, may land when a
+  // register reset cuts it, and is lost to both resets. The register is
+  // then read as the reset ends and once more.
+  task automatic check_access_outcome(logic [7:0] kind, bit write, logic [31:0] previous,
+                                      logic [31:0] intended, bit acknowledged,
+                                      logic [31:0] read_data, bit acked_before, string what);
+    logic [31:0] expected;
+    logic [31:0] value;
+    bit          read_acknowledged;
+    bit          either;
+
+    if (kind == 8'd1 && !acknowledged) begin
+      fail($sformatf("%s: the access was never acknowledged", what));
+    end
+    if (!write && acknowledged) begin
+      expected = (kind == 8'd1 && !acked_before) ? register_reset(REG_WEIGHTS) : previous;
+      if (read_data !== expected) begin
+        fail($sformatf("%s: read data 0x%08h, expected 0x%08h", what, read_data, expected));
+      end
+    end
+
+    either = 1'b0;
+    case (kind)
+      8'd1    : expected = (write && !acked_before) ? intended : register_reset(REG_WEIGHTS);
+      8'd2    : begin
+        expected = (write && acked_before) ? intended : previous;
+        either   = write && !acked_before;
+      end
+      default : expected = register_reset(REG_WEIGHTS);
+    endcase
+
+    reg_access(1'b0, register_address(REG_WEIGHTS), 32'd0, 1'b0, value, read_acknowledged);
+    if (!read_acknowledged) begin
+      fail($sformatf("%s: no reg_ack for the read made as the reset ended", what));
+    end else if (value !== expected && !(either && value === intended)) begin
+      fail($sformatf("%s: WEIGHTS read 0x%08h, expected 0x%08h%s", what, value, expected,
+                     either ? $sformatf(" or 0x%08h", intended) : ""));
+    end
+
+    // Read again once the port is idle, which shows an access that
+    // landed after the first read
+    config_shadow[REG_WEIGHTS] = value;
+    check_register(register_address(REG_WEIGHTS), value, $sformatf("%s, read again", what));
+  endtask
+
+  // Each reset kind in each core cycle of a register access, from the
+  // request until the port is idle again
+  task automatic sweep_access_resets(logic [7:0] kind, bit write);
+    logic [31:0] previous;
+    logic [31:0] intended;
+    logic [31:0] read_data;
+    bit          acknowledged;
+    bit          acked_before;
+    int          span;
+    int          unacknowledged;
+
+    write_register(register_address(REG_WEIGHTS), 32'h0000_1E1E);
+    while (reg_ack !== 1'b0) begin
+      @(negedge reg_clk);
+    end
+    span           = int'((ack_fall_ns - request_ns + REG_RESET_CYCLES * REG_PERIOD_NS) / core_period_ns);
+    unacknowledged = 0;
+    for (int step = 0; step <= span; step++) begin
+      previous = 32'h0000_1E00 | 32'(step);
+      intended = 32'h0000_E100 | 32'(step);
+      write_register(register_address(REG_WEIGHTS), previous);
+      access_under_reset(kind, write, intended, step, acknowledged, read_data, acked_before);
+      if (!acked_before) begin
+        unacknowledged++;
+      end
+      check_access_outcome(kind, write, previous, intended, acknowledged, read_data, acked_before,
+                           $sformatf("%s %0d core cycles into a %s of 0x%08h", reset_name(kind), step,
+                                     access_name(write), intended));
+    end
+    check_config($sformatf("after a %s sweep over a %s", reset_name(kind), access_name(write)));
+    $display("%s sweep over a %s: %0d steps, %0d before the acknowledge", reset_name(kind),
+             access_name(write), span + 1, unacknowledged);
+  endtask
+
+  // Resets from states that traffic leaves: tracks at the port, in the
+  // pipeline, the engines and the queues, match_ready high or low, and a
+  // register access in flight. Tracks still at the port when a core reset
+  // asserts find an empty table after it.
+  task automatic reset_from_traffic_states(int count);
+    logic [7:0]  kind;
+    logic [31:0] previous;
+    logic [31:0] intended;
+    logic [31:0] read_data;
+    bit          write;
+    bit          acknowledged;
+    bit          acked_before;
+    int          step;
+
+    open_tracks_lost = 1'b1;
+    for (int k = 0; k < count; k++) begin
+      kind     = 8'(1 + (k + seed) % 3);
+      write    = 1'($urandom);
+      step     = $urandom_range(0, 40);
+      previous = 32'h0000_3C11 + 32'(k);
+      intended = 32'h0000_C322 + 32'(k);
+
+      write_register(register_address(REG_WEIGHTS), previous);
+      own_beam_start();
+      ready_level = 1'($urandom_range(0, 1));
+      own_tracks($urandom_range(4, 10), kind == 8'd2 ? 8'd0 : 8'd2);
+      repeat ($urandom_range(0, 40)) @(posedge core_clk);
+      ready_level = 1'($urandom_range(0, 1));
+      access_under_reset(kind, write, intended, step, acknowledged, read_data, acked_before);
+      check_access_outcome(kind, write, previous, intended, acknowledged, read_data, acked_before,
+                           $sformatf("%s in traffic, %0d core cycles into a %s of 0x%08h",
+                                     reset_name(kind), step, access_name(write), intended));
+      ready_level = 1'b1;
+      wait_for_records();
+      own_beam = 1'b0;
+      check_config($sformatf("after a %s in traffic", reset_name(kind)));
+    end
+    open_tracks_lost = 1'b0;
+    repeat (20) @(posedge core_clk);
+    check_all_records();
+  endtask
+
+  // =========================================================================
+  // Power-up at minimum reset length
+  // =========================================================================
+
+  // Each reset is released after exactly its minimum length, counted in
+  // edges of its clock from time 0, so the core leaves reset first. The
+  // checks of each side start as its own reset has lasted that long. A
+  // track waits at the port through the core reset, and a register read is
+  // requested as the register reset ends.
+  task automatic power_up_minimum();
+    logic [31:0] value;
+    bit          acknowledged;
+
+    start_own_traffic();
+    push_lost_track(0);
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+        core_armed = 1'b1;
+        $asserton(0, dut);
+        #(reset_skew_ns);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (REG_RESET_CYCLES) @(posedge reg_clk);
+        reg_armed = 1'b1;
+        #(REG_RESET_SKEW_NS);
+        reg_rst_n = 1'b1;
+      end
+    join
+    checks_armed = 1'b1;
+
+    reg_access(1'b0, register_address(REG_WEIGHTS), 32'd0, 1'b0, value, acknowledged);
+    if (!acknowledged) begin
+      fail("no reg_ack for the request made as the power-up register reset ended");
+    end else if (value !== register_reset(REG_WEIGHTS)) begin
+      fail($sformatf("request made as the power-up register reset ended: WEIGHTS read 0x%08h, expected 0x%08h",
+                     value, register_reset(REG_WEIGHTS)));
+    end
+    wait_for_records();
+    traffic_on = 1'b0;
     check_all_records();
   endtask
 
@@ -1909,6 +2208,8 @@ module btm_tb;
   function automatic void initialise_bench();
     error_count         = 0;
     core_edge           = 0;
+    core_armed          = 1'b0;
+    reg_armed           = 1'b0;
     checks_armed        = 1'b0;
     deadline_ns         = 0.0;
     cfg_count           = 0;
@@ -1954,6 +2255,10 @@ module btm_tb;
     burst_left          = 0;
     own_beam            = 1'b0;
     own_seq             = 0;
+    own_seq_unsure      = 1'b0;
+    first_beam_word     = 1'b0;
+    open_tracks_lost    = 1'b0;
+    access_abandoned    = 1'b0;
     own_bin             = 0;
     own_first_bin       = 0;
     own_half            = 1'b0;
@@ -2003,18 +2308,24 @@ module btm_tb;
     join_none
 
     // Both resets from the start, long enough for either clock
-    fork
-      repeat (CORE_RESET_CYCLES) @(posedge core_clk);
-      repeat (REG_RESET_CYCLES) @(posedge reg_clk);
-    join
-    checks_armed = 1'b1;
-    $asserton(0, dut);
-    repeat (2) @(posedge core_clk);
-    #(reset_skew_ns);
-    core_rst_n = 1'b1;
-    @(posedge reg_clk);
-    #(REG_RESET_SKEW_NS);
-    reg_rst_n = 1'b1;
+    if (test_name == "resets") begin
+      power_up_minimum();
+    end else begin
+      fork
+        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+        repeat (REG_RESET_CYCLES) @(posedge reg_clk);
+      join
+      core_armed   = 1'b1;
+      reg_armed    = 1'b1;
+      checks_armed = 1'b1;
+      $asserton(0, dut);
+      repeat (2) @(posedge core_clk);
+      #(reset_skew_ns);
+      core_rst_n = 1'b1;
+      @(posedge reg_clk);
+      #(REG_RESET_SKEW_NS);
+      reg_rst_n = 1'b1;
+    end
     repeat (10) @(posedge core_clk);
 
     $display("run %s: seed %0d, core_clk %0.3f ns, reg_clk %0.1f ns from %0.2f ns, %0d pair pipes",
