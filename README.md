@@ -48,7 +48,7 @@ and "top sign-off" the top's run in the top-level clock and route record.
 | Top's own cells | 30,000 planned, 45,000 at most in synthesis | 19,277 synthesized (18,283 without buffers and ties), 29,156 placed | top sign-off |
 | Macro area per engine | at least 569,000 um2 | 569,077 um2 | engine sign-off |
 | Coverage, lines and branches | 90% | 100%, 100% | engine sign-off, `coverage` (also in CI) |
-| Mutants caught | 85% and 70% (engine) | 90% (27/30), 85% (17/20) | engine sign-off, `mutants` |
+| Mutants caught | 85% and 70% (engine) | 96.7% (29/30), 85% (17/20) | engine sign-off, `mutants` |
 | Setup and hold, every mode and corner, engine | no negative slack | +1.255 ns setup (func, ss), +0.033 ns hold (ff) | engine sign-off |
 | Setup and hold, every mode and corner, top | no negative slack | -0.008 ns setup (func, ss), -0.114 ns hold (tt), both on bin-table paths | top sign-off |
 | Static IR drop per rail | 1.5% | engine 0.46% (8.3 mV), top 0.017% (0.30 mV, its own cells) | engine and top sign-off |
