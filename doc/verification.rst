@@ -68,10 +68,12 @@ Run                             What it exercises
                                 always ready; gives ``cycles_per_track``,
                                 ``idle_latency_cycles`` and ``pair_pipes``
 ``backpressure``                beam at one word a cycle, ``match_ready`` low for 50
-                                to 300 cycles at a time
+                                to 300 cycles at a time, about half the records
+                                above ``THRESHOLD``
 ``windows``                     window edges, bin wrap, gap, empty bins, steps of 63
                                 and 64, parallel pairs, ties, thresholds, weights,
-                                distance products just below a multiple of 2^20
+                                distance products just below a multiple of 2^20,
+                                a distance with bit 12 set
 ``stall_alias``                 a track held at the port while the beam advances
                                 256 bins (record lost)
 ``long_wait``                   tracks waiting while more than 65,536 writes pass
@@ -81,17 +83,127 @@ Run                             What it exercises
                                 after it; gives ``bist_cycles``
 ``bist_fault`` (two masks)      BIST behind a lone track in flight, then two runs in
                                 a row with macro faults injected
-``resets``, ``resets +seed=2``  each reset alone and together at minimum length, in
-                                every cycle of a register access, first access after
-                                each reset
+``resets`` (two seeds)          each reset alone and together at minimum length, at
+                                power-up, in traffic and in every cycle of a register
+                                access, first access after each reset (section 3.1)
 ==============================  =====================================================
 
-The testbench judges nothing until both resets have been held for their
-minimum length (4 cycles of each clock) with the clocks running. Until then
-its checks and the design's assertions are off, because gate-level runs
-start every flop and every testbench variable from random values or from
-all ones. The ``bist`` run writes 1,024 beam words before its traffic, so
+The testbench judges neither side of the register port until the reset of
+that side has been held for its minimum length (4 cycles of its clock) with
+the clocks running. Until then its checks of that side and the design's
+assertions are off, because gate-level runs start every flop and every
+testbench variable from random values or from all ones. The ``bist`` run writes 1,024 beam words before its traffic, so
 that the ring is full when BIST starts.
+
+The ``windows`` run sets ``W_D`` to 19, whose radix-4 Booth digits are -1,
++1 and +1, so that each digit row of the pair pipe's score product carries
+a partial product. Its last tracks see two parallel pairs at plane distances
+4,200 and 3,000, and the second wins only if bit 12 of 4,200 (2^16 in the
+third row) is counted. In ``backpressure`` the records of code 3 wait in
+the engines' result queues while ``match_ready`` is low, so a stored entry
+delivers bit 0 of the code, which a record of code 0 or 2 leaves at 0.
+
+3.1 Reset cases
+---------------
+
+The reset rules of the specification (section 8.3) and the outcomes of the
+interface document where a reset meets a register access (section 5) are
+tested in the runs of the following table. The two ``resets`` runs are
+``+test=resets`` and ``+test=resets +seed=2 +verilator+rand+reset+2``. The
+first starts every flop, memory word and testbench variable at 0. The second
+starts them at random values, and its ``reg_clk`` has another phase against
+``core_clk``. The gate-level runs of sign-off repeat every run on the
+netlists from three random starts and from all ones.
+
+==============================  ================  ===============================================
+Case                            Run               Stimulus and check
+==============================  ================  ===============================================
+``core_rst_n`` alone, minimum   ``resets``        case file: resets at cycles 900 and 3,300 (the
+length, in traffic                                second with ``match_ready`` low) among 250
+                                                  tracks, records of tracks in flight may be
+                                                  missing; own traffic: after the last track of
+                                                  an epoch is accepted
+``reg_rst_n`` alone, minimum    ``resets``        case file: cycle 1,700; own traffic: 20 to 60
+length, in traffic                                cycles into an epoch; every record must come
+Both together, minimum length,  ``resets``        case file: cycle 2,500; own traffic, as for
+in traffic                                        the core reset
+First access after the core     ``resets``        a track driven in the last cycle of the reset
+reset: track                                      (case file and own traffic) must be accepted
+                                                  once, after ``down_ready`` rises
+First access after the core     ``resets``        a beam word in the first cycle after the
+reset: beam word                                  release, which may be written or dropped;
+                                                  every later slot is checked for one of the two
+First access after either       ``resets``        a read of ``WEIGHTS`` requested as the reset
+reset: register request                           ends, after the directed resets and in every
+                                                  step of the register and both-reset sweeps
+Power-up from a random start,   ``resets``        both resets from time 0, each released after
+each reset at its minimum                         exactly 4 edges of its clock, a track waiting
+length                                            through the core reset and a read requested as
+                                                  the register reset ends
+Resets from traffic states      ``resets``        six resets, the kinds in turn, with 4 to 10
+                                                  tracks at the port, in the engines and in the
+                                                  queues, ``match_ready`` high or low and a
+                                                  register access in flight, cut 0 to 40 core
+                                                  cycles after its request; tracks still at the
+                                                  port must get a lost record
+Core reset in each core cycle   ``resets``        from the request to 4 ``reg_clk`` cycles past
+of a register write and of a                      the fall of ``reg_ack``, one access a step,
+read                                              the register read back as the reset ends and
+                                                  again once the port is idle
+Register reset in each core     ``resets``        as above, the request dropped at the reset;
+cycle of a write and of a read                    a write that the core saw may land
+Both resets in each core cycle  ``resets``        as above; the register must hold its reset
+of a write and of a read                          value
+Register reset in each          ``resets``        9 steps, request held until the reset and the
+``reg_clk`` cycle of a write,                     inputs changed under it; the register must
+inputs changing                                   hold the old or the captured value
+Core reset with the request's   ``regs``          the write must use the copies taken in the
+inputs changed after its                          first cycle of the request
+first cycle
+Register reset keeps, core      ``regs``          every configuration register read back after
+reset clears the registers                        each reset
+Core reset during BIST          ``bist_fault``    a run cut by a core reset once it has started,
+                                                  with ``bist_run`` low; no new run may follow
+==============================  ================  ===============================================
+
+3.2 Mutants that no run can catch
+---------------------------------
+
+Two mutants of the sign-off draw change no output for any input, and the
+following table gives them. The sign-off check reports them as survivors,
+because its own proof did not finish within its time limit.
+
+======  ================================================  ===================
+Level   Mutant                                            Reason
+======  ================================================  ===================
+engine  ``u_fetch.latched_index[0]`` bit 0 stuck at 0     ties with one pipe
+        (``btm_cand_fetch.sv``, line 218)
+top     ``u_engine3.u_mbist.op_read`` stuck at 1 in the   idle BIST reads
+        port 0 select (``btm_mbist.sv``, line 216)
+======  ================================================  ===================
+
+The candidate index travels beside the read data only to order equal scores
+in the best-select unit, where it sits below the score in each key, and it
+is not part of the record. With ``PAIR_PIPES`` at 1 the fetch reads one slot
+a cycle in index order, so the unit compares two entrants at most: the
+running best of the track (entrant 0) and the new candidate. The mutant
+clears bit 0 of the index of a candidate read from the even macro, which
+turns an odd index ``i`` into ``i - 1`` and leaves every other index as it
+is. The new candidate's index therefore stays at or above the index that the
+running best holds, with or without the mutant. Equal keys go to entrant 0,
+as lower keys do, so every comparison has the same winner, and the slot,
+score and code of every record are unchanged. With two pipes the two
+candidates of one cycle are compared with each other, and the mutant would
+give a tie to the younger one, so this holds only for ``PAIR_PIPES`` at 1.
+
+In BIST the top mutant selects port 0 of both macros of ``u_engine3`` in
+every cycle. In a cycle with neither a March read nor a March write,
+``web0`` is high, so the extra access is a read, and no memory word changes.
+Port 0 data reach ``bist_fail`` only through the compare, which is enabled
+two edges after a March read. At that edge the capture flops hold the data
+of that read, whatever the macro reads in the cycle after it. No fail bit,
+``bist_done`` or other output changes. Outside BIST the select is the
+unmutated one.
 
 The macro model in ``tb/`` takes ``+ram_fault=MASK``. Every macro whose bit
 ``2e + m`` is set in the mask (engine ``e``, macro ``m``, 0 even and 1 odd)
@@ -306,31 +418,31 @@ level's extracted parasitics at every corner (the runs of the engine
 routing and sign-off record and of the top-level clock and route record).
 The following table gives the results.
 
-==================  ======================================================  ======
-Check               Figure                                                  Result
-==================  ======================================================  ======
-scan shift, engine  5 chains, 1,712 flops, 18 items                         pass
-scan shift, top     4 own chains of 831, 833, 831 (``core_clk``) and 82     pass
-                    (``reg_clk``), 20 engine chains of 342 to 343,
-                    99 items
-reset X             17 controls known for 400 cycles after reset            pass
-BIST on netlists    5,137 cycles to ``bist_done`` (``BIST_CYCLES`` 5,128),  pass
-                    macro 5 alone fails with its fault
-memory paths        least slack 7.05 ns at addresses, 5.66 ns at write      pass
-                    data, 2.13 ns at read data (estimates)
-flat timing         setup WNS -0.006 ns (func, bist) at the slow corner     fail
-                    on two bin-table clock-gate enables, hold WNS -0.049
-                    ns (slow) and -0.084 ns (fast, 33 endpoints) on
-                    bin-table scan paths; engine port groups keep at
-                    least +0.786 ns of setup (scan inputs, func and
-                    bist) and +0.139 ns of hold (records, fast)
-clock trees         top ``core_clk`` insertion 6.54 ns mean and 1.88 ns     fail
-                    skew at the slow corner, engines 3.10 ns from their
-                    pins, engine flops 0.54 to 0.62 ns ahead of the top's
-                    mean (within 0.3), utilization 0.394
-floorplan, engine   1,055 items                                             pass
-floorplan, top      629 items                                               pass
-==================  ======================================================  ======
+=====================  ======================================================  ======
+Check                  Figure                                                  Result
+=====================  ======================================================  ======
+scan shift, engine     5 chains, 1,712 flops, 18 items                         pass
+scan shift, top        4 own chains of 831, 833, 831 (``core_clk``) and 82     pass
+                       (``reg_clk``), 20 engine chains of 342 to 343,
+                       99 items
+reset X                17 controls known for 400 cycles after reset            pass
+BIST on netlists       5,137 cycles to ``bist_done`` (``BIST_CYCLES`` 5,128),  pass
+                       macro 5 alone fails with its fault
+memory paths           least slack 7.05 ns at addresses, 5.66 ns at write      pass
+                       data, 2.13 ns at read data (estimates)
+flat timing            setup WNS -0.006 ns (func, bist) at the slow corner     fail
+                       on two bin-table clock-gate enables, hold WNS -0.049
+                       ns (slow) and -0.084 ns (fast, 33 endpoints) on
+                       bin-table scan paths; engine port groups keep at
+                       least +0.786 ns of setup (scan inputs, func and
+                       bist) and +0.139 ns of hold (records, fast)
+clock trees            top ``core_clk`` insertion 6.54 ns mean and 1.88 ns     fail
+                       skew at the slow corner, engines 3.10 ns from their
+                       pins, engine flops 0.54 to 0.62 ns ahead of the top's
+                       mean (within 0.3), utilization 0.394
+floorplan, engine      1,055 items                                             pass
+floorplan, top         629 items                                               pass
+=====================  ======================================================  ======
 
 The self-tests of ``memory_paths.py`` and ``check_floorplan.py`` were run on
 the engine, and those of ``clock_tree.py`` and ``flat_timing.py`` on the
