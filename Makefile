@@ -261,6 +261,7 @@ checks: $(ENGINE_FINAL) $(TOP_FINAL)
 	run python3 checks/scan_shift.py $(ENGINE_FINAL); \
 	run python3 checks/scan_shift.py $(TOP_FINAL) --engine $(ENGINE_FINAL); \
 	run python3 checks/reset_xprop.py; \
+	run python3 checks/bank_read.py; \
 	run python3 checks/bist_netlist.py $(TOP_FINAL) --engine $(ENGINE_FINAL); \
 	run python3 checks/memory_paths.py $(ENGINE_FINAL) $(call spefs,--spef,btm_engine); \
 	run python3 checks/flat_timing.py $(TOP_FINAL) --engine $(ENGINE_FINAL) \

@@ -122,6 +122,8 @@ Script               Arguments                          Tool
 ``scan_shift.py``    ``ENGINE``, or ``TOP --engine``    Icarus
                      ``ENGINE``
 ``reset_xprop.py``   none (the RTL of ``design.json``)  Icarus
+``bank_read.py``     none (the RTL of the beam writer   Icarus
+                     and the dispatch)
 ``bist_netlist.py``  ``TOP --engine ENGINE``            Icarus
 ``memory_paths.py``  ``ENGINE``, or ``TOP --engine``    OpenSTA
                      ``ENGINE``
@@ -254,6 +256,11 @@ Script                Fault                                  Caught by
 ``reset_xprop.py``    reset synchroniser without its         X on every control output
                       asynchronous reset
 ``reset_xprop.py``    core reset never asserted              X on the core outputs
+``bank_read.py``      next row of the bank read without its  starts at bins 61 to 63
+                      wrap                                   (mod 64)
+``bank_read.py``      previous row one bank short            starts of bin t - 2
+``bank_read.py``      dispatch rotation by two turned the    starts, lookup loads
+                      wrong way
 ``bist_netlist.py``   the faulted run judged as a clean one  pass bit, status, macro
 ``bist_netlist.py``   the clean run held to 1,000 cycles     cycle limit
 ``memory_paths.py``   a margin of 13 ns                      every pin group
@@ -339,3 +346,18 @@ measured against and is not caught. On the routed databases, antenna
 diodes on read-data nets and outputs that drive no net (the tree's dummy
 loads) are no longer counted against the read-path structure and the
 annotation.
+
+4.10 Banked table read
+----------------------
+
+``bank_read.py`` runs the beam writer and the dispatch alone and compares
+each of the six window starts with entry (t - 2 + k) mod 64 of the bin
+table, or with ``WSEQ`` for a bin after ``NEWEST`` (specification, section
+4.3). Random entries and a random ``WSEQ`` are loaded for every value of
+``NEWEST``, four times over, and every track bin is read at each, so all
+65,536 pairs of newest and track bin are covered. A run of beam traffic
+with table restarts, gap expiry and BIST clears then checks every lookup
+load against the starts of its own cycle, including loads in a cycle that
+enters a bin. The run needs every pair, at least 500 loads and at least 100
+loads in an entering cycle. On the RTL of commit ``ce0e289`` it makes
+6,182,829 comparisons, all equal, in about a minute.
