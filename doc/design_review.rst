@@ -14,8 +14,10 @@ began, and again later by a second reading of the plan and the
 requirements. Each finding below gives the failing case, its severity, the
 fix taken into the specification and the testbench run or flow run that
 covers it. Row T1 records a change to the top's RTL after the freeze, with
-the failing case that led to it. Runs are the testbench's ``+test`` names
-and the flow's stages.
+the failing case that led to it. Rows L1 to L3 come from a later reading of
+that change and of the engine outline at 880,000 um2 against the plan, and
+say what is still open. Runs are the testbench's ``+test`` names and the
+flow's stages.
 
 .. list-table::
    :header-rows: 1
@@ -153,5 +155,59 @@ and the flow's stages.
      - every bench run on the RTL (``signoff --only bench``), with
        ``windows`` for empty bins, the bin wrap and windows across bank
        rows, and ``workload`` for 7.967 cycles a track and 51 cycles of
-       latency: pass; coverage and mutants: pass; the top is not yet
-       placed and routed again
+       latency: pass; coverage and mutants: pass;
+       ``checks/bank_read.py``: every start of all 65,536 pairs of newest
+       and track bin against entry (t - 2 + k) mod 64 of random tables,
+       and lookup loads in cycles that enter a bin, pass; the top is not
+       yet placed and routed again
+   * - L1
+     - Section 4.3 of the specification and the beam writer's comment say
+       that bins t + 1 to t + 3 lie in the next row when t mod 8 is 5 to
+       7, and bins t - 2 and t - 1 in the previous row when it is 0 or 1.
+       Read as written, bin 6 of a track in bin 5 comes from row 1
+       (entry 14), but it is entry 6. Only a bin whose bank passes 7 or
+       falls below 0 changes row, which is what the RTL does.
+     - minor
+     - None yet. The rule should be given per bin: bin t + j lies in the
+       next row when (t mod 8) + j is 8 or more, and in the previous row
+       when it is below 0.
+     - ``checks/bank_read.py`` on the RTL: pass; the wording of the
+       specification and the comment is open
+   * - L2
+     - The engine floorplan at 880,000 um2 leaves a gap of 117.3 um
+       between the macros (plan 60 um), a far strip of 25.3 um and side
+       margins of 16.0 and 15.3 um (plan at least 30 um). It places 24
+       ``ring_word`` pins east of the centre (plan west of it), and
+       ``test_mode`` and ``scan_out[4:1]`` 116 to 130 um east of it. The
+       floorplan check holds the plan's figures and fails 30 items on the
+       placed engine, so the CI step ``engine_floorplan`` fails. With the
+       far strip closed to the placer, the port-0 capture registers of
+       the BIST compare stand 390 um (median) to 709 um from ``dout0``,
+       against 18 to 84 um before. Global routing overflows in 12 to 24
+       cells of the far strip's pin row, against 2 to 5 with the 38.3 um
+       strip of the first sign-off.
+     - serious
+     - None yet. Either the plan and section 9 of the specification take
+       the new channel widths and pin spans with their derivation, and
+       the check's targets follow, or the floorplan returns to the
+       plan's figures.
+     - ``flow/check_floorplan.py`` on ``4_global_place.odb`` and
+       ``5_place.odb``: 1,024 passed, 30 failed, fail; ``dout0`` setup
+       slack after the clock tree 3.197 ns (func and bist, slow,
+       placement parasitics), pass; detailed routing of this outline is
+       open
+   * - L3
+     - The engine die is 1,525.82 x 576.64 um (879,849 um2), over the goal
+       ``die_area_um2`` of at most 830,000. The outline trials record
+       calls it a listed miss, but ``signoff/pending`` holds no
+       ``btm_engine`` row, so the engine's next full sign-off ends SIGNOFF
+       FAIL on its goals rather than OPEN. The README still reports
+       SIGNOFF PASS for the 1,523.1 x 631.0 um engine, and the pending row
+       ``engine_utilization`` still gives 0.45 and 0.394, while the cells
+       now start at 0.380 of the free core (109,541 of 287,925 um2) and
+       fill 0.433 after placement.
+     - serious
+     - None yet. A ``btm_engine:goals:die_area_um2`` row with its figure,
+       and the utilization row and the README brought to the new outline.
+     - the engine's ``goals`` check at its next full sign-off, not run;
+       the figures are read from ``5_place.odb``
