@@ -509,32 +509,46 @@ Mode        Settings
 9. Floorplan
 ============
 
-The die is 3,166.6 by 1,583.0 um. The engines stand in two rows of two,
-``u_engine0`` north-west, ``u_engine1`` south-west, ``u_engine2`` north-east
-and ``u_engine3`` south-east, with a plain channel of 60 um between the
-columns. A horizontal spine between the rows holds the top's logic in
-data-flow order: inputs and extrapolation at the west end, dispatch and the
-ring write bus along the spine, merge and outputs at the east end. The
-register port, BIST sequencer and clock root sit at the spine's centre.
+The die is 3,172.2 by 1,585.8 um (2:1). The engines stand in two rows of
+two, ``u_engine0`` north-west, ``u_engine1`` south-west, ``u_engine2``
+north-east and ``u_engine3`` south-east, with a plain channel of 60 um
+between the columns. A horizontal spine between the rows holds the top's
+logic in data-flow order: inputs and extrapolation at the west end, dispatch
+and the ring write bus along the spine, merge and outputs at the east end.
+The register port, BIST sequencer and clock root sit at the spine's centre.
 North engines are placed R0 and south engines MX, so every engine's pin edge
 faces the spine. Tracks enter on the west edge, records leave on the east,
 and register, scan and BIST pins are on the south edge behind a routing
-corridor of about 50 um.
+corridor of about 50 um. The spine's height is set last, to make the die
+twice as wide as tall.
 
-An engine is 1,523.1 by 631.0 um. The strip below its macros takes the
-logic at 45% at the floorplan (about 50% once repair and the clock tree are
-in), which is a third of the whole area that the macros leave free. A strip
-sized from the whole free area at 50% was only 60 um tall and overflowed
-global routing, because no horizontal route can cross a macro. Its two macros sit side by side toward
-its far edge with a 60 um gap. The west macro is placed MX and the east
-macro R180, so that ``dout1``, ``clk1`` and ``csb1`` face the pin edge. The
-gap holds the port 1 address registers and drivers, and a strip of at least
-30 um along the far edge and side margins of at least 30 um hold the port 0
-registers, collars and drivers. Every address and chip-select pin is driven
-by a strong buffer placed within about 40 um of the pin. Pair pipeline 0
-sits under the west macro, and a second pipeline (with ``PAIR_PIPES`` at 2)
-under the east macro. The spine's height is set last, to make the
-die twice as wide as tall.
+An engine is 1,525.8 by 601.1 um (917,201 um2). Its two macros sit side by
+side toward its far edge. The west macro is placed MX and the east macro
+R180, so that ``dout1``, ``clk1`` and ``csb1`` face the pin edge. Each
+channel is sized from the pins that it serves:
+
+* the outer sides, at least 15 um, hold the ten port-0 control pins of each
+  macro (``addr0[8:2]``, ``csb0``, ``web0``, ``clk0``) and their drivers;
+* the far strip, at least 20 um, holds the 70 port-0 data pins of each macro
+  (``din0``, ``dout0``, ``wmask0``, ``addr0[1:0]``), one row of drivers and
+  the tracks that reach them;
+* the gap between the macros, at least 60 um, holds the port-1 address
+  drivers and the write bus, and is open to the logic.
+
+The sides and the far strip are closed to global placement, so that only
+the macro pin drivers stand there. The logic fills the strip below the
+macros (151.5 um) and the gap (117.3 um). Every address and chip-select pin
+is driven by a strong buffer placed within about 40 um of the pin. The pins
+lie on the south edge below the logic of their interface: dispatch under the
+west half, the ring write under the gap, where the write bus turns north to
+both macros' port 0, clock, reset, test, scan and BIST within 150 um east
+of the centre, and records under the east half.
+
+The specification's goal for the engine is 830,000 um2, the 50% start. At
+that area the strip is 89 um tall, and global routing overflowed in three
+floorplans, because the macros block every horizontal track above the strip
+(engine outline trials record). The engine is therefore larger than its
+goal, which stands as a listed miss.
 
 The engine routes on met1 to met4, and the top on met1 to met5 with its grid
 on met4 and met5. The static drop of 3% a rail is shared as 1.5% in the

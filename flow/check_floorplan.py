@@ -16,9 +16,10 @@ import odb
 # ---------------------------------------------------------------------------
 ENGINE = {
     "utilization":      (0.40, 0.70),
-    "gap_um":           (59.5, 63.0),
-    "far_strip_um":     30.0,
-    "side_margin_um":   30.0,
+    "gap_um":           (60.0, 120.0),
+    "far_strip_um":     20.0,
+    "side_margin_um":   15.0,
+    "pin_centre_um":    150.0,
     "grid_um":          6.9,
     "grid_offset_um":   0.8,
     "driver_um":        45.0,
@@ -37,8 +38,8 @@ TOP = {
                          "u_engine2": ("east", "north", "R0"),
                          "u_engine3": ("east", "south", "MX")},
 }
-ENGINE_PIN_GROUPS = [("west", ("disp_", "ring_")),
-                     ("centre", ("core_clk", "core_rst_n", "test_mode", "scan_", "bist_")),
+ENGINE_PIN_GROUPS = [("west", ("disp_",)),
+                     ("centre", ("ring_", "core_clk", "core_rst_n", "test_mode", "scan_", "bist_")),
                      ("east", ("rec_",))]
 TOP_PIN_SIDES = [("west", ("beam_", "down_")),
                  ("east", ("match_",)),
@@ -229,7 +230,6 @@ def check_engine(block):
 
     # Pins by interface on the south edge
     centre = (die.xMin() + die.xMax()) / 2
-    half = 0.5 * die.dx()
     for bterm in signal_bterms(block):
         edge, x = pin_edge(block, bterm)
         check(edge == "south", f"pin {bterm.getName()} on the {edge} edge, south planned")
@@ -241,7 +241,8 @@ def check_engine(block):
                 elif group == "east":
                     check(x > centre, f"pin {name} east of centre")
                 else:
-                    check(abs(x - centre) < 0.15 * half, f"pin {name} near the centre")
+                    check(microns(block, abs(x - centre)) < targets["pin_centre_um"],
+                          f"pin {name} within {targets['pin_centre_um']} um of the centre")
                 break
 
     # Drivers of macro signal inputs

@@ -165,3 +165,53 @@ cause and the fix.
      - 331 (router), 73 (DRC)
      - 247,670
      - Top-level clock and route
+   * - outline trial, gap open, 809,295 um2
+     - engine
+     - global route
+     - +0.76 (global route)
+     - 0
+     - \-
+     - 4,252
+     - \-
+     - \-
+     - Engine outline trials
+   * - outline trial, narrow, 808,017 um2
+     - engine
+     - global route
+     - +1.38 (global route)
+     - 0
+     - \-
+     - 5,327
+     - \-
+     - \-
+     - Engine outline trials
+   * - outline trial at the goal, 825,896 um2
+     - engine
+     - global route
+     - -2.33 (global route)
+     - -26.31
+     - \-
+     - 7,494
+     - \-
+     - \-
+     - Engine outline trials
+   * - outline trial, 879,849 um2
+     - engine
+     - global route
+     - +1.59 (global route)
+     - 0
+     - \-
+     - 24, macro edge
+     - \-
+     - \-
+     - Engine outline trials
+   * - banked lookup, 2:1 die, placed engine views
+     - top
+     - global route
+     - +1.12 (global route)
+     - 0
+     - \-
+     - 0
+     - \-
+     - \-
+     - Top-level banked lookup
