@@ -10,9 +10,9 @@ read_constraints
 # The top's logic fills a tenth of its spine. At the engine's density it
 # packed the dispatch multiplexers into one block, and detailed routing of
 # the top ended its first pass with 52,000 violations, most of them met1
-# shorts. The engine's strip and gap hold its logic at about half, and at
-# 0.60 the placer spread it into the channels.
-set density [dict get {btm_engine 0.70 btm_top 0.35} $::env(BLOCK)]
+# shorts. At 0.70 the engine's first detailed-routing pass ended with 33,000
+# met1 shorts in its strip.
+set density [dict get {btm_engine 0.60 btm_top 0.35} $::env(BLOCK)]
 global_placement -timing_driven -routability_driven -density $density
 
 # The channel density caps steer the global placer only. The detailed placer

@@ -29,14 +29,15 @@ set macro_height [expr {[[$west getMaster] getHeight] / double($dbu)}]
 # of drivers and the tracks that reach them. The gap takes the port-1
 # address drivers and the write bus, and is open to the logic. At the
 # specification's 830,000 um2 the strip was 89 um tall and global routing
-# overflowed in every trial, so the die is 880,000 um2 and the strip 124 um.
+# overflowed in every trial. At 880,000 um2 (a 124 um strip) it overflowed
+# in 1,703 routing cells after the clock tree, so the die is 920,000 um2.
 set site_width   0.46
 set row_height   2.72
 set die_margin_x [expr {12 * $site_width}]
 set die_margin_y [expr {2 * $row_height}]
 set side_margin  15.0
 set far_margin   20.0
-set die_area     880000.0
+set die_area     920000.0
 
 # The core keeps the 1,512 um width that the top's outline is planned on,
 # and the gap takes what the macros and sides leave.
