@@ -242,6 +242,10 @@ Script               Arguments                          Tool
 ``flat_timing.py``   ``TOP --engine ENGINE``            OpenSTA
 ``clock_tree.py``    ``ENGINE``, or ``TOP --engine``    OpenSTA
                      ``ENGINE``
+``ir_levels.py``     ``TOP_IR TOP --engine ENGINE_IR``  Python
+                     ``ENGINE`` (sign-off ir folders)
+``cell_sources.py``  ``TOP TOP_NETLIST --engine``       Python
+                     ``ENGINE ENGINE_NETLIST``
 ===================  =================================  ==========
 
 Extracted parasitics are given with ``--spef``, ``--top-spef`` and
@@ -473,3 +477,29 @@ load against the starts of its own cycle, including loads in a cycle that
 enters a bin. The run needs every pair, at least 500 loads and at least 100
 loads in an entering cycle. On the RTL of commit ``ce0e289`` it makes
 6,182,829 comparisons, all equal, in about a minute.
+
+4.11 Supply drop across the levels
+----------------------------------
+
+``ir_levels.py`` reads the static-drop results of the sign-off runs of both
+levels. For the top it sums the current of the grid segments that join each
+engine's supply pin shapes to the rest of the top's grid, which is the
+current that the engine draws through the top, and holds it to at least 99%
+of the power that the top's run gives the engine. It then adds the engine's
+own worst drop to the top's worst drop on each rail and holds the sum to
+3% of the supply, 1.5% for each level. The top's worst drop is used rather
+than its drop at the engine pins, because the top's results give one
+voltage for each engine pin and none along its straps.
+
+4.12 Cells as placed
+--------------------
+
+``cell_sources.py`` counts the cells of each level's final database against
+its synthesized netlist, leaving out taps, fill and decap cells and counting
+antenna diodes apart. It groups the cells that the flow added by the names
+that each stage gives them (timing-driven placement, electrical and timing
+repair, hold, clock tree, leaf trim, port buffers, macro drivers and ECO
+cells), names the nets and modules that carry the most repair buffers, and
+gives the design's total as placed, four engines and the top, against the
+requirements' about 87,000 cells.
+

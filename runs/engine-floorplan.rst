@@ -89,13 +89,33 @@ cells, as it accepted two to five in the first sign-off.
 
 .. image:: engine-floorplan-880k.png
 
-4. Outcome
+4. The 880,000 um2 outline through the clock tree
+=================================================
+
+The first full run of the 880,000 um2 outline (global placement at 0.70)
+passed global routing after the clock tree with 41 overflowed cells, ten of
+them in one column along a supply strap beside the control pins, once met1
+was given no adjustment. Its detailed router then ended the first pass with
+55,840 violations, most of them met1 shorts, with 44% of all wire on met1::
+
+  Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
+  Metal Spacing        0      0   5008      0   1444      0    800      0     12
+  Short                0      2  33177     88   9776      8   3424      5    267
+
+The second pass was no better after half of it, and the run was stopped.
+With global placement back at 0.60 and met1 at 0.10, global routing after
+the clock tree overflowed in 2,111 cells, 1,703 of them away from the macro
+edges, and the route stage stopped before detailed routing.
+
+5. Outcome
 ==========
 
-The engine's die area stays a listed miss: 879,849 um2 against 830,000, the
-smallest outline of these trials whose global routing reached only the
-macro edges. Its routed result is in the engine routing and sign-off
-record. A trial at an area between the two was not run.
+The engine's die is 917,201 um2 (1,525.8 x 601.1 um, strip 151.5 um), with
+the channel rules of section 2. Global routing after the clock tree ended
+with 8 overflowed cells, all on the macro edges (met1 55%, met2 33%), and
+the detailed router started at 20,293 violations and came down to 16,219 in
+its second pass. The die area stays a listed miss, 917,201 um2 against
+830,000. Outlines between 880,000 and 920,000 um2 were not tried.
 
 One fault was found on the way. ``repair_design`` at the placement stage
 stopped on a net into a macro pin driver (RSZ-3006) once the logic moved
