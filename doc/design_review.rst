@@ -168,11 +168,12 @@ flow's stages.
        (entry 14), but it is entry 6. Only a bin whose bank passes 7 or
        falls below 0 changes row, which is what the RTL does.
      - minor
-     - None yet. The rule should be given per bin: bin t + j lies in the
-       next row when (t mod 8) + j is 8 or more, and in the previous row
-       when it is below 0.
-     - ``checks/bank_read.py`` on the RTL: pass; the wording of the
-       specification and the comment is open
+     - Section 4.3 now gives the rule per bin: bin t + d lies in the next
+       row when (t mod 8) + d is 8 or more, and in the previous row when it
+       is below 0. The beam writer's comment stays, because the RTL is
+       frozen.
+     - ``checks/bank_read.py`` on the RTL: pass; the RTL comment's wording
+       is open
    * - L2
      - The engine floorplan at 880,000 um2 leaves a gap of 117.3 um
        between the macros (plan 60 um), a far strip of 25.3 um and side
@@ -187,12 +188,15 @@ flow's stages.
        cells of the far strip's pin row, against 2 to 5 with the 38.3 um
        strip of the first sign-off.
      - serious
-     - None yet. Either the plan and section 9 of the specification take
-       the new channel widths and pin spans with their derivation, and
-       the check's targets follow, or the floorplan returns to the
-       plan's figures.
-     - ``flow/check_floorplan.py`` on ``4_global_place.odb`` and
-       ``5_place.odb``: 1,024 passed, 30 failed, fail; ``dout0`` setup
+     - Section 9 of the specification gives each channel from the pins
+       that it serves (sides at least 15 um, far strip at least 20 um, gap
+       at least 60 um and open to the logic) and the pin spans by
+       interface, and the floorplan check holds those targets (gap 60 to
+       120 um, ring, clock, reset, test, scan and BIST pins within 150 um
+       of the centre). The outline is now 917,201 um2.
+     - ``flow/check_floorplan.py`` on the 917,201 um2 engine's
+       ``4_global_place.odb``: 1,054 passed, 0 failed, with its self-test,
+       pass; before the change 1,024 passed, 30 failed; ``dout0`` setup
        slack after the clock tree 3.197 ns (func and bist, slow,
        placement parasitics), pass; detailed routing of this outline is
        open
@@ -207,7 +211,8 @@ flow's stages.
        now start at 0.380 of the free core (109,541 of 287,925 um2) and
        fill 0.433 after placement.
      - serious
-     - None yet. A ``btm_engine:goals:die_area_um2`` row with its figure,
-       and the utilization row and the README brought to the new outline.
+     - ``signoff/pending`` holds ``btm_engine:goals:die_area_um2`` and the
+       utilization row at the new outline, and the README gives the
+       outline and its miss.
      - the engine's ``goals`` check at its next full sign-off, not run;
        the figures are read from ``5_place.odb``

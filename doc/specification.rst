@@ -252,10 +252,12 @@ overwritten it, or will during the fetch).
 The six starts of bins ``t - 2`` to ``t + 3`` are read in the cycle that
 loads the lookup register, so the read adds no cycle to the latency of
 section 5. Their entries are consecutive and fall in six different banks,
-and each bank makes one 8:1 read. A bank reads the row of ``t``, except
-that bins ``t - 2`` and ``t - 1`` lie in the previous row when ``t mod 8``
-is 0 or 1, and bins ``t + 1`` to ``t + 3`` lie in the next row when
-``t mod 8`` is 5 to 7 (rows wrap mod 8). The dispatch then rotates the
+and each bank makes one 8:1 read. Bin ``t + d`` (``d`` from -2 to 3) lies
+in the previous row of ``t`` when ``t mod 8 + d`` is below 0, in the next
+row when it is 8 or more, and otherwise in the row of ``t`` (rows wrap mod
+8). Only bins before ``t`` can thus move back, when ``t mod 8`` is 0 or 1,
+and only bins after it forward, when ``t mod 8`` is 5 to 7. The dispatch
+then rotates the
 eight bank outputs by ``(t - 2) mod 8``, so that start ``k`` (0 to 5) is
 the output of bank ``(t - 2 + k) mod 8``. The two banks that hold no start
 are not used, and ``WSEQ`` replaces the start of every bin after
