@@ -131,8 +131,11 @@ foreach corner $corners {
 # Detailed routing
 # ---------------------------------------------------------------------------
 # The thread count is pinned, because the router's result depends on it.
+# The engine's router came down from 20,293 violations to 463 in nine
+# passes, by about a fifth a pass at the end, so it stops after 20 and the
+# ECO stage routes the nets that are left afresh.
 set_thread_count $::env(ROUTE_CORES)
-set passes 64
+set passes 20
 set antenna_rounds 3
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
   -droute_end_iter $passes -verbose 1

@@ -66,8 +66,29 @@ middle cut carries half as many nets as before.
 
 .. image:: top-place-banked.png
 
-4. Not run
+4. After the clock tree, around the 917,201 um2 engine
+======================================================
+
+With the engine at 1,525.8 x 601.1 um the spine is 329.1 um. The same top
+was placed around that engine's placed views and taken through the clock
+tree, and global routing of the result again ended with no overflow, with
+794 nets across the cut at 0.3 of the die and 476 across the middle. Setup
+slack on global-route parasitics was -0.59 ns at ``ss_100C_1v60``, on the
+enable of a merge entry's clock gate::
+
+  Endpoint: u_merge/g_engine[3].g_entry[0].u_entry_gate/u_cell/GATE
+     3.68   clock network delay (propagated), at the gate
+    15.92   data arrival time
+    -0.55   slack (VIOLATED)
+
+The gate's clock arrives 3.68 ns after the clock port, while the
+registers that launch its enable sit at the end of the tree, about 6.5 ns
+after it, so the enable path loses the difference. The placed views give
+the engine a register latency of 1.93 ns rather than the routed engine's,
+so the engine pin offsets of this run are not those of the final tree.
+
+5. Not run
 ==========
 
-This placement used the engine's placed views, so its clock tree and
-routing were not run. The routed top is in the top-level closure record.
+These runs used the engine's placed views, so the top was not routed in
+detail. The routed top is in the top-level closure record.

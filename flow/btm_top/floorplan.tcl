@@ -34,7 +34,8 @@ foreach inst [$block getInsts] {
 # die's aspect. With the first window lookup, up to 960 nets crossed one of
 # the spine's vertical cuts, and the die was held at 1.8:1 for a 441 um
 # spine, 5,564,000 um2 against the specification's 5,120,000. The banked
-# lookup needs far fewer, and at 2:1 the spine is 378 um.
+# lookup halves the nets across the middle cut (top-level banked lookup
+# record), and at 2:1 the spine is 329 um.
 set site_width   0.46
 set row_height   2.72
 set side_margin  [expr {66 * $site_width}]
