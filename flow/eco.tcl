@@ -140,8 +140,9 @@ if {[llength $nets] || [llength $holds]} {
       -buffer_name eco_buffer_ -net_name eco_net_
   }
   foreach pin $holds {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
+    set found [sta::find_pin $pin]
+    set iterm [expr {$found eq "NULL" || $found eq "" ? "NULL" : [sta::sta_to_db_pin $found]}]
+    if {$iterm eq "NULL" || $iterm eq ""} {
       error "eco: pin $pin of the hold check is not in the database"
     }
     lassign [$iterm getAvgXY] found x y
