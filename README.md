@@ -10,52 +10,60 @@ four times, holds one ring of two 512x32 1RW+1R SRAM macros and scores the
 candidates. Memory BIST (March C- on all eight macros) and full scan are
 built in.
 
-![Routed top level](runs/top-route.png)
+![Top level placed around the 917,201 um2 engines](runs/top-place-917k.png)
 
-![Routed engine](runs/engine-route-clean.png)
-
-The engine is signed off: its full `signoff` run ends with SIGNOFF PASS
-(29 checks, every mode at every corner). The top is routed to GDS, and its
-full sign-off run in every mode at every corner ends with SIGNOFF OPEN: 23
-checks pass and 7 fail, each listed in `signoff/pending` with its figure.
-Its router was stopped after a planned 8 passes with 331 violations, most
-of them in one area of the dispatch multiplexers, and routing, DRC, LVS
-and antennas fail with them. Slack, clock skew and slew fail by small
-margins on the bin table. The run records in `runs/` give the causes and
-fixes.
+Neither level is signed off. The engine was rebuilt at a new outline of
+1,525.8 x 601.1 um (917,201 um2) and routed clean. Its full `signoff` run
+passes 27 checks and ends SIGNOFF OPEN on two listed misses: its die area
+is over the specification's goal of 830,000 um2, where three floorplans
+overflowed global routing (engine outline trials record), and eight port
+registers lie up to 0.567 ns after the mean clock arrival, against 0.5 ns.
+The top's window lookup was rebuilt as a banked read, which takes the top
+from 19,281 to 13,695 synthesized cells and halves the nets across the
+middle of its spine. The top is placed at 2:1 (3,172.2 x 1,585.8 um,
+5,030,284 um2, within its goal of 5,120,000) and was being routed around
+the new engine when this README was written. Its last full sign-off run,
+on the earlier layout of commit ffa0019, ended SIGNOFF OPEN with seven
+open checks. Every miss stands in `signoff/pending` with its figure and
+cause. Release 1.0 has not been made.
 
 The RTL is frozen at commit ce0e289, which changed the top's window lookup
-after the first freeze at 7d11a37 (specification, section 11). The engine
-is 1,523.1 x 631.0 um, placed at 0.45 of its logic strip, and its routed
-cells fill 0.394 of the core that its macros leave free. The die is
-3,166.6 x 1,757.1 um (aspect 1.80), and the top's cells fill 0.172 of the
-core that the engines leave free.
+after the first freeze at 7d11a37 (specification, section 11).
 
 ## Targets and results
 
-The following table gives each target of the specification's limits
-against the latest measured figure, with the run that gave it. "Engine
-sign-off" is the engine's run in the engine routing and sign-off record,
-and "top sign-off" the top's run in the top-level clock and route record.
+The following table gives each target of the requirements against the
+latest measured figure, with the run and commit that gave it. "Engine
+sign-off" is the engine's full run of the closure record, on the database
+built by the flow of commit 1704df6. "Top sign-off" is the top's last full
+run, on the layout of commit ffa0019 (top-level clock and route record),
+which the current top does not yet replace.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Pair pipes (`PAIR_PIPES`) | 1 to 2 | 1 | engine sign-off, `bench` |
+| Clock | 80 MHz (12.5 ns) | 12.5 ns in func, bist and shift | engine sign-off, `sdc` |
+| Setup and hold, every mode and corner, engine | no negative slack | +0.848 ns setup (func, ss), +0.033 ns hold (ff) | engine sign-off, `slack` |
+| Setup and hold, every mode and corner, top | no negative slack | -0.008 ns setup (func, ss), -0.114 ns hold (tt), on bin-table paths | top sign-off (ffa0019) |
 | Track interval x pipes | at most 8.0 cycles | 7.967 | engine sign-off, `bench` (`workload`) |
 | Idle latency beyond the fetch | at most 24 cycles | 19 (51 - 32) | engine sign-off, `bench` (`workload`) |
+| Pair pipes (`PAIR_PIPES`) | 1 to 2 | 1 | engine sign-off, `bench` |
 | BIST cycles | at most 12,000 | 5,128 | engine sign-off, `bench` (`bist`) |
-| Die aspect | 1.8 to 2.2 | 1.80 (3,166.6 x 1,757.1 um) | top sign-off |
-| Engine cells | at most 36,000 | 14,875 synthesized, 18,101 placed | engine sign-off |
-| Top's own cells | 30,000 planned, 45,000 at most in synthesis | 19,277 synthesized (18,283 without buffers and ties), 29,156 placed | top sign-off |
+| Memory-path slack (estimates, typical-only SRAM model) | at least 0.5 ns | 0.852 ns at `dout0[22]`, 4.22 ns on port 1 | `checks/memory_paths.py`, engine of 1704df6 |
+| Size as placed | about 87,000 cells | 4 x 18,544 engine cells and 18,739 top cells after its clock tree, 92,915 | engine sign-off; top clock-tree stage, 1704df6 |
+| Engine cells | at most 36,000 | 14,875 synthesized, 18,544 placed | engine sign-off, `size` |
+| Top's own cells | 45,000 at most in synthesis | 13,695 synthesized | `make synth`, ce0e289 |
+| Scan chains | at most 1,000 flops | engine 5 of 341 to 344, top 833, 844, 818 and 82 | `checks/scan_shift.py` (engine), top global placement log, 1704df6 |
+| Engine outline | die area at most 830,000 um2 | 917,201 um2 (1,525.8 x 601.1 um), listed miss | engine sign-off, `goals` |
+| Engine utilization | 50% start | 0.337 of the free core synthesized, 0.436 routed | floorplan log and `flow/check_floorplan.py`, 1704df6 |
+| Die | aspect 1.8 to 2.2, area at most 5,120,000 um2 | 2.00, 5,030,284 um2 (3,172.2 x 1,585.8 um) | top floorplan log, 1704df6 |
 | Macro area per engine | at least 569,000 um2 | 569,077 um2 | engine sign-off |
+| Static IR drop per rail | 1.5% a level, 3% together | engine 0.47% (8.4 mV); top 0.02% (0.30 mV on ffa0019, with the engines' 125.6 mW through its grid); sum 0.49% | engine sign-off, `ir`; top sign-off and `checks/ir_levels.py` (levels report record) |
+| DRC and LVS | clean | engine clean; top 73 DRC markers and 40 LVS shorts | engine sign-off; top sign-off (ffa0019) |
 | Coverage, lines and branches | 90% | 100%, 100% | engine sign-off, `coverage` (also in CI) |
-| Mutants caught | 85% and 70% (engine) | 96.7% (29/30), 85% (17/20) | engine sign-off, `mutants` |
-| Setup and hold, every mode and corner, engine | no negative slack | +1.255 ns setup (func, ss), +0.033 ns hold (ff) | engine sign-off |
-| Setup and hold, every mode and corner, top | no negative slack | -0.008 ns setup (func, ss), -0.114 ns hold (tt), both on bin-table paths | top sign-off |
-| Static IR drop per rail | 1.5% | engine 0.46% (8.3 mV), top 0.017% (0.30 mV, its own cells) | engine and top sign-off |
-| DRC and LVS | clean | engine clean; top 73 DRC markers and 40 LVS shorts, from the router's violations | engine and top sign-off |
-| Power | | engine 31.4 mW (workload, tt), block 135.5 mW with four engines | engine and top sign-off |
-| Mutants caught, top | 85% and 70% | 100% (30/30), 95% (19/20) | top sign-off, `mutants` |
+| Mutants caught, engine | 85% and 70% | 96.7% (29/30), 85% (17/20) | engine sign-off, `mutants` |
+| Mutants caught, top | 85% and 70% | 100% (30/30), 95% (19/20) | `signoff --only mutants`, ce0e289 |
+| Power | | engine 30.96 mW (workload, tt) | engine sign-off, `power` |
+| Sign-off | SIGNOFF PASS | engine OPEN (goals, clocks); top OPEN on ffa0019 | engine sign-off; top sign-off |
 
 ## Tools
 
