@@ -40,3 +40,63 @@ or four levels over the 1,500 um strip (695 sinks, average sink wire
 from 2.86 to 3.13 ns, after it from 2.89 to 3.21 ns. The latency comes
 from the strip's length and from the gate that stands between the root
 and most registers. No change was made to it in this run.
+
+3. Engine ECO and sign-off
+==========================
+
+The route stage's three antenna rounds found 77, 24 and 11 nets, and each
+ended with no router violation. The ECO stage's check, on wires extracted
+at all three corners, listed 10 nets over a slew or capacitance limit and
+one endpoint within 0.03 ns of a hold miss
+(``u_best/best_score[1]$_DFF_P_/D``, 0.030 ns, with 6.47 ns of setup
+slack). Each net got a ``buf_8`` and the endpoint a ``dlygate4sd3_1``, 22
+nets were routed again, and one antenna round left no violation. The first
+run of that stage stopped, because the endpoint's name holds escapes that
+the database lookup does not take, and the endpoints are now found through
+the timer.
+
+The full ``signoff`` run of the result passed 28 checks and ended SIGNOFF
+OPEN. The following table compares it with the signed-off engine of the
+first outline.
+
+==============================  ===================  ===================
+Figure                          1,523.1 x 631.0 um   1,525.8 x 601.1 um
+==============================  ===================  ===================
+die area                        961,112 um2          917,201 um2
+cells as placed                 18,101               18,544
+setup WNS (func, ss)            +1.255 ns            +0.848 ns
+hold WNS (ff)                   +0.033 ns            +0.033 ns
+router violations, DRC, LVS     0, clean, clean      0, clean, clean
+antenna nets                    0                    0
+static drop                     0.46% (8.3 mV)       0.47% (8.4 mV)
+power (workload, tt)            31.4 mW              30.96 mW
+clock skew at ss                1.18 ns              0.86 ns
+port register skew at ss        0.429 ns             0.567 ns
+verdict                         SIGNOFF PASS         SIGNOFF OPEN
+==============================  ===================  ===================
+
+The run's two open checks are listed in ``signoff/pending``::
+
+  OPEN  clocks   port_skew/func/ss_100C_1v60/core_clk: 0.56727 ns (at most 0.5),
+                 start_track[45]$_DFF_P_/CLK at 3.537, mean 2.97; 8 of 258 port registers over
+  OPEN  goals    die_area_um2 917,201 against 830,000
+
+The late port register's clock passes three of the tree builder's delay
+buffers, a leaf that the trim delayed by one ``clkbuf_4`` (0.29 ns), and
+then a ``clock_sink`` buffer (0.36 ns), which the branch-net step adds after
+the trim::
+
+   0.29   15.17 ^ clock_trim_1_3716/X (sky130_fd_sc_hd__clkbuf_4)
+   0.33   15.50 ^ clkbuf_4_7__f_waiting_clk/X (sky130_fd_sc_hd__clkbuf_16)
+   0.36   15.85 ^ clock_sink_3845/X (sky130_fd_sc_hd__clkbuf_4)
+   0.01   15.86 ^ start_track[45]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_1)
+
+The fix is to give the branch-net registers their buffers before the trim,
+so that the trim sees their delay. It was not run.
+
+The project's own checks on this engine passed: scan shift (five chains of
+341 to 344 flops), memory paths (least 0.852 ns at ``dout0[22]``, where the
+port-0 capture registers now stand in the strip, 4.22 ns on port 1, both
+estimates on the SRAM's typical-only model), the clock tree (13 items;
+insertion 3.117 ns mean and 0.901 ns skew at ss from the clock port with its
+driver) and the floorplan (1,055 items).
