@@ -455,6 +455,23 @@ floorplan, engine      1,055 items                                             p
 floorplan, top         629 items                                               pass
 =====================  ======================================================  ======
 
+The engine was then rebuilt at 917,201 um2 (closure record, flow of commit
+1704df6), and the engine's own scripts were run again on its final
+database with its extracted parasitics. The following table gives those
+results. The top's rows above still stand for the layout of commit ffa0019.
+
+=====================  ======================================================  ======
+Check                  Figure                                                  Result
+=====================  ======================================================  ======
+scan shift, engine     5 chains of 341 to 344 flops, 1,712 flops, 18 items     pass
+memory paths           least slack 6.96 ns at addresses, 6.07 ns at write      pass
+                       data, 0.852 ns at read data (``dout0[22]``, port 0),
+                       4.22 ns on port 1 (estimates)
+clock tree, engine     insertion 3.117 ns mean and 0.901 ns skew at the slow   pass
+                       corner, 13 items
+floorplan, engine      1,055 items                                             pass
+=====================  ======================================================  ======
+
 The self-tests of ``memory_paths.py`` and ``check_floorplan.py`` were run on
 the engine, and those of ``clock_tree.py`` and ``flat_timing.py`` on the
 top, where all their faults are caught. On the engine alone the balance fault has no top to be
