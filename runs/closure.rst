@@ -100,3 +100,30 @@ port-0 capture registers now stand in the strip, 4.22 ns on port 1, both
 estimates on the SRAM's typical-only model), the clock tree (13 items;
 insertion 3.117 ns mean and 0.901 ns skew at ss from the clock port with its
 driver) and the floorplan (1,055 items).
+
+4. Top around the 917,201 um2 engine
+====================================
+
+The top was rebuilt from its synthesis with the banked lookup at 2:1
+(3,172.2 x 1,585.8 um, spine 329.1 um) around the final views of the engine
+of section 3 (``make btm_top-gds``, ten threads). Its scan chains hold 833,
+844 and 818 flops on ``core_clk`` and 82 on ``reg_clk``. With the engine's
+mean register latency of 2.67 ns from its views, the engine clock pins came
+out within 0.08 ns of the top's registers on their edges::
+
+  clock: u_engine0 registers at 6.635 ns, its top edge registers (255) at 6.652 ns, offset -0.017 ns
+  clock: u_engine2 registers at 6.541 ns, its top edge registers (255) at 6.617 ns, offset -0.076 ns
+
+Hold repair at the three corners inserted 367 buffers after the clock tree
+and 56 at the route stage. Global routing after repair ended with 3
+overflowed cells, all beside the channel's edge at x = 821 um (met1 27%,
+met2 19%), and setup slack on global-route parasitics was +0.92 ns, on the
+enable of a merge entry's clock gate.
+
+The detailed router reached 0 violations in its 13th pass, against the 331
+that the earlier top left after its planned 8::
+
+  22,983  15,638  14,148  2,708  679  239  176  126  79  47  7  7  0
+
+Its antenna rounds found 308 and then 46 nets, and each round's routing came
+back to 0 or near it.

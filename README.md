@@ -21,10 +21,12 @@ registers lie up to 0.567 ns after the mean clock arrival, against 0.5 ns.
 The top's window lookup was rebuilt as a banked read, which takes the top
 from 19,281 to 13,695 synthesized cells and halves the nets across the
 middle of its spine. The top is placed at 2:1 (3,172.2 x 1,585.8 um,
-5,030,284 um2, within its goal of 5,120,000) and was being routed around
-the new engine when this README was written. Its last full sign-off run,
-on the earlier layout of commit ffa0019, ended SIGNOFF OPEN with seven
-open checks. Every miss stands in `signoff/pending` with its figure and
+5,030,284 um2, within its goal of 5,120,000) around the new engine, and its
+detailed router reached 0 violations in its 13th pass and after each of
+three antenna rounds (closure record). Its ECO stage and its full sign-off
+run at this layout had not finished when this README was written, so its
+last judged layout is still that of commit ffa0019, whose full sign-off
+run ended SIGNOFF OPEN with seven open checks. Every miss stands in `signoff/pending` with its figure and
 cause. Release 1.0 has not been made.
 
 The RTL is frozen at commit ce0e289, which changed the top's window lookup
