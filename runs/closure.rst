@@ -127,3 +127,17 @@ that the earlier top left after its planned 8::
 
 Its antenna rounds found 308 and then 46 nets, and each round's routing came
 back to 0 or near it.
+The ECO stage's check, on wires extracted at the three corners, listed 18
+nets over a slew or capacitance limit and 19 endpoints within 0.03 ns of a
+hold miss. Each got its buffer or delay, 74 nets were routed again, and
+three antenna rounds later the router reported no violation. On the finish
+stage's extracted parasitics the top meets setup with +1.13 ns at
+``ss_100C_1v60`` (an engine's ``scan_in[1]``) and hold on ``core_clk``
+with +0.28 ns there, +0.10 ns at ``tt_025C_1v80`` and +0.04 ns at
+``ff_n40C_1v95``, where the earlier top missed by 0.114 and 0.083 ns. The top holds 21,586 cells as placed,
+antenna diodes included, against 29,156 before the banked lookup.
+
+The finish stage's run of the engine was repeated inside the top's build.
+The engine's database came out byte for byte the same, but its GDS did
+not, because KLayout writes the date into it, so the engine's sign-off was
+run again on that GDS before the top's.

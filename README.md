@@ -51,7 +51,7 @@ which the current top does not yet replace.
 | Pair pipes (`PAIR_PIPES`) | 1 to 2 | 1 | engine sign-off, `bench` |
 | BIST cycles | at most 12,000 | 5,128 | engine sign-off, `bench` (`bist`) |
 | Memory-path slack (estimates, typical-only SRAM model) | at least 0.5 ns | 0.852 ns at `dout0[22]`, 4.22 ns on port 1 | `checks/memory_paths.py`, engine of 1704df6 |
-| Size as placed | about 87,000 cells | 4 x 18,544 engine cells and 18,739 top cells after its clock tree, 92,915 | engine sign-off; top clock-tree stage, 1704df6 |
+| Size as placed | about 87,000 cells | 4 x 18,544 engine cells and 21,586 top cells, 95,762 with antenna diodes (101,560 before the banked lookup) | engine sign-off; top final database, 1704df6 (closure record) |
 | Engine cells | at most 36,000 | 14,875 synthesized, 18,544 placed | engine sign-off, `size` |
 | Top's own cells | 45,000 at most in synthesis | 13,695 synthesized | `make synth`, ce0e289 |
 | Scan chains | at most 1,000 flops | engine 5 of 341 to 344, top 833, 844, 818 and 82 | `checks/scan_shift.py` (engine), top global placement log, 1704df6 |
