@@ -88,47 +88,51 @@ proc trim_leaves {tolerance rounds} {
 }
 
 # ---------------------------------------------------------------------------
-# Tree
-# ---------------------------------------------------------------------------
-source flow/$::env(BLOCK)/clock.tcl
-
-# ---------------------------------------------------------------------------
 # Registers on branch nets
 # ---------------------------------------------------------------------------
 # The tree can leave a register on a net that also feeds clock buffers, far
 # from its driver. One such register in the engine, 290 um from its clkbuf_16,
 # saw 205 ps of clock slew at the typical corner against the limit of 150.
 # Each gets a clkbuf_4 of its own beside it, one stage deep like the leaf
-# buffers around it.
-set clock_cells {__(clkbuf|clkinv|sdlclkp|dlclkp)_}
-set stranded {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp $clock_cells [[$inst getMaster] getName]]} continue
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-    set registers {}
-    set branches 0
-    foreach load [[$output getNet] getITerms] {
-      if {[$load isOutputSignal]} continue
-      if {[regexp $clock_cells [[[$load getInst] getMaster] getName]]} {
-        incr branches
-      } elseif {[[$load getMTerm] getName] eq "CLK"} {
-        lappend registers [$load getInst]
+# buffers around it. The block's clock script calls this ahead of the leaf
+# trim, so that the trim sees these buffers. Added after it, one of them left
+# an engine port register 0.57 ns after the mean arrival.
+proc buffer_branch_registers {} {
+  set clock_cells {__(clkbuf|clkinv|sdlclkp|dlclkp)_}
+  set stranded {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp $clock_cells [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set registers {}
+      set branches 0
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        if {[regexp $clock_cells [[[$load getInst] getMaster] getName]]} {
+          incr branches
+        } elseif {[[$load getMTerm] getName] eq "CLK"} {
+          lappend registers [$load getInst]
+        }
+      }
+      if {$branches} {
+        lappend stranded {*}$registers
       }
     }
-    if {$branches} {
-      lappend stranded {*}$registers
-    }
   }
+  estimate_parasitics -placement
+  foreach register $stranded {
+    lassign [$register getLocation] x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [list [$register getName]/CLK] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name clock_sink_ -net_name clock_sink_net_
+  }
+  puts "clock: [llength $stranded] registers on branch nets given a buffer of their own"
 }
-estimate_parasitics -placement
-foreach register $stranded {
-  lassign [$register getLocation] x y
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [list [$register getName]/CLK] \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-    -buffer_name clock_sink_ -net_name clock_sink_net_
-}
-puts "clock: [llength $stranded] registers on branch nets given a buffer of their own"
+
+# ---------------------------------------------------------------------------
+# Tree
+# ---------------------------------------------------------------------------
+source flow/$::env(BLOCK)/clock.tcl
 
 detailed_placement
 estimate_parasitics -placement

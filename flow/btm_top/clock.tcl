@@ -13,6 +13,7 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffe
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 60 \
   -repair_clock_nets
 
+buffer_branch_registers
 trim_leaves 0.10 2
 
 # ---------------------------------------------------------------------------
