@@ -91,8 +91,11 @@ the trim::
    0.36   15.85 ^ clock_sink_3845/X (sky130_fd_sc_hd__clkbuf_4)
    0.01   15.86 ^ start_track[45]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_1)
 
-The fix is to give the branch-net registers their buffers before the trim,
-so that the trim sees their delay. It was not run.
+The flow now gives the branch-net registers their buffers ahead of the
+trim, so that the trim sees their delay. That change was run through the
+clock tree of the engine only, where the leaves spread from 3.23 to 3.43 ns
+after the trim at placement estimates. The engine and top databases of this
+record were built before it.
 
 The project's own checks on this engine passed: scan shift (five chains of
 341 to 344 flops), memory paths (least 0.852 ns at ``dout0[22]``, where the
