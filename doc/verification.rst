@@ -472,6 +472,29 @@ clock tree, engine     insertion 3.117 ns mean and 0.901 ns skew at the slow   p
 floorplan, engine      1,055 items                                             pass
 =====================  ======================================================  ======
 
+The top was then rebuilt around that engine with the banked lookup, and
+every script was run on both final databases with their extracted
+parasitics. The following table gives the results, which replace the top's
+rows of the first table.
+
+=====================  ======================================================  ======
+Check                  Figure                                                  Result
+=====================  ======================================================  ======
+scan shift, top        24 chains: 833, 844 and 818 (``core_clk``) and 82       pass
+                       (``reg_clk``) of the top, 20 engine chains of 341 to
+                       344, each engine on chains of its own, 99 items
+reset X                17 controls known for 400 cycles after reset            pass
+BIST on netlists       5,137 cycles to ``bist_done`` (``BIST_CYCLES`` 5,128),  pass
+                       macro 5 alone fails with its fault
+flat timing            setup WNS +0.575 ns (func and bist, slow), hold WNS     pass
+                       +0.284 ns (slow) and +0.033 ns (fast), every engine
+                       port group met, 117 items
+clock trees            top ``core_clk`` insertion 6.55 ns mean and 1.84 ns     pass
+                       skew at the slow corner, engine flops -0.096 to
+                       +0.298 ns from the top's mean (within 0.3), 37 items
+floorplan, top         629 items                                               pass
+=====================  ======================================================  ======
+
 The self-tests of ``memory_paths.py`` and ``check_floorplan.py`` were run on
 the engine, and those of ``clock_tree.py`` and ``flat_timing.py`` on the
 top, where all their faults are caught. On the engine alone the balance fault has no top to be

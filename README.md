@@ -54,7 +54,10 @@ which the current top does not yet replace.
 | Size as placed | about 87,000 cells | 4 x 18,544 engine cells and 21,586 top cells, 95,762 with antenna diodes (101,560 before the banked lookup) | engine sign-off; top final database, 1704df6 (closure record) |
 | Engine cells | at most 36,000 | 14,875 synthesized, 18,544 placed | engine sign-off, `size` |
 | Top's own cells | 45,000 at most in synthesis | 13,695 synthesized | `make synth`, ce0e289 |
-| Scan chains | at most 1,000 flops | engine 5 of 341 to 344, top 833, 844, 818 and 82 | `checks/scan_shift.py` (engine), top global placement log, 1704df6 |
+| Scan chains | at most 1,000 flops | top 833, 844, 818 and 82, engines 5 each of 341 to 344, shifted end to end on the final netlists | `checks/scan_shift.py` on both final databases, 1704df6 |
+| Flat timing across both levels | no negative slack | setup +0.575 ns (func, bist, ss), hold +0.033 ns (ff), every engine port group met | `checks/flat_timing.py` on both final databases, 1704df6 |
+| Clock balance across the levels | engine flops within 0.3 ns of the top's mean | -0.096 to +0.298 ns at ss | `checks/clock_tree.py`, 1704df6 |
+| BIST on the final netlists | within 12,000 cycles, faulted macro reported | 5,137 cycles, macro 5 found | `checks/bist_netlist.py`, 1704df6 |
 | Engine outline | die area at most 830,000 um2 | 917,201 um2 (1,525.8 x 601.1 um), listed miss | engine sign-off, `goals` |
 | Engine utilization | 50% start | 0.337 of the free core synthesized, 0.436 routed | floorplan log and `flow/check_floorplan.py`, 1704df6 |
 | Die | aspect 1.8 to 2.2, area at most 5,120,000 um2 | 2.00, 5,030,284 um2 (3,172.2 x 1,585.8 um) | top floorplan log, 1704df6 |
