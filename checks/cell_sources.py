@@ -39,8 +39,10 @@ SOURCES = [
     ("engine clock pins",    "btm_top/clock.tcl",                      r"u_engine\d+_clock_\d+"),
     ("macro clock leaves",   "btm_engine/clock.tcl",                   r".+_clk\d_clock"),
     ("ECO buffers",          "eco.tcl",                                r"eco_buffer_\d+"),
+    ("ECO hold delays",      "eco.tcl",                                r"hold_eco_\d+"),
 ]
-REPAIRS = {"placement repair", "electrical repair", "setup repair", "hold repair", "ECO buffers"}
+REPAIRS = {"placement repair", "electrical repair", "setup repair", "hold repair", "ECO buffers",
+           "ECO hold delays"}
 REMOVABLE = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|conb)_\d+$")
 
 

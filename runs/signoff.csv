@@ -19,20 +19,20 @@ btm_top,bench_bist_cycles,5128
 btm_top,bench_cycles_per_track,7.967
 btm_top,bench_idle_latency_cycles,51
 btm_top,bench_pair_pipes,1
-btm_top,cell_area_um2,247670
-btm_top,core_area_um2,5.28851e+06
-btm_top,die_area_um2,5.56417e+06
-btm_top,die_aspect,1.80218
-btm_top,excepted_endpoints,978
+btm_top,cell_area_um2,191885
+btm_top,core_area_um2,4.76473e+06
+btm_top,die_area_um2,5.03028e+06
+btm_top,die_aspect,2.0004
+btm_top,excepted_endpoints,972
 btm_top,exceptions,15
-btm_top,hold_slack_ns,-0.114262
+btm_top,hold_slack_ns,0.0352
 btm_top,latency_beyond_fetch,19
 btm_top,max_delays_ns,12.5
 btm_top,pair_pipes,1
 btm_top,period_ns,12.5
-btm_top,power_mw,135.531
-btm_top,setup_slack_ns,-0.007702
-btm_top,synth_cells,19277
-btm_top,timed_endpoints,19381
+btm_top,power_mw,133.331
+btm_top,setup_slack_ns,0.812024
+btm_top,synth_cells,13691
+btm_top,timed_endpoints,19378
 btm_top,track_interval_scaled,7.967
-btm_top,wire_length_um,2.46477e+06
+btm_top,wire_length_um,1.63856e+06

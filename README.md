@@ -51,7 +51,7 @@ which the current top does not yet replace.
 | Pair pipes (`PAIR_PIPES`) | 1 to 2 | 1 | engine sign-off, `bench` |
 | BIST cycles | at most 12,000 | 5,128 | engine sign-off, `bench` (`bist`) |
 | Memory-path slack (estimates, typical-only SRAM model) | at least 0.5 ns | 0.852 ns at `dout0[22]`, 4.22 ns on port 1 | `checks/memory_paths.py`, engine of 1704df6 |
-| Size as placed | about 87,000 cells | 4 x 18,544 engine cells and 21,586 top cells, 95,762 with antenna diodes (101,560 before the banked lookup) | engine sign-off; top final database, 1704df6 (closure record) |
+| Size as placed | about 87,000 cells | 89,066 without antenna diodes (4 x 17,527 + 18,958), 95,762 with them (101,560 before the banked lookup) | `checks/cell_sources.py` on both final databases, 1704df6 |
 | Engine cells | at most 36,000 | 14,875 synthesized, 18,544 placed | engine sign-off, `size` |
 | Top's own cells | 45,000 at most in synthesis | 13,695 synthesized | `make synth`, ce0e289 |
 | Scan chains | at most 1,000 flops | top 833, 844, 818 and 82, engines 5 each of 341 to 344, shifted end to end on the final netlists | `checks/scan_shift.py` on both final databases, 1704df6 |
