@@ -144,3 +144,50 @@ The finish stage's run of the engine was repeated inside the top's build.
 The engine's database came out byte for byte the same, but its GDS did
 not, because KLayout writes the date into it, so the engine's sign-off was
 run again on that GDS before the top's.
+
+5. Top sign-off
+===============
+
+The top's full ``signoff`` run at this layout passed 28 checks and ended
+SIGNOFF OPEN. The following table compares it with the top's last run at
+1.8:1 with the six 64:1 reads.
+
+==============================  ==============================  =========================
+Figure                          1.8:1, six reads (ffa0019)      2:1, banked lookup
+==============================  ==============================  =========================
+die                             3,166.6 x 1,757.1 um            3,172.2 x 1,585.8 um
+die area                        5,564,170 um2                   5,030,284 um2
+top's cells as placed           29,156                          21,586
+router violations               305 (85 shorts)                 0
+DRC markers, LVS shorts         73, 40                          0, 0
+antenna nets                    311                             0
+setup WNS                       -0.008 ns                       +0.812 ns
+hold WNS                        -0.114 ns (tt)                  +0.035 ns
+slew pins over 0.75 ns (ss)     239                             38
+port register skew (ss)         0.796 ns (25 of 176)            0.706 ns (1 of 176)
+clock-pin slew (tt)             187.85 ps (66 pins)             192.02 ps (9 pins)
+static drop                     0.017% (0.30 mV)                0.017% (0.305 mV)
+power, four engines included    135.5 mW                        133.3 mW
+==============================  ==============================  =========================
+
+The open checks, each listed in ``signoff/pending``::
+
+  OPEN  electrical  slew/func/ss_100C_1v60: 38 pins over; worst eco_buffer_9656/A 1.081 ns (at most 0.75)
+  OPEN  clocks      port_skew/func/ss_100C_1v60/core_clk: 0.70553 ns (at most 0.5),
+                    u_merge/fill_q[7]$_DFF_PN0_/CLK at 5.537, mean 6.243; 1 of 176 port registers over
+                    slew/func/tt_025C_1v80: 192.02 ps (at most 150), u_dispatch/disp_data[75]$_SDFF_PN1_/CLK
+  OPEN  levels      btm_engine: build/signoff/btm_engine/report.json says OPEN
+
+The project's own checks on both final databases passed (verification
+document, section 4.9). Flat timing over both levels gives +0.575 ns of
+setup and +0.033 ns of hold, and the engines' flops lie -0.096 to +0.298 ns
+from the top's mean clock arrival, against the 0.54 to 0.62 ns of the
+earlier top. The two levels' static drops add to 8.73 mV (0.485%) on VDD,
+and each engine's 30.96 mW enters through its own supply pins.
+
+6. Not run
+==========
+
+The electrical misses were not diagnosed, and the port-skew change of
+section 3 was run through the engine's clock tree only. No ``make signoff``
+from a clean checkout was run.

@@ -12,22 +12,22 @@ built in.
 
 ![Top level placed around the 917,201 um2 engines](runs/top-place-917k.png)
 
-Neither level is signed off. The engine was rebuilt at a new outline of
-1,525.8 x 601.1 um (917,201 um2) and routed clean. Its full `signoff` run
-passes 27 checks and ends SIGNOFF OPEN on two listed misses: its die area
-is over the specification's goal of 830,000 um2, where three floorplans
-overflowed global routing (engine outline trials record), and eight port
-registers lie up to 0.567 ns after the mean clock arrival, against 0.5 ns.
-The top's window lookup was rebuilt as a banked read, which takes the top
-from 19,281 to 13,695 synthesized cells and halves the nets across the
-middle of its spine. The top is placed at 2:1 (3,172.2 x 1,585.8 um,
-5,030,284 um2, within its goal of 5,120,000) around the new engine, and its
-detailed router reached 0 violations in its 13th pass and after each of
-three antenna rounds (closure record). Its ECO stage and its full sign-off
-run at this layout had not finished when this README was written, so its
-last judged layout is still that of commit ffa0019, whose full sign-off
-run ended SIGNOFF OPEN with seven open checks. Every miss stands in `signoff/pending` with its figure and
-cause. Release 1.0 has not been made.
+Neither level is signed off, and both full `signoff` runs end SIGNOFF OPEN
+with every miss listed in `signoff/pending`. The engine was rebuilt at a new
+outline of 1,525.8 x 601.1 um (917,201 um2) and routed clean. Its run passes
+28 checks, and two are open: its die area is over the specification's goal
+of 830,000 um2, where three floorplans overflowed global routing (engine
+outline trials record), and eight port registers lie up to 0.567 ns after
+the mean clock arrival, against 0.5 ns. The top's window lookup was rebuilt
+as a banked read, which takes the top from 19,281 to 13,695 synthesized
+cells and halves the nets across the middle of its spine. The top is 2:1
+(3,172.2 x 1,585.8 um, 5,030,284 um2, within its goal of 5,120,000) and
+routed clean around the new engine. Its run passes 28 checks, routing, DRC,
+LVS, antennas and slack in every mode and corner among them, and three are
+open: 38 pins over the slew limit, one port register 0.706 ns from the mean
+clock arrival with nine clock pins over 150 ps at the typical corner, and
+the engine's open run. The project's own checks pass on both final
+databases. Release 1.0 has not been made.
 
 The RTL is frozen at commit ce0e289, which changed the top's window lookup
 after the first freeze at 7d11a37 (specification, section 11).
@@ -36,16 +36,14 @@ after the first freeze at 7d11a37 (specification, section 11).
 
 The following table gives each target of the requirements against the
 latest measured figure, with the run and commit that gave it. "Engine
-sign-off" is the engine's full run of the closure record, on the database
-built by the flow of commit 1704df6. "Top sign-off" is the top's last full
-run, on the layout of commit ffa0019 (top-level clock and route record),
-which the current top does not yet replace.
+sign-off" and "top sign-off" are the full runs of the closure record, on
+the databases built by the flow of commit 1704df6.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock | 80 MHz (12.5 ns) | 12.5 ns in func, bist and shift | engine sign-off, `sdc` |
 | Setup and hold, every mode and corner, engine | no negative slack | +0.848 ns setup (func, ss), +0.033 ns hold (ff) | engine sign-off, `slack` |
-| Setup and hold, every mode and corner, top | no negative slack | -0.008 ns setup (func, ss), -0.114 ns hold (tt), on bin-table paths | top sign-off (ffa0019) |
+| Setup and hold, every mode and corner, top | no negative slack | +0.812 ns setup (func, ss), +0.035 ns hold | top sign-off, `slack` |
 | Track interval x pipes | at most 8.0 cycles | 7.967 | engine sign-off, `bench` (`workload`) |
 | Idle latency beyond the fetch | at most 24 cycles | 19 (51 - 32) | engine sign-off, `bench` (`workload`) |
 | Pair pipes (`PAIR_PIPES`) | 1 to 2 | 1 | engine sign-off, `bench` |
@@ -60,15 +58,15 @@ which the current top does not yet replace.
 | BIST on the final netlists | within 12,000 cycles, faulted macro reported | 5,137 cycles, macro 5 found | `checks/bist_netlist.py`, 1704df6 |
 | Engine outline | die area at most 830,000 um2 | 917,201 um2 (1,525.8 x 601.1 um), listed miss | engine sign-off, `goals` |
 | Engine utilization | 50% start | 0.337 of the free core synthesized, 0.436 routed | floorplan log and `flow/check_floorplan.py`, 1704df6 |
-| Die | aspect 1.8 to 2.2, area at most 5,120,000 um2 | 2.00, 5,030,284 um2 (3,172.2 x 1,585.8 um) | top floorplan log, 1704df6 |
+| Die | aspect 1.8 to 2.2, area at most 5,120,000 um2 | 2.00, 5,030,284 um2 (3,172.2 x 1,585.8 um) | top sign-off, `goals` |
 | Macro area per engine | at least 569,000 um2 | 569,077 um2 | engine sign-off |
-| Static IR drop per rail | 1.5% a level, 3% together | engine 0.47% (8.4 mV); top 0.02% (0.30 mV on ffa0019, with the engines' 125.6 mW through its grid); sum 0.49% | engine sign-off, `ir`; top sign-off and `checks/ir_levels.py` (levels report record) |
-| DRC and LVS | clean | engine clean; top 73 DRC markers and 40 LVS shorts | engine sign-off; top sign-off (ffa0019) |
+| Static IR drop per rail | 1.5% a level, 3% together | engine 0.47% (8.4 mV); top 0.017% (0.305 mV, with the engines' current through its grid); sum 0.49% (8.73 mV) | engine and top sign-off, `ir`; `checks/ir_levels.py` on those runs (each engine's 30.96 mW enters through its supply pins, 100.0%) |
+| DRC and LVS | clean | clean at both levels, 0 router violations | engine and top sign-off |
 | Coverage, lines and branches | 90% | 100%, 100% | engine sign-off, `coverage` (also in CI) |
 | Mutants caught, engine | 85% and 70% | 96.7% (29/30), 85% (17/20) | engine sign-off, `mutants` |
 | Mutants caught, top | 85% and 70% | 100% (30/30), 95% (19/20) | `signoff --only mutants`, ce0e289 |
-| Power | | engine 30.96 mW (workload, tt) | engine sign-off, `power` |
-| Sign-off | SIGNOFF PASS | engine OPEN (goals, clocks); top OPEN on ffa0019 | engine sign-off; top sign-off |
+| Power | | engine 30.96 mW, block 133.3 mW with four engines (workload, tt) | engine and top sign-off, `power` |
+| Sign-off | SIGNOFF PASS | engine OPEN (goals, clocks), top OPEN (clocks, electrical, levels) | engine and top sign-off |
 
 ## Tools
 
