@@ -215,3 +215,23 @@ cause and the fix.
      - \-
      - \-
      - Top-level banked lookup
+   * - engine at 917,201 um2, closure
+     - engine
+     - sign-off
+     - +0.848
+     - 0
+     - +0.033
+     - 13, macro edge
+     - 0 (SIGNOFF OPEN)
+     - 141,571
+     - Closure of both levels
+   * - top at 2:1, banked lookup, closure
+     - top
+     - sign-off
+     - +0.812
+     - 0
+     - +0.035
+     - 3
+     - 0 (SIGNOFF OPEN)
+     - 191,890
+     - Closure of both levels
