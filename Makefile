@@ -240,11 +240,16 @@ include flow/handoff.mk
 # Sign-off
 # ---------------------------------------------------------------------------
 # Every level is built to GDS and judged, the engine first. The top is judged
-# even when the engine fails, and the target fails if either level does.
+# even when the engine fails, and the target fails if either level does. A
+# release run adds SIGNOFF_FLAGS=--record, so that runs/signoff.csv takes its
+# figures.
+SIGNOFF_JOBS  ?= $(NUM_CORES)
+SIGNOFF_FLAGS ?=
+
 signoff: $(BLOCKS:%=$(BUILD)/%/8_final.gds)
 	@status=0; \
 	for block in $(BLOCKS); do \
-	  signoff run signoff/$$block.toml --out $(BUILD)/signoff/$$block || status=1; \
+	  signoff run signoff/$$block.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$block || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status

@@ -37,7 +37,7 @@ SOURCES = [
     ("clock leaf trim",      "cts.tcl, trim_leaves",                   r"clock_trim_\d+_\d+"),
     ("branch-net registers", "cts.tcl",                                r"clock_sink_\d+"),
     ("engine clock pins",    "btm_top/clock.tcl",                      r"u_engine\d+_clock_\d+"),
-    ("macro clock leaves",   "btm_engine/clock.tcl",                   r".+_clk\d_clock"),
+    ("macro clock leaves",   "btm_engine/clock.tcl",                   r".+_clk\d_clock_\d+"),
     ("ECO buffers",          "eco.tcl",                                r"eco_buffer_\d+"),
     ("ECO hold delays",      "eco.tcl",                                r"hold_eco_\d+"),
 ]

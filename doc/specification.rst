@@ -521,7 +521,10 @@ The register port, BIST sequencer and clock root sit at the spine's centre.
 North engines are placed R0 and south engines MX, so every engine's pin edge
 faces the spine. Tracks enter on the west edge, records leave on the east,
 and register, scan and BIST pins are on the south edge behind a routing
-corridor of about 50 um. The spine's height is set last, to make the die
+corridor of about 50 um. The corridor holds rows for the south pins' port
+buffers and is closed to global placement, so that every south pin is
+buffered beside it. The routes climb the central channel and the side
+margins to the spine. The spine's height is set last, to make the die
 twice as wide as tall.
 
 An engine is 1,525.8 by 601.1 um (917,201 um2). Its two macros sit side by

@@ -88,6 +88,98 @@ proc trim_leaves {tolerance rounds} {
 }
 
 # ---------------------------------------------------------------------------
+# Far sinks
+# ---------------------------------------------------------------------------
+# The tree builder can leave a register or a clock gate in a leaf cluster
+# far from it. In the top, one dispatch register sat 529 um from its leaf
+# buffer and saw 192 ps of clock slew at the typical corner against the limit
+# of 150, and a clock gate of the beam writer sat 520 um from its own. Each
+# sink more than the given distance from its leaf buffer moves to the
+# nearest leaf buffer below the same clock gate or port and as many clock
+# buffers deep, where that one is at most half as far. The block's clock
+# script calls this ahead of the branch buffers and the leaf trim.
+proc clock_root {inst} {
+  set depth 0
+  while {[regexp {__(clkbuf|clkinv)_} [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm A] getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    incr depth
+    if {$driver eq "NULL"} {
+      return [list [$net getName] $depth]
+    }
+    set inst $driver
+  }
+  return [list [$inst getName] $depth]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc gather_far_sinks {distance} {
+  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+  set leaves [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {__(clkbuf|clkinv)_} [[$inst getMaster] getName]]} continue
+    set net [output_net $inst]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    set branches 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set cell [$load getInst]
+      if {[regexp {__(clkbuf|clkinv)_} [[$cell getMaster] getName]]} {
+        if {[output_net $cell] ne "NULL"} {
+          incr branches
+        }
+      } elseif {[[$load getMTerm] getName] eq "CLK"} {
+        lappend sinks $load
+      }
+    }
+    if {$branches || ![llength $sinks]} continue
+    dict lappend leaves [clock_root $inst] [list $inst $net $sinks]
+  }
+
+  set moved 0
+  dict for {root entries} $leaves {
+    foreach entry $entries {
+      lassign $entry inst net sinks
+      lassign [$inst getLocation] x y
+      foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] sink_x sink_y
+        set far [expr {(abs($sink_x - $x) + abs($sink_y - $y)) / double($dbu)}]
+        if {$far <= $distance} continue
+        set nearest $far
+        set target NULL
+        foreach other $entries {
+          lassign [[lindex $other 0] getLocation] other_x other_y
+          set near [expr {(abs($sink_x - $other_x) + abs($sink_y - $other_y)) / double($dbu)}]
+          if {$near < $nearest} {
+            set nearest $near
+            set target [lindex $other 1]
+          }
+        }
+        if {$target eq "NULL" || $nearest > $far / 2} continue
+        $sink disconnect
+        $sink connect $target
+        incr moved
+      }
+    }
+  }
+  puts "clock: $moved registers and clock gates moved to a nearer leaf of their clock"
+}
+
+# ---------------------------------------------------------------------------
 # Registers on branch nets
 # ---------------------------------------------------------------------------
 # The tree can leave a register on a net that also feeds clock buffers, far

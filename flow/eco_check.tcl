@@ -22,6 +22,10 @@ dict for {corner rc} $set_ups {
   read_spef -corner $corner $build/eco.$corner.spef
 }
 
+# Nets within a tenth of the SDC's 0.75 ns slew limit are listed too. The
+# sign-off extraction of the top read two output nets at 0.765 ns that this
+# one had left just under the limit.
+set_max_transition 0.675 [current_design]
 report_check_types -max_slew -max_capacitance -violators -scenes slow > $reports/eco_electrical.rpt
 
 set nets {}

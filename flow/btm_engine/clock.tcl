@@ -32,6 +32,7 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffe
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 60 \
   -repair_clock_nets
 
+gather_far_sinks 100
 buffer_branch_registers
 trim_leaves 0.10 2
 
@@ -72,15 +73,19 @@ proc ungated_leaf {inst} {
 
 set leaves {}
 foreach inst [$block getInsts] {
+  if {[string match clock_sink_* [$inst getName]]} continue
   if {[string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]] && [ungated_leaf $inst]} {
     lappend leaves $inst
   }
 }
 puts "clock: [llength $leaves] ungated leaf buffers"
 
-# Each macro clock pin gets a copy of the nearest ungated leaf buffer, fed
-# from that leaf's own input and placed 6 um outside the macro edge beside
-# the pin, so that it sees the clock when the nearby registers do.
+# Each macro clock pin gets a copy of the nearest ungated leaf buffer and of
+# the trim buffers ahead of it, fed from the net above them and placed 6 um
+# outside the macro edge beside the pin, so that it sees the clock when the
+# nearby registers do. The port-0 clock pins lie 600 um from any leaf. Fed
+# from a trim buffer's output, that wire slowed the leaf behind it and left
+# a result register 0.58 ns after the port registers' mean.
 set offset [expr {round(6.0 * $dbu)}]
 foreach iterm $macro_clocks {
   set macro   [$iterm getInst]
@@ -110,15 +115,33 @@ foreach iterm $macro_clocks {
     north { set y [expr {[$outline yMax] + $offset}] }
   }
 
-  set name   [string map {/ _} "[$macro getName]_[[$iterm getMTerm] getName]_clock"]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
-  $iterm connect $net
+  set chain  [list $nearest]
+  set source [[$nearest findITerm A] getNet]
+  while {1} {
+    set driver NULL
+    foreach candidate [$source getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match clock_trim_* [$driver getName]]} break
+    set chain  [linsert $chain 0 $driver]
+    set source [[$driver findITerm A] getNet]
+  }
+
+  set stage 0
+  foreach cell $chain {
+    set name   [string map {/ _} "[$macro getName]_[[$iterm getMTerm] getName]_clock_$stage"]
+    set buffer [odb::dbInst_create $block [$cell getMaster] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    set source [odb::dbNet_create $block ${name}_net]
+    $source setSigType CLOCK
+    [$buffer findITerm X] connect $source
+    incr stage
+  }
+  $iterm connect $source
   puts [format "clock: %s/%s beside %s, %.0f um away" [$macro getName] \
     [[$iterm getMTerm] getName] [$nearest getName] [expr {$shortest / double($dbu)}]]
 }

@@ -13,6 +13,7 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffe
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 60 \
   -repair_clock_nets
 
+gather_far_sinks 100
 buffer_branch_registers
 trim_leaves 0.10 2
 
@@ -80,10 +81,10 @@ proc edge_offsets {insertion} {
 }
 
 # The tree builder reads the insertion delay as a wire length and leaves the
-# engines 0.6 to 1.3 ns early. Each round puts one more clkbuf_8, about 0.2 ns
+# engines 0.6 to 1.6 ns early. Each round puts one more clkbuf_8, about 0.2 ns
 # at the slow corner, in front of every engine clock pin still more than
-# 0.1 ns early, eight rounds at most.
-for {set round 1} {$round <= 8} {incr round} {
+# 0.1 ns early, twelve rounds at most.
+for {set round 1} {$round <= 12} {incr round} {
   set delayed 0
   foreach {inst offset} [edge_offsets $insertion] {
     if {$offset >= -0.10} continue

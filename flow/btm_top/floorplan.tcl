@@ -29,13 +29,18 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 # Both columns stand flush with the core's side edges and the north row with
 # its top edge, so no row too narrow for a tap is left beside an engine. The
-# side margins and the south corridor lie outside the core and carry only the
-# south pins' routes. The spine between the rows is set last, from the
-# die's aspect. With the first window lookup, up to 960 nets crossed one of
-# the spine's vertical cuts, and the die was held at 1.8:1 for a 441 um
-# spine, 5,564,000 um2 against the specification's 5,120,000. The banked
-# lookup halves the nets across the middle cut (top-level banked lookup
-# record), and at 2:1 the spine is 329 um.
+# side margins lie outside the core and carry the routes of the column-end
+# pins. The south corridor holds rows, because a pin at a column end lay
+# 650 um of wire from the nearest row and its net reached 1.08 ns of slew
+# at the slow corner. Each south pin now has its port buffer beside it, and
+# the global placer is kept out of the corridor.
+#
+# The spine between the rows is set last, from the die's aspect. With the
+# first window lookup, up to 960 nets crossed one of the spine's vertical
+# cuts, and the die was held at 1.8:1 for a 441 um spine, 5,564,000 um2
+# against the specification's 5,120,000. The banked lookup halves the nets
+# across the middle cut (top-level banked lookup record), and at 2:1 the
+# spine is 329 um.
 set site_width   0.46
 set row_height   2.72
 set side_margin  [expr {66 * $site_width}]
@@ -55,9 +60,9 @@ set spine        [expr {$core_height - 2 * $engine_height}]
 
 set core_left    $side_margin
 set core_right   [expr {$side_margin + $core_width}]
-set core_bottom  $corridor
+set core_bottom  [expr {2 * $row_height}]
 set core_top     [expr {$corridor + $core_height}]
-set spine_bottom [expr {$core_bottom + $engine_height}]
+set spine_bottom [expr {$corridor + $engine_height}]
 set spine_top    [expr {$spine_bottom + $spine}]
 
 if {$spine * $core_width * $spine_util < $cell_area} {
@@ -82,7 +87,7 @@ puts [format "floorplan: cells %.0f um2, %.1f%% of the spine" \
 # row is placed as drawn and the south row mirrored about the x axis, and
 # all four pin edges face the spine.
 set columns [dict create west $core_left east [expr {$core_left + $column_pitch}]]
-set rows    [dict create north $spine_top south $core_bottom]
+set rows    [dict create north $spine_top south $corridor]
 
 foreach {name column row orientation} {
   u_engine0  west  north  R0
@@ -194,6 +199,10 @@ set channel_left    [expr {$core_left + $engine_width}]
 set channel_right   [expr {$channel_left + $channel}]
 
 create_blockage -max_density $channel_density \
-  -region [list $channel_left $core_bottom $channel_right $spine_bottom]
+  -region [list $channel_left $corridor $channel_right $spine_bottom]
 create_blockage -max_density $channel_density \
   -region [list $channel_left $spine_top $channel_right $core_top]
+
+# The corridor's rows are kept for the south pins' buffers, which are placed
+# after global placement
+create_blockage -region [list $core_left $core_bottom $core_right $corridor]
