@@ -1,0 +1,78 @@
+.. ===========================================================================
+.. release-1.0.rst : clock and corridor fixes, release 1.0 run
+.. ===========================================================================
+
+===================================
+Run record: release 1.0 of both levels
+===================================
+
+1. Top electrical misses
+========================
+
+The top's 38 slew misses of the closure record were all on scan ports at
+the column ends of the south edge and on the cells that the ECO put on
+them. Each such pin lay 650 um of wire from the nearest row, because the
+corridor and the side margins held no rows and the engines cover the rest
+of the south edge. The port's driver (``buf_4`` in sign-off) then drove
+the whole climb::
+
+  scan_in[15]        at (2,934.4, 0.0)
+  eco_buffer_9658/A  at (2,934.8, 655.5)   1.076 ns at ss_100C_1v60
+
+The ECO's buffer, asked for beside the port, was legalised into the first
+row above the engine. The corridor now holds rows, closed to the global
+placer, so that each south pin gets its port buffer beside it. The
+outline, the engines' places and the pins are unchanged. At placement the
+same port fed a ``buf_12`` 19 um from the south edge, and the output
+buffer of ``scan_out[16]`` stood at the pin. Global routing of the top
+after the clock tree, without the route stage's repair, had no overflow::
+
+  met1   29.60%   met2 18.62%   met3 22.24%   met4 3.14%   met5 17.06%
+  Total overflow 0
+  worst slack max -0.24   tns max -0.91   (u_dispatch/lookup_start_q[24], before repair)
+
+The ECO's electrical check now lists nets within a tenth of the 0.75 ns
+limit too, because the sign-off extraction read two output nets at
+0.765 ns that the flow's extraction had left just under it.
+
+2. Clock trials at placement estimates
+======================================
+
+Three clock misses remained open: eight engine port registers after the
+mean (a branch-net buffer added after the leaf trim), one top port
+register before it, and nine top clock pins over 150 ps at the typical
+corner, the worst 529 um from its leaf buffer. The fixes were judged on the
+clock tree stage alone, on the engine placement of 1704df6 and on a top
+placed with the new corridor around that engine's views. The figures are
+the spread of the port registers' clock arrival about their mean at
+``ss_100C_1v60`` (limit 0.5 ns) on placement parasitics, which is how
+sign-off judges the routed result.
+
+=============================================  ==============  ============  ============================
+Tree after the builder                         Engine (ns)     Top (ns)      Note
+=============================================  ==============  ============  ============================
+branch registers buffered before the trim      not measured    not measured  engines 0.39 to 0.49 ns early after eight rounds
+far sinks moved, branch registers over 100 um  0.213           0.664         top ``input_y_q[8]`` early, unbuffered 85 um from a branch driver
+far sinks moved, every branch register         0.578           0.352         engine ``u_queue/entry[17]`` late behind a macro clock wire
+and the macro clock copies its trim buffers    0.318           0.352         kept
+and a ``clkbuf_8`` beside every far sink       0.502           not run       the buffer hid its leaf from the trim
+and one beside far clock gates only            0.286 to 0.344  0.460         two gate pins still at 0.24 ns
+=============================================  ==============  ============  ============================
+
+The kept tree does the following after the builder, in both levels:
+
+* a register or clock gate more than 100 um from its leaf buffer moves to
+  the nearest leaf buffer of the same clock root and depth, where that one
+  is at most half as far (49 in the engine, 47 in the top);
+* every register on a net that also feeds clock cells gets a ``clkbuf_4``
+  beside it, ahead of the trim, as before;
+* each SRAM clock pin gets a copy of its nearest leaf and of the trim
+  buffers above it. The 600 um wire to a port-0 clock pin had hung on a
+  trim buffer's output and slowed the leaf behind it.
+
+The top's engine clock pins took nine of the twelve rounds now allowed and
+ended 0.015 to 0.092 ns from the registers on their edges. At the typical
+corner four clock-gate pins of the top still read 0.24 to 0.26 ns on
+placement parasitics. They share a leaf net that spans 800 um, with no
+nearer leaf of the same depth, and a buffer beside the far gate leaves that
+wire on the leaf net. They are expected to stay open.
