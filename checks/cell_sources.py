@@ -14,7 +14,6 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import common
-import odb
 
 # Cells as planned in the specification, section 10
 PLANNED = {"btm_engine": 18000, "btm_top": 15000}
@@ -116,17 +115,6 @@ def role(inst):
     return "cell"
 
 
-def load(path):
-    database = odb.dbDatabase.create()
-    try:
-        odb.read_db(database, str(common.existing(path, "database")))
-    except (RuntimeError, OSError) as error:
-        raise common.ToolError(f"{path} could not be read: {error}")
-    if database.getChip() is None:
-        raise common.ToolError(f"{path} holds no design")
-    return database
-
-
 def root_net(inst, added):
     """The net behind a repair buffer, traced back through other added cells to its first driver."""
     for _ in range(100):
@@ -142,7 +130,7 @@ def root_net(inst, added):
 
 
 def measure(database_path, netlist_path):
-    database = load(database_path)
+    database = common.read_database(database_path)
     block = database.getChip().getBlock()
     blocks = {inst.getMaster().getName() for inst in block.getInsts() if inst.getMaster().isBlock()}
     synthesized = read_netlist(netlist_path, block.getName(), blocks)

@@ -104,6 +104,20 @@ def existing(path, what):
     return path.resolve()
 
 
+def read_database(path):
+    """An OpenROAD database, for scripts that run under OpenROAD's Python."""
+    import odb
+
+    database = odb.dbDatabase.create()
+    try:
+        odb.read_db(database, str(existing(path, "database")))
+    except (RuntimeError, OSError) as error:
+        raise ToolError(f"{path} could not be read: {error}")
+    if database.getChip() is None:
+        raise ToolError(f"{path} holds no design")
+    return database
+
+
 # ---------------------------------------------------------------------------
 # Database exports
 # ---------------------------------------------------------------------------

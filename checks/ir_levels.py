@@ -16,7 +16,6 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import common
-import odb
 
 # Every ampere that a block draws must cross from the level's wires onto its
 # pin shapes. The solver's file gives each segment's current to four digits,
@@ -318,17 +317,6 @@ def selftest(tally, folder, block, work, top, engine):
         tally.check(len(caught) > 0, f"self-test: '{fault}' is caught ({len(caught)} failures)")
 
 
-def load(path):
-    database = odb.dbDatabase.create()
-    try:
-        odb.read_db(database, str(common.existing(path, "database")))
-    except (RuntimeError, OSError) as error:
-        raise common.ToolError(f"{path} could not be read: {error}")
-    if database.getChip() is None:
-        raise common.ToolError(f"{path} holds no design")
-    return database.getChip().getBlock()
-
-
 def main():
     arguments = sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else sys.argv[1:]
     parser = argparse.ArgumentParser(prog="ir_levels.py", description="static drop of both levels")
@@ -344,7 +332,7 @@ def main():
         folder = Path(arguments.folder)
         if not folder.is_dir():
             raise common.ToolError(f"IR folder {folder} does not exist")
-        block = load(arguments.database)
+        block = common.read_database(arguments.database).getChip().getBlock()
         top = measure(folder, block)
 
         engine = None
@@ -352,7 +340,7 @@ def main():
             engine_folder = Path(arguments.engine[0])
             if not engine_folder.is_dir():
                 raise common.ToolError(f"IR folder {engine_folder} does not exist")
-            engine = measure(engine_folder, load(arguments.engine[1]))
+            engine = measure(engine_folder, common.read_database(arguments.engine[1]).getChip().getBlock())
         judge(tally, top, engine)
 
         if arguments.selftest:
