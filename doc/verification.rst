@@ -169,15 +169,23 @@ Core reset during BIST          ``bist_fault``    a run cut by a core reset once
 3.2 Mutants that no run can catch
 ---------------------------------
 
-Two mutants of the sign-off draw change no output for any input, and the
-following table gives them. The sign-off check reports them as survivors,
-because its own proof did not finish within its time limit.
+Five mutants of the sign-off draws change no output for any input that the
+interface document allows, and the following table gives them. The sign-off
+check reports them as survivors. Its proof did not finish within its time
+limit, and it takes the engine's inputs as free, so it cannot use the
+dispatch rule that hides the lost-flag mutant.
 
 ======  ================================================  ===================
 Level   Mutant                                            Reason
 ======  ================================================  ===================
 engine  ``u_fetch.latched_index[0]`` bit 0 stuck at 0     ties with one pipe
         (``btm_cand_fetch.sv``, line 218)
+engine  ``!start`` stuck at 1 in the next value of        dispatch rule
+        ``u_fetch.sticky_lost`` (``btm_cand_fetch.sv``,
+        line 72)
+engine  ``flight != '0`` stuck at 1 in                    idle pipe clock
+        ``g_pipe[0].pipe_enable`` (``btm_engine.sv``,
+        line 271), drawn twice
 top     ``u_engine3.u_mbist.op_read`` stuck at 1 in the   idle BIST reads
         port 0 select (``btm_mbist.sv``, line 216)
 ======  ================================================  ===================
@@ -195,6 +203,37 @@ as lower keys do, so every comparison has the same winner, and the slot,
 score and code of every record are unchanged. With two pipes the two
 candidates of one cycle are compared with each other, and the mutant would
 give a tie to the younger one, so this holds only for ``PAIR_PIPES`` at 1.
+
+The engine's lost flag (specification, section 4.4) clears in the cycle that
+the fetch of its track starts, so that it stays with that track. The
+lost-flag mutant keeps it set for one more cycle after a track that is lost
+at its start. It then clears unless the waiting register holds a track in
+that cycle, and only a dispatch made in the start cycle itself would put one
+there. The interface document (section 4) allows a new dispatch only once
+the ``disp_take`` pulse of the start has arrived, and that pulse leaves the
+engine's register one cycle after the start. The top reacts to it through
+its own registers, so the next track of the same engine reaches the waiting
+register five cycles after the start at the earliest. The specification
+gives no outcome for an engine driven against the dispatch rule, so no run
+tests one.
+
+The pair pipe's clock gate opens with a candidate or the last flag at the
+capture register and stays open for seven more cycles, until the last
+candidate has left the final stage. Both pipe-gate mutants hold it open in
+every cycle. The pipe's registers then also load while no candidate is in
+flight, which changes only stages whose valid and last bits are 0. The
+best-select unit uses a stage's score, slot and index only with its valid
+bit, and it writes a record only after the stage that carries the last flag,
+so no record changes. The gate saves power alone, and the specification
+states no rule for the pipe's clock while the pipe is idle (section 8.4
+requires only that clock gates pass the clock while ``scan_en`` is high).
+The testbench sees only the ports, so no run can tell these mutants from the
+design.
+
+The lost-flag mutant and the open pipe gate were each applied by hand to a
+copy of the RTL. All twelve runs pass on each copy and give the same values
+as the design, in every cycle, at the top's outputs and at the pins of
+``u_engine0``.
 
 In BIST the top mutant selects port 0 of both macros of ``u_engine3`` in
 every cycle. In a cycle with neither a March read nor a March write,
