@@ -93,8 +93,8 @@ proc trim_leaves {tolerance rounds} {
 # The tree builder can leave a register or a clock gate in a leaf cluster
 # far from it. In the top, one dispatch register sat 529 um from its leaf
 # buffer and saw 192 ps of clock slew at the typical corner against the limit
-# of 150, and a clock gate of the beam writer sat 520 um from its own. Each
-# sink more than the given distance from its leaf buffer moves to the
+# of 150, and clock gates of the beam writer sat up to 520 um from theirs.
+# Each sink more than the given distance from its leaf buffer moves to the
 # nearest leaf buffer below the same clock gate or port and as many clock
 # buffers deep, where that one is at most half as far. The block's clock
 # script calls this ahead of the branch buffers and the leaf trim.
@@ -127,8 +127,9 @@ proc output_net {inst} {
 }
 
 proc gather_far_sinks {distance} {
-  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
-  set leaves [dict create]
+  set dbu       [[ord::get_db_block] getDbUnitsPerMicron]
+  set leaves    [dict create]
+  set leaf_nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {__(clkbuf|clkinv)_} [[$inst getMaster] getName]]} continue
     set net [output_net $inst]
@@ -148,9 +149,11 @@ proc gather_far_sinks {distance} {
     }
     if {$branches || ![llength $sinks]} continue
     dict lappend leaves [clock_root $inst] [list $inst $net $sinks]
+    dict set leaf_nets $inst 1
   }
 
-  set moved 0
+  set moved    0
+  set stranded [dict create]
   dict for {root entries} $leaves {
     foreach entry $entries {
       lassign $entry inst net sinks
@@ -169,14 +172,56 @@ proc gather_far_sinks {distance} {
             set target [lindex $other 1]
           }
         }
-        if {$target eq "NULL" || $nearest > $far / 2} continue
-        $sink disconnect
-        $sink connect $target
-        incr moved
+        if {$target ne "NULL" && $nearest <= $far / 2} {
+          $sink disconnect
+          $sink connect $target
+          incr moved
+        } else {
+          dict lappend stranded $inst $sink
+        }
       }
     }
   }
-  puts "clock: $moved registers and clock gates moved to a nearer leaf of their clock"
+
+  # A far sink that no leaf lies near, and a far clock gate on a net that
+  # also feeds clock buffers, gets a copy of its driver beside it, fed from
+  # the driver's own input. The long wire then hangs on the net above, and
+  # the sink stays as many buffers deep.
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {__(clkbuf|clkinv)_} [[$inst getMaster] getName]] || [dict exists $leaf_nets $inst]} continue
+    set net [output_net $inst]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal] || ![regexp {__(sdlclkp|dlclkp)_} [[[$load getInst] getMaster] getName]]} continue
+      lassign [[$load getInst] getLocation] sink_x sink_y
+      if {(abs($sink_x - $x) + abs($sink_y - $y)) / double($dbu) > $distance} {
+        dict lappend stranded $inst $load
+      }
+    }
+  }
+
+  set copies 0
+  dict for {inst sinks} $stranded {
+    foreach sink $sinks {
+      set name   clock_far_[incr copies]
+      set buffer [odb::dbInst_create [ord::get_db_block] [$inst getMaster] $name]
+      $buffer setLocation {*}[[$sink getInst] getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+      set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+      $net setSigType CLOCK
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm connect $net
+        }
+      }
+      $sink disconnect
+      $sink connect $net
+    }
+  }
+  puts "clock: $moved registers and clock gates moved to a nearer leaf of their clock,\
+    $copies given a copy of their driver"
 }
 
 # ---------------------------------------------------------------------------
