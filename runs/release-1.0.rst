@@ -57,9 +57,12 @@ far sinks moved, every branch register         0.578           0.352         eng
 and the macro clock copies its trim buffers    0.318           0.352         kept
 and a ``clkbuf_8`` beside every far sink       0.502           not run       the buffer hid its leaf from the trim
 and one beside far clock gates only            0.286 to 0.344  0.460         two gate pins still at 0.24 ns
+and a leaf copy among its far sinks            0.280           0.198         gate pins at 0.21 to 0.24 ns
+and a driver copy beside each far sink         0.244           0.422         no clock pin over 0.13 ns
 =============================================  ==============  ============  ============================
 
-The kept tree does the following after the builder, in both levels:
+The release run (commit 612dcaf) keeps the fourth row, which does the
+following after the builder, in both levels:
 
 * a register or clock gate more than 100 um from its leaf buffer moves to
   the nearest leaf buffer of the same clock root and depth, where that one
@@ -75,4 +78,12 @@ ended 0.015 to 0.092 ns from the registers on their edges. At the typical
 corner four clock-gate pins of the top still read 0.24 to 0.26 ns on
 placement parasitics. They share a leaf net that spans 800 um, with no
 nearer leaf of the same depth, and a buffer beside the far gate leaves that
-wire on the leaf net. They are expected to stay open.
+wire on the leaf net. They are expected to stay open in the release run.
+
+A later commit (d698fe1) gives each far sink that has no nearer leaf, and
+each far clock gate on a branch net, a copy of its driver beside it, fed
+from the driver's input, so that the long wire hangs on the net above and
+the sink stays as many buffers deep. The top took 213 copies and the engine
+29, and no clock pin of either level read over 0.13 ns at the typical
+corner. That change was judged at the clock tree stage alone and has not
+been routed.
