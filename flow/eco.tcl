@@ -169,16 +169,18 @@ if {[llength $nets] || [llength $holds]} {
   global_route -end_incremental
   puts "eco: $rerouted nets routed again after the repair"
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $passes -verbose 1
-
-  # The new buffers' nets are repaired for antennas as at the route stage
-  set round 0
-  while {[check_antennas] > 0 && $round < 3} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -allow_congestion
-    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $passes -verbose 1
-    incr round
-  }
-  puts "eco: $round antenna rounds after the repair"
 }
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+set round 0
+while {[check_antennas] > 0 && $round < 3} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -allow_congestion
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $passes -verbose 1
+  incr round
+}
+puts "eco: $round antenna rounds"
 
 set stream [open $reports/eco_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $stream]]

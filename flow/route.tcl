@@ -136,19 +136,14 @@ foreach corner $corners {
 # ECO stage routes the nets that are left afresh.
 set_thread_count $::env(ROUTE_CORES)
 set passes 20
-set antenna_rounds 3
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
   -droute_end_iter $passes -verbose 1
 
 # Nets that the detailed router lengthened can break the antenna rule again.
-# Each round repairs them and routes again.
-set round 0
-while {[check_antennas] > 0 && $round < $antenna_rounds} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -allow_congestion
-  detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
-    -droute_end_iter $passes -verbose 1
-  incr round
-}
+# The ECO stage repairs them on the saved database. Repaired here, each
+# round's routing began again with 6,874 violations in the engine and 23,281
+# in the top, and one round took over an hour, where the ECO stage's rounds
+# took minutes.
 
 # ---------------------------------------------------------------------------
 # Reports
@@ -161,7 +156,7 @@ if {[file exists $reports/route_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type:} [read $report]]
   close $report
 }
-puts "route: $markers detailed-routing violations, $round antenna rounds"
+puts "route: $markers detailed-routing violations"
 
 report_design_area
 write_db $build/7_route.odb

@@ -235,3 +235,13 @@ cause and the fix.
      - 0 (SIGNOFF OPEN)
      - 191,890
      - Closure of both levels
+   * - corridor rows, clock fixes, engine views of 1704df6
+     - top
+     - global route
+     - -0.24 (global route, before repair)
+     - -0.91
+     - \-
+     - 0
+     - \-
+     - \-
+     - Release 1.0

@@ -87,3 +87,47 @@ the sink stays as many buffers deep. The top took 213 copies and the engine
 29, and no clock pin of either level read over 0.13 ns at the typical
 corner. That change was judged at the clock tree stage alone and has not
 been routed.
+
+3. Release run
+==============
+
+Release 1.0 was started as one run of the sign-off target from a clean
+clone of commit 612dcaf into an empty build folder::
+
+  make -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record
+
+Synthesis of both levels took 13 s, and the engine reached its route stage
+3 min 30 s after the start, with the same clock tree as the trial of
+section 2. Global routing after repair ended with 14 overflowed cells, all
+at the macro edges. The detailed router then came down as follows in its 20
+passes and stopped with nine violations (four met1 and met2 shorts and two
+spacing markers among them), where the engine of the closure record had
+reached none in pass 16::
+
+  20,441  16,457  14,251  6,125  2,813  1,863  1,159  757  689  621
+     410     394     383    255    196    188     79   79   11    9
+
+Its first antenna round found 81 nets, and the router's passes after their
+diodes ran from 6,874 violations down to a few hundred, at 5 to 10 minutes
+a pass, most of each pass on one thread in one region::
+
+  6,874  3,946  3,473  1,966  1,614  1,488  1,242  1,143  869  692
+    428    409    389    385    369    366    321    936
+
+The first antenna round of the closure record's engine came down from 5,223
+to none in 17 passes. At this run's rate the engine, the top and both
+sign-off runs could not finish within the session, so the run was stopped
+2 h 46 min after its start, in that round's 19th pass. Release 1.0 has not
+been made.
+
+4. Antenna rounds
+=================
+
+Each antenna round of the route stage repaired the nets over the rule and
+routed the whole block again, and its routing began with thousands of
+violations: 6,874 in the engine above, and 23,281 in a top trial after 400
+nets were repaired. The ECO stage's rounds on the saved database began with
+1,212 and 117 violations in the closure record's top and took a minute a
+pass. The route stage now saves the database after its detailed route, and
+the ECO stage runs the antenna rounds, whether or not it made other changes.
+

@@ -12,25 +12,26 @@ built in.
 
 ![Top level placed around the 917,201 um2 engines](runs/top-place-917k.png)
 
-Neither level is signed off, and both full `signoff` runs end SIGNOFF OPEN
-with every miss listed in `signoff/pending`. The engine was rebuilt at a new
-outline of 1,525.8 x 601.1 um (917,201 um2) and routed clean. Its run passes
-28 checks, and two are open: its die area is over the specification's goal
-of 830,000 um2, where three floorplans overflowed global routing (engine
-outline trials record), and eight port registers lie up to 0.567 ns after
-the mean clock arrival, against 0.5 ns. The top's window lookup was rebuilt
-as a banked read, which takes the top from 19,281 to 13,695 synthesized
-cells and halves the nets across the middle of its spine. The top is 2:1
-(3,172.2 x 1,585.8 um, 5,030,284 um2, within its goal of 5,120,000) and
-routed clean around the new engine. Its run passes 28 checks, routing, DRC,
-LVS, antennas and slack in every mode and corner among them, and three are
-open: 38 pins over the slew limit, one port register 0.706 ns from the mean
-clock arrival with nine clock pins over 150 ps at the typical corner, and
-the engine's open run. The project's own checks pass on both final
-databases. Release 1.0 has not been made.
+Neither level is signed off. Both full `signoff` runs of the closure
+record end SIGNOFF OPEN with every miss listed in `signoff/pending`, and
+the table below gives their figures (flow of commit 1704df6). The engine
+(1,525.8 x 601.1 um, 917,201 um2) passes 28 checks and misses its die-area
+goal of 830,000 um2, where three floorplans overflowed global routing
+(engine outline trials record). Its port registers then spread 0.567 ns
+about their mean clock arrival, against 0.5 ns. The top (2:1, 3,172.2 x
+1,585.8 um, 5,030,284 um2) passes 28 checks, and its scan ports at the
+column ends missed the slew limit, one port register sat 0.706 ns from the
+mean, and nine clock pins read over 150 ps at the typical corner.
 
-The RTL is frozen at commit ce0e289, which changed the top's window lookup
-after the first freeze at 7d11a37 (specification, section 11).
+Commit 612dcaf fixes the causes of those clock and slew misses at the
+clock tree and the floorplan (release run record): far clock sinks move to
+a nearer leaf, each SRAM clock copies the trim buffers above its leaf, and
+the top's south corridor holds rows for the port buffers. At placement
+estimates the port registers then spread 0.318 ns (engine) and 0.352 ns
+(top). Release 1.0 is one `make signoff` from a clean checkout of 612dcaf.
+That run was started and had not finished when this README was written
+(release run record, section 3), so release 1.0 has not been made and the
+table still gives the closure runs' figures.
 
 ## Targets and results
 
@@ -101,8 +102,10 @@ see the integration notes, section 1) and `make signoff`,
 which builds every level to GDS, runs `signoff` on each and then the
 checks. Each stage saves a database in `build/LEVEL/` and runs again only
 when the content of its inputs changes. `build/` holds every result and is
-rebuilt from the committed files. On 10 cores the engine takes about 45
-minutes to GDS and the top about two hours.
+rebuilt from the committed files. With the flow of commit 1704df6 on
+twelve threads the engine took about 1 h 40 min to GDS and the top about
+1 h 30 min. With the clock tree of commit 612dcaf the engine's route stage
+alone ran over 2 h 30 min (release run record, section 3).
 
 ## Layout of the repository
 
