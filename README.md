@@ -28,10 +28,11 @@ clock tree and the floorplan (release run record): far clock sinks move to
 a nearer leaf, each SRAM clock copies the trim buffers above its leaf, and
 the top's south corridor holds rows for the port buffers. At placement
 estimates the port registers then spread 0.318 ns (engine) and 0.352 ns
-(top). Release 1.0 is one `make signoff` from a clean checkout of 612dcaf.
-That run was started and had not finished when this README was written
-(release run record, section 3), so release 1.0 has not been made and the
-table still gives the closure runs' figures.
+(top). Release 1.0 was to be one `make signoff` from a clean checkout of
+612dcaf. That run was stopped in the engine's first antenna round, which
+alone would have outlasted the session (release run record, section 3), so
+release 1.0 has not been made and the table still gives the closure runs'
+figures. The antenna rounds have since moved to the ECO stage.
 
 ## Targets and results
 
