@@ -245,3 +245,13 @@ cause and the fix.
      - \-
      - \-
      - Release 1.0
+   * - release 1.0 run of 612dcaf, stopped
+     - engine
+     - detailed route
+     - -0.41 (global route)
+     - -0.41
+     - \-
+     - 14, macro edge
+     - 936 (antenna round, pass 19)
+     - \-
+     - Release 1.0
