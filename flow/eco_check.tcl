@@ -45,6 +45,10 @@ foreach line [split [read $stream] "\n"] {
   if {$net eq "NULL"} {
     error "eco check: the net of $name is not in the database"
   }
+  if {[$net getSigType] eq "CLOCK"} {
+    puts "eco check: clock net [$net getName] at $name left to the clock tree"
+    continue
+  }
   lappend nets [$net getName]
 }
 close $stream

@@ -131,3 +131,23 @@ nets were repaired. The ECO stage's rounds on the saved database began with
 pass. The route stage now saves the database after its detailed route, and
 the ECO stage runs the antenna rounds, whether or not it made other changes.
 
+
+5. Top trial with the later flow
+================================
+
+The top was then taken on from its clock tree with the flow of commit
+b466f18 (corridor rows, the driver copies of d698fe1, antenna rounds in the
+ECO stage), around the engine views, GDS and sign-off run of the closure
+record (flow of 1704df6), twelve threads. Global routing after repair had
+three overflowed cells beside the channel's edge and no setup miss. The
+detailed router reached 0 in its 12th pass, with the same counts on twelve
+threads as on three::
+
+  32,940  24,349  23,522  5,702  1,875  975  660  368  267  229  45  41  0
+
+The ECO stage's check on extracted wires listed 71 nets within a tenth of
+the slew limit or over a limit, and 46 endpoints within 0.03 ns of a hold
+miss. One of those nets is a clock net of the dispatch
+(``clknet_1_1_0_u_dispatch/dispatch_clk``), which the driver copies of
+d698fe1 load with long branches, and the ECO put a ``buf_8`` on it. The ECO
+check should leave clock nets to the clock flow.
