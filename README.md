@@ -23,16 +23,19 @@ about their mean clock arrival, against 0.5 ns. The top (2:1, 3,172.2 x
 column ends missed the slew limit, one port register sat 0.706 ns from the
 mean, and nine clock pins read over 150 ps at the typical corner.
 
-Commit 612dcaf fixes the causes of those clock and slew misses at the
-clock tree and the floorplan (release run record): far clock sinks move to
-a nearer leaf, each SRAM clock copies the trim buffers above its leaf, and
-the top's south corridor holds rows for the port buffers. At placement
-estimates the port registers then spread 0.318 ns (engine) and 0.352 ns
-(top). Release 1.0 was to be one `make signoff` from a clean checkout of
-612dcaf. That run was stopped in the engine's first antenna round, which
-alone would have outlasted the session (release run record, section 3), so
-release 1.0 has not been made and the table still gives the closure runs'
-figures. The antenna rounds have since moved to the ECO stage.
+Later commits act on the causes of those misses, so far judged at the
+clock tree and at global routing only (release run record). The top's
+south corridor now holds rows for the port buffers, and global routing of
+that top had no overflow. Far clock sinks move to a nearer leaf or get a
+copy of their driver beside them, and each SRAM clock copies the trim
+buffers above its leaf. At placement estimates the port registers then
+spread 0.244 ns (engine) and 0.422 ns (top), and no clock pin reads over
+0.13 ns at the typical corner. Release 1.0 was to be one `make signoff`
+from a clean checkout of commit 612dcaf. That run was stopped in the
+engine's first antenna round, whose passes ran at 5 to 10 minutes each
+(release run record, section 3), so release 1.0 has not been made and the
+table still gives the closure runs' figures. The antenna rounds have since
+moved to the ECO stage.
 
 ## Targets and results
 
