@@ -31,6 +31,11 @@ after the clock tree, without the route stage's repair, had no overflow::
   Total overflow 0
   worst slack max -0.24   tns max -0.91   (u_dispatch/lookup_start_q[24], before repair)
 
+The following picture shows that top after placement, with the corridor's
+rows below the south engines and the south pins' buffers in them.
+
+.. image:: top-place-corridor.png
+
 The ECO's electrical check now lists nets within a tenth of the 0.75 ns
 limit too, because the sign-off extraction read two output nets at
 0.765 ns that the flow's extraction had left just under it.
