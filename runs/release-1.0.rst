@@ -105,8 +105,8 @@ Synthesis of both levels took 13 s, and the engine reached its route stage
 3 min 30 s after the start, with the same clock tree as the trial of
 section 2. Global routing after repair ended with 14 overflowed cells, all
 at the macro edges. The detailed router then came down as follows in its 20
-passes and stopped with nine violations (four met1 and met2 shorts and two
-spacing markers among them), where the engine of the closure record had
+passes and stopped with nine violations (seven met1 and met2 shorts and two
+spacing markers), where the engine of the closure record had
 reached none in pass 16::
 
   20,441  16,457  14,251  6,125  2,813  1,863  1,159  757  689  621
@@ -121,9 +121,9 @@ a pass, most of each pass on one thread in one region::
 
 The first antenna round of the closure record's engine came down from 5,223
 to none in 17 passes. At this run's rate the engine, the top and both
-sign-off runs could not finish within the session, so the run was stopped
-2 h 46 min after its start, in that round's 19th pass. Release 1.0 has not
-been made.
+sign-off runs could not have finished in the hours left, so the run was
+stopped 2 h 46 min after its start, in that round's 19th pass. Release 1.0
+has not been made.
 
 4. Antenna rounds
 =================
@@ -131,11 +131,10 @@ been made.
 Each antenna round of the route stage repaired the nets over the rule and
 routed the whole block again, and its routing began with thousands of
 violations: 6,874 in the engine above, and 23,281 in a top trial after 400
-nets were repaired. The ECO stage's rounds on the saved database began with
-1,212 and 117 violations in the closure record's top and took a minute a
-pass. The route stage now saves the database after its detailed route, and
+nets were repaired. The ECO stage's rounds on the saved database of the
+closure record's top began with 1,212 and 117 violations and took under
+two minutes a pass. The route stage now saves the database after its detailed route, and
 the ECO stage runs the antenna rounds, whether or not it made other changes.
-
 
 5. Top trial with the later flow
 ================================
@@ -155,4 +154,4 @@ the slew limit or over a limit, and 46 endpoints within 0.03 ns of a hold
 miss. One of those nets is a clock net of the dispatch
 (``clknet_1_1_0_u_dispatch/dispatch_clk``), which the driver copies of
 d698fe1 load with long branches, and the ECO put a ``buf_8`` on it. The ECO
-check should leave clock nets to the clock flow.
+check now leaves clock nets to the clock tree (commit 8cafbb3).
