@@ -140,10 +140,9 @@ detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_ma
   -droute_end_iter $passes -verbose 1
 
 # Nets that the detailed router lengthened can break the antenna rule again.
-# The ECO stage repairs them on the saved database. Repaired here, each
-# round's routing began again with 6,874 violations in the engine and 23,281
-# in the top, and one round took over an hour, where the ECO stage's rounds
-# took minutes.
+# The ECO stage repairs them on the saved database, so that a run can start
+# again from the routed block. A round's routing begins with thousands of
+# violations once a few hundred nets get diodes, and took over an hour.
 
 # ---------------------------------------------------------------------------
 # Reports

@@ -129,12 +129,15 @@ has not been made.
 =================
 
 Each antenna round of the route stage repaired the nets over the rule and
-routed the whole block again, and its routing began with thousands of
-violations: 6,874 in the engine above, and 23,281 in a top trial after 400
-nets were repaired. The ECO stage's rounds on the saved database of the
-closure record's top began with 1,212 and 117 violations and took under
-two minutes a pass. The route stage now saves the database after its detailed route, and
-the ECO stage runs the antenna rounds, whether or not it made other changes.
+routed the block again, and its routing began with thousands of
+violations: 6,874 in the engine above after 81 nets, and 23,281 in a top
+trial after 400. The ECO stage's rounds on the saved database of the
+closure record's top began with 1,212 and 117 violations after 30 and 4
+nets, and took under two minutes a pass. The route stage now saves the
+database after its detailed route, and the ECO stage runs the antenna
+rounds, whether or not it made other changes, so that a run can start
+again from the routed block. Section 5 shows that this alone saves no
+time, because the cost follows the number of nets that get diodes.
 
 5. Top trial with the later flow
 ================================
@@ -155,3 +158,8 @@ miss. One of those nets is a clock net of the dispatch
 (``clknet_1_1_0_u_dispatch/dispatch_clk``), which the driver copies of
 d698fe1 load with long branches, and the ECO put a ``buf_8`` on it. The ECO
 check now leaves clock nets to the clock tree (commit 8cafbb3).
+
+Its detailed route of those changes reached 0 in 11 passes. The antenna
+check then found 417 nets, and the first round's routing began with 26,589
+violations, as the route stage's rounds had. The run was still in that
+round when this record was written, so the trial has no sign-off run.
