@@ -34,10 +34,10 @@ spread 0.244 ns (engine) and 0.422 ns (top), and no clock pin reads over
 from a clean checkout of commit 612dcaf. That run was stopped in the
 engine's first antenna round, whose passes ran at 5 to 10 minutes each
 (release run record, section 3), so release 1.0 has not been made and the
-table still gives the closure runs' figures. Their cost grows with the
-number of nets that get diodes after detailed routing, about 400 in each
-level now, and the next release run needs either the time or fewer such
-nets.
+table still gives the closure runs' figures. The cost of those rounds grows
+with the number of nets that get diodes after detailed routing (81 in the
+engine, 417 in a top trial), and the next release run needs either the time
+or fewer such nets.
 
 ## Targets and results
 
