@@ -161,5 +161,35 @@ check now leaves clock nets to the clock tree (commit 8cafbb3).
 
 Its detailed route of those changes reached 0 in 11 passes. The antenna
 check then found 417 nets, and the first round's routing began with 26,589
-violations, as the route stage's rounds had. The run was still in that
-round when this record was written, so the trial has no sign-off run.
+violations, as the route stage's rounds had. The trial was still in that
+round when its session ended, and it stopped there, so it has no sign-off
+run.
+
+6. Antenna nets after detailed routing
+======================================
+
+The top trial's routed database (``7_route.odb``, flow of b466f18) was read
+in scratch sessions. Its 255 nets over the rule after detailed routing all
+break the side-area ratio: 177 of the 291 pins on met3, 65 on met2, 43 on
+met1 and 6 on met4. Half of them are at least 1.49 times the limit, and
+the worst, ``net7162`` into a ``buf_4`` repeater, reads 7,120 against 400
+on met3. 71 of those nets had a jumper from the repair at global routing,
+of 1,065 nets with jumpers in all (6.7%); the other 184 had none (about
+1% of the rest). A net with a jumper was about seven times as likely to
+break the rule after detailed routing, but most of the nets that broke it
+had none, so the repair's mode was left as it was.
+
+The cost of a round lies in how the repair places its diodes. Each diode
+goes beside its gate clear of fixed cells only, and the legaliser then
+moves the placed cells that it overlaps. A scratch session locked every
+cell of that database, ran the ECO stage's repair (400 violations, 1,201
+diodes), restored the placement status and routed five passes on six
+threads. No routed cell moved, and the counts were::
+
+  9,521  4,532  4,303  995  657
+
+against 26,589, 17,530 and 15,773 in the trial's own first round, with
+cells free, and about two minutes a pass against three. After those five
+passes 28 nets broke the rule, against 255 before the round. The ECO stage
+now locks every cell around its repair in the same way (commit cd4bc14).
+
