@@ -193,3 +193,49 @@ cells free, and about two minutes a pass against three. After those five
 passes 28 nets broke the rule, against 255 before the round. The ECO stage
 now locks every cell around its repair in the same way (commit cd4bc14).
 
+
+7. Release run of cd4bc14, stopped
+==================================
+
+Release 1.0 was started again at 06:08 UTC as one run of the sign-off
+target from a clean clone of commit cd4bc14, with an empty build folder::
+
+  make -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record
+
+The engine reached its route stage at 06:12. Global routing left 10 and,
+after repair, 17 overflowed cells, all at the macro edges, with no setup
+miss (TNS 0.00), and its antenna repair left 3 nets. The route stage ended
+at 08:04: the detailed router came down from 21,166 violations to 143
+after its 20 passes, at up to 8 minutes a pass, and 56 nets broke the
+antenna rule. The passes after the sixth ran at about one core, because
+the violations lay in one place. The ECO stage's check listed 26 nets
+over a slew or capacitance limit and no hold endpoint. Its reroute of the
+63 nets of the 143 violations began at 1,479 and stood at 628 after 12
+passes (08:44), and the run was stopped there, since the stage's
+electrical repair and antenna rounds each route again and the top could
+not have been finished within the session. Release 1.0 is not made.
+
+All 143 violations (80 shorts and 63 spacing, 98 on met1 and 44 on met2)
+lay in the band beside the pin edge at x 400 to 600 um, y 0 to 100 um,
+133 of them at x 475 to 550 um, y 25 to 75 um. The cell density of the
+band y 25 to 50 um at x 300 to 700 um, in 25 um bins (each cell counted in
+the bin of its lower left corner), was:
+
+=====================  ==============
+Database               Density
+=====================  ==============
+after global placement 0.52 to 0.83
+after placement        0.49 to 0.78
+after the clock tree   0.79 to 1.07
+after routing          0.81 to 1.07
+=====================  ==============
+
+The clock tree stage added, in the box x 300 to 700 um, y 0 to 75 um
+(30,000 um2), 206 hold buffers (2,062 um2), 121 port trim buffers
+(908 um2), 84 clock sink buffers (631 um2) and about 80 other clock
+cells. The engine as a whole holds 907 clock cells against 519 in the
+closure record's engine (flow of 1704df6), whose router reached 0. Over
+the box x 400 to 600 um, y 0 to 100 um, that engine's cells filled 0.72
+(98 clock cells), and this run's 0.74 (144 clock cells). The commits
+since then put each far clock sink on a nearer leaf or beside a copy of
+its driver, and give each SRAM clock a copy of its trim buffers.
