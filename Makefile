@@ -239,20 +239,29 @@ include flow/handoff.mk
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# Every level is built to GDS and judged, the engine first. The top is judged
-# even when the engine fails, and the target fails if either level does. A
-# release run adds SIGNOFF_FLAGS=--record, so that runs/signoff.csv takes its
-# figures.
+# Every level is built to GDS and judged. Each level's run starts as soon as
+# its GDS is built, so that with -j2 the engine is judged while the top is
+# still being built. The top is judged even when the engine fails, and the
+# target fails if either level does: each run's exit status is kept beside
+# its folder and read at the end. A release run adds SIGNOFF_FLAGS=--record,
+# so that runs/signoff.csv takes its figures.
 SIGNOFF_JOBS  ?= $(NUM_CORES)
 SIGNOFF_FLAGS ?=
 
-signoff: $(BLOCKS:%=$(BUILD)/%/8_final.gds)
+signoff: $(BLOCKS:%=signoff-%)
 	@status=0; \
 	for block in $(BLOCKS); do \
-	  signoff run signoff/$$block.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$block || status=1; \
+	  code=$$(cat $(BUILD)/signoff/$$block.status 2>/dev/null || echo missing); \
+	  if [ "$$code" != 0 ]; then echo "signoff of $$block: exit status $$code"; status=1; fi; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
+
+$(BLOCKS:%=signoff-%): signoff-%: $(BUILD)/%/8_final.gds
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(BUILD)/signoff/$*.status
+	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*; \
+	  echo $$? > $(BUILD)/signoff/$*.status
 
 # The project's own checks on the final databases, with each level's
 # extracted parasitics at every corner
@@ -306,6 +315,6 @@ ci: $(BUILD)/btm_engine/4_global_place.odb
 clean:
 	rm -rf $(BUILD)/synth $(BLOCKS:%=$(BUILD)/%)
 
-.PHONY: synth ci signoff checks handoff clean $(BLOCKS:%=%-floorplan) $(BLOCKS:%=%-pdn) \
+.PHONY: synth ci signoff $(BLOCKS:%=signoff-%) checks handoff clean $(BLOCKS:%=%-floorplan) $(BLOCKS:%=%-pdn) \
   $(BLOCKS:%=%-global-place) $(BLOCKS:%=%-place) $(BLOCKS:%=%-cts) $(BLOCKS:%=%-route) $(BLOCKS:%=%-eco) \
   $(BLOCKS:%=%-finish) $(BLOCKS:%=%-gds) $(BLOCKS:%=%-abstract) $(BLOCKS:%=%-views-placed)
