@@ -73,8 +73,8 @@ define openroad
 	  DONT_USE="$(DONT_USE)" TOP_LAYER=$($*_TOP_LAYER) ROUTE_CORES=$(ROUTE_CORES) \
 	  QT_QPA_PLATFORM=offscreen \
 	  $(PIN) openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/$(1).tcl \
-	  > $(BUILD)/$*/logs/$(1)$(subst CORNERS=,_,$(lastword $(2))).log 2>&1 \
-	  || { tail -40 $(BUILD)/$*/logs/$(1)$(subst CORNERS=,_,$(lastword $(2))).log; exit 1; }
+	  > $(BUILD)/$*/logs/$(1)$(subst ROUND=,_,$(subst CORNERS=,_,$(lastword $(2)))).log 2>&1 \
+	  || { tail -40 $(BUILD)/$*/logs/$(1)$(subst ROUND=,_,$(subst CORNERS=,_,$(lastword $(2)))).log; exit 1; }
 endef
 
 .PHONY: FORCE
@@ -161,11 +161,15 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/route.sum
 	$(call openroad,route)
 
 $(BUILD)/%/eco.sum: $(BUILD)/%/7_route.odb FORCE
-	$(call digest,$< flow/common.tcl flow/eco_check.tcl flow/eco.tcl $($*_SDC))
+	$(call digest,$< flow/common.tcl flow/eco_check.tcl flow/eco.tcl flow/antenna.tcl $($*_SDC))
 
+# Up to three antenna rounds follow the ECO, each in a session of its own.
 $(BUILD)/%/7_eco.odb: $(BUILD)/%/eco.sum
 	$(call openroad,eco_check)
 	$(call openroad,eco)
+	$(call openroad,antenna,ROUND=1)
+	$(call openroad,antenna,ROUND=2)
+	$(call openroad,antenna,ROUND=3)
 
 $(BUILD)/%/finish.sum: $(BUILD)/%/7_eco.odb FORCE
 	$(call digest,$< flow/common.tcl flow/finish.tcl $($*_SDC))

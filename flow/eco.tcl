@@ -174,44 +174,11 @@ if {[llength $nets] || [llength $holds]} {
 # ---------------------------------------------------------------------------
 # Antennas
 # ---------------------------------------------------------------------------
-# repair_antennas places each diode beside its gate clear of fixed cells
-# only, and its legalisation may then move the placed cells that a diode
-# overlaps, whose wires no longer meet their pins. In the top trial of the
-# release run record (section 5), the first round (1,362 diodes on 417
-# violations, cells free) began its routing with 26,589 violations. With
-# every cell locked, the routed top before those changes (1,201 diodes on
-# 400 violations) moved no routed cell and began with 9,521. Only a diode
-# that finds no free site is legalised; the placement status is restored
-# afterwards.
-proc repair_antennas_locked {} {
-  set block [ord::get_db_block]
-  set status [dict create]
-  foreach inst [$block getInsts] {
-    dict set status $inst [$inst getPlacementStatus]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -allow_congestion
-  foreach inst [$block getInsts] {
-    if {[dict exists $status $inst]} {
-      $inst setPlacementStatus [dict get $status $inst]
-    }
-  }
-}
-
-set round 0
-while {[check_antennas] > 0 && $round < 3} {
-  repair_antennas_locked
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $passes -verbose 1
-  incr round
-}
-puts "eco: $round antenna rounds"
+# The antenna rounds run in sessions of their own (antenna.tcl).
 
 set stream [open $reports/eco_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $stream]]
 close $stream
-check_antennas -report_file $reports/antennas_eco.rpt
 puts "eco: $markers detailed-routing violations after the reroute"
 
 write_db $build/7_eco.odb

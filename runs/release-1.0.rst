@@ -191,7 +191,8 @@ threads. No routed cell moved, and the counts were::
 against 26,589, 17,530 and 15,773 in the trial's own first round, with
 cells free, and about two minutes a pass against three. After those five
 passes 28 nets broke the rule, against 255 before the round. The ECO stage
-now locks every cell around its repair in the same way (commit cd4bc14).
+of commit cd4bc14 locks every cell around its repair in the same way.
+Section 8 shows that the lock was not what made the difference.
 
 
 7. Release run of cd4bc14, stopped
@@ -239,3 +240,27 @@ the box x 400 to 600 um, y 0 to 100 um, that engine's cells filled 0.72
 (98 clock cells), and this run's 0.74 (144 clock cells). The commits
 since then put each far clock sink on a nearer leaf or beside a copy of
 its driver, and give each SRAM clock a copy of its trim buffers.
+
+8. Antenna rounds in sessions of their own
+==========================================
+
+The top trial of section 5 was taken on from its routed database with the
+ECO stage of commit cd4bc14, on six threads. The ECO check listed 70 nets
+and 46 hold endpoints, and the reroute of the 232 nets that the repair
+touched reached 0 in its 13th pass. The antenna check then found 279 nets.
+The locked repair (422 violations, 1,354 diodes) moved no placed cell, but
+the round's routing, in the same session as the ECO's, began with 25,200
+violations and stood at 15,817 after its second pass: no better than the
+trial's round with cells free (26,589 and 17,530). The probe of section 6
+had run the same repair on the routed top as the first router call of a
+fresh session, and began with 9,521. The lock is therefore not what made
+the difference; the session is.
+
+The antenna rounds now run after the ECO as a stage of their own, one
+session a round and up to three (``flow/antenna.tcl``), each with every
+cell locked, and a round that would move a placed cell stops the run. On
+the same top, after the ECO stage saved its database, the first such
+round (279 nets, 1,354 diodes, 0 placed cells moved) began its routing
+with 10,310 violations::
+
+  10,310  4,893  4,415  1,272  670  536  382  271  200
