@@ -264,3 +264,53 @@ round (279 nets, 1,354 diodes, 0 placed cells moved) began its routing
 with 10,310 violations::
 
   10,310  4,893  4,415  1,272  670  536  382  271  200
+
+The second round (30 nets, 95 diodes, no placed cell moved) began at
+3,313 violations.
+
+9. Engine with the pin band capped
+==================================
+
+The engine was built from its floorplan with the flow of commit cd4bc14
+and one change: a placement blockage at a density of 50% over the band
+from the core's lower edge to 50 um above it, which steers the global
+placer only and is removed after it. Eight threads, the release run's
+synthesis.
+
+The following pictures show the engine's strip after the clock tree stage
+in the release run (top) and with the band capped (bottom), cells only;
+the macros stand above the strip with the gap between them.
+
+.. image:: engine-cts-release.png
+
+.. image:: engine-cts-pin-band.png
+
+=====================================  ==================  ==================
+Figure                                 Release run         Band capped
+=====================================  ==================  ==================
+Band density after placement           0.49 to 0.78        0.22 to 0.42
+Band density after the clock tree      0.79 to 1.07        0.33 to 0.73
+Port-register spread (estimate, ss)    \-                  0.083 ns
+Clock pins over 0.13 ns (tt, estimate) \-                  0
+Setup at global routing (ss)           +0.02 ns            +0.79 ns
+Overflowed cells (all at macro edges)  17                  13
+Antenna nets after global routing      3                   0
+Router violations after 20 passes      143                 91
+Antenna nets after detailed routing    56                  25
+=====================================  ==================  ==================
+
+The band densities are those of the band y 25 to 50 um at x 300 to 700
+um, in 25 um bins. The router's counts by pass were::
+
+  19,374  14,293  13,077  4,432  2,204  1,292  999  675  635  583
+  246  221  203  191  181  166  166  406  111  109  91
+
+Its passes took about 2 minutes at first and up to 10 at the end, against
+4 to 8 in the release run. None of the 91 violations (70 shorts and 21
+spacing, 73 on met1 and 18 on met2) lies in the band: 80 lie at x 800 to
+850 um, y 100 to 200 um, at the mouth of the gap between the macros beside
+the east macro's lower corner, on nets of the pair pipe (127 of the
+violations' net entries) at a cell density of 0.43 to 0.65. That is where
+the cap moved logic to, and it is the cause to work on next. The cap is
+kept (commit after a1bd819), since the band is clean and setup and the
+antenna count improved; the engine does not yet route clean.

@@ -152,3 +152,16 @@ create_blockage \
   -region [list [expr {$east_x + $macro_width}] $macro_y $core_right $macro_top]
 create_blockage \
   -region [list $core_left $macro_top $core_right $core_top]
+
+# The band beside the pin edge holds the port registers and their input
+# logic. The global placer filled it to about 0.68 at x 300 to 700 um, and
+# the clock tree stage then added its trim, sink and leaf buffers and 206
+# hold buffers there, to 0.79 to 1.07 in 25 um bins. The detailed router
+# left 133 of its 143 violations in that band after 20 passes. With the
+# placer's density there capped at half, the band read 0.33 to 0.73 after
+# the clock tree, setup at global routing rose from +0.02 to +0.79 ns, and
+# the router left 91 violations, none in the band (release run record,
+# sections 7 and 9).
+set pin_band 50.0
+create_blockage -max_density 50 \
+  -region [list $core_left $die_margin_y $core_right [expr {$die_margin_y + $pin_band}]]
