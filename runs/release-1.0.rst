@@ -290,8 +290,8 @@ Figure                                 Release run         Band capped
 =====================================  ==================  ==================
 Band density after placement           0.49 to 0.78        0.22 to 0.42
 Band density after the clock tree      0.79 to 1.07        0.33 to 0.73
-Port-register spread (estimate, ss)    \-                  0.083 ns
-Clock pins over 0.13 ns (tt, estimate) \-                  0
+Port-register spread (estimate, ss)    0.244 ns            0.083 ns
+Clock pins over 0.13 ns (tt, estimate) 0                   0
 Setup at global routing (ss)           +0.02 ns            +0.79 ns
 Overflowed cells (all at macro edges)  17                  13
 Antenna nets after global routing      3                   0
@@ -300,7 +300,9 @@ Antenna nets after detailed routing    56                  25
 =====================================  ==================  ==================
 
 The band densities are those of the band y 25 to 50 um at x 300 to 700
-um, in 25 um bins. The router's counts by pass were::
+um, in 25 um bins. The spread is the largest distance of a port
+register's clock arrival from their mean at placement estimates (258 and
+256 port registers). The router's counts by pass were::
 
   19,374  14,293  13,077  4,432  2,204  1,292  999  675  635  583
   246  221  203  191  181  166  166  406  111  109  91
@@ -312,5 +314,5 @@ spacing, 73 on met1 and 18 on met2) lies in the band: 80 lie at x 800 to
 the east macro's lower corner, on nets of the pair pipe (127 of the
 violations' net entries) at a cell density of 0.43 to 0.65. That is where
 the cap moved logic to, and it is the cause to work on next. The cap is
-kept (commit after a1bd819), since the band is clean and setup and the
+kept in the flow, since the band is clean and setup and the
 antenna count improved; the engine does not yet route clean.
