@@ -24,20 +24,33 @@ column ends missed the slew limit, one port register sat 0.706 ns from the
 mean, and nine clock pins read over 150 ps at the typical corner.
 
 Later commits act on the causes of those misses, so far judged at the
-clock tree and at global routing only (release run record). The top's
-south corridor now holds rows for the port buffers, and global routing of
-that top had no overflow. Far clock sinks move to a nearer leaf or get a
-copy of their driver beside them, and each SRAM clock copies the trim
-buffers above its leaf. At placement estimates the port registers then
-spread 0.244 ns (engine) and 0.422 ns (top), and no clock pin reads over
-0.13 ns at the typical corner. Release 1.0 was to be one `make signoff`
-from a clean checkout of commit 612dcaf. That run was stopped in the
-engine's first antenna round, whose passes ran at 5 to 10 minutes each
-(release run record, section 3), so release 1.0 has not been made and the
-table still gives the closure runs' figures. The cost of those rounds grows
-with the number of nets that get diodes after detailed routing (81 in the
-engine, 417 in a top trial), and the next release run needs either the time
-or fewer such nets.
+clock tree, at global routing and, for the engine, through detailed
+routing (release run record). The top's south corridor now holds rows for
+the port buffers, and global routing of that top had no overflow. Far
+clock sinks move to a nearer leaf or get a copy of their driver beside
+them, and each SRAM clock copies the trim buffers above its leaf. At
+placement estimates no clock pin reads over 0.13 ns at the typical corner,
+and the engine's port registers spread 0.083 ns about their mean.
+
+Release 1.0 has not been made. Two release runs, each one `make signoff`
+from a clean checkout into an empty build folder, were stopped in the
+engine's routing, so the table still gives the closure runs' figures:
+
+- commit 612dcaf, in its first antenna round, whose passes ran at 5 to 10
+  minutes each (release run record, section 3);
+- commit cd4bc14, in the ECO stage, after the detailed router had left
+  143 violations, all in the band beside the pin edge, where the clock
+  tree stage had raised the cell density from about 0.6 to 1.0
+  (section 7).
+
+Since then, the antenna rounds run as a stage of their own, one fresh
+session a round with every cell locked; on the routed top a round's
+routing began at 10,310 violations against 25,200 in the ECO's session,
+and reached 0 in 16 passes (section 8). The engine's placer keeps the pin
+band at half density. That engine's router left 91 violations after 20
+passes, none in the band and most at the mouth of the gap between the
+macros (section 9), so the engine does not yet route clean, and that is
+the next cause to work on before a release run.
 
 ## Targets and results
 
@@ -105,13 +118,15 @@ It takes about 10 minutes on four cores. Other targets: `make synth`,
 databases, see the verification document, section 4), `make handoff`
 (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels with a manifest,
 see the integration notes, section 1) and `make signoff`,
-which builds every level to GDS, runs `signoff` on each and then the
-checks. Each stage saves a database in `build/LEVEL/` and runs again only
+which builds every level to GDS, runs `signoff` on each as soon as its GDS
+is built (with `-j2` the engine is judged while the top is built) and
+then the checks. Each stage saves a database in `build/LEVEL/` and runs again only
 when the content of its inputs changes. `build/` holds every result and is
 rebuilt from the committed files. With the flow of commit 1704df6 on
 twelve threads the engine took about 1 h 40 min to GDS and the top about
 1 h 30 min. With the clock tree of commit 612dcaf the engine's route stage
-alone ran over 2 h 30 min (release run record, section 3).
+alone ran over 2 h 30 min (release run record, section 3), and with the
+flow of commit cd4bc14 1 h 52 min (section 7).
 
 ## Layout of the repository
 
