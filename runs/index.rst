@@ -255,3 +255,23 @@ cause and the fix.
      - 936 (antenna round, pass 19)
      - \-
      - Release 1.0
+   * - release 1.0 run of cd4bc14, stopped
+     - engine
+     - ECO reroute
+     - +0.02 (global route)
+     - 0
+     - +0.04 (global route)
+     - 17, macro edge
+     - 143 after 20 passes; 628 (ECO reroute, pass 12)
+     - \-
+     - Release 1.0
+   * - pin band capped at half
+     - engine
+     - detailed route
+     - +0.79 (global route)
+     - 0
+     - +0.01 (global route)
+     - 13, macro edge
+     - 91 after 20 passes, none in the band
+     - \-
+     - Release 1.0

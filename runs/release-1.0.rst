@@ -258,7 +258,9 @@ the difference; the session is.
 
 The antenna rounds now run after the ECO as a stage of their own, one
 session a round and up to three (``flow/antenna.tcl``), each with every
-cell locked, and a round that would move a placed cell stops the run. On
+cell locked, and a round that would move a placed cell stops the run (a
+scratch copy of the stage that moved one placed cell by 0.46 um after the
+repair stopped with "the repair moved 1 placed cells"). On
 the same top, after the ECO stage saved its database, the first such
 round (279 nets, 1,354 diodes, 0 placed cells moved) began its routing
 with 10,310 violations::
