@@ -312,9 +312,15 @@ register's clock arrival from their mean at placement estimates (258 and
 Its passes took about 2 minutes at first and up to 10 at the end, against
 4 to 8 in the release run. None of the 91 violations (70 shorts and 21
 spacing, 73 on met1 and 18 on met2) lies in the band: 80 lie at x 800 to
-850 um, y 100 to 200 um, at the mouth of the gap between the macros beside
-the east macro's lower corner, on nets of the pair pipe (127 of the
-violations' net entries) at a cell density of 0.43 to 0.65. That is where
-the cap moved logic to, and it is the cause to work on next. The cap is
+850 um, y 100 to 200 um, at the mouth of the gap between the macros, about
+the east macro's port-1 clock pin (850.5, 157.0) and chip select (821.9,
+177.4), on nets of the pair pipe (127 of the violations' net entries) at
+a cell density of 0.43 to 0.65. Both macros' port-1 clocks hang on one
+driver copy (``clock_far_10``), 85 and 91 um from it. The west macro's
+same pins, mirrored, have none. This spot is the cause to work on next.
+
+A fresh session that ran the router again on that routed engine, with
+nothing destroyed, went from 406 violations in its first pass to 85 in its
+eighth and stood there; it was stopped. The cap is
 kept in the flow, since the band is clean and setup and the
 antenna count improved; the engine does not yet route clean.
