@@ -30,7 +30,8 @@ the port buffers, and global routing of that top had no overflow. Far
 clock sinks move to a nearer leaf or get a copy of their driver beside
 them, and each SRAM clock copies the trim buffers above its leaf. At
 placement estimates no clock pin reads over 0.13 ns at the typical corner,
-and the engine's port registers spread 0.083 ns about their mean.
+and the engine's port registers spread 0.083 ns about their mean (0.244
+ns before the pin band below was capped).
 
 Release 1.0 has not been made. Two release runs, each one `make signoff`
 from a clean checkout into an empty build folder, were stopped in the
