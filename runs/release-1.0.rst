@@ -324,3 +324,32 @@ nothing destroyed, went from 406 violations in its first pass to 85 in its
 eighth and stood there; it was stopped. The cap is
 kept in the flow, since the band is clean and setup and the
 antenna count improved; the engine does not yet route clean.
+
+10. Where the added clock cells come from
+=========================================
+
+The engine of the release run holds 907 clock cells against 519 in the
+closure record's engine. By name, from the routed databases:
+
+=======================  =================  =====================
+Cells                    Closure (1704df6)  Release run (cd4bc14)
+=======================  =================  =====================
+``clock_trim_*``         73                 425
+``clock_sink_*``         181                180
+``clock_far_*``          0                  29
+tree buffers and loads   230                230
+others                   35                 43
+=======================  =================  =====================
+
+Almost all of the growth is leaf trim (352 more ``clkbuf_4``, 2,643 um2).
+The trim delays each leaf more than 0.10 ns ahead of the 90th percentile
+of its clock's leaves by one buffer a round, in two rounds. In the release
+run the 319 leaves (tree leaves, sink buffers and driver copies) lay from
+2.836 to 3.505 ns, median 3.193 ns, at placement estimates; the target
+came out at 3.440 ns, and 228 and then 197 leaves were delayed. With the
+pin band capped the engine had 445 leaves, and 264 and 285 were delayed.
+The closure engine's leaf arrivals were not kept, so what raised the count
+is not shown. A likely cause is that the far sinks moved to a nearer leaf
+or beside a driver copy lengthen the late end of the leaves and so raise
+the target, and most leaves are then delayed twice. The trim target is
+the next cause to work on, with the placement of the pair pipe at the gap's mouth (section 9).
