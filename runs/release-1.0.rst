@@ -352,4 +352,5 @@ The closure engine's leaf arrivals were not kept, so what raised the count
 is not shown. A likely cause is that the far sinks moved to a nearer leaf
 or beside a driver copy lengthen the late end of the leaves and so raise
 the target, and most leaves are then delayed twice. The trim target is
-the next cause to work on, with the placement of the pair pipe at the gap's mouth (section 9).
+the next cause to work on, with the placement of the pair pipe at the
+gap's mouth (section 9).
