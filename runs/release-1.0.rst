@@ -351,6 +351,23 @@ pin band capped the engine had 445 leaves, and 264 and 285 were delayed.
 The closure engine's leaf arrivals were not kept, so what raised the count
 is not shown. A likely cause is that the far sinks moved to a nearer leaf
 or beside a driver copy lengthen the late end of the leaves and so raise
-the target, and most leaves are then delayed twice. The trim target is
-the next cause to work on, with the placement of the pair pipe at the
-gap's mouth (section 9).
+the target, and most leaves are then delayed twice. Two trials of the clock tree stage alone, on the capped engine's
+placement, test that:
+
+* without the far-sink moves and driver copies: 383 leaves (272 registers
+  on branch nets, each with a buffer of its own) from 2.774 to 3.342 ns,
+  median 3.114 ns, target 3.302 ns; 284 and then 125 leaves delayed;
+* with the branch-net registers of one net within one 40 um square
+  sharing a buffer: 252 registers on 102 buffers, 295 leaves from 2.833
+  to 3.439 ns, median 3.055 ns, target 3.305 ns; 198 and then 214 leaves
+  delayed.
+
+Neither the far sinks nor the number of sink buffers sets the count: in
+every case about two thirds of the leaves lie more than 0.10 ns ahead of
+the target, and most get two buffers. Since commit 8b458e2 the sink
+buffers are added ahead of the trim, which therefore also trims them; in
+the closure record's flow they came after it. Neither trial is kept. The
+trim's cost (about 400 ``clkbuf_4`` in the strip) is the next cause to
+work on, with the placement of the pair pipe at the gap's mouth (section
+9), for example one delay cell sized to each leaf's lag in place of up to
+two buffers.
