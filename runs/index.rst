@@ -275,3 +275,13 @@ cause and the fix.
      - 91 after 20 passes, none in the band
      - \-
      - Release 1.0
+   * - top trial, ECO and antenna stage of a1bd819, engine of 1704df6
+     - top
+     - antenna rounds
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 after round 1; 1 after round 2 (7 nets over the antenna rule)
+     - \-
+     - Release 1.0

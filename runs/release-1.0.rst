@@ -267,8 +267,22 @@ with 10,310 violations::
 
   10,310  4,893  4,415  1,272  670  536  382  271  200
 
-The second round (30 nets, 95 diodes, no placed cell moved) began at
-3,313 violations.
+The first round reached 0 in its 16th pass (37.5 minutes) and left 30
+nets over the rule. The second (30 nets, 95 diodes, no placed cell moved)
+began at 3,313 violations and ended its 30 passes (45.7 minutes) at 1,
+with 7 nets over the rule::
+
+  3,313  2,570  2,437  549  280  137  132  125  125  108  91  39  26  24
+  24  24  2  2  2  2  2  2  2  2  2  2  1  1  1  1
+
+That session then stopped with a Tcl error before writing its database,
+because the stage's script had been edited while it ran, so the make
+target deleted the ECO's database and the trial ends there, with no third
+round and no sign-off run. The committed script ran to its end in a round
+with no net over the rule (on the closure record's engine) and to its
+guard on the routed top. The two rounds took 83 minutes together, so the
+antenna stage alone costs the top about one and a half hours of a release
+run.
 
 9. Engine with the pin band capped
 ==================================
