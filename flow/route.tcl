@@ -140,9 +140,8 @@ detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_ma
   -droute_end_iter $passes -verbose 1
 
 # Nets that the detailed router lengthened can break the antenna rule again.
-# The ECO stage repairs them on the saved database, so that a run can start
-# again from the routed block. A round's routing begins with thousands of
-# violations once a few hundred nets get diodes, and took over an hour.
+# The antenna stage after the ECO repairs them on the saved database, so
+# that a run can start again from the routed block (antenna.tcl).
 
 # ---------------------------------------------------------------------------
 # Reports
