@@ -117,13 +117,35 @@ proc clock_root {inst} {
   return [list [$inst getName] $depth]
 }
 
-proc output_net {inst} {
+proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
+      return $iterm
     }
   }
   return NULL
+}
+
+proc output_net {inst} {
+  set iterm [output_iterm $inst]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  return [$iterm getNet]
+}
+
+# A copy of a clock buffer or inverter at x, y in database units, fed from
+# the original's input; returns the copy's output net, which has no load yet.
+proc copy_clock_buffer {inst name x y} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [output_iterm $buffer] connect $net
+  return $net
 }
 
 proc gather_far_sinks {distance} {
@@ -204,18 +226,7 @@ proc gather_far_sinks {distance} {
   set copies 0
   dict for {inst sinks} $stranded {
     foreach sink $sinks {
-      set name   clock_far_[incr copies]
-      set buffer [odb::dbInst_create [ord::get_db_block] [$inst getMaster] $name]
-      $buffer setLocation {*}[[$sink getInst] getLocation]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect [[$inst findITerm A] getNet]
-      set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
-      $net setSigType CLOCK
-      foreach iterm [$buffer getITerms] {
-        if {[$iterm isOutputSignal]} {
-          $iterm connect $net
-        }
-      }
+      set net [copy_clock_buffer $inst clock_far_[incr copies] {*}[[$sink getInst] getLocation]]
       $sink disconnect
       $sink connect $net
     }
@@ -265,6 +276,59 @@ proc buffer_branch_registers {} {
   }
   puts "clock: [llength $stranded] registers on branch nets given a buffer of their own"
 }
+
+# ---------------------------------------------------------------------------
+# Overloaded clock nets
+# ---------------------------------------------------------------------------
+# The far-sink copies and the macro clock copies hang on the net above their
+# leaf, so that one net can carry many long wires. Without the leaf trim, one
+# engine net with 21 loads, 10 of them far copies, saw 0.79 ns of slew at the
+# slow corner against the SDC's 0.75. A clock buffer whose loads see more
+# than the given slew gets a copy of itself, fed from its own input and
+# placed at the centre of the farther half of its loads, which it then
+# drives. Those loads stay as many buffers deep.
+proc split_clock_nets {limit rounds} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set split 0
+    foreach inst [$block getInsts] {
+      if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} continue
+      set net [output_net $inst]
+      if {$net eq "NULL" || [$inst findITerm A] eq "NULL"} continue
+      lassign [$inst getLocation] x y
+      set worst 0.0
+      set loads {}
+      foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        set load [sta::sta_to_db_pin $pin]
+        lassign [[$load getInst] getLocation] load_x load_y
+        lappend loads [list $load [expr {abs($load_x - $x) + abs($load_y - $y)}] $load_x $load_y]
+      }
+      if {$worst <= $limit || [llength $loads] < 2} continue
+      set far [lrange [lsort -integer -index 1 $loads] [expr {[llength $loads] / 2}] end]
+      set sum_x 0
+      set sum_y 0
+      foreach entry $far {
+        incr sum_x [lindex $entry 2]
+        incr sum_y [lindex $entry 3]
+      }
+      set name   clock_split_[incr ::clock_splits]
+      set output [copy_clock_buffer $inst $name \
+        [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
+      foreach entry $far {
+        set load [lindex $entry 0]
+        $load disconnect
+        $load connect $output
+      }
+      puts [format "clock: %s split, %.3f ns of slew, %d of its %d loads moved to %s" \
+        [$inst getName] $worst [llength $far] [llength $loads] $name]
+      incr split
+    }
+    if {!$split} break
+  }
+}
+set ::clock_splits 0
 
 # ---------------------------------------------------------------------------
 # Tree

@@ -32,9 +32,14 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffe
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 60 \
   -repair_clock_nets
 
+# The engine's leaves are not trimmed. With the far-sink moves and the branch
+# buffers, the trim delayed 264 and then 285 of 445 leaves, and its 549
+# clkbuf_4 crowded the strip, where the router left 91 violations. Without
+# it, the port registers lay 0.05 ns before to 0.29 ns after the mean of all
+# registers at the slow corner (placement estimates), within the 0.5 ns that
+# the clock check allows them (release run record, section 11).
 gather_far_sinks 100
 buffer_branch_registers
-trim_leaves 0.10 2
 
 # ---------------------------------------------------------------------------
 # Macro clock leaves
@@ -145,3 +150,8 @@ foreach iterm $macro_clocks {
   puts [format "clock: %s/%s beside %s, %.0f um away" [$macro getName] \
     [[$iterm getMTerm] getName] [$nearest getName] [expr {$shortest / double($dbu)}]]
 }
+
+# The macro clock copies and the far-sink copies load the nets above the
+# leaves; a net whose loads see more than 0.70 ns of slew at the slow corner
+# is split.
+split_clock_nets 0.70 2

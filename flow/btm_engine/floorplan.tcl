@@ -165,3 +165,16 @@ create_blockage \
 set pin_band 50.0
 create_blockage -max_density 50 \
   -region [list $core_left $die_margin_y $core_right [expr {$die_margin_y + $pin_band}]]
+
+# The gap's mouth: each macro's corner where the strip meets the gap holds
+# its port-1 clock and chip-select pins. With the pin band capped, the pair
+# pipe's partial-product cells filled the east macro's corner, and the router
+# left 80 of its 91 violations within 30 um of it, on met1 and met2 between
+# those cells and two long pipe nets that pass the pins (release run record,
+# section 9). The placer's density there is capped at half as well.
+set mouth 40.0
+foreach edge [list [expr {$west_x + $macro_width}] $east_x] {
+  create_blockage -max_density 50 \
+    -region [list [expr {$edge - $mouth}] [expr {$macro_y - $mouth}] \
+                  [expr {$edge + $mouth}] [expr {$macro_y + $mouth}]]
+}
