@@ -385,3 +385,67 @@ trim's cost (about 400 ``clkbuf_4`` in the strip) is the next cause to
 work on, with the placement of the pair pipe at the gap's mouth (section
 9), for example one delay cell sized to each leaf's lag in place of up to
 two buffers.
+
+11. Engine clock tree without the leaf trim
+===========================================
+
+Two trials of the clock tree stage alone, on eight threads, judge the
+trim's purpose against its cost. Port registers are the registers whose
+data input or output reaches a port through buffers alone (256); their
+clock arrivals are set against the mean of all 1,712 registers, as the
+clock check sets them, at the slow corner and placement estimates. The
+flow's own mean register arrival is given as well.
+
+Trial A takes the capped engine's placement (section 9) and leaves out
+the trim. Trial B is the flow of commit 38aeb70: the trim left out, the
+mouth of the gap capped for the placer as well (below), and each clock net
+whose loads see more than 0.70 ns of slew split by a copy of its driver,
+placed at the centre of its farther half of loads and fed from the
+driver's input, so that those loads stay as many buffers deep. Trial B
+starts again from the floorplan.
+
+=====================================  =============  =============  =============
+Figure (after the clock tree stage)    Band capped    Trial A        Trial B
+=====================================  =============  =============  =============
+Leaf trim buffers                      549            0              0
+Clock cells (``clkbuf``, ``clkinv``)   1,240          687            704
+Hold buffers                           238            270            261
+Design area                            716,842 um2    713,011 um2    714,639 um2
+Mean register arrival (flow, ss)       3.203 ns       2.926 ns       2.932 ns
+Mean register arrival (flow, ff)       1.235 ns       1.139 ns       1.145 ns
+Port registers from the mean (ss)      not taken      -0.110 to      -0.050 to
+                                                      +0.214 ns      +0.285 ns
+Clock pins over 0.13 ns (tt)           0              0              0
+Slew misses on clock nets (ss)         0              22 pins        0
+=====================================  =============  =============  =============
+
+Without the trim the port registers lie well within the 0.5 ns of the
+mean that the clock check allows them where a block holds macros, and
+the engine's clock latency falls by 0.27 ns at the slow corner. The trim
+had a second effect, which trial A shows: its buffers took the leaves'
+input load off the nets above them. Without it, one net
+(``clknet_2_1_0_core_clk_regs``, a ``clkbuf_16`` with 21 loads, ten of
+them driver copies beside far sinks) saw 0.79 ns of slew at its loads
+against the SDC's 0.75 ns. In trial B the split copied three drivers:
+
+* ``clkbuf_1_0__f_core_clk_regs``: 0.802 ns, 11 of its 22 loads moved;
+* ``clkbuf_1_1__f_core_clk_regs``: 0.963 ns, 12 of its 24 loads moved;
+* ``clock_split_2`` (the second one's copy): 0.746 ns, 6 of 12 moved.
+
+The mouth of the gap is each macro's corner where the strip meets the
+gap, which holds its port-1 clock and chip select. In section 9 the pair
+pipe's partial-product cells (``nand2_1`` and ``inv_1`` mostly) filled the
+east macro's corner from x 805 to 835 um and y 136 to 158 um, and two long
+pipe nets passed the pins there (``net1500``, 100 um from a wire buffer to
+an ``xor2_4``; ``net1898``, 400 um from a repair buffer to a product
+register). Trial B caps the placer's density at half over 40 um on each
+side of both corners. In 25 um bins over x 700 to 950 um and y 125 to
+200 um, the density after the clock tree was 0.30 to 0.67 with the band
+capped and 0.24 to 0.66 in trial B, where the bins beside the east
+macro's corner fell from 0.43 to 0.65 to 0.24 to 0.44. The cells moved
+below the box: the bins at y 50 to 100 um, x 775 to 950 um rose to as
+much as 0.90. Of 25 um bins over the whole strip (y below 175 um), 10
+read 0.80 or more with the band capped and 15 in trial B.
+
+These are placement estimates; the release run of section 12 is the first
+to route the engine with this flow.
