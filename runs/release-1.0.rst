@@ -441,8 +441,9 @@ an ``xor2_4``; ``net1898``, 400 um from a repair buffer to a product
 register). Trial B caps the placer's density at half over 40 um on each
 side of both corners. In 25 um bins over x 700 to 950 um and y 125 to
 200 um, the density after the clock tree was 0.30 to 0.67 with the band
-capped and 0.24 to 0.66 in trial B, where the bins beside the east
-macro's corner fell from 0.43 to 0.65 to 0.24 to 0.44. The cells moved
+capped and 0.24 to 0.66 in trial B. The seven bins with cells at x 775
+to 850 um, y 125 to 200 um, beside the east macro's corner, read 0.30 to
+0.65 with the band capped and 0.24 to 0.44 in trial B. The cells moved
 below the box: the bins at y 50 to 100 um, x 775 to 950 um rose to as
 much as 0.90. Of 25 um bins over the whole strip (y below 175 um), 10
 read 0.80 or more with the band capped and 15 in trial B.
