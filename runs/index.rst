@@ -285,3 +285,33 @@ cause and the fix.
      - 0 after round 1; 1 after round 2 (7 nets over the antenna rule)
      - \-
      - Release 1.0
+   * - release 1.0 run of 38aeb70, stopped
+     - engine
+     - ECO reroute
+     - +0.89 (global route)
+     - 0
+     - +0.02 (global route)
+     - 15, macro edge
+     - 0 after 16 passes; 784 (ECO reroute, pass 10)
+     - \-
+     - Release 1.0
+   * - ECO with every wire routed again
+     - engine
+     - ECO reroute
+     - \-
+     - \-
+     - \-
+     - \-
+     - 798 after 10 passes, stopped
+     - \-
+     - Release 1.0
+   * - less global-route capacity at the gap's mouth
+     - engine
+     - global route
+     - \-
+     - \-
+     - \-
+     - 1,726 edges; 1,566 cells away from the macro edges
+     - \-
+     - \-
+     - Release 1.0

@@ -450,3 +450,106 @@ read 0.80 or more with the band capped and 15 in trial B.
 
 These are placement estimates; the release run of section 12 is the first
 to route the engine with this flow.
+
+12. Release run of 38aeb70, stopped in the engine's ECO
+=======================================================
+
+Release 1.0 was started a third time at 11:52 UTC, as one run of the
+sign-off target from a clean clone of commit 38aeb70 into an empty build
+folder::
+
+  make -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record
+
+The engine's stages through the clock tree took under three minutes. Its
+route stage ran from 11:55 to 12:37. Global routing left 12 and, after
+repair, 15 overflowed cells, all at the macro edges, with setup +0.89 ns
+(ss) and hold +0.02 ns (ff) on global-route parasitics, and its antenna
+repair went from 171 nets to none. The detailed router reached 0
+violations in its 16th pass, as the closure record's engine had::
+
+  19,116  14,274  13,261  3,848  1,480  819  584  478  282  263
+      68      38      38      3      3    3    0
+
+In the section 9 engine, with the trim, the same passes had left 166 and
+the 20th left 91. 47 nets then broke the antenna rule.
+
+The ECO stage's check on extracted wires listed 29 nets (128 pins) within
+a tenth of the 0.75 ns slew limit or over a limit, and no hold endpoint.
+Its worst pins read far over the limit: 2.47 ns at ``u_mbist/_835_/B``,
+2.25 ns on a pair-pipe net and 1.77 ns at the scan enables of 20 pipe
+registers. The first, ``u_mbist/net2399``, is a ``buf_4`` with one load,
+whose pins span 298 x 130 um from the strip east of the gap to a cell in
+the gap, and its extracted wire holds 0.435 pF and 4.1 kOhm at the slow
+corner: several times the wire that its pins' span asks for. The ECO put
+a ``buf_8`` on each of the 29 nets and routed the 58 nets whose pins had
+changed again. That routing came down slowly and stood still::
+
+  2,488  1,371  1,330  1,081  939  895  892  848  784  784
+
+Its tenth pass took 12 minutes on one thread, with no gain, and the run
+was stopped at 13:14. At that rate the ECO alone would have run for hours,
+and the top could not have been finished within the session. Release 1.0
+is not made.
+
+After two passes of the same routing (a copy of the stage, one pass
+asked for), 986 of its 1,371 violations lay in 13 bins of 25 um at x 775
+to 900 um, y 125 to 200 um: around the mouth of the gap, where the
+strip meets it beside the east macro's corner. The gap between the
+macros (x 705 to 822 um, y 157 to 580 um) held 2,584 logic cells after
+the clock tree in this run and 2,553 in section 9, against 1,586 in the
+closure record's engine (mean density in 25 um bins 0.35, 0.38 and 0.25).
+The pin band's cap of section 9 moved about a thousand cells of the strip
+into the gap, whose nets to the strip all pass its mouth. Four of the
+five worst nets above have a load in the gap (at y 276 to 385 um) and a
+driver in the strip. The likely cause of their extracted wire is that the
+detailed router took them round the crowded mouth; the route's own wire
+lengths were not read.
+
+13. Trials after the stopped run
+================================
+
+Three trials took the routed engine of section 12 or its placement on,
+each on six or seven threads beside the top trial of section 14.
+
+**The ECO with every wire routed again.** The ECO stage's repair (29
+``buf_8``) was run on a copy of the section 12 route, with every signal
+net's wire destroyed so that the detailed router would route the whole
+engine again from the guides, as its route stage had done. Destroying the
+wires before ``global_route -end_incremental`` made the global router route
+every net again, and it stopped with GRT-0232 (congestion too high).
+Destroyed after it, the 18,030 nets were routed from the route stage's
+guides and the router came down no faster than the ECO's own reroute::
+
+  18,745  14,112  12,876  3,967  1,906  1,194  990  880  869  798
+
+against 784 after as many passes in section 12, and the trial was
+stopped. The flow's ECO is unchanged.
+
+**The gap capped.** The placer's density cap over the pin band was kept
+only under the dispatch pins and 50 um beyond them (x 293 to 743 um), and
+the gap between the macros was capped at 30%. After the clock tree the gap
+held 502 logic cells (mean 0.11 in 25 um bins, against 0.35), and of the
+strip's 25 um bins 7 read 0.80 or more, against 15. The tree took 139
+driver copies and split four clock nets (two of them the SRAM capture
+clocks, at 1.16 and 0.82 ns of slew); 142 hold buffers were added,
+against 261, and the mean register arrival at the slow corner fell to
+2.759 ns. The port registers lay 0.205 ns before to 0.421 ns after the
+mean, closer to the 0.5 ns limit than in section 11. Global routing
+left 19 and then 18 overflowed cells at the macro edges, with setup
++0.49 ns. The detailed router's first passes came down more slowly than
+in section 12::
+
+  19,247  15,131  13,928  5,395  3,302
+
+and the run was stopped for the next trial; it was then run again to its
+end (below).
+
+**Less global-route capacity at the mouth.** With the section 12
+placement, ``set_global_routing_region_adjustment`` took 40% of met1 and
+met2 over the mouth (x 664.6 to 861.9 um, y 117.0 to 197.0 um). The global
+router then reported met1 and met2 resources of 1,135,370 and 1,657,419
+(88,454 and 86,450 without the region), ran all 50 of its overflow
+rounds, and left 1,726 overflowed edges, 1,566 cells of them away from the
+macro edges and many over the macros, so the route stage stopped. The
+region command does not serve this block as used here, and the trial
+says nothing of the mouth's demand.

@@ -28,30 +28,42 @@ clock tree, at global routing and, for the engine, through detailed
 routing (release run record). The top's south corridor now holds rows for
 the port buffers, and global routing of that top had no overflow. Far
 clock sinks move to a nearer leaf or get a copy of their driver beside
-them, and each SRAM clock copies the trim buffers above its leaf. At
-placement estimates no clock pin reads over 0.13 ns at the typical corner,
-and the engine's port registers spread 0.083 ns about their mean (0.244
-ns before the pin band below was capped).
+them. At placement estimates no clock pin reads over 0.13 ns at the
+typical corner. The engine's leaves are no longer trimmed: the trim's
+549 buffers crowded its strip, and without them its port registers lie
+0.05 ns before to 0.29 ns after the mean clock arrival at the slow corner
+(section 11). A clock net that its copies overload is split by a copy of
+its driver.
 
-Release 1.0 has not been made. Two release runs, each one `make signoff`
+Release 1.0 has not been made. Three release runs, each one `make signoff`
 from a clean checkout into an empty build folder, were stopped in the
-engine's routing, so the table still gives the closure runs' figures:
+engine:
 
 - commit 612dcaf, in its first antenna round, whose passes ran at 5 to 10
   minutes each (release run record, section 3);
 - commit cd4bc14, in the ECO stage, after the detailed router had left
   143 violations, all in the band beside the pin edge, where the clock
   tree stage had raised the cell density from about 0.6 to 1.0
-  (section 7).
+  (section 7);
+- commit 38aeb70, in the ECO stage (section 12). Its engine routed clean:
+  the detailed router reached 0 violations in its 16th pass, 42 minutes
+  into the route stage. The ECO's check on extracted wires then found 29
+  nets over or near the slew limit, up to 2.47 ns, and its reroute of them
+  stood at 784 violations after ten passes, around the mouth of the gap
+  between the macros.
 
-Since then, the antenna rounds run as a stage of their own, one fresh
-session a round with every cell locked; on the routed top a round's
-routing began at 10,310 violations against 25,200 in the ECO's session,
-and reached 0 in 16 passes (section 8). The engine's placer keeps the pin
-band at half density. That engine's router left 91 violations after 20
-passes, none in the band and most at the mouth of the gap between the
-macros (section 9), so the engine does not yet route clean, and that is
-the next cause to work on before a release run.
+The pin band's density cap had moved about a thousand cells of the strip
+into that gap (2,584 logic cells, against 1,586 in the closure engine),
+and their nets to the strip all pass its mouth. That is the cause to work
+on before the next release run. Three trials after the stopped run did
+not remove it (section 13): routing every wire again in the ECO, capping
+the gap's density, and a region adjustment of the global router, which
+this block's run could not use.
+
+The antenna rounds run as a stage of their own, one fresh session a round
+with every cell locked. On the routed top a round's routing began at
+10,310 violations against 25,200 in the ECO's session, and reached 0 in 16
+passes (section 8).
 
 ## Targets and results
 
