@@ -315,3 +315,13 @@ cause and the fix.
      - \-
      - \-
      - Release 1.0
+   * - gap capped at 30%, band cap under the dispatch pins only
+     - engine
+     - detailed route
+     - +0.49 (global route)
+     - 0
+     - \-
+     - 18, macro edge
+     - 1,934 after 7 passes, stopped
+     - \-
+     - Release 1.0

@@ -539,10 +539,15 @@ left 19 and then 18 overflowed cells at the macro edges, with setup
 +0.49 ns. The detailed router's first passes came down more slowly than
 in section 12::
 
-  19,247  15,131  13,928  5,395  3,302
+  19,247  15,131  13,928  5,395  3,302  2,528  1,934
 
-and the run was stopped for the next trial; it was then run again to its
-end (below).
+against 584 after as many passes in section 12, at 10 to 12 minutes a
+pass on seven threads, and it was stopped. (It was stopped once for the
+trial below and then run again from its global route, with the same
+counts.) Where its violations lay was not read, since the router writes
+its report only at its end. The strip held more logic at a higher density
+in this trial, which is the likely cause. The gap is not capped in the
+flow.
 
 **Less global-route capacity at the mouth.** With the section 12
 placement, ``set_global_routing_region_adjustment`` took 40% of met1 and
