@@ -320,7 +320,7 @@ cause and the fix.
      - detailed route
      - +0.49 (global route)
      - 0
-     - \-
+     - +0.05 (global route)
      - 18, macro edge
      - 1,934 after 7 passes, stopped
      - \-
