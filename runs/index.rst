@@ -325,3 +325,13 @@ cause and the fix.
      - 1,934 after 7 passes, stopped
      - \-
      - Release 1.0
+   * - top trial to sign-off, ECO, antenna and final stages of 38aeb70
+     - top
+     - sign-off
+     - +0.241
+     - 0
+     - -0.0004
+     - \-
+     - 1 (met2 short)
+     - 212,908
+     - Release 1.0

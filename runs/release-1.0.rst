@@ -558,3 +558,69 @@ rounds, and left 1,726 overflowed edges, 1,566 cells of them away from the
 macro edges and many over the macros, so the route stage stopped. The
 region command does not serve this block as used here, and the trial
 says nothing of the mouth's demand.
+
+14. Top trial to sign-off
+=========================
+
+The top trial of sections 5 and 8 was taken on from its routed database
+(flow of b466f18, around the engine views, GDS and sign-off run of the
+closure record, flow of 1704df6) with the ECO stage, the antenna stage and
+the final stage of commit 38aeb70, and then the top's full ``signoff``
+run, all on eight threads. (A first start of it rebuilt the top's clock
+tree stage, because the digest of ``flow/cts.tcl`` had changed; it was
+stopped within a minute, and its log took the place of the earlier
+``cts.log``; ``6_cts.odb`` was not touched.)
+
+=========================  ==============  ================================
+Stage                      Time (UTC)      Result
+=========================  ==============  ================================
+ECO check and ECO          13:16 to 13:45  70 nets, 46 hold delays; reroute
+                                           of 232 nets 5,899 to 0 in 14
+                                           passes
+Antenna round 1            13:45 to 14:29  279 nets, 1,354 diodes, 0 placed
+                                           cells moved; 10,310 to 0 in 16
+                                           passes; 30 nets left
+Antenna round 2            14:29 to 15:17  30 nets, 95 diodes; 3,313 to 1
+                                           after 30 passes; 7 nets left
+Antenna round 3            15:17 to 15:39  7 nets, 15 diodes; 2,378 to 1
+                                           after 26 passes; 0 nets left
+Final stage and GDS        15:39 to 15:40
+Sign-off                   15:40 to 15:55  SIGNOFF FAIL
+=========================  ==============  ================================
+
+The first two rounds repeat those of section 8 count for count. The
+antenna stage took 1 h 54 min, and the top's stages after routing took
+2 h 24 min before its sign-off run.
+
+Sign-off passed 24 checks, among them antenna, DRC, equivalence, IR drop,
+the goals (2.00:1, 5,030,284 um2) and the clock-pin slew at the typical
+corner, which the driver copies of d698fe1 meet. It failed these:
+
+* ``electrical``: 509 pins over the 0.75 ns slew limit at ss_100C_1v60 in
+  every mode (83 at tt, 47 at ff), on 40 nets, and 4 pins over their
+  capacitance limit. The worst net, ``net7529`` (a ``buf_4`` with 14 loads
+  over 376 x 10 um), holds 12 antenna diodes and, in the sign-off
+  extraction, 0.79 pF and 8.6 kOhm, with 6.93 ns of slew at its far load.
+  Three more nets of that kind read 5.6 to 6.6 ns. The other 36 read 0.75
+  to 1.3 ns; most are nets of the ECO's own ``buf_8``, 1.3 to 1.4 mm
+  long at y 649 to 684 um, each with 11 to 22 diodes. The ECO's check ran before the antenna stage,
+  and no check or repair follows the diodes and the rounds' reroutes.
+* ``slack``: hold -0.0004 ns at ff_n40C_1v95 in every mode, one endpoint
+  (``u_dispatch/disp_data[53]`` to ``lookup_threshold_q[7]``, a scan
+  path). Setup was +0.241 ns at ss (``match_ready`` to a merge clock gate).
+* ``clocks``: port-register skew 0.659 ns at ss in func and bist (at most
+  0.5), 2 of 176 port registers, ``u_dispatch/disp_data[149]`` at 5.862 ns
+  against the mean 6.521 ns.
+* ``routing`` and ``lvs``: the one violation that the antenna rounds left,
+  a met2 short at (1,100.55, 766.70) um between a bin-table clock gate's
+  output and its tree's first buffer
+  (``u_beam_writer/g_entry[25].entry_clk``).
+* ``record``: the figures differ from the recorded run of the closure
+  record (cell area 212,908 against 191,880 um2, setup 0.241 against
+  0.812 ns, wire 1.856 against 1.639 m), as the databases are not that
+  run's.
+
+The ``levels`` check is open, since the closure record's engine is OPEN
+at its own level. The nets over the slew limit are the next cause at the
+top: the antenna stage needs the electrical check and repair after it, or
+diodes that do not lengthen the nets, before a release run can pass.
