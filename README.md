@@ -63,7 +63,15 @@ this block's run could not use.
 The antenna rounds run as a stage of their own, one fresh session a round
 with every cell locked. On the routed top a round's routing began at
 10,310 violations against 25,200 in the ECO's session, and reached 0 in 16
-passes (section 8).
+passes (section 8). The top trial was taken through that stage, its final
+stage and a full `signoff` run with the flow of 38aeb70, around the closure
+record's engine (section 14). It ended SIGNOFF FAIL with 24 checks passed,
+the clock-pin slew among them. The antenna stage took 1 h 54 min, and
+after it 509 pins on 40 long nets read over the slew limit, up to 6.93 ns
+on a net with 12 diodes, since no electrical check follows that stage.
+One endpoint missed hold by 0.0004 ns, two port registers lay 0.659 ns
+from the mean, and one met2 short was left. `signoff/pending` lists these
+misses.
 
 ## Targets and results
 
