@@ -624,3 +624,51 @@ The ``levels`` check is open, since the closure record's engine is OPEN
 at its own level. The nets over the slew limit are the next cause at the
 top: the antenna stage needs the electrical check and repair after it, or
 diodes that do not lengthen the nets, before a release run can pass.
+
+15. Engine with the band capped under the dispatch pins only
+============================================================
+
+The placer's density cap over the pin band was kept only under the
+dispatch pins and 50 um beyond them (x 293 to 743 um), where all of the
+band's violations of section 7 had lain, and the gap was left open as in
+commit 38aeb70. The engine was built from its floorplan with that flow on
+seven threads (twelve from the ECO on), the release run's synthesis.
+
+=====================================  ==============  ==============
+Figure                                 Section 12      Band under the
+                                       (38aeb70)       dispatch pins
+=====================================  ==============  ==============
+Logic cells in the gap                 2,584           1,833
+Gap density (mean of 25 um bins)       0.35            0.26
+Strip bins at 0.80 or more             15              6
+Hold buffers                           261             244
+Mean register arrival (flow, ss)       2.932 ns        2.965 ns
+Port registers from the mean (ss)      -0.050 to       -0.131 to
+                                       +0.285 ns       +0.368 ns
+Overflowed cells (all at macro edges)  15              16
+Setup at global routing (ss)           +0.89 ns        +0.35 ns
+Hold at global routing (ff)            +0.02 ns        +0.04 ns
+Route stage                            42 min (12)     25 min (7)
+Router passes to 0 violations          16              10
+Antenna nets after detailed routing    47              25
+ECO check: nets listed                 29              16
+ECO check: worst slew (ss)             2.47 ns         1.66 ns
+ECO reroute                            2,488 to 784    446 to 0
+                                       after 10,       in 7 passes
+                                       stopped
+=====================================  ==============  ==============
+
+The router's counts by pass were::
+
+  15,953  11,416  10,316  1,870  331  85  22  20  20  0
+
+and the ECO's reroute of the 32 nets that its 16 ``buf_8`` touched::
+
+  446  226  206  43  3  3  0
+
+The antenna stage's first round found 25 nets and placed 60 diodes with
+no placed cell moved, and its routing left no violation and no net over
+the rule, so the second and third rounds had nothing to do. The port
+registers came 0.13 ns nearer the 0.5 ns limit than in section 12, at
+placement estimates. This floorplan is the flow's from the commit that
+adds this section.

@@ -154,17 +154,24 @@ create_blockage \
   -region [list $core_left $macro_top $core_right $core_top]
 
 # The band beside the pin edge holds the port registers and their input
-# logic. The global placer filled it to about 0.68 at x 300 to 700 um, and
-# the clock tree stage then added its trim, sink and leaf buffers and 206
-# hold buffers there, to 0.79 to 1.07 in 25 um bins. The detailed router
-# left 133 of its 143 violations in that band after 20 passes. With the
-# placer's density there capped at half, the band read 0.33 to 0.73 after
-# the clock tree, setup at global routing rose from +0.02 to +0.79 ns, and
-# the router left 91 violations, none in the band (release run record,
-# sections 7 and 9).
+# logic. The global placer filled it to about 0.68 at x 300 to 700 um, below
+# the dispatch pins, and the clock tree stage then added its trim, sink and
+# leaf buffers and 206 hold buffers there, to 0.79 to 1.07 in 25 um bins.
+# The detailed router left 133 of its 143 violations in that band after 20
+# passes, all at x 400 to 600 um. Capped at half over the band's whole
+# width, the band routed clean, but the placer moved about a thousand
+# cells of the strip into the gap between the macros, whose nets to the
+# strip all pass the gap's mouth: the ECO's reroute of the long nets there
+# stood still at 784 violations (release run record, sections 7, 9 and
+# 12). The band is capped only under the dispatch pins and 50 um beyond
+# them. The gap then held 1,833 logic cells (2,584 with the whole band
+# capped), the router reached 0 in 10 passes and the ECO's reroute of 32
+# nets 0 in 7 (section 15).
 set pin_band 50.0
+lassign [dict get $spans dispatch] band_left band_right
 create_blockage -max_density 50 \
-  -region [list $core_left $die_margin_y $core_right [expr {$die_margin_y + $pin_band}]]
+  -region [list [expr {$band_left - 50.0}] $die_margin_y [expr {$band_right + 50.0}] \
+                [expr {$die_margin_y + $pin_band}]]
 
 # The gap's mouth: each macro's corner where the strip meets the gap holds
 # its port-1 clock and chip-select pins. With the pin band capped, the pair
