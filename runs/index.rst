@@ -335,3 +335,13 @@ cause and the fix.
      - 1 (met2 short)
      - 212,908
      - Release 1.0
+   * - band capped under the dispatch pins only (flow of 211fb76)
+     - engine
+     - sign-off
+     - +0.325
+     - 0
+     - +0.038
+     - 16, macro edge
+     - 0 after 10 passes; ECO reroute 0 in 7
+     - 140,492
+     - Release 1.0

@@ -672,3 +672,37 @@ the rule, so the second and third rounds had nothing to do. The port
 registers came 0.13 ns nearer the 0.5 ns limit than in section 12, at
 placement estimates. This floorplan is the flow's from the commit that
 adds this section.
+
+The engine was then finished and judged by its full ``signoff`` run on
+twelve threads. From the floorplan to the end of sign-off it took 50
+minutes: route stage 25 minutes, ECO check and ECO 13 minutes, antenna
+stage, final stage and GDS 3 minutes, sign-off 6 minutes. Sign-off passed
+28 checks, among them routing, DRC, LVS, antenna, electrical, slack and
+clocks. The die-area goal stayed open (listed), and the ``record`` check
+failed, because the recorded figures are those of the closure record
+(setup 0.848 ns against 0.325 ns, wire 752,720 against 732,400 um); a
+run with ``--record`` writes them anew. Its figures:
+
+=====================================  ==============  ==============
+Figure (sign-off)                      Closure record  This run
+                                       (1704df6)
+=====================================  ==============  ==============
+Setup (func, ss)                       +0.848 ns       +0.325 ns
+Hold (ff)                              +0.033 ns       +0.038 ns
+Mean clock latency (ss)                2.970 ns        2.913 ns
+Clock skew (ss)                        0.858 ns        0.721 ns
+Port-register skew (func, ss)          0.567 ns        0.226 ns
+Cells as placed                        18,544          18,136
+Standard-cell area                     141,571 um2     140,492 um2
+Power (workload, tt)                   30.96 mW        31.16 mW
+Static IR drop                         0.47%           0.468%
+=====================================  ==============  ==============
+
+The closure record's figures are those of its sign-off report. Against
+the trimmed tree of sections 9 and 11 (3.203 ns at placement estimates)
+the mean latency is 0.27 ns shorter, and the skew is 0.14 ns lower than
+the closure record's. The port registers now lie well within the 0.5 ns
+that the check allows them; in the closure record they were a listed
+miss. Setup is lower, because the memory read
+paths into the capture registers (``u_ring_odd/capture0``) bind, as at
+global routing (+0.35 ns).
