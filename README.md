@@ -54,11 +54,18 @@ engine:
 
 The pin band's density cap had moved about a thousand cells of the strip
 into that gap (2,584 logic cells, against 1,586 in the closure engine),
-and their nets to the strip all pass its mouth. That is the cause to work
-on before the next release run. Three trials after the stopped run did
-not remove it (section 13): routing every wire again in the ECO, capping
-the gap's density, and a region adjustment of the global router, which
-this block's run could not use.
+and their nets to the strip all pass its mouth. Three trials did not
+remove that cause (section 13): routing every wire again in the ECO,
+capping the gap's density, and a region adjustment of the global router,
+which this block's run could not use. Capping the band only under the
+dispatch pins, where its violations had lain, did (commit 211fb76,
+section 15): the gap held 1,833 logic cells, the router reached 0 in 10
+passes, and the ECO's reroute reached 0 in 7. That engine, finished and
+judged by a full `signoff` run outside a release, passed 28 checks with
+only its die-area goal open and its `record` check failed, since its
+figures were not recorded: setup +0.325 ns, hold +0.038 ns, port-register
+skew 0.226 ns (the closure record's listed miss was 0.567 ns), and the
+whole engine took 50 minutes from its floorplan.
 
 The antenna rounds run as a stage of their own, one fresh session a round
 with every cell locked. On the routed top a round's routing began at
