@@ -85,12 +85,14 @@ misses.
 The following table gives each target of the requirements against the
 latest measured figure, with the run and commit that gave it. "Engine
 sign-off" and "top sign-off" are the full runs of the closure record, on
-the databases built by the flow of commit 1704df6.
+the databases built by the flow of commit 1704df6; "engine trial of
+211fb76" is the full `signoff` run of that flow's engine, outside a
+release run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock | 80 MHz (12.5 ns) | 12.5 ns in func, bist and shift | engine sign-off, `sdc` |
-| Setup and hold, every mode and corner, engine | no negative slack | +0.848 ns setup (func, ss), +0.033 ns hold (ff) | engine sign-off, `slack` |
+| Setup and hold, every mode and corner, engine | no negative slack | +0.325 ns setup (func, ss), +0.038 ns hold (ff) | engine trial of 211fb76 (release run record, section 15), `slack` |
 | Setup and hold, every mode and corner, top | no negative slack | +0.812 ns setup (func, ss), +0.035 ns hold | top sign-off, `slack` |
 | Track interval x pipes | at most 8.0 cycles | 7.967 | engine sign-off, `bench` (`workload`) |
 | Idle latency beyond the fetch | at most 24 cycles | 19 (51 - 32) | engine sign-off, `bench` (`workload`) |
@@ -98,7 +100,7 @@ the databases built by the flow of commit 1704df6.
 | BIST cycles | at most 12,000 | 5,128 | engine sign-off, `bench` (`bist`) |
 | Memory-path slack (estimates, typical-only SRAM model) | at least 0.5 ns | 0.852 ns at `dout0[22]`, 4.22 ns on port 1 | `checks/memory_paths.py`, engine of 1704df6 |
 | Size as placed | about 87,000 cells | 89,066 without antenna diodes (4 x 17,527 + 18,958), 95,762 with them (101,560 before the banked lookup) | `checks/cell_sources.py` on both final databases, 1704df6 |
-| Engine cells | at most 36,000 | 14,875 synthesized, 18,544 placed | engine sign-off, `size` |
+| Engine cells | at most 36,000 | 14,875 synthesized, 18,136 placed | engine trial of 211fb76, `size` |
 | Top's own cells | 45,000 at most in synthesis | 13,695 synthesized | `make synth`, ce0e289 |
 | Scan chains | at most 1,000 flops | top 833, 844, 818 and 82, engines 5 each of 341 to 344, shifted end to end on the final netlists | `checks/scan_shift.py` on both final databases, 1704df6 |
 | Flat timing across both levels | no negative slack | setup +0.575 ns (func, bist, ss), hold +0.033 ns (ff), every engine port group met | `checks/flat_timing.py` on both final databases, 1704df6 |
@@ -114,7 +116,7 @@ the databases built by the flow of commit 1704df6.
 | Mutants caught, engine | 85% and 70% | 96.7% (29/30), 85% (17/20) | engine sign-off, `mutants` |
 | Mutants caught, top | 85% and 70% | 100% (30/30), 95% (19/20) | `signoff --only mutants`, ce0e289 |
 | Power | | engine 30.96 mW, block 133.3 mW with four engines (workload, tt) | engine and top sign-off, `power` |
-| Sign-off | SIGNOFF PASS | engine OPEN (goals, clocks), top OPEN (clocks, electrical, levels) | engine and top sign-off |
+| Sign-off | SIGNOFF PASS | engine OPEN (goals, clocks), top OPEN (clocks, electrical, levels) in the closure record; engine of 211fb76: 28 passed, goals open, `record` failed (not recorded); top trial of 38aeb70's later stages: FAIL (electrical, slack, clocks, routing, lvs, record; release run record, section 14) | engine and top sign-off; release run record, sections 14 and 15 |
 
 ## Tools
 
