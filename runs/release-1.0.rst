@@ -620,6 +620,15 @@ corner, which the driver copies of d698fe1 meet. It failed these:
   0.812 ns, wire 1.856 against 1.639 m), as the databases are not that
   run's.
 
+The ECO stage's own check (``flow/eco_check.tcl``), run afterwards on the
+database that the antenna stage saved (a copy of the script that reads
+``7_eco.odb`` in place of ``7_route.odb``), lists 58 nets, among them the
+four worst above with the same 6.93 ns, and 2 hold endpoints, one of them
+the sign-off's miss. Before the antenna stage the same check had listed
+70 nets, and the ECO had buffered them; the four worst nets were not among
+them, since their drivers are not the ECO's buffers. The antenna stage
+made them so.
+
 The ``levels`` check is open, since the closure record's engine is OPEN
 at its own level. The nets over the slew limit are the next cause at the
 top: the antenna stage needs the electrical check and repair after it, or
