@@ -715,3 +715,22 @@ that the check allows them; in the closure record they were a listed
 miss. Setup is lower, because the memory read
 paths into the capture registers (``u_ring_odd/capture0``) bind, as at
 global routing (+0.35 ns).
+
+16. An electrical round after the top's antenna stage
+=====================================================
+
+The ECO stage was run once more, unchanged, on a copy of the top trial's
+database after its antenna stage (section 14), twelve threads, with the
+lists of the check in that section: 58 nets, 2 hold endpoints, and the
+antenna stage's one router violation. Its first routing, of the two nets
+of that short, came down from 1,638 to 1 in 30 passes and left it. The
+repair then put a ``buf_8`` on each of the 58 nets and a delay on each
+hold endpoint, and its routing of the 120 nets so changed went::
+
+  3,659  1,299  1,001  326  143  104  76  36  36
+
+It was stopped there, after 40 minutes in all, for the session's end, and
+neither its electrical result nor the antenna rule on its new wires was
+checked. The round is not in the flow. What it shows: the repair can be
+run after the antenna stage, its reroute comes down at the top, and the
+short left by the antenna rounds does not go by rerouting its two nets.
