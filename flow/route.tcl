@@ -97,9 +97,14 @@ macro_edge_overflow $reports/congestion.rpt $edge_limit $away_limit
 # Repair on global-route parasitics
 # ---------------------------------------------------------------------------
 # Slews extracted after detailed routing came out up to 10% over the limit
-# that repair with a 10% margin had met here, so the margin is 30%.
+# that repair with a 10% margin had met here, so the margin is 30%. At the
+# top, nets of 1.3 to 1.4 mm that this margin had left unbuffered came out
+# at 0.75 to 1.3 ns of slew at sign-off, after the antenna rounds had put
+# 11 to 22 diodes on each (release run record, section 14), so the top's
+# margin is 50%.
+set slew_margin [dict get {btm_engine 30 btm_top 50} $::env(BLOCK)]
 estimate_parasitics -global_routing
-repair_design_released -slew_margin 30 -cap_margin 30
+repair_design_released -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
