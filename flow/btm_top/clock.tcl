@@ -95,3 +95,11 @@ for {set round 1} {$round <= 12} {incr round} {
   if {!$delayed} break
 }
 edge_offsets $insertion
+
+# The top trial's dispatch clock net (clknet_1_1_0 of u_dispatch/dispatch_clk),
+# which the far-sink copies and the leaf trim load with long branches, read
+# 0.77 ns of slew at the slow corner on extracted wires against the SDC's
+# 0.75 (release run record, section 14). A net whose loads see more than
+# 0.70 ns at the slow corner on placement estimates is split, as in the
+# engine.
+split_clock_nets 0.70 2
