@@ -247,8 +247,10 @@ include flow/handoff.mk
 # its GDS is built, so that with -j2 the engine is judged while the top is
 # still being built. The top is judged even when the engine fails, and the
 # target fails if either level does: each run's exit status is kept beside
-# its folder and read at the end. A release run adds SIGNOFF_FLAGS=--record,
-# so that runs/signoff.csv takes its figures.
+# its folder and read at the end, and the project's checks run in any case.
+# The recipe's shell stops at a failed command, so the status is caught with
+# ||. A release run adds SIGNOFF_FLAGS=--record, so that runs/signoff.csv
+# takes its figures.
 SIGNOFF_JOBS  ?= $(NUM_CORES)
 SIGNOFF_FLAGS ?=
 
@@ -264,8 +266,8 @@ signoff: $(BLOCKS:%=signoff-%)
 $(BLOCKS:%=signoff-%): signoff-%: $(BUILD)/%/8_final.gds
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/$*.status
-	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*; \
-	  echo $$? > $(BUILD)/signoff/$*.status
+	@status=0; signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* \
+	  || status=$$?; echo $$status > $(BUILD)/signoff/$*.status
 
 # The project's own checks on the final databases, with each level's
 # extracted parasitics at every corner
