@@ -263,6 +263,12 @@ signoff: $(BLOCKS:%=signoff-%)
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
+# The top's LVS takes the engine as a black box on the strength of the
+# engine's sign-off report, which the engine's run empties when it starts:
+# run side by side, the top's LVS found no report (release run record,
+# section 17), so the top's run waits for the engine's.
+signoff-btm_top: | signoff-btm_engine
+
 $(BLOCKS:%=signoff-%): signoff-%: $(BUILD)/%/8_final.gds
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/$*.status
