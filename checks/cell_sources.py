@@ -36,6 +36,7 @@ SOURCES = [
     ("clock leaf trim",      "cts.tcl, trim_leaves",                   r"clock_trim_\d+_\d+"),
     ("branch-net registers", "cts.tcl",                                r"clock_sink_\d+"),
     ("far clock sinks",      "cts.tcl, gather_far_sinks",              r"clock_far_\d+"),
+    ("clock net splits",     "cts.tcl, split_clock_nets",              r"clock_split_\d+"),
     ("engine clock pins",    "btm_top/clock.tcl",                      r"u_engine\d+_clock_\d+"),
     ("macro clock leaves",   "btm_engine/clock.tcl",                   r".+_clk\d_clock_\d+"),
     ("ECO buffers",          "eco.tcl",                                r"eco_buffer_\d+"),
