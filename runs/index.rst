@@ -345,3 +345,33 @@ cause and the fix.
      - 0 after 10 passes; ECO reroute 0 in 7
      - 140,492
      - Release 1.0
+   * - release 1.0 build (f4e6a76), signed off at 39a2247
+     - engine
+     - sign-off
+     - +0.325
+     - 0
+     - +0.038
+     - 16, macro edge
+     - 0 after 10 passes; ECO reroute 0 in 7
+     - 140,492
+     - Release 1.0
+   * - release 1.0 build (f4e6a76), signed off at 39a2247
+     - top
+     - sign-off
+     - +0.282
+     - 0
+     - +0.019
+     - 0
+     - 0 after 14 passes; ECO reroute 0 in 9
+     - 223,058
+     - Release 1.0
+   * - ECO after the antenna rounds (trial patch on section 14's top)
+     - top
+     - ECO and antenna round
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1 (met2 short) after round 4
+     - \-
+     - Release 1.0
