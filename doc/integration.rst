@@ -52,13 +52,17 @@ engine's netlist and GDS contain the ring macros
 2. Engine partition
 ===================
 
-The figures of sections 2 to 4 were read from the final databases built by
-the flow of commit 1704df6 and from the views that the flow's abstract step
-writes from them. The engine's database has the SHA-256 ``6a884ce0`` (first
-eight digits) and the top's ``a993a8c4``. Power and IR drop are those of the
-sign-off runs on these databases. The figures hold for that layout alone.
-The clock tree and the top's south corridor have changed since (section
-4.1), so a rebuild gives other figures.
+The figures of sections 2 to 4 are those of the release 1.0 build, which
+is one run of ``make signoff`` from a clean checkout of commit f4e6a76,
+signed off again at commit 39a2247 in the same build folder (release run
+record, section 17). They were read from that build's final databases and
+from the views that ``make handoff`` gathered from them at 39a2247. The
+engine's database has the SHA-256 ``63a8d7ee`` (first eight digits) and the
+top's ``3036bfb2``. ``make handoff`` ran the top's final stage again, which
+rewrote the top's database and files with the same sizes. That the rewrite
+holds the same bytes as the database signed off was not shown. Power and IR
+drop are those of the sign-off runs. The figures hold for that layout
+alone.
 
 2.1 Outline and pins
 --------------------
@@ -108,7 +112,7 @@ supplies at the met4 pins, against the engine's share of 1.5%.
 --------------------------------
 
 The engine routes its signals on met1 to met4. Its abstract blocks li1 to
-met4 over x = 5.52 to 1,520.30 um and y = 0 to 600.43 um and leaves met5
+met4 over x = 5.52 to 1,520.60 um and y = 0 to 601.11 um and leaves met5
 open, so the top may route and strap on met5 across the engine. The final
 database holds no placement blockage. The following table gives the routed
 signal wire of each layer.
@@ -116,11 +120,11 @@ signal wire of each layer.
 =========  ===========  ===========
 Layer      Engine (mm)  Top (mm)
 =========  ===========  ===========
-met1       326.4        737.2
-met2       201.1        492.0
-met3       194.4        341.8
-met4       30.8         37.8
-met5       0            29.8
+met1       322.2        790.4
+met2       196.2        493.3
+met3       189.0        421.3
+met4       25.1         40.0
+met5       0            38.8
 =========  ===========  ===========
 
 2.4 Clock latency
@@ -134,9 +138,9 @@ budgets count.
 ================  ===============  ===============  ===============
 Corner            Liberty min      Liberty max      Register mean
 ================  ===============  ===============  ===============
-``ss_100C_1v60``  2.35 ns          3.30 ns          2.97 ns
-``tt_025C_1v80``  1.32 ns          1.85 ns          1.65 ns
-``ff_n40C_1v95``  0.88 ns          1.24 ns          1.10 ns
+``ss_100C_1v60``  2.35 ns          3.08 ns          2.91 ns
+``tt_025C_1v80``  1.32 ns          1.74 ns          1.62 ns
+``ff_n40C_1v95``  0.89 ns          1.18 ns          1.08 ns
 ================  ===============  ===============  ===============
 
 The Liberty views take an ideal clock edge at the pin. The engine's pin must
@@ -145,17 +149,17 @@ Liberty's longest path. The top's tree is built against the longest path,
 and the top's clock step then puts a ``clkbuf_8`` in front of each engine's
 pin, round by round, until the register mean that the views give beside the
 Liberty is no more than 0.1 ns ahead of the top's registers on the engine's
-edge, eight rounds at most. In the flat design each engine's pin is then
-reached at 3.53 to 3.93 ns at ss, its flops 2.92 ns later on average, and
-the engine flops lie -0.096 to +0.298 ns from the top's mean arrival of
-6.55 ns, within the plan's 0.3 ns.
+edge, twelve rounds at most. In the flat design each engine's pin is then
+reached at 3.40 to 3.67 ns at ss, its flops 2.86 ns later on average, and
+the engine flops lie -0.064 to +0.212 ns from the top's mean arrival of
+6.32 ns, within the plan's 0.3 ns.
 
 2.5 Power
 ---------
 
 The engine's power from the workload run of its sign-off, in the functional
-mode at ``tt_025C_1v80``, is 30.96 mW. Of that, 20.89 mW is in the two
-macros, 2.98 mW in the clock network and 0.036 mW is leakage.
+mode at ``tt_025C_1v80``, is 31.16 mW. Of that, 20.89 mW is in the two
+macros, 3.20 mW in the clock network and 0.036 mW is leakage.
 
 3. Engine port budgets
 ======================
@@ -194,7 +198,7 @@ nearly all of it. The path delays of the two parts leave out the clocks.
 
 The shares are counted as the budgets are. The arrival at the engine's pin,
 from the engine's mean clock arrival (midway between its early and late
-arrival, 6.15 to 6.53 ns at ss and 2.27 to 2.41 ns at ff in the flat
+arrival, 5.96 to 6.22 ns at ss and 2.21 to 2.30 ns at ff in the flat
 design), is the top's share of an input and the engine's share of an
 output. The other share is what the period less the setup uncertainty
 leaves after that arrival and the slack, so it holds the capture register's
@@ -209,34 +213,37 @@ paths and shares are the same in every mode, and the period of 50 ns in
 Group            Dir    Path in   Path in   Top       Engine    Slack     Slack     Slack
                         top       engine    share     share     func      bist      shift
 ===============  =====  ========  ========  ========  ========  ========  ========  ========
-dispatch         in     2.484     1.652     2.805     3.818     +5.502    +5.502    +43.002
-ring write       in     3.083     1.574     3.914     3.275     +4.936    +4.936    +42.435
-credit           in     3.334     1.722     3.337     2.349     +6.439    +6.439    +43.939
-reset            in     0.661     1.503     1.043     2.054     +9.028    +9.028    +46.528
-BIST select      in     1.143     1.637     1.525     2.184     +8.416    constant  +45.916
-scan in          in     1.757     1.748     9.233     2.317     +0.575    +0.575    +38.075
-take             out    0.018     1.158     1.468     1.684     +8.973    +8.973    +46.472
-records          out    2.280     1.580     3.359     2.096     +6.670    +6.670    +44.170
-BIST status      out    0.561     1.396     1.836     1.789     +8.500    +8.500    +46.000
-scan out         out    1.512     2.001     7.625     2.697     +1.803    +1.803    +39.303
+dispatch         in     3.868     1.634     3.439     2.191     +6.495    +6.495    +43.995
+ring write       in     3.738     1.519     4.106     2.910     +5.109    +5.109    +42.609
+credit           in     2.451     1.848     2.748     2.424     +6.953    +6.953    +44.453
+reset            in     0.707     1.490     1.024     2.026     +9.075    +9.075    +46.575
+BIST select      in     1.316     1.688     1.617     2.201     +8.307    constant  +45.807
+scan in          in     1.862     1.578     8.462     2.502     +1.161    +1.161    +38.660
+take             out    0.890     1.100     2.203     1.360     +8.562    +8.562    +46.062
+records          out    1.948     1.341     3.399     1.562     +7.164    +7.164    +44.664
+BIST status      out    1.122     1.240     2.118     1.701     +8.306    +8.306    +45.806
+scan out         out    1.807     1.780     7.891     2.086     +2.148    +2.148    +39.648
 ===============  =====  ========  ========  ========  ========  ========  ========  ========
 
-The ring write inputs use the most of the top's share, 3.914 of 7.0 ns.
-Their path leaves a top register 0.83 ns after the engine's mean arrival,
-and its clock-to-output (1.11 ns) and four repeaters over the spine take
-3.083 ns. The worst dispatch and ring write paths end at the enable of a
-clock gate in the engine (``u_waiting_gate``, ``u_write_gate``), whose clock
-arrives 1.74 and 1.28 ns before the engine's mean, so their engine shares
-of 3.818 and 3.275 ns hold that offset. The scan inputs arrive 9.233 ns
-after the engine's mean arrival, over the 7.0 ns, because the top's scan
-inputs take 6.2 ns at its pins. Their flat path keeps +0.575 ns only
-because the engine's scan path is short. It is timed at 12.5 ns in
-``func`` and ``bist`` only because the scan flops' check on their scan
-input takes no condition, and scan data are captured in ``shift`` alone,
-with +38.075 ns. The scan outputs leave 7.625 ns for the top, whose scan
-outputs take 6.2 ns at its pins. The test inputs (``test_mode``,
-``scan_en``) are constant in every mode, and the BIST select is constant in
-``bist``, so neither has a timed path there.
+The ring write inputs use the most of the top's share, 4.106 of 7.0 ns.
+Their path leaves a top register 0.37 ns after the engine's mean arrival,
+and its clock-to-output (1.03 ns) and five cells over the spine take
+3.738 ns. It ends at the enable of a clock gate in the engine
+(``u_write_gate``), whose clock arrives 1.10 ns before the engine's mean,
+so its engine share of 2.910 ns holds that offset. The dispatch path has
+the longest part in the top, 3.868 ns through six cells, but it leaves its
+top register 0.43 ns before the engine's mean arrival, so its top share is
+3.439 ns. It ends at a register of the engine (``start_track``), whose
+clock arrives 0.37 ns before the engine's mean. The scan inputs arrive
+8.462 ns after the engine's mean arrival, over the 7.0 ns, because the
+top's scan inputs take 6.2 ns at its pins. Their flat path keeps
++1.161 ns only because the engine's scan path is short. It is timed at
+12.5 ns in ``func`` and ``bist`` only because the scan flops' check on
+their scan input takes no condition, and scan data are captured in
+``shift`` alone, with +38.660 ns. The scan outputs leave 7.891 ns for the
+top, whose scan outputs take 6.2 ns at its pins. The test inputs
+(``test_mode``, ``scan_en``) are constant in every mode, and the BIST
+select is constant in ``bist``, so neither has a timed path there.
 
 The following table gives the hold figures in ns at ``ss_100C_1v60`` and
 ``ff_n40C_1v95``, which are the same in every mode except that the BIST
@@ -247,32 +254,35 @@ engine's pin to at least 0.0 ns in both directions.
 Group            Dir    Top       Engine    Edge      Slack     Top       Engine    Edge      Slack
                         ss        ss        ss        ss        ff        ff        ff        ff
 ===============  =====  ========  ========  ========  ========  ========  ========  ========  ========
-dispatch         in     0.851     1.475     -0.078    +0.968    0.331     0.458     0.005     +0.241
-ring write       in     0.919     1.599     0.709     +1.870    0.287     0.529     0.241     +0.545
-credit           in     0.886     1.481     0.465     +1.605    0.286     0.490     0.172     +0.469
-reset            in     0.759     1.299     -0.137    +0.749    0.244     0.442     -0.047    +0.181
-BIST select      in     0.695     1.405     0.239     +1.209    0.215     0.480     0.083     +0.341
-scan in          in     0.759     0.476     0.703     +1.325    0.284     0.177     0.274     +0.479
-take             out    0.003     1.007     0.884     +0.779    0.002     0.310     0.277     +0.141
-records          out    0.001     0.908     0.727     +0.757    0.000     0.286     0.233     +0.184
-BIST status      out    0.002     1.037     0.791     +0.921    0.001     0.369     0.276     +0.166
-scan out         out    0.763     1.077     0.827     +1.832    0.304     0.354     0.258     +0.613
+dispatch         in     0.835     1.283     -0.321    +0.624    0.263     0.437     -0.159    +0.100
+ring write       in     0.944     1.617     0.446     +1.836    0.292     0.538     0.134     +0.522
+credit           in     0.829     1.564     0.338     +1.540    0.253     0.512     0.101     +0.412
+reset            in     0.710     1.209     0.204     +1.001    0.248     0.436     0.038     +0.261
+BIST select      in     0.753     1.464     0.262     +1.293    0.237     0.498     0.085     +0.364
+scan in          in     0.878     0.474     0.433     +0.991    0.331     0.226     0.179     +0.351
+take             out    0.009     1.152     0.805     +0.731    0.005     0.365     0.246     +0.130
+records          out    0.001     1.120     0.749     +0.428    0.000     0.363     0.243     +0.105
+BIST status      out    0.001     1.167     1.015     +0.854    0.001     0.369     0.306     +0.163
+scan out         out    0.665     1.260     0.955     +1.840    0.263     0.428     0.306     +0.623
 ===============  =====  ========  ========  ========  ========  ========  ========  ========  ========
 
 "Top" and "Engine" are the path delays of the two parts, and "Edge" is the
 arrival at the engine's pin. The top's capture registers on the shortest
 take, records and BIST status paths sit at the engine's pins, so their part
-in the top is below 10 ps. The dispatch and reset inputs reach the engine's
-pin up to 0.078 and 0.137 ns before the engine's mean arrival at ss, and
-the reset inputs 0.047 ns before it at ff, against the hold budget of
-0.0 ns. Their flat hold slack stays at +0.749 ns or more at ss and
-+0.181 ns or more at ff, because the engine's path to its port register
-takes at least 0.44 ns, but the miss of the budget stands as an open item.
-Every other group keeps its budgets in every mode, and so does every setup
-share except that of the scan inputs above. The flat run has no negative
-slack. Its worst setup slack, +0.575 ns at ss, is the scan input path
-above, and its worst hold slack, +0.033 ns at ff, lies on a scan input
-inside ``u_engine0``.
+in the top is below 10 ps. The dispatch inputs reach the engine's pin up
+to 0.321 ns before the engine's mean arrival at ss and 0.159 ns before it
+at ff, against the hold budget of 0.0 ns. Their flat hold slack stays at
++0.624 ns at ss and +0.100 ns at ff, because the engine's path to its port
+register takes 1.283 and 0.437 ns, but the miss of the budget stands as an
+open item. The reset inputs keep the budget. They reach the pin 0.204 ns
+after the engine's mean at ss and 0.038 ns after it at ff. Every other
+group keeps its budgets in every mode, and so does every setup share
+except that of the scan inputs above. The flat run has no negative slack.
+Its worst setup slack, +0.271 ns at ss in ``func`` and ``bist``, lies
+inside the top at the enable of a clock gate of the record merge
+(``u_merge/g_engine[1].g_entry[1].u_entry_gate``), on a path that crosses
+no engine pin. Its worst hold slack, +0.021 ns at ff, lies on a scan input
+in the register file (``u_regs/w_t[1]``).
 
 4. Top level
 ============
@@ -281,7 +291,7 @@ inside ``u_engine0``.
 --------------------
 
 The top is 3,172.16 x 1,585.76 um, with its core at 30.36 to 3,141.80 um by
-48.96 to 1,580.32 um. Its 281 signal pins are 2.0 um deep at the die
+5.44 to 1,580.32 um. Its 281 signal pins are 2.0 um deep at the die
 boundary. The following table gives the pin groups by edge.
 
 =====  =========================================================  ==========  ======================
@@ -301,24 +311,22 @@ south  scan bits 2 and 14 to 23                                   met2, met4  x 
 
 On the south edge the pins take met2 and met4 in turn. They lie behind a
 routing corridor of 48.96 um below the south engines. The corridor holds
-rows for the south pins' port buffers and is closed to global placement,
-so that every south pin is buffered beside it. The routes climb the central
-channel and the side margins to the spine. The databases of section 2 were
-built before the corridor held rows, so their core starts at y = 48.96 um,
-and the current floorplan starts it at 5.44 um.
+16 rows, from y = 5.44 to 48.96 um, for the south pins' port buffers and is
+closed to global placement, so that every south pin is buffered beside it.
+The routes climb the central channel and the side margins to the spine.
 
 4.2 Supplies, grid and layers
 -----------------------------
 
-The top's grid has met1 rails of 0.48 um on the rows of the spine and the
-channel, vertical met4 straps of 1.6 um at a pitch of 55.2 um over the
-spine and one pair up the channel, and horizontal met5 straps of 3.2 um at
-a pitch of 54.4 um across the whole core, engines included. The met5 straps
-are the supply pins, 28 for each net, from x = 30.36 to 3,141.80 um. The
-top's static drop is 0.017% (0.305 mV on ``VDD``), with ideal supplies at
-the met5 pins and each engine's 30.96 mW drawn through its own supply pins,
-against its share of 1.5%. The drops of the two levels add to 8.73 mV
-(0.485%) on ``VDD``.
+The top's grid has met1 rails of 0.48 um on the rows of the spine, the
+channel and the south corridor, vertical met4 straps of 1.6 um at a pitch
+of 55.2 um over the spine and the corridor and one pair up the channel,
+and horizontal met5 straps of 3.2 um at a pitch of 54.4 um across the
+whole core, engines included. The met5 straps are the supply pins, 29 for
+each net, from x = 30.36 to 3,141.80 um. The top's static drop is 0.019%
+(0.339 mV on ``VDD``), with ideal supplies at the met5 pins and each
+engine's 31.16 mW drawn through its own supply pins, against its share of
+1.5%. The drops of the two levels add to 8.76 mV (0.487%) on ``VDD``.
 
 The top routes its signals on met1 to met5 (section 2.3). Its abstract
 blocks li1 to met5 over x = 0 to 3,172.16 um and y = 0 to 1,580.56 um, so
@@ -337,12 +345,12 @@ sign-off run.
 ================  ==========  ===============  ===============  ===============
 Corner            Clock       Liberty min      Liberty max      Register mean
 ================  ==========  ===============  ===============  ===============
-``ss_100C_1v60``  core_clk    4.65 ns          6.47 ns          6.24 ns
-``ss_100C_1v60``  reg_clk     0.69 ns          1.04 ns          1.12 ns
-``tt_025C_1v80``  core_clk    2.64 ns          3.79 ns          3.49 ns
-``tt_025C_1v80``  reg_clk     0.39 ns          0.59 ns          0.64 ns
-``ff_n40C_1v95``  core_clk    1.76 ns          2.55 ns          2.33 ns
-``ff_n40C_1v95``  reg_clk     0.27 ns          0.40 ns          0.44 ns
+``ss_100C_1v60``  core_clk    4.58 ns          6.38 ns          6.02 ns
+``ss_100C_1v60``  reg_clk     1.23 ns          1.49 ns          1.74 ns
+``tt_025C_1v80``  core_clk    2.55 ns          3.59 ns          3.37 ns
+``tt_025C_1v80``  reg_clk     0.70 ns          0.84 ns          0.98 ns
+``ff_n40C_1v95``  core_clk    1.71 ns          2.41 ns          2.23 ns
+``ff_n40C_1v95``  reg_clk     0.48 ns          0.56 ns          0.66 ns
 ================  ==========  ===============  ===============  ===============
 
 The Liberty views take an ideal clock edge at the pin, while the sign-off
@@ -350,8 +358,8 @@ means include the SDC's ``clkbuf_8`` at the clock port, so the short
 ``reg_clk`` tree shows a mean above its Liberty maximum.
 
 The block's power from the top's workload run, in the functional mode at
-``tt_025C_1v80``, is 133.3 mW. Of that, 123.8 mW is in the four engines
-and 9.5 mW in the top's own cells, 6.4 mW of it in its clock network.
+``tt_025C_1v80``, is 135.7 mW. Of that, 124.6 mW is in the four engines
+and 11.0 mW in the top's own cells, 7.8 mW of it in its clock network.
 
 4.4 Port delays
 ---------------
