@@ -111,6 +111,8 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   final stage again (files of the same sizes; that they are the same
   bytes as the signed-off ones was not shown), wrote the top's views and
   the hand-off folder, whose manifest names each file and its database.
+  The manifest gives the commit as ``39a2247-modified``, because the
+  run's ``--record`` had rewritten ``runs/signoff.csv`` in the clone.
 * The flow's own ``make lvs`` fails as installed and is not used. LVS is
   that of the ``signoff`` runs.
 * The SRAM macro has a typical Liberty view only, so every figure on a
@@ -125,11 +127,12 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   that driver's delay.
 * The memory-path figures rest on the SRAM's typical-only view, read at
   the slow corner.
-* The scan inputs use more than the engine's input budget: flat timing
-  of this release puts them at +8.462 ns at the engine's edge, against
-  7.0 ns, with +1.161 ns of slack left in the flat path. The dispatch and
-  reset inputs sit close to the hold budget's edge (flat hold +0.100 and
-  +0.261 ns at ff).
+* The top's part of the scan inputs' path reaches the engine's edge at
+  8.462 ns, over the 7.0 ns that the engine's input budget leaves it; the
+  flat path still has +1.161 ns of setup slack. The dispatch inputs miss
+  the hold budget's edge (-0.321 ns at ss, -0.159 ns at ff) while their
+  flat hold slack is +0.624 and +0.100 ns (integration notes, section
+  3.1).
 * A register access acknowledged before a core reset can be answered
   with stale data after it (the stale-acknowledge hazard of the design
   review).
