@@ -76,7 +76,9 @@ The project's checks (``make checks``) passed, except two:
 Flat timing across both levels (setup +0.271 ns at ss, hold +0.021 ns at
 ff, every engine port group met), scan shift on the final netlists (no
 chain over 845 flops, each engine with five chains of its own), BIST on
-the final netlists (5,137 cycles, an injected fault found in its macro),
+the final netlists (5,137 cycles; a fault injected in each of the eight
+macros in turn, seven of them in runs after the sign-off target, was
+found and named),
 the reset checks, the clock balance across the levels (engine flops
 -0.064 to +0.212 ns from the top's mean) and the floorplan checks passed.
 

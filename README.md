@@ -72,7 +72,7 @@ run's `signoff` check or the project's own check in `make checks`.
 | Scan chains | at most 1,000 flops | top 845, 818, 832 and 82 flops, each engine 5 chains of its own of 342 to 343; 9,425 scan flops shifted end to end on the final netlists | release 1.0, `checks/scan_shift.py` |
 | Flat timing across both levels | no negative slack | setup +0.271 ns (func, bist, ss), hold +0.021 ns (ff), every engine port group met | release 1.0, `checks/flat_timing.py` |
 | Clock balance across the levels | engine flops within 0.3 ns of the top's mean | -0.064 to +0.212 ns at ss | release 1.0, `checks/clock_tree.py` |
-| BIST on the final netlists | within 12,000 cycles, faulted macro reported | 5,137 cycles, macro 5 found | release 1.0, `checks/bist_netlist.py` |
+| BIST on the final netlists | within 12,000 cycles, faulted macro reported | 5,137 cycles; a fault in each of the eight macros in turn found and named | release 1.0, `checks/bist_netlist.py` (macro 5 in `make checks`, the other seven with `--fault-macro` after it) |
 | Engine outline | die area at most 830,000 um2 | **917,201 um2** (1,525.8 x 601.1 um), listed miss | release 1.0, engine `goals` |
 | Engine utilization | 50% start | **0.337** of the free core synthesized (listed miss), 0.432 routed | floorplan log and `flow/check_floorplan.py`, release 1.0 |
 | Die | aspect 1.8 to 2.2, area at most 5,120,000 um2 | 2.00, 5,030,284 um2 (3,172.2 x 1,585.8 um) | release 1.0, top `goals` |
