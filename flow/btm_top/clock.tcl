@@ -96,6 +96,14 @@ for {set round 1} {$round <= 12} {incr round} {
 }
 edge_offsets $insertion
 
+# The dispatch registers on the engine ports hang from the dispatch clock
+# gate's tree, whose leaves the trim leaves early: in release 1.0 they lay
+# up to 0.44 ns before the mean arrival on extracted wires, and one of them
+# 0.622 ns at sign-off. A clkbuf_8 ahead of the gate moves them by about
+# 0.21 ns at the slow corner (release run record, section 19).
+insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [list u_dispatch/u_dispatch_gate/u_cell/CLK] \
+  -buffer_name dispatch_gate_delay -net_name dispatch_gate_delay_net
+
 # The top trial's dispatch clock net (clknet_1_1_0 of u_dispatch/dispatch_clk),
 # which the far-sink copies and the leaf trim load with long branches, read
 # 0.77 ns of slew at the slow corner on extracted wires against the SDC's
