@@ -147,3 +147,13 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   though its inputs are unchanged; the cause was not found, and the
   results had the same digest (engine) or the same sizes (top).
 * No electrical check or repair follows the antenna stage.
+
+1.6 Changes after the release
+-----------------------------
+
+* Commit fb0b45f gives the cell-source check the clock-split cells as a
+  known source, so that it passes on the release databases.
+* Commit bd48622 puts a ``clkbuf_8`` ahead of the top's dispatch clock
+  gate, to bring the dispatch port registers nearer the mean clock
+  arrival. It was judged at the clock tree stage alone (release run
+  record, section 19) and is not part of release 1.0.

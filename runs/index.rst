@@ -375,3 +375,13 @@ cause and the fix.
      - 1 (met2 short) after round 4
      - \-
      - Release 1.0
+   * - clkbuf_8 ahead of the dispatch clock gate (top clock tree)
+     - top
+     - clock tree
+     - TNS 0
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - Release 1.0
