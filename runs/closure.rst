@@ -2,9 +2,9 @@
 .. closure.rst : engine and top closure at the new outlines
 .. ===========================================================================
 
-=================================
+==================================
 Run record: closure of both levels
-=================================
+==================================
 
 1. Engine at 917,201 um2
 ========================
