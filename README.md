@@ -12,15 +12,17 @@ built in.
 
 ![Top level after routing, release 1.0](runs/top-route-release.png)
 
-**Release 1.0 (commit 39a2247) is not signed off.** It is one `make
-signoff` from a clean checkout into an empty build folder (release run
-record, section 17; release notes, section 1). The engine ends SIGNOFF
+**Release 1.0 (commit 39a2247) is not signed off.** Its build is one
+`make signoff` from a clean checkout of commit f4e6a76 into an empty build
+folder, and `make signoff` at 39a2247, whose changes no build stage reads,
+judged that build again (release run record, section 17; release notes,
+section 1). The engine ends SIGNOFF
 OPEN: it passes 28 checks and misses only its die-area goal, 917,201
 against 830,000 um2, where three floorplans at the goal overflowed global
 routing (engine outline trials record). The top ends SIGNOFF OPEN too: it
 passes 27 checks, among them slack in every mode and corner,
-DRC, LVS, antenna, IR drop and its outline goals, and three stay open,
-each a listed row in `signoff/pending`:
+DRC, LVS, antenna, IR drop and its outline goals. Three stay open, the
+first two as rows in `signoff/pending`:
 
 - electrical: 44 pins over the 0.75 ns slew limit at the slow corner (none
   at the typical or fast one), on four long nets with 2 to 22 antenna
