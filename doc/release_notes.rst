@@ -94,8 +94,8 @@ memory-path miss of section 1.2 is open besides:
   the specification's area overflowed global routing (engine outline
   trials record).
 * ``btm_top:electrical``: 44 pins over the 0.75 ns slew limit at
-  ss_100C_1v60 (none at tt or ff) on four nets with 2 to 22 antenna
-  diodes each, worst 0.963 ns. No electrical repair follows the antenna
+  ss_100C_1v60 (none at tt or ff) on four point-to-point nets of 1.3 to
+  1.8 mm with 1 to 22 antenna diodes each, worst 0.963 ns. No electrical repair follows the antenna
   stage; moving the ECO after it was tried and not adopted (release run
   record, section 18).
 * ``btm_top:clocks``: port-register skew 0.622 ns at ss (at most 0.5), one

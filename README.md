@@ -25,9 +25,9 @@ DRC, LVS, antenna, IR drop and its outline goals. Three stay open, the
 first two as rows in `signoff/pending`:
 
 - electrical: 44 pins over the 0.75 ns slew limit at the slow corner (none
-  at the typical or fast one), on four long nets with 2 to 22 antenna
-  diodes each, worst 0.963 ns. No electrical repair follows the antenna
-  stage;
+  at the typical or fast one), on four point-to-point nets of 1.3 to
+  1.8 mm with 1 to 22 antenna diodes each, worst 0.963 ns. No electrical
+  repair follows the antenna stage;
 - clocks: one of 176 port registers lies 0.622 ns before the mean clock
   arrival at the slow corner, against 0.5 ns;
 - levels: open because the engine's report is OPEN.
