@@ -143,9 +143,11 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   engine boundary pays for in OCV.
 * Three mutants of the engine and one of the top survive (verification
   document, section 3.2).
-* The final stage of a level runs again when its views are asked for,
-  though its inputs are unchanged; the cause was not found, and the
-  results had the same digest (engine) or the same sizes (top).
+* A second ``make -j2`` in a finished build folder can run a level's
+  final stage again, though no digest changed; the results had the same
+  digest (engine) or the same sizes (top). A ``make -j1`` of the same
+  target on a copy of that folder did not, so the parallel run's order of
+  the digest steps is the likely cause; it was not proved.
 * No electrical check or repair follows the antenna stage.
 
 1.6 Changes after the release
