@@ -174,8 +174,14 @@ $(BUILD)/%/7_eco.odb: $(BUILD)/%/eco.sum
 $(BUILD)/%/finish.sum: $(BUILD)/%/7_eco.odb FORCE
 	$(call digest,$< flow/common.tcl flow/finish.tcl $($*_SDC))
 
-$(BUILD)/%/8_final.odb $(BUILD)/%/8_final.def $(BUILD)/%/8_final.v: $(BUILD)/%/finish.sum
+# The final stage's DEF and netlist hang on its database alone. As three
+# targets of one pattern rule, a second make in a finished folder ran the
+# stage again "due to unknown reasons" once one of them had been judged in
+# another path (release run record, section 17).
+$(BUILD)/%/8_final.odb: $(BUILD)/%/finish.sum
 	$(call openroad,finish)
+
+$(BUILD)/%/8_final.def $(BUILD)/%/8_final.v: $(BUILD)/%/8_final.odb ;
 
 # ---------------------------------------------------------------------------
 # GDS

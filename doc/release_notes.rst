@@ -143,11 +143,13 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   engine boundary pays for in OCV.
 * Three mutants of the engine and one of the top survive (verification
   document, section 3.2).
-* A second ``make -j2`` in a finished build folder can run a level's
-  final stage again, though no digest changed; the results had the same
-  digest (engine) or the same sizes (top). A ``make -j1`` of the same
-  target on a copy of that folder did not, so the parallel run's order of
-  the digest steps is the likely cause; it was not proved.
+* A second make in a finished build folder could run a level's final
+  stage again, though no digest changed; the results had the same digest
+  (engine) or the same sizes (top). Make's debug output gave "unknown
+  reasons" for the final database, one of three targets of one pattern
+  rule. Commit 2a9e1c0-and-later makes the DEF and netlist hang on the
+  database alone, and a second make on a copy of the release folder then
+  ran no final stage, with one job and with two.
 * No electrical check or repair follows the antenna stage.
 
 1.6 Changes after the release
