@@ -147,7 +147,7 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   stage again, though no digest changed; the results had the same digest
   (engine) or the same sizes (top). Make's debug output gave "unknown
   reasons" for the final database, one of three targets of one pattern
-  rule. Commit 2a9e1c0-and-later makes the DEF and netlist hang on the
+  rule. Commit e4ee4bf makes the DEF and netlist hang on the
   database alone, and a second make on a copy of the release folder then
   ran no final stage, with one job and with two.
 * No electrical check or repair follows the antenna stage.
