@@ -25,6 +25,40 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------------------
+# Read-data capture registers on the far strip
+# ---------------------------------------------------------------------------
+# Port 0's read data leaves each ring macro on its north edge, into the far
+# strip, and its capture registers went to the gap with the BIST logic that
+# reads them. The data, launched on the falling edge, then crossed the far
+# strip to the gap, and repair on global-route parasitics put 14 buffers on
+# a route of about 1 mm that ran east and back along the strip: 0.323 ns of
+# setup slack at the odd macro's dout0[27] against the 0.5 ns that the
+# memory paths keep (release run record, section 17). Each register whose D
+# input a macro's north-edge output drives goes beside its pin, 12 um above
+# the edge, so that the long wire lies behind the register, on a whole
+# cycle. The detailed placer legalises them into the strip, and the clock
+# gates and scan chains below follow them.
+set capture_offset [expr {round(12.0 * $dbu)}]
+set captured 0
+foreach inst [$block getInsts] {
+  if {![string match sky130_sram_* [[$inst getMaster] getName]]} continue
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set box [$iterm getBBox]
+    if {[$outline yMax] - [$box yMax] > [$box yMin] - [$outline yMin]} continue
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach load [[$iterm getNet] getITerms] {
+      set cell [[$load getInst] getMaster]
+      if {[$load getInst] eq $inst || ![regexp {__s?df} [$cell getName]] || [[$load getMTerm] getName] ne "D"} continue
+      [$load getInst] setLocation [expr {$x - [$cell getWidth] / 2}] [expr {[$outline yMax] + $capture_offset}]
+      incr captured
+    }
+  }
+}
+puts "read capture registers: $captured placed beside their macro pins"
+
+# ---------------------------------------------------------------------------
 # Clock gates
 # ---------------------------------------------------------------------------
 # Each clock gate goes to the middle of the registers that it clocks. The
