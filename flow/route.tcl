@@ -25,6 +25,22 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # rounds after 24 of them (12 minutes), and those below converged in 18 s.
 # The adjustments are set here rather than before placement, because the
 # placer reads them too and would inflate every cell.
+# The clock tree builder gives each tree's root nets a non-default rule of
+# double width and spacing. With the dispatch gate's delay buffer in the
+# top's tree, the global router's second pass stopped on one of those nets,
+# u_beam_writer's entry clock 30, with a heap underflow in its 3D maze
+# routing (GRT-0183). The top's clock nets are routed on the default rule.
+if {$::env(BLOCK) eq "btm_top"} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "route: $cleared nets put on the default rule"
+}
+
 set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal met1-$top_layer -clock met3-$top_layer
 
