@@ -73,8 +73,8 @@ define openroad
 	  DONT_USE="$(DONT_USE)" TOP_LAYER=$($*_TOP_LAYER) ROUTE_CORES=$(ROUTE_CORES) \
 	  QT_QPA_PLATFORM=offscreen \
 	  $(PIN) openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/$(1).tcl \
-	  > $(BUILD)/$*/logs/$(1)$(subst ROUND=,_,$(subst CORNERS=,_,$(lastword $(2)))).log 2>&1 \
-	  || { tail -40 $(BUILD)/$*/logs/$(1)$(subst ROUND=,_,$(subst CORNERS=,_,$(lastword $(2)))).log; exit 1; }
+	  > $(BUILD)/$*/logs/$(1)$(subst ROUND=,_,$(subst ECO_ROUND=,ROUND=,$(subst CORNERS=,_,$(lastword $(2))))).log 2>&1 \
+	  || { tail -40 $(BUILD)/$*/logs/$(1)$(subst ROUND=,_,$(subst ECO_ROUND=,ROUND=,$(subst CORNERS=,_,$(lastword $(2))))).log; exit 1; }
 endef
 
 .PHONY: FORCE
@@ -164,12 +164,18 @@ $(BUILD)/%/eco.sum: $(BUILD)/%/7_route.odb FORCE
 	$(call digest,$< flow/common.tcl flow/eco_check.tcl flow/eco.tcl flow/antenna.tcl $($*_SDC))
 
 # Up to three antenna rounds follow the ECO, each in a session of its own.
+# Their diodes and reroutes can put a net over the slew limit again, so the
+# extracted block is checked once more and a second ECO round and a fourth
+# antenna round follow; each leaves the block as it is when it finds nothing.
 $(BUILD)/%/7_eco.odb: $(BUILD)/%/eco.sum
-	$(call openroad,eco_check)
-	$(call openroad,eco)
+	$(call openroad,eco_check,ECO_ROUND=1)
+	$(call openroad,eco,ECO_ROUND=1)
 	$(call openroad,antenna,ROUND=1)
 	$(call openroad,antenna,ROUND=2)
 	$(call openroad,antenna,ROUND=3)
+	$(call openroad,eco_check,ECO_ROUND=2)
+	$(call openroad,eco,ECO_ROUND=2)
+	$(call openroad,antenna,ROUND=4)
 
 $(BUILD)/%/finish.sum: $(BUILD)/%/7_eco.odb FORCE
 	$(call digest,$< flow/common.tcl flow/finish.tcl $($*_SDC))

@@ -3,7 +3,12 @@
 # ===========================================================================
 source flow/common.tcl
 
-read_db $build/7_route.odb
+# The first round repairs the routed block; the second, after the antenna
+# rounds, repairs what their diodes and reroutes left (Makefile).
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set source [dict get {1 7_route 2 7_eco} $round]
+set routing_report [dict get {1 route_drc.rpt 2 eco_drc.rpt} $round]
+read_db $build/$source.odb
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
@@ -32,7 +37,7 @@ proc violation_nets {report} {
 }
 
 set passes 30
-set nets [violation_nets $reports/route_drc.rpt]
+set nets [violation_nets $reports/$routing_report]
 puts "eco: [llength $nets] nets with routing violations"
 foreach name $nets {
   set net [$block findNet $name]
@@ -52,7 +57,9 @@ set_thread_count $::env(ROUTE_CORES)
 if {[llength $nets]} {
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $passes -verbose 1
 } else {
-  file copy -force $reports/route_drc.rpt $reports/eco_drc.rpt
+  if {$routing_report ne "eco_drc.rpt"} {
+    file copy -force $reports/$routing_report $reports/eco_drc.rpt
+  }
 }
 
 # ---------------------------------------------------------------------------
@@ -60,10 +67,19 @@ if {[llength $nets]} {
 # ---------------------------------------------------------------------------
 # Slew and capacitance judged on the extracted wires came out over the SDC's
 # and the macros' limits on a few long nets that repair on global-route
-# parasitics had met. repair_design here sees no parasitics of its own and
-# left them, so each net that the check before this stage lists gets a
-# buf_8 beside its driver. Only the new cells may move, and every net whose
-# pins changed or moved is routed again.
+# parasitics had met. repair_design here sees no parasitics of its own, and
+# it buffers along a Steiner tree of the pins, which at the top crosses the
+# engines. The nets that stay over the limit at the top run from the south
+# strip to the spine through the channel between the engine columns, 1.3 to
+# 1.8 mm of met1 to met3 for pins 650 to 1,300 um apart, and a buf_8 beside
+# the driver left them at 0.86 to 0.96 ns at sign-off (release run record,
+# section 17). A net whose route is longer than the repeater spacing gets
+# repeaters along its own routed wire, at even steps; each takes the loads
+# that lie beyond it on the route. A shorter net gets a buf_8 beside its
+# driver. Only the new cells may move, and every net whose pins changed or
+# moved is routed again.
+set repeater_spacing 600.0
+
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -77,9 +93,199 @@ proc net_pins {} {
   return $pins
 }
 
-set stream [open $reports/eco_nets.txt]
+# The routed wire of a net as a graph: each point of a path is a node named
+# by its coordinates, and each segment an edge with its length in database
+# units. A via joins the layers at one point, so layers are not kept apart.
+proc wire_graph {net} {
+  set graph [dict create]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $graph
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_SHORT \
+          || $op == $odb::dbWireDecoder_VWIRE} {
+      set last {}
+    } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+      set last {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      dict lappend graph $point
+      if {[llength $last] && $last ne $point} {
+        set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+        dict lappend graph $point [list $last $length]
+        dict lappend graph $last [list $point $length]
+      }
+      set last $point
+    }
+  }
+  return $graph
+}
+
+proc nearest_node {graph x y} {
+  set best {}
+  set best_distance {}
+  foreach node [dict keys $graph] {
+    set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $node
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Distances along the wire from one node, and each node's predecessor.
+proc wire_distances {graph source} {
+  set distance [dict create $source 0]
+  set previous [dict create]
+  set open [list $source]
+  while {[llength $open]} {
+    set best 0
+    for {set i 1} {$i < [llength $open]} {incr i} {
+      if {[dict get $distance [lindex $open $i]] < [dict get $distance [lindex $open $best]]} {
+        set best $i
+      }
+    }
+    set node [lindex $open $best]
+    set open [lreplace $open $best $best]
+    foreach edge [dict get $graph $node] {
+      lassign $edge next length
+      set through [expr {[dict get $distance $node] + $length}]
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        if {![dict exists $distance $next]} {
+          lappend open $next
+        }
+        dict set distance $next $through
+        dict set previous $next $node
+      }
+    }
+  }
+  list $distance $previous
+}
+
+# The point at a given distance from the source along the path to a node.
+proc point_on_path {distance previous node at} {
+  while {[dict exists $previous $node]} {
+    set before [dict get $previous $node]
+    set from [dict get $distance $before]
+    if {$from <= $at} {
+      set to [dict get $distance $node]
+      set share [expr {$to > $from ? ($at - $from) / double($to - $from) : 0.0}]
+      return [list [expr {[lindex $before 0] + $share * ([lindex $node 0] - [lindex $before 0])}] \
+                   [expr {[lindex $before 1] + $share * ([lindex $node 1] - [lindex $before 1])}]]
+    }
+    set node $before
+  }
+  return $node
+}
+
+# The timing graph's pin of a database pin, found by its exact name
+proc sta_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq "" || [sta::sta_to_db_pin $pin] ne $iterm} {
+    error "eco: pin $name is not found in the timing graph"
+  }
+  return $pin
+}
+
+# Repeaters along the routed wire of a net driven by a cell, or 0 where the
+# net is not longer than the spacing or has a port among its loads.
+proc repeat_along_route {net spacing dbu} {
+  if {[llength [$net getBTerms]]} {
+    return 0
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} {
+    return 0
+  }
+  set graph [wire_graph $net]
+  if {![dict size $graph]} {
+    return 0
+  }
+  lassign [$driver getAvgXY] found x y
+  set source [nearest_node $graph $x $y]
+  lassign [wire_distances $graph $source] distance previous
+  set far 0
+  set far_node $source
+  set placed {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set node [nearest_node $graph $x $y]
+    set at [expr {[dict exists $distance $node] ? [dict get $distance $node] : 0}]
+    lappend placed [list $iterm $at]
+    if {$at > $far} {
+      set far $at
+      set far_node $node
+    }
+  }
+  set length [expr {$far / double($dbu)}]
+  if {$length <= $spacing} {
+    return 0
+  }
+  set count [expr {int(ceil($length / $spacing)) - 1}]
+  set step [expr {$far / double($count + 1)}]
+  set block [ord::get_db_block]
+  set downstream {}
+  set downstream_iterm ""
+  for {set k $count} {$k >= 1} {incr k -1} {
+    set at [expr {$k * $step}]
+    set pins $downstream
+    set rest {}
+    set first ""
+    foreach entry $placed {
+      lassign $entry iterm where
+      if {$where > $at} {
+        lappend pins [sta_pin $iterm]
+        if {$first eq ""} {
+          set first $iterm
+        }
+      } else {
+        lappend rest $entry
+      }
+    }
+    set placed $rest
+    if {$first eq ""} {
+      set first $downstream_iterm
+    }
+    lassign [point_on_path $distance $previous $far_node $at] px py
+    insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__buf_8 \
+      -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
+      -buffer_name eco_repeater_ -net_name eco_repeater_net_
+    set repeater ""
+    foreach iterm [[$first getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set repeater [$iterm getInst]
+      }
+    }
+    if {$repeater eq "" || ![string match *eco_repeater_* [$repeater getName]]} {
+      error "eco: no repeater was added on [$net getName]"
+    }
+    set downstream_iterm [$repeater findITerm A]
+    set downstream [list [sta_pin $downstream_iterm]]
+  }
+  puts [format "eco: %s, %.0f um of route to its farthest load, %d repeaters" [$net getName] $length $count]
+  return $count
+}
+
+set stream [open $reports/eco_nets_$round.txt]
 set nets {}
 foreach name [split [string trim [read $stream]] "\n"] {
+  if {$name eq ""} continue
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "eco: net $name of the electrical check is not in the database"
@@ -87,13 +293,12 @@ foreach name [split [string trim [read $stream]] "\n"] {
   lappend nets $net
 }
 close $stream
-# A net driven by a port gets its buffer beside the port.
 puts "eco: [llength $nets] nets over a slew or capacitance limit"
 
 # Hold was repaired on global-route parasitics. Each endpoint that the
 # check lists within 0.03 ns of a hold miss on the extracted wires gets a
 # dlygate4sd3_1 in front of it, where its setup slack leaves 1.5 ns for it.
-set stream [open $reports/eco_holds.txt]
+set stream [open $reports/eco_holds_$round.txt]
 set holds {}
 foreach line [split [string trim [read $stream]] "\n"] {
   if {$line eq ""} continue
@@ -124,7 +329,12 @@ if {[llength $nets] || [llength $holds]} {
   }
   set pins [net_pins]
   global_route -start_incremental
+  set repeaters 0
   foreach net $nets {
+    set added [repeat_along_route $net $repeater_spacing $dbu]
+    incr repeaters $added
+    if {$added} continue
+    # A net driven by a port gets its buffer beside the port.
     foreach bterm [$net getBTerms] {
       set box [$bterm getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -139,6 +349,7 @@ if {[llength $nets] || [llength $holds]} {
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name eco_buffer_ -net_name eco_net_
   }
+  puts "eco: $repeaters repeaters along routed wires"
   foreach pin $holds {
     set found [sta::find_pin $pin]
     set iterm [expr {$found eq "NULL" || $found eq "" ? "NULL" : [sta::sta_to_db_pin $found]}]

@@ -7,7 +7,10 @@
 set ::env(CORNERS) "slow typical fast"
 source flow/common.tcl
 
-read_db $build/7_route.odb
+# The first round checks the routed block, the second the block after the
+# antenna rounds (eco.tcl).
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+read_db $build/[dict get {1 7_route 2 7_eco} $round].odb
 set ::clock_tree_built 1
 read_constraints
 
@@ -16,20 +19,20 @@ define_process_corner -ext_model_index 0 X
 dict for {corner rc} $set_ups {
   extract_parasitics -ext_model_file \
     $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
-  write_spef $build/eco.$corner.spef
+  write_spef $build/eco_$round.$corner.spef
 }
 dict for {corner rc} $set_ups {
-  read_spef -corner $corner $build/eco.$corner.spef
+  read_spef -corner $corner $build/eco_$round.$corner.spef
 }
 
 # Nets within a tenth of the SDC's 0.75 ns slew limit are listed too. The
 # sign-off extraction of the top read two output nets at 0.765 ns that this
 # one had left just under the limit.
 set_max_transition 0.675 [current_design]
-report_check_types -max_slew -max_capacitance -violators -scenes slow > $reports/eco_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators -scenes slow > $reports/eco_electrical_$round.rpt
 
 set nets {}
-set stream [open $reports/eco_electrical.rpt]
+set stream [open $reports/eco_electrical_$round.rpt]
 foreach line [split [read $stream] "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
   set bterm [[ord::get_db_block] findBTerm $name]
@@ -54,7 +57,7 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 
 set nets [lsort -unique $nets]
-set stream [open $reports/eco_nets.txt w]
+set stream [open $reports/eco_nets_$round.txt w]
 puts $stream [join $nets "\n"]
 close $stream
 puts "eco check: [llength $nets] nets over a slew or capacitance limit on extracted wires"
@@ -67,8 +70,8 @@ puts "eco check: [llength $nets] nets over a slew or capacitance limit on extrac
 set holds [dict create]
 foreach corner $corners {
   report_checks -path_delay min -scenes $corner -slack_max 0.03 \
-    -group_path_count 10000 -endpoint_path_count 1 -format end > $reports/eco_hold_$corner.rpt
-  set stream [open $reports/eco_hold_$corner.rpt]
+    -group_path_count 10000 -endpoint_path_count 1 -format end > $reports/eco_hold_${corner}_$round.rpt
+  set stream [open $reports/eco_hold_${corner}_$round.rpt]
   set report [read $stream]
   close $stream
   foreach line [split $report "\n"] {
@@ -78,7 +81,7 @@ foreach corner $corners {
     }
   }
 }
-set stream [open $reports/eco_holds.txt w]
+set stream [open $reports/eco_holds_$round.txt w]
 dict for {pin slack} $holds {
   set setup [get_property [sta::find_pin $pin] slack_max]
   puts $stream [format "%s %.3f %.3f" $pin $slack $setup]
