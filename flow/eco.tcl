@@ -93,9 +93,12 @@ proc net_pins {} {
   return $pins
 }
 
-# The routed wire of a net as a graph: each point of a path is a node named
+# The routed wire of a net as a graph: each end of a segment is a node named
 # by its coordinates, and each segment an edge with its length in database
-# units. A via joins the layers at one point, so layers are not kept apart.
+# units. The router writes segments as paths of their own, and a branch can
+# start inside another segment, so segments are split at every node that
+# lies on them. A via joins the layers at one point, so layers are not kept
+# apart.
 proc wire_graph {net} {
   set graph [dict create]
   set wire [$net getWire]
@@ -104,24 +107,52 @@ proc wire_graph {net} {
   }
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
+  set segments {}
+  set nodes [dict create]
   set last {}
   while {1} {
     set op [$decoder next]
     if {$op == $odb::dbWireDecoder_END_DECODE} break
     if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_SHORT \
-          || $op == $odb::dbWireDecoder_VWIRE} {
-      set last {}
-    } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+          || $op == $odb::dbWireDecoder_VWIRE || $op == $odb::dbWireDecoder_JUNCTION} {
       set last {}
     } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
       set point [lrange [$decoder getPoint] 0 1]
-      dict lappend graph $point
+      dict set nodes $point 1
       if {[llength $last] && $last ne $point} {
-        set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
-        dict lappend graph $point [list $last $length]
-        dict lappend graph $last [list $point $length]
+        lappend segments [list $last $point]
       }
       set last $point
+    }
+  }
+  foreach node [dict keys $nodes] {
+    dict set graph $node {}
+  }
+  foreach segment $segments {
+    lassign $segment from to
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set inner {}
+    foreach node [dict keys $nodes] {
+      lassign $node x y
+      if {$node eq $from || $node eq $to} continue
+      if {$x0 == $x1 && $x == $x0 && $y > min($y0, $y1) && $y < max($y0, $y1)} {
+        lappend inner [list [expr {abs($y - $y0)}] $node]
+      } elseif {$y0 == $y1 && $y == $y0 && $x > min($x0, $x1) && $x < max($x0, $x1)} {
+        lappend inner [list [expr {abs($x - $x0)}] $node]
+      }
+    }
+    set chain [list $from]
+    foreach entry [lsort -integer -index 0 $inner] {
+      lappend chain [lindex $entry 1]
+    }
+    lappend chain $to
+    for {set i 1} {$i < [llength $chain]} {incr i} {
+      set a [lindex $chain [expr {$i - 1}]]
+      set b [lindex $chain $i]
+      set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+      dict lappend graph $a [list $b $length]
+      dict lappend graph $b [list $a $length]
     }
   }
   return $graph
@@ -140,7 +171,9 @@ proc nearest_node {graph x y} {
   return $best
 }
 
-# Distances along the wire from one node, and each node's predecessor.
+# Distances along the wire from one node, and each node's predecessor. A
+# pin joins the wire through its own shapes, so a load is taken at the
+# nearest node that the driver reaches.
 proc wire_distances {graph source} {
   set distance [dict create $source 0]
   set previous [dict create]
@@ -225,8 +258,14 @@ proc repeat_along_route {net spacing dbu} {
   set placed {}
   foreach iterm $loads {
     lassign [$iterm getAvgXY] found x y
-    set node [nearest_node $graph $x $y]
-    set at [expr {[dict exists $distance $node] ? [dict get $distance $node] : 0}]
+    set node [nearest_node $distance $x $y]
+    set gap [expr {(abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)) / double($dbu)}]
+    if {$gap > 20.0} {
+      puts [format "eco: %s, the routed wire joined from the driver ends %.1f um from %s" \
+        [$net getName] $gap [[$iterm getInst] getName]]
+      return 0
+    }
+    set at [dict get $distance $node]
     lappend placed [list $iterm $at]
     if {$at > $far} {
       set far $at
