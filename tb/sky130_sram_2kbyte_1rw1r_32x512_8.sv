@@ -156,4 +156,18 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     end
   end
 
+  // =========================================================================
+  // Use of port 0
+  // =========================================================================
+
+  // The ring writes through port 0 and reads it only in BIST, where every
+  // read of an address goes through both ports at the same edge. A port 0
+  // read alone is therefore an access that the design must never make.
+  always @(posedge clk0) begin
+    if (!csb0 && web0) begin
+      port0_read_paired : assert (!csb1 && addr1 == addr0)
+        else $error("%m: port 0 reads word %0d without a port 1 read of the same word", addr0);
+    end
+  end
+
 endmodule
