@@ -142,7 +142,7 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   (mean insertion 6.323 ns, skew 1.896 ns), which every path across the
   engine boundary pays for in OCV.
 * Three mutants of the engine and one of the top survive (verification
-  document, section 3.2).
+  document, section 3.3).
 * A second make in a finished build folder could run a level's final
   stage again, though no digest changed; the results had the same digest
   (engine) or the same sizes (top). Make's debug output gave "unknown
@@ -161,3 +161,8 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   gate, to bring the dispatch port registers nearer the mean clock
   arrival. It was judged at the clock tree stage alone (release run
   record, section 19) and is not part of release 1.0.
+* The ring macro model of the testbench fails a run on a port 0 read
+  without a port 1 read of the same word (verification document,
+  section 3.2). The top's surviving mutant, which selects port 0 in idle
+  BIST cycles, is caught by it, and the top's mutant check catches 30 of
+  30 and 20 of 20. The engine's three surviving mutants stand.

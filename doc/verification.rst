@@ -88,6 +88,8 @@ Run                             What it exercises
                                 access, first access after each reset (section 3.1)
 ==============================  =====================================================
 
+The macro model adds its port 0 check to every run (section 3.2).
+
 The testbench judges neither side of the register port until the reset of
 that side has been held for its minimum length (4 cycles of its clock) with
 the clocks running. Until then its checks of that side and the design's
@@ -166,14 +168,38 @@ Core reset during BIST          ``bist_fault``    a run cut by a core reset once
                                                   with ``bist_run`` low; no new run may follow
 ==============================  ================  ===============================================
 
-3.2 Mutants that no run can catch
+3.2 Ring macro model
+--------------------
+
+Every run simulates the ring macros with the model in ``tb/``, which has the
+macro's read timing and prints nothing. The model also checks the use of
+port 0 at every rising edge of ``clk0``. The fetch reads through port 1
+alone (specification, section 4.6), and every BIST read goes through both
+ports at the same edge (section 7), so port 0 is read only together with a
+port 1 read of the same word. The model's assertion ``port0_read_paired``
+fails the run on a port 0 read without one. It is held off with the design's
+assertions until the resets have acted. The macros stand in every netlist,
+so the check also runs in the gate-level runs and in the mutant runs, which
+simulate netlists without the RTL's assertions.
+
+The check was seen to fail on a copy of the RTL in which the port 0 select
+of ``btm_mbist.sv`` held ``op_read`` at 1. There the ``bist`` run and both
+``bist_fault`` runs stop with the assertion failed in their first BIST run,
+and the other nine runs pass.
+
+The model takes ``+ram_fault=MASK``. Every macro whose bit ``2e + m`` is
+set in the mask (engine ``e``, macro ``m``, 0 even and 1 odd) gets bit 19 of
+word 421 stuck at one. The two ``bist_fault`` runs use the masks 0x96 and
+0x69, so that each fail bit is set in one run and clear in the other.
+
+3.3 Mutants that no run can catch
 ---------------------------------
 
-Five mutants of the sign-off draws change no output for any input that the
-interface document allows, and the following table gives them. The sign-off
-check reports them as survivors. Its proof did not finish within its time
-limit, and it takes the engine's inputs as free, so it cannot use the
-dispatch rule that hides the lost-flag mutant.
+Four mutants of the engine's sign-off draw change no output for any input
+that the interface document allows, and the following table gives them.
+The sign-off check reports them as survivors. Its proof did not finish
+within its time limit, and it takes the engine's inputs as free, so it
+cannot use the dispatch rule that hides the lost-flag mutant.
 
 ======  ================================================  ===================
 Level   Mutant                                            Reason
@@ -186,8 +212,6 @@ engine  ``!start`` stuck at 1 in the next value of        dispatch rule
 engine  ``flight != '0`` stuck at 1 in                    idle pipe clock
         ``g_pipe[0].pipe_enable`` (``btm_engine.sv``,
         line 271), drawn twice
-top     ``u_engine3.u_mbist.op_read`` stuck at 1 in the   idle BIST reads
-        port 0 select (``btm_mbist.sv``, line 216)
 ======  ================================================  ===================
 
 The candidate index travels beside the read data only to order equal scores
@@ -214,8 +238,9 @@ the ``disp_take`` pulse of the start has arrived, and that pulse leaves the
 engine's register one cycle after the start. The top reacts to it through
 its own registers, so the next track of the same engine reaches the waiting
 register five cycles after the start at the earliest. The specification
-gives no outcome for an engine driven against the dispatch rule, so no run
-tests one.
+gives no outcome for an engine driven against the dispatch rule, and the
+engine is tested where it stands in the top, whose dispatch keeps the rule,
+so no run can drive one.
 
 The pair pipe's clock gate opens with a candidate or the last flag at the
 capture register and stays open for seven more cycles, until the last
@@ -227,28 +252,32 @@ bit, and it writes a record only after the stage that carries the last flag,
 so no record changes. The gate saves power alone, and the specification
 states no rule for the pipe's clock while the pipe is idle (section 8.4
 requires only that clock gates pass the clock while ``scan_en`` is high).
-The testbench sees only the ports, so no run can tell these mutants from the
-design.
+
+Each of these mutants changes only registers or a gated clock inside the
+engine, and no check there can take part in the mutant runs. The sign-off
+design check rejects a bench that reaches inside the design, and it failed
+on a trial bench that bound a checker to the clock gate cell and on one
+that read ``g_pipe[0].pipe_enable`` of ``u_engine0`` by a hierarchical
+reference. The mutant runs simulate a netlist of the mutated engine without
+the RTL's assertions, whose internal nets keep no names. The macro model
+sees only the macro pins, which none of these mutants changes for any input
+that the interface document allows.
 
 The lost-flag mutant and the open pipe gate were each applied by hand to a
 copy of the RTL. All twelve runs pass on each copy and give the same values
 as the design, in every cycle, at the top's outputs and at the pins of
 ``u_engine0``.
 
-In BIST the top mutant selects port 0 of both macros of ``u_engine3`` in
-every cycle. In a cycle with neither a March read nor a March write,
-``web0`` is high, so the extra access is a read, and no memory word changes.
-Port 0 data reach ``bist_fail`` only through the compare, which is enabled
-two edges after a March read. At that edge the capture flops hold the data
-of that read, whatever the macro reads in the cycle after it. No fail bit,
-``bist_done`` or other output changes. Outside BIST the select is the
-unmutated one.
-
-The macro model in ``tb/`` takes ``+ram_fault=MASK``. Every macro whose bit
-``2e + m`` is set in the mask (engine ``e``, macro ``m``, 0 even and 1 odd)
-gets bit 19 of word 421 stuck at one. The two ``bist_fault`` runs use the
-masks 0x96 and 0x69, so that each fail bit is set in one run and clear in the
-other.
+The top's draw left one survivor until the macro model checked port 0
+(section 3.2). It held ``u_engine3.u_mbist.op_read`` at 1 in the port 0
+select (``btm_mbist.sv``, line 216), which selects port 0 of both macros of
+``u_engine3`` in every BIST cycle. In a cycle with neither a March read nor
+a March write, ``web0`` is high, so the extra access is a read, and no
+memory word changes. Port 0 data reach ``bist_fail`` only through the
+compare, which is enabled two edges after a March read. At that edge the
+capture flops hold the data of that read, whatever the macro reads in the
+cycle after it, so no output changes. In the sign-off draw the model's
+check now fails the ``bist_fault`` run with the mask 0x96 on it.
 
 4. Own checks
 =============
