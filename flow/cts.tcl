@@ -284,10 +284,15 @@ proc buffer_branch_registers {} {
 # leaf, so that one net can carry many long wires. Without the leaf trim, one
 # engine net with 21 loads, 10 of them far copies, saw 0.79 ns of slew at the
 # slow corner against the SDC's 0.75. A clock buffer whose loads see more
-# than the given slew gets a copy of itself, fed from its own input and
-# placed at the centre of the farther half of its loads, which it then
-# drives. Those loads stay as many buffers deep.
-proc split_clock_nets {limit rounds} {
+# than the given slew gets a copy of itself, fed from its own input, which
+# takes one half of its loads and sits at their centre. The farther half by
+# distance from the buffer serves the top. In the engine that half held
+# leaves 400 um on either side of the buffer, and the copy between them
+# drove 1,000 um of wire at 0.71 ns of slew, which left bist_select 0.502 ns
+# after the mean at sign-off. There the loads are halved across their wider
+# extent instead, and the copy takes the half whose centre lies farther from
+# the buffer. Those loads stay as many buffers deep.
+proc split_clock_nets {limit rounds {halves distance}} {
   set block [ord::get_db_block]
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
@@ -306,12 +311,41 @@ proc split_clock_nets {limit rounds} {
         lappend loads [list $load [expr {abs($load_x - $x) + abs($load_y - $y)}] $load_x $load_y]
       }
       if {$worst <= $limit || [llength $loads] < 2} continue
-      set far [lrange [lsort -integer -index 1 $loads] [expr {[llength $loads] / 2}] end]
-      set sum_x 0
-      set sum_y 0
-      foreach entry $far {
-        incr sum_x [lindex $entry 2]
-        incr sum_y [lindex $entry 3]
+      if {$halves eq "distance"} {
+        set far [lrange [lsort -integer -index 1 $loads] [expr {[llength $loads] / 2}] end]
+        set sum_x 0
+        set sum_y 0
+        foreach entry $far {
+          incr sum_x [lindex $entry 2]
+          incr sum_y [lindex $entry 3]
+        }
+      } else {
+        set xs [lsort -integer [lmap entry $loads {lindex $entry 2}]]
+        set ys [lsort -integer [lmap entry $loads {lindex $entry 3}]]
+        set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 2 : 3}]
+        set sorted [lsort -integer -index $axis $loads]
+        set middle [expr {[llength $loads] / 2}]
+        set far {}
+        set far_distance 0
+        foreach half [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]] {
+          set sum_x 0
+          set sum_y 0
+          foreach entry $half {
+            incr sum_x [lindex $entry 2]
+            incr sum_y [lindex $entry 3]
+          }
+          set centre_x [expr {$sum_x / [llength $half]}]
+          set centre_y [expr {$sum_y / [llength $half]}]
+          set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+          if {![llength $far] || $distance > $far_distance} {
+            set far $half
+            set far_distance $distance
+            set far_x $sum_x
+            set far_y $sum_y
+          }
+        }
+        set sum_x $far_x
+        set sum_y $far_y
       }
       set name   clock_split_[incr ::clock_splits]
       set output [copy_clock_buffer $inst $name \

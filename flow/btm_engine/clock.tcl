@@ -154,4 +154,4 @@ foreach iterm $macro_clocks {
 # The macro clock copies and the far-sink copies load the nets above the
 # leaves; a net whose loads see more than 0.70 ns of slew at the slow corner
 # is split.
-split_clock_nets 0.70 2
+split_clock_nets 0.70 2 extent
