@@ -275,9 +275,10 @@ def unannotated(text):
     block = re.search(r"Found \d+ unannotated drivers\.\n((?: .*\n)*)", text)
     if not block:
         return None
-    unloaded = set(re.findall(r"^UNLOADED (\S+)$", text, re.M))
+    # The report escapes a slash inside a name, get_full_name does not.
+    unloaded = {name.replace("\\", "") for name in re.findall(r"^UNLOADED (\S+)$", text, re.M)}
     return [line.strip() for line in block[1].splitlines()
-            if not re.search(r"/(HI|LO)$", line.strip()) and line.strip() not in unloaded]
+            if not re.search(r"/(HI|LO)$", line.strip()) and line.strip().replace("\\", "") not in unloaded]
 
 
 def annotation(text):
