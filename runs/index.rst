@@ -385,3 +385,53 @@ cause and the fix.
      - \-
      - \-
      - Release 1.0
+   * - dispatch gate delay routed (top from its clock tree, release 1.0 engine)
+     - top
+     - route stage, stopped (GRT-0183 in the antenna repair)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - Release 1.1
+   * - read capture registers on the far strip (trial from the release 1.0 floorplan)
+     - engine
+     - global route
+     - +1.31
+     - 0
+     - \-
+     - 1, macro edge
+     - \-
+     - \-
+     - Release 1.1
+   * - candidate run (ccc21ce, moved to 88299f4)
+     - engine
+     - sign-off, FAIL (clocks 0.502 ns)
+     - +1.221
+     - 0
+     - +0.022
+     - \-
+     - 0; ECO reroutes 0 and 0
+     - 140,780
+     - Release 1.1
+   * - engine clock nets halved across their extent (clock tree trials)
+     - engine
+     - clock tree
+     - TNS 0
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - Release 1.1
+   * - ECO repeaters on the release 1.0 routed top (trial)
+     - top
+     - ECO, round 1
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 after the reroute of 70 nets
+     - \-
+     - Release 1.1

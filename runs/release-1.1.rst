@@ -1,0 +1,165 @@
+.. ===========================================================================
+.. release-1.1.rst : memory path, clock split, ECO repeaters, release 1.1
+.. ===========================================================================
+
+======================================
+Run record: release 1.1 of both levels
+======================================
+
+1. The dispatch gate delay, routed
+==================================
+
+The ``clkbuf_8`` ahead of the dispatch clock gate (release 1.0 run record,
+section 19) was routed in a trial of the top from its clock tree stage,
+around the release 1.0 engine, on ten threads. Both global routes of the
+route stage had no overflow. The antenna repair that follows them then
+stopped in its first iteration, while it rerouted 681 nets::
+
+  [INFO GRT-0012] Found 1309 antenna violations.
+  [INFO GRT-0302] Inserted 1262 jumpers for 1091 nets.
+  [INFO GRT-0015] Inserted 1745 diodes.
+  [INFO GRT-0009] rerouting 681 nets.
+  [ERROR GRT-0183] Net clknet_0_u_beam_writer\/g_entry\[30\].entry_clk: heap underflow during 3D maze routing.
+
+The net is the root of one of the bin table's gated clocks, and it carries
+the non-default rule of double width and spacing that the tree builder gives
+each tree's root nets. The top's clock nets are now put on the default rule
+at the start of the route stage. The candidate run, from a clean clone of
+commit ccc21ce on twelve threads, put 583 nets on it. At 23:59 UTC, during
+the engine's ECO check, that clone was moved to commit 88299f4, which
+changes only the testbench's macro model and documents. Its top,
+around the engine of section 2, went through the same antenna repair (762
+nets rerouted, 1,738 diodes in five iterations) and into detailed routing,
+where it was stopped for the engine fix of section 3. The port register
+skew with the delay buffer was therefore first measured on extracted wires
+in the release run (section 5).
+
+2. Read capture registers on the far strip
+==========================================
+
+The memory-path check of release 1.0 left the odd macro's port-0 read at
+0.323 ns of setup slack, against 0.5 ns. The path leaves ``dout0[27]`` on
+the macro's north edge at x = 1,025 um, into the far strip, and its
+capture register stood in the gap between the macros, at x = 813 um, with
+the BIST logic that reads it. Repair on global-route parasitics had put 15
+buffers on a route that ran east along the strip to x = 1,487 um and back
+west along another row, so that the data, launched on the falling edge,
+spent 4.0 ns between the macro pin and the register::
+
+  u_ring_odd/u_macro/dout0[27]   9.945   (sky130_sram_2kbyte_1rw1r_32x512_8)
+  wire4370 ... wire4364         10.193 to 11.645   x 1,094 to 1,487 um, row 576.6
+  wire4363 ... wire4358         11.874 to 13.161   x 1,448 to 1,023 um, row 590.2
+  wire3784, wire3783            13.592, 13.986     x 936 and 813 um
+  u_ring_odd/capture0[27]/D     13.989   slack 0.323 ns
+
+Each register whose data input a ring macro's north-edge output drives is
+now placed beside its pin, 12 um above the macro edge, before the clock
+gates are centred among their registers and the scan chains are stitched.
+The long wire then lies behind the register, on a whole cycle. A trial from
+the release 1.0 floorplan on four threads placed 64 registers there and was
+judged at global route, and the candidate run (twelve threads) gave the
+engine below. The table compares the engine of release 1.0 with both.
+
+=====================================  ================  ================  ================
+Figure                                 Release 1.0       Trial (GR)        Candidate run
+=====================================  ================  ================  ================
+worst setup after the route stage's    +0.35 ns          +1.31 ns          not read
+repair (global-route parasitics)       (odd capture0)    (even capture0)
+overflowed routing cells after repair  16                1                 not read
+read0 slack, even / odd macro          0.613 / 0.323     \-                1.222 / 3.391
+setup at sign-off                      +0.325 ns         \-                +1.221 ns
+hold at sign-off                       +0.038 ns         \-                +0.022 ns
+cell area                              140,492 um2       \-                140,780 um2
+engine port register skew (signoff)    0.226 ns          \-                0.502 ns
+=====================================  ================  ================  ================
+
+Every other memory-path group of that run kept at least 5.742 ns. Its
+sign-off failed one check: the port register ``bist_select`` arrived
+0.502 ns after the registers' mean, against 0.5 ns (section 3). The
+memory-path check itself failed once on that run, on one capture-gate delay
+buffer without loads whose name the annotation report writes with escaped
+slashes. The check now sets such a driver aside as it does any other
+unloaded one, and then passes.
+
+3. Halving an overloaded engine clock net
+=========================================
+
+The engine's tree hangs the far-sink copies and the macro clock copies on
+the nets above their leaves, and a clock net whose loads see more than
+0.70 ns at the slow corner gets a copy of its driver, which takes half of
+the loads. The half was the farther one by distance. With the capture
+registers on the far strip, the first split's copy took leaves 400 um on
+either side of the buffer and the even macro's port-0 clock copy on the far
+strip, loads 835 um apart, and it drove them at 0.706 ns of slew on the
+final stage's extraction. The leaf of ``bist_select`` behind it came out
+0.502 ns after the mean at sign-off.
+The engine now halves the loads across their wider extent and gives the
+copy the half whose centre lies farther from the buffer. The candidate run's
+tree (twelve threads) and two trial trees built from its placement (three
+threads) were read on placement estimates at ``ss_100C_1v60``, beside the
+release 1.0 engine's:
+
+=====================================  ==============  ==============
+Tree                                   bist_select     Splits
+=====================================  ==============  ==============
+Release 1.0 engine                     +0.422 ns       3
+Halved by distance (candidate run)     +0.667 ns       2
+Limit 0.60 ns, three rounds            +0.590 ns       3
+Halved across the wider extent         +0.441 ns       2
+=====================================  ==============  ==============
+
+Sign-off read the candidate run's ``bist_select`` 0.165 ns earlier than its
+estimate. Adding each register's change at the tree stage to its sign-off
+arrival put the worst port register of the new tree at about +0.41 ns
+(``u_mbist/drain[0]``), an estimate that the release run has to confirm.
+The same halving at the top moved the dispatch registers from -0.092 to
++0.451 ns to +0.100 to +0.644 ns on a top tree built from that run's
+placement, so the top keeps the halving by distance.
+
+4. ECO repeaters along the routed wire
+======================================
+
+The top's electrical misses of release 1.0 were four point-to-point nets
+of 1.3 to 1.8 mm. A buf_8 beside the driver, as the ECO gave them, does not
+shorten a resistive wire. The ECO now walks each listed net's routed wire
+from its driver and, where the farthest load lies more than 600 um of wire
+away, puts a buf_8 at each even step along that wire. Each repeater takes
+the loads that lie beyond it, and only the new cells are legalised. A net
+with a shorter route still gets a buf_8 beside its driver. After the three
+antenna rounds, the extracted block is checked again, and a second ECO
+round and a fourth antenna round follow. Each of them leaves the block
+unchanged when it finds nothing.
+
+The ECO was tried on the release 1.0 top's routed database, on three
+threads. The check listed the release's five nets, and the ECO gave them
+nine repeaters:
+
+========================  =================  ==========
+Net                       Route to far load  Repeaters
+========================  =================  ==========
+``net7217``               1,320 um           2
+``net7515``               1,254 um           2
+``net8210``               1,188 um           1
+``net8211``               1,241 um           2
+``u_reg_port/net8273``    1,399 um           2
+========================  =================  ==========
+
+The first attempt stopped on ``u_reg_port/net8273``, whose repeater took
+the name of its hierarchy. In the second, the router rerouted 70 nets to 0
+violations, and the check after the round listed one net, ``net7217`` at
+0.73 ns (``place7216/A``), against the check's 0.675 ns. Two of its four
+loads had stayed on the driver's side. The router writes each segment as
+a path of its own, a branch can start inside another segment, and a pin
+joins the wire through its own shapes, so the wire graph had left those
+loads unreached. The graph now splits segments where another one starts
+inside them, and a load is taken at the nearest node that the driver
+reaches. Read again on the same database, all four loads of ``net7217``
+lie 1,300 to 1,319 um from the driver. The antenna rounds of this test
+were stopped during the first (252 nets, 963 diodes) to free the cores for
+the candidate run.
+
+In the candidate run the engine's first check listed 18 nets. Eleven of
+them got 32 repeaters, on routes of 1,234 to 2,445 um, and the reroute reached 0
+violations. The antenna rounds added 97 and 8 diodes, the second check
+listed three nets, two got three more repeaters (1,224 and 622 um), and
+the fourth antenna round found no net over the rule.
