@@ -202,7 +202,8 @@ proc wire_distances {graph source} {
   list $distance $previous
 }
 
-# The point at a given distance from the source along the path to a node.
+# The point at a given distance from the source along the path to a node,
+# and the node that follows it on that path
 proc point_on_path {distance previous node at} {
   while {[dict exists $previous $node]} {
     set before [dict get $previous $node]
@@ -211,11 +212,54 @@ proc point_on_path {distance previous node at} {
       set to [dict get $distance $node]
       set share [expr {$to > $from ? ($at - $from) / double($to - $from) : 0.0}]
       return [list [expr {[lindex $before 0] + $share * ([lindex $node 0] - [lindex $before 0])}] \
-                   [expr {[lindex $before 1] + $share * ([lindex $node 1] - [lindex $before 1])}]]
+                   [expr {[lindex $before 1] + $share * ([lindex $node 1] - [lindex $before 1])}] $node]
     }
     set node $before
   }
-  return $node
+  return [list {*}$node $node]
+}
+
+# The place on the wire nearest a point: its distance from the source
+# along the wire, the node that follows it, and how far the point lies off
+# the wire. A pin lies at the end of a segment, and a repeater put in this
+# round inside one.
+proc locate {graph distance x y} {
+  set best {}
+  dict for {a edges} $graph {
+    if {![dict exists $distance $a]} continue
+    foreach edge $edges {
+      set b [lindex $edge 0]
+      if {![dict exists $distance $b] || [dict get $distance $b] < [dict get $distance $a]} continue
+      lassign $a ax ay
+      lassign $b bx by
+      set px [expr {max(min($x, max($ax, $bx)), min($ax, $bx))}]
+      set py [expr {max(min($y, max($ay, $by)), min($ay, $by))}]
+      set off [expr {abs($px - $x) + abs($py - $y)}]
+      if {![llength $best] || $off < [lindex $best 2]} {
+        set along [expr {[dict get $distance $a] + abs($px - $ax) + abs($py - $ay)}]
+        set best [list $along [expr {$px == $ax && $py == $ay ? $a : $b}] $off]
+      }
+    }
+  }
+  if {![llength $best]} {
+    set node [nearest_node $distance $x $y]
+    set best [list [dict get $distance $node] $node \
+      [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]]
+  }
+  return $best
+}
+
+# Whether a node lies at or beyond another on the wire from the source
+proc beyond {previous node mark} {
+  while {1} {
+    if {$node eq $mark} {
+      return 1
+    }
+    if {![dict exists $previous $node]} {
+      return 0
+    }
+    set node [dict get $previous $node]
+  }
 }
 
 # The timing graph's pin of a database pin, found by its exact name
@@ -228,9 +272,12 @@ proc sta_pin {iterm} {
   return $pin
 }
 
-# Repeaters along the routed wire of a net driven by a cell, or 0 where the
-# net is not longer than the spacing or has a port among its loads.
-proc repeat_along_route {net spacing dbu} {
+# Repeaters along the routed wire from a net's driver to its farthest load,
+# or 0 where that wire is not longer than the spacing or a port is among the
+# loads. A repeater takes the loads that lie beyond it on the wire, so the
+# loads of another branch stay with the driver, lighter by that branch, and
+# the check of the next round judges them again.
+proc repeat_along_route {net spacing dbu cell prefix} {
   if {[llength [$net getBTerms]]} {
     return 0
   }
@@ -258,15 +305,14 @@ proc repeat_along_route {net spacing dbu} {
   set placed {}
   foreach iterm $loads {
     lassign [$iterm getAvgXY] found x y
-    set node [nearest_node $distance $x $y]
-    set gap [expr {(abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)) / double($dbu)}]
-    if {$gap > 20.0} {
+    lassign [locate $graph $distance $x $y] at node off
+    set gap [expr {$off / double($dbu)}]
+    if {$gap > 30.0} {
       puts [format "eco: %s, the routed wire joined from the driver ends %.1f um from %s" \
         [$net getName] $gap [[$iterm getInst] getName]]
       return 0
     }
-    set at [dict get $distance $node]
-    lappend placed [list $iterm $at]
+    lappend placed [list $iterm $at $node]
     if {$at > $far} {
       set far $at
       set far_node $node
@@ -283,12 +329,13 @@ proc repeat_along_route {net spacing dbu} {
   set downstream_iterm ""
   for {set k $count} {$k >= 1} {incr k -1} {
     set at [expr {$k * $step}]
+    lassign [point_on_path $distance $previous $far_node $at] px py next
     set pins $downstream
     set rest {}
     set first ""
     foreach entry $placed {
-      lassign $entry iterm where
-      if {$where > $at} {
+      lassign $entry iterm where node
+      if {[beyond $previous $node $next]} {
         lappend pins [sta_pin $iterm]
         if {$first eq ""} {
           set first $iterm
@@ -301,19 +348,19 @@ proc repeat_along_route {net spacing dbu} {
     if {$first eq ""} {
       set first $downstream_iterm
     }
-    lassign [point_on_path $distance $previous $far_node $at] px py
-    insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__buf_8 \
+    insert_buffer -load_pins $pins -buffer_cell $cell \
       -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
-      -buffer_name eco_repeater_ -net_name eco_repeater_net_
+      -buffer_name $prefix -net_name ${prefix}net_
     set repeater ""
     foreach iterm [[$first getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
         set repeater [$iterm getInst]
       }
     }
-    if {$repeater eq "" || ![string match *eco_repeater_* [$repeater getName]]} {
+    if {$repeater eq "" || ![string match *$prefix* [$repeater getName]]} {
       error "eco: no repeater was added on [$net getName]"
     }
+    [$first getNet] setSigType [$net getSigType]
     set downstream_iterm [$repeater findITerm A]
     set downstream [list [sta_pin $downstream_iterm]]
   }
@@ -321,18 +368,30 @@ proc repeat_along_route {net spacing dbu} {
   return $count
 }
 
-set stream [open $reports/eco_nets_$round.txt]
-set nets {}
-foreach name [split [string trim [read $stream]] "\n"] {
-  if {$name eq ""} continue
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco: net $name of the electrical check is not in the database"
+proc listed_nets {file} {
+  set stream [open $file]
+  set nets {}
+  foreach name [split [string trim [read $stream]] "\n"] {
+    if {$name eq ""} continue
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: net $name of the electrical check is not in the database"
+    }
+    lappend nets $net
   }
-  lappend nets $net
+  close $stream
+  return $nets
 }
-close $stream
+
+set nets [listed_nets $reports/eco_nets_$round.txt]
 puts "eco: [llength $nets] nets over a slew or capacitance limit"
+
+# A clock net over the SDC's slew limit gets clkbuf_16 repeaters along its
+# longest routed branch and nothing else, since a buffer beside its driver
+# would delay every sink behind it. At the top, a split copy of the tree
+# drove two far-sink copies 1.3 mm to either side at 0.81 ns.
+set clock_nets [listed_nets $reports/eco_clock_nets_$round.txt]
+puts "eco: [llength $clock_nets] clock nets over the slew limit"
 
 # Hold was repaired on global-route parasitics. Each endpoint that the
 # check lists within 0.03 ns of a hold miss on the extracted wires gets a
@@ -351,7 +410,7 @@ foreach line [split [string trim [read $stream]] "\n"] {
 close $stream
 puts "eco: [llength $holds] endpoints given a hold delay"
 
-if {[llength $nets] || [llength $holds]} {
+if {[llength $nets] || [llength $clock_nets] || [llength $holds]} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -369,8 +428,11 @@ if {[llength $nets] || [llength $holds]} {
   set pins [net_pins]
   global_route -start_incremental
   set repeaters 0
+  foreach net $clock_nets {
+    incr repeaters [repeat_along_route $net $repeater_spacing $dbu sky130_fd_sc_hd__clkbuf_16 eco_clock_repeater_]
+  }
   foreach net $nets {
-    set added [repeat_along_route $net $repeater_spacing $dbu]
+    set added [repeat_along_route $net $repeater_spacing $dbu sky130_fd_sc_hd__buf_8 eco_repeater_]
     incr repeaters $added
     if {$added} continue
     # A net driven by a port gets its buffer beside the port.

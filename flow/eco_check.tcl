@@ -28,13 +28,15 @@ dict for {corner rc} $set_ups {
 # Nets within a tenth of the SDC's 0.75 ns slew limit are listed too. The
 # sign-off extraction of the top read two output nets at 0.765 ns that this
 # one had left just under the limit.
-set_max_transition 0.675 [current_design]
+set sdc_slew_limit 0.75
+set_max_transition [expr {0.9 * $sdc_slew_limit}] [current_design]
 report_check_types -max_slew -max_capacitance -violators -scenes slow > $reports/eco_electrical_$round.rpt
 
 set nets {}
+set clock_nets {}
 set stream [open $reports/eco_electrical_$round.rpt]
 foreach line [split [read $stream] "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name value]} continue
   set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm ne "NULL"} {
     set net [$bterm getNet]
@@ -49,7 +51,11 @@ foreach line [split [read $stream] "\n"] {
     error "eco check: the net of $name is not in the database"
   }
   if {[$net getSigType] eq "CLOCK"} {
-    puts "eco check: clock net [$net getName] at $name left to the clock tree"
+    if {$value > $sdc_slew_limit} {
+      lappend clock_nets [$net getName]
+    } else {
+      puts "eco check: clock net [$net getName] at $name ($value ns) left to the clock tree"
+    }
     continue
   }
   lappend nets [$net getName]
@@ -61,6 +67,13 @@ set stream [open $reports/eco_nets_$round.txt w]
 puts $stream [join $nets "\n"]
 close $stream
 puts "eco check: [llength $nets] nets over a slew or capacitance limit on extracted wires"
+
+# Clock nets over the SDC's own limit
+set clock_nets [lsort -unique $clock_nets]
+set stream [open $reports/eco_clock_nets_$round.txt w]
+puts $stream [join $clock_nets "\n"]
+close $stream
+puts "eco check: [llength $clock_nets] clock nets over the slew limit on extracted wires"
 
 # ---------------------------------------------------------------------------
 # Hold
