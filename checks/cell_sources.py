@@ -38,7 +38,7 @@ SOURCES = [
     ("far clock sinks",      "cts.tcl, gather_far_sinks",              r"clock_far_\d+"),
     ("clock net splits",     "cts.tcl, split_clock_nets",              r"clock_split_\d+"),
     ("engine clock pins",    "btm_top/clock.tcl",                      r"u_engine\d+_clock_\d+"),
-    ("dispatch gate delay",  "btm_top/clock.tcl",                      r"dispatch_gate_delay"),
+    ("dispatch gate delay",  "btm_top/clock.tcl",                      r"dispatch_gate_delay\d*"),
     ("macro clock leaves",   "btm_engine/clock.tcl",                   r".+_clk\d_clock_\d+"),
     ("ECO buffers",          "eco.tcl",                                r"eco_buffer_\d+"),
     ("ECO hold delays",      "eco.tcl",                                r"hold_eco_\d+"),
