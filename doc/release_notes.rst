@@ -6,14 +6,145 @@
 Volans-BTM release notes
 ========================
 
-1. Release 1.0
+1. Release 1.1
+==============
+
+Release 1.1 is the build of commit ``2fe561d``. **It is not signed off**:
+the engine ends SIGNOFF OPEN with its die-area goal open, and the top ends
+SIGNOFF FAIL with the failed and open checks of section 1.3.
+
+1.1 How it was made
+-------------------
+
+The build is one run of the sign-off target from a clean clone into an
+empty build folder, on twelve threads, started at 00:45 UTC on 2026-12-27
+(release 1.1 run record, section 5)::
+
+  git clone <repository> release && cd release
+  make -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record
+
+At 00:47 the clone was moved on to commit 9b1799a, which changes only the
+checks' shared module, read by no build stage. The engine took 37 minutes
+from synthesis to its views, the top 1 h 31 min from its floorplan to its
+GDS, and both sign-offs were done 2 h 28 min after the start. The
+project's checks (``make checks``) followed in the same run.
+
+The release differs from release 1.0 in these commits:
+
+* 2dee2fb places the engine's read capture registers beside their macro
+  pins on the far strip (run record, section 2);
+* 2fe561d halves an overloaded engine clock net across its loads' extent
+  (section 3);
+* 1685e36 and ccc21ce give the ECO repeaters along a long net's routed
+  wire and a second check and ECO round after the antenna rounds
+  (section 4);
+* e9c2025 routes the top's clock nets on the default rule (section 1);
+* bd48622 puts a ``clkbuf_8`` ahead of the top's dispatch clock gate;
+* 8f2b0b4 adds the port 0 check to the testbench's macro model;
+* fb0b45f and 1685e36 give the cell-source check the clock-split cells and
+  the ECO's repeaters, and e4ee4bf makes the final stage's DEF and netlist
+  hang on its database alone.
+
+1.2 Results
+-----------
+
+The following table gives the figures of each level's sign-off.
+
+======================  ==============================  ==============================
+Item                    btm_engine                      btm_top
+======================  ==============================  ==============================
+Verdict                 SIGNOFF OPEN, 28 passed         SIGNOFF FAIL, 25 passed
+Failed checks           none                            antenna, slack (hold), clocks
+                                                        (its pending row only)
+Open checks             goals (die area, listed)        electrical (listed); levels
+Setup (func, ss)        +1.381 ns                       +0.489 ns
+Hold (ff)               +0.023 ns                       -0.045 ns
+Port register skew      0.394 ns                        0.391 ns
+Cells as placed         18,070                          23,814
+Outline                 1,525.8 x 601.1 um,             3,172.2 x 1,585.8 um,
+                        917,201 um2                     5,030,284 um2, 2.00:1
+Power (workload, tt)    31.31 mW                        136.58 mW with four engines
+Static IR drop          0.468%                          0.025%
+Mutants caught          96.7% and 85%                   100% and 100%
+======================  ==============================  ==============================
+
+The project's checks (``make checks``) passed, except two:
+
+* ``checks/flat_timing.py`` fails on hold at the fast corner, -0.028 ns on
+  the same scan input path as the top's sign-off (section 1.3). Setup is
+  +0.444 ns at ss in func and bist, and every engine port group is met.
+* ``checks/cell_sources.py`` failed, because its entry for the dispatch
+  gate delay did not allow the number that ``insert_buffer`` appends to
+  the cell's name. Commit c750d1a mends the entry; the same check on the
+  release databases then passes (10 of 10) and counts 89,929 cells as
+  placed without the 6,165 antenna diodes (+3.4% against about 87,000).
+
+The memory paths keep at least 3.176 ns of setup slack on every read
+group (an estimate on the SRAM's typical-only view). Scan shift on the
+final netlists (no chain over 845 flops, each engine with five chains of
+its own), BIST on the final netlists (5,137 cycles, macro 5 faulted and
+named), the reset checks, the clock balance across the levels (engine
+flops -0.027 to +0.147 ns from the top's mean at ss), the floorplan
+checks and the IR drop across levels (0.493% summed on VDD) passed.
+
+1.3 Failed and open items
+-------------------------
+
+* The top's ``antenna`` check fails on one net, ``u_regs/_0267_``, at a
+  met1 ratio of 512 against 400, which four antenna rounds left over the
+  rule.
+* The top's ``slack`` check fails on hold at the typical and fast corners,
+  on the scan input ``scan_in[0]`` to ``u_extrap/input_id_q[0]`` (-0.030
+  ns at tt, -0.045 ns at ff, three endpoints at ff). The flow judged port
+  hold with all three corners loaded, where the port delays take a later
+  reference register than in sign-off's session of one corner (run
+  record, section 5).
+* The top's ``clocks`` check fails only on the pending row for the port
+  register skew, which the build met. Commit 292ccc2 removes the row.
+* ``btm_top:electrical`` (listed): three pins of one clock net at up to
+  0.820 ns at ss, against 0.75 ns. A split copy of the tree drives two
+  far-sink copies 1.3 mm to either side, and the ECO repaired data nets
+  only. No data net is over the limit.
+* ``btm_engine:goals:die_area_um2`` and ``engine_utilization`` (listed),
+  as in release 1.0.
+* The top's ``levels`` check is open because the engine's report is OPEN.
+
+1.4 What was not run
+--------------------
+
+* ``signoff run --release`` was not run, because its bars fail on any
+  failed or open check.
+* ``make handoff`` was not run on this build, so the integration notes
+  still give the views and figures of release 1.0.
+* The flow's own ``make lvs`` fails as installed and is not used.
+* The SRAM macro has a typical Liberty view only, so every figure on a
+  macro path is an estimate. No silicon exists.
+
+1.5 Known weaknesses
+--------------------
+
+* Port hold at the top is judged by the flow with several corners loaded,
+  which takes a different reference register for the port delays than
+  sign-off does (section 1.3).
+* The top's clock tree halves an overloaded net by distance, which can
+  give one copy loads at both ends of the spine.
+* The engine's tree leaves two ``clkbuf_16`` delay buffers without loads,
+  one of them in the capture gate's branch.
+* The ECO's wire graph joins layers wherever two points coincide, and it
+  places repeaters on the routed wire's longest branch only, one branch a
+  round.
+* The weaknesses of release 1.0 (section 2.5) stand, except the survivor
+  of the top, the final-stage rerun and the missing check after the
+  antenna stage, which this release removes.
+
+2. Release 1.0
 ==============
 
 Release 1.0 is commit ``39a2247``. **It is not signed off**: the engine
 ends SIGNOFF OPEN with its die-area goal open, and the top ends
-SIGNOFF OPEN with the open items of section 1.3.
+SIGNOFF OPEN with the open items of section 2.3.
 
-1.1 How it was made
+2.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -42,7 +173,7 @@ of the README's table come from that run, and ``runs/signoff.csv`` holds
 the figures that its ``--record`` wrote. The release run record, section
 17, gives each step and its times.
 
-1.2 Results
+2.2 Results
 -----------
 
 ======================  ==============================  ==============================
@@ -82,11 +213,11 @@ found and named),
 the reset checks, the clock balance across the levels (engine flops
 -0.064 to +0.212 ns from the top's mean) and the floorplan checks passed.
 
-1.3 Open items
+2.3 Open items
 --------------
 
 These rows stand in ``signoff/pending`` at the release commit, and the
-memory-path miss of section 1.2 is open besides:
+memory-path miss of section 2.2 is open besides:
 
 * ``btm_engine:goals:die_area_um2`` and ``engine_utilization``: the
   engine is 917,201 um2 against 830,000, and its synthesized cells fill
@@ -103,7 +234,7 @@ memory-path miss of section 1.2 is open besides:
 
 The top's ``levels`` check is open because the engine's report is OPEN.
 
-1.4 What was not run
+2.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any open
@@ -121,7 +252,7 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   macro path is an estimate.
 * No silicon exists.
 
-1.5 Known weaknesses
+2.5 Known weaknesses
 --------------------
 
 * The engine's timing view gives its clock latency without the clock
@@ -152,7 +283,7 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   ran no final stage, with one job and with two.
 * No electrical check or repair follows the antenna stage.
 
-1.6 Changes after the release
+2.6 Changes after the release
 -----------------------------
 
 * Commit fb0b45f gives the cell-source check the clock-split cells as a

@@ -435,3 +435,23 @@ cause and the fix.
      - 0 after the reroute of 70 nets
      - \-
      - Release 1.1
+   * - release 1.1 build (2fe561d, moved to 9b1799a)
+     - engine
+     - sign-off, OPEN (die area)
+     - +1.381
+     - 0
+     - +0.023
+     - 1, macro edge
+     - 0; ECO reroutes 0 and 0
+     - 140,928
+     - Release 1.1
+   * - release 1.1 build (2fe561d, moved to 9b1799a)
+     - top
+     - sign-off, FAIL (antenna, hold)
+     - +0.489
+     - 0
+     - \-0.045
+     - 0
+     - 0 after 13 passes; ECO reroutes 0 and 0
+     - 225,620
+     - Release 1.1

@@ -163,3 +163,121 @@ them got 32 repeaters, on routes of 1,234 to 2,445 um, and the reroute reached 0
 violations. The antenna rounds added 97 and 8 diodes, the second check
 listed three nets, two got three more repeaters (1,224 and 622 um), and
 the fourth antenna round found no net over the rule.
+
+5. Release run of 2fe561d
+=========================
+
+Release 1.1 was built by one run of the sign-off target from a clean clone
+of commit 2fe561d into an empty build folder, on twelve threads, started at
+00:45 UTC on 2026-12-27::
+
+  make -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record
+
+At 00:47, during the engine's global placement, the clone was moved on to
+commit 9b1799a, which changes only the checks' shared module
+(``checks/common.py``, section 2). No build stage reads it.
+
+The engine
+----------
+
+The following table gives the engine's stages.
+
+=========================  ==============  ================================
+Stage                      Time (UTC)      Result
+=========================  ==============  ================================
+Synthesis to placement     00:45 to 00:48  64 read capture registers beside
+                                           their macro pins
+Clock tree                 00:48 to 00:49  two clock nets split across
+                                           their extent
+Route stage                00:49 to 01:08  no overflow before repair, one
+                                           cell at a macro edge after it;
+                                           0 router violations
+ECO check and ECO          01:08 to 01:12  23 nets, 25 repeaters; reroute
+                                           of 61 nets to 0 violations
+Antenna rounds 1 to 3      01:12 to 01:17  46 nets and 100 diodes, then 2
+                                           and 4, then none
+Second check and ECO       01:17 to 01:21  2 nets, 1 repeater, 0 violations;
+                                           round 4 found no net
+Final stage and views      01:21 to 01:22
+Sign-off                   01:22 to 01:33  SIGNOFF OPEN, 28 passed
+=========================  ==============  ================================
+
+Only the die-area goal is open (listed). Setup is +1.381 ns (func, ss), hold
++0.023 ns (ff), and the port registers lie within 0.394 ns of the mean
+(``u_mbist/bist_fail[1]``, against 0.5 ns and the estimate of 0.41 ns in
+section 3). The memory-path check gives at least 3.176 ns on every read
+group (``dout0[29]`` of the even macro), 5.836 ns on every write group and
+7.126 ns on every address group. The engine has 18,070 cells as placed,
+31.31 mW and 0.468% of static drop. The following picture shows it after
+routing, with the read capture registers along the far strip above the
+macros.
+
+.. image:: engine-route-1.1.png
+
+The top
+-------
+
+The following table gives the top's stages.
+
+=========================  ==============  ================================
+Stage                      Time (UTC)      Result
+=========================  ==============  ================================
+Floorplan to placement     01:22 to 01:28
+Clock tree                 01:28 to 01:31  engine pins within -0.09 to
+                                           -0.01 ns of their edge
+                                           registers; ``delaybuf_82`` split
+                                           twice by distance
+Route stage                01:31 to 02:13  565 nets on the default rule; no
+                                           overflow before or after repair
+                                           (677 buffers, 3,158 resized, 80
+                                           hold buffers); router 25,927 to
+                                           0 in 13 passes
+ECO check and ECO          02:13 to 02:17  2 nets, 4 repeaters, 1 hold
+                                           delay; reroute of 8 nets to 0
+Antenna rounds 1 to 3      02:17 to 02:48  227 nets and 909 diodes, then 13
+                                           and 25, then 2 and 16; 1 net left
+Second check and ECO       02:48 to 02:50  no net, no hold endpoint
+Antenna round 4            02:50 to 02:52  3 diodes; the same net left
+Final stage and GDS        02:52 to 02:53
+Sign-off                   02:53 to 03:13  SIGNOFF FAIL (below)
+=========================  ==============  ================================
+
+The top's sign-off passed 25 checks, among them the port-register skew
+(0.391 ns, against 0.622 ns in release 1.0), DRC, LVS, routing and the
+outline goals. Setup is +0.489 ns. The others:
+
+* antenna fails on one net, ``u_regs/_0267_``, at a met1 ratio of 512
+  against 400, which four antenna rounds (19 diodes on it in the last two)
+  left over the rule;
+* slack fails on hold at the typical and fast corners: ``scan_in[0]`` to
+  ``u_extrap/input_id_q[0]`` at -0.030 ns (tt) and -0.045 ns (ff), three
+  endpoints at ff;
+* electrical is open on three pins of one clock net, ``clock_far_207/A``
+  at 0.820 ns and ``clock_far_206/A`` at 0.813 ns at ss. The clock tree's
+  second split gave ``clock_split_2`` the two farthest loads of its net,
+  far-sink copies 1.3 mm to either side of it, and the ECO repaired data
+  nets only. No data net is over the limit;
+* clocks failed only on its pending row, which no longer had a miss under
+  it. The row goes at commit 292ccc2;
+* levels is open because the engine is OPEN.
+
+The hold miss comes from the port delays' reference register. The SDC
+takes the register nearest the mean clock arrival as the reference of
+every port delay. Sign-off, with the fast corner alone, takes
+``u_extrap/input_x_q[0]`` (2.164 ns at ff). The flow's ECO check, with all
+three corners loaded, takes ``u_beam_writer/entry_start[512]``, which lies
+at 2.332 ns at ff. It read the path at +0.124 ns and gave it no hold delay:
+
+==============================  ==============================  ============
+Session                         Reference register (ff)         Hold slack
+==============================  ==============================  ============
+Sign-off (ff alone)             ``input_x_q[0]``, 2.164 ns      -0.045 ns
+ECO check (three corners)       ``entry_start[512]``, 2.332 ns  +0.124 ns
+==============================  ==============================  ============
+
+Port hold has to be judged in a session for each corner, as sign-off does.
+That is not yet done in the flow.
+
+The following picture shows the top after routing.
+
+.. image:: top-route-1.1.png
