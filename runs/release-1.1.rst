@@ -273,10 +273,17 @@ Session                         Reference register (ff)         Hold slack
 ==============================  ==============================  ============
 Sign-off (ff alone)             ``input_x_q[0]``, 2.164 ns      -0.045 ns
 ECO check (three corners)       ``entry_start[512]``, 2.332 ns  +0.124 ns
+Flow's extraction, ff alone     ``entry_start[784]``, 1.978 ns  -0.230 ns
 ==============================  ==============================  ============
 
-Port hold has to be judged in a session for each corner, as sign-off does.
-That is not yet done in the flow.
+A session of the fast corner alone on the flow's own extraction and
+constraints takes yet another register, and it lists 63 endpoints within
+0.03 ns of a hold miss where sign-off finds three misses. The flow's
+constraints leave the test inputs free, and its extraction is not
+sign-off's, so the register nearest the mean differs in each session.
+Judging port hold one corner at a time would catch this path, with about
+60 hold delays more than sign-off needs. That change has not been made or
+run; a reference that does not move between sessions is the other way.
 
 The following picture shows the top after routing.
 
