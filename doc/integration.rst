@@ -52,24 +52,29 @@ engine's netlist and GDS contain the ring macros
 2. Engine partition
 ===================
 
-The figures of sections 2 to 4 are those of the release 1.0 build, which
-is one run of ``make signoff`` from a clean checkout of commit f4e6a76,
-signed off again at commit 39a2247 in the same build folder (release run
-record, section 17). They were read from that build's final databases and
-from the views that ``make handoff`` gathered from them at 39a2247. The
-engine's database has the SHA-256 ``63a8d7ee`` (first eight digits) and the
-top's ``3036bfb2``. ``make handoff`` ran the top's final stage again, which
-rewrote the top's database and files with the same sizes. That the rewrite
-holds the same bytes as the database signed off was not shown. Power and IR
-drop are those of the sign-off runs. The figures hold for that layout
-alone.
+The figures of sections 2 to 4 are those of the release 1.1 build, which
+is one run of ``make signoff`` from a clean checkout of commit 2fe561d. The
+checkout was moved to commit 9b1799a during the engine's global placement,
+and that commit changes only the checks' shared module, which no build
+stage reads (release 1.1 run record, section 5). The figures were read from
+that build's final databases and from the views that ``make handoff``
+gathered from them at 9b1799a. The hand-off manifest gives the engine's
+database the SHA-256 ``59ad377c`` (first eight digits) and the top's
+``641d6e5b``, which are the databases that the sign-off runs judged.
+``make handoff`` wrote the top's views and rebuilt no stage. Power and IR
+drop are those of the sign-off runs, and flat timing and the clock balance
+across the levels those of ``make checks`` in the same build. The figures
+hold for that layout alone.
 
 2.1 Outline and pins
 --------------------
 
 The engine is 1,525.82 x 601.12 um, with its core at 5.52 to 1,520.30 um by
 5.44 to 595.68 um. Its two ring macros are placed MX at (21.50, 156.96) and
-R180 at (821.90, 156.96), each 683.1 x 416.5 um. All 268 signal pins lie on
+R180 at (821.90, 156.96), each 683.1 x 416.5 um. The 64 capture registers
+of the macros' port 0 read data stand on the far strip above the macros, at
+y = 582.1 to 584.8 um beside their ``dout0`` pins, and the 64 of port 1
+below the macros, at y = 130.6 to 149.6 um. All 268 signal pins lie on
 the south edge on met2, 0.28 x 2.0 um at the die boundary, so the top can
 reach every pin from the spine. The following table gives the pin groups
 from west to east.
@@ -112,7 +117,7 @@ supplies at the met4 pins, against the engine's share of 1.5%.
 --------------------------------
 
 The engine routes its signals on met1 to met4. Its abstract blocks li1 to
-met4 over x = 5.52 to 1,520.60 um and y = 0 to 601.11 um and leaves met5
+met4 over x = 3.75 to 1,520.92 um and y = 0 to 601.11 um and leaves met5
 open, so the top may route and strap on met5 across the engine. The final
 database holds no placement blockage. The following table gives the routed
 signal wire of each layer.
@@ -120,11 +125,11 @@ signal wire of each layer.
 =========  ===========  ===========
 Layer      Engine (mm)  Top (mm)
 =========  ===========  ===========
-met1       322.2        790.4
-met2       196.2        493.3
-met3       189.0        421.3
-met4       25.1         40.0
-met5       0            38.8
+met1       324.6        783.5
+met2       203.4        479.8
+met3       201.7        430.6
+met4       30.3         37.3
+met5       0            47.4
 =========  ===========  ===========
 
 2.4 Clock latency
@@ -138,9 +143,9 @@ budgets count.
 ================  ===============  ===============  ===============
 Corner            Liberty min      Liberty max      Register mean
 ================  ===============  ===============  ===============
-``ss_100C_1v60``  2.35 ns          3.08 ns          2.91 ns
-``tt_025C_1v80``  1.32 ns          1.74 ns          1.62 ns
-``ff_n40C_1v95``  0.89 ns          1.18 ns          1.08 ns
+``ss_100C_1v60``  2.42 ns          3.20 ns          3.01 ns
+``tt_025C_1v80``  1.37 ns          1.80 ns          1.67 ns
+``ff_n40C_1v95``  0.92 ns          1.22 ns          1.11 ns
 ================  ===============  ===============  ===============
 
 The Liberty views take an ideal clock edge at the pin. The engine's pin must
@@ -150,16 +155,16 @@ and the top's clock step then puts a ``clkbuf_8`` in front of each engine's
 pin, round by round, until the register mean that the views give beside the
 Liberty is no more than 0.1 ns ahead of the top's registers on the engine's
 edge, twelve rounds at most. In the flat design each engine's pin is then
-reached at 3.40 to 3.67 ns at ss, its flops 2.86 ns later on average, and
-the engine flops lie -0.064 to +0.212 ns from the top's mean arrival of
-6.32 ns, within the plan's 0.3 ns.
+reached at 3.51 to 3.68 ns at ss, its flops 2.95 ns later on average, and
+the engine flops lie -0.027 to +0.147 ns from the top's mean arrival of
+6.49 ns, within the plan's 0.3 ns.
 
 2.5 Power
 ---------
 
 The engine's power from the workload run of its sign-off, in the functional
-mode at ``tt_025C_1v80``, is 31.16 mW. Of that, 20.89 mW is in the two
-macros, 3.20 mW in the clock network and 0.036 mW is leakage.
+mode at ``tt_025C_1v80``, is 31.31 mW. Of that, 20.89 mW is in the two
+macros, 3.22 mW in the clock network and 0.036 mW is leakage.
 
 3. Engine port budgets
 ======================
@@ -198,7 +203,7 @@ nearly all of it. The path delays of the two parts leave out the clocks.
 
 The shares are counted as the budgets are. The arrival at the engine's pin,
 from the engine's mean clock arrival (midway between its early and late
-arrival, 5.96 to 6.22 ns at ss and 2.21 to 2.30 ns at ff in the flat
+arrival, 6.16 to 6.32 ns at ss and 2.27 to 2.33 ns at ff in the flat
 design), is the top's share of an input and the engine's share of an
 output. The other share is what the period less the setup uncertainty
 leaves after that arrival and the slack, so it holds the capture register's
@@ -213,34 +218,35 @@ paths and shares are the same in every mode, and the period of 50 ns in
 Group            Dir    Path in   Path in   Top       Engine    Slack     Slack     Slack
                         top       engine    share     share     func      bist      shift
 ===============  =====  ========  ========  ========  ========  ========  ========  ========
-dispatch         in     3.868     1.634     3.439     2.191     +6.495    +6.495    +43.995
-ring write       in     3.738     1.519     4.106     2.910     +5.109    +5.109    +42.609
-credit           in     2.451     1.848     2.748     2.424     +6.953    +6.953    +44.453
-reset            in     0.707     1.490     1.024     2.026     +9.075    +9.075    +46.575
-BIST select      in     1.316     1.688     1.617     2.201     +8.307    constant  +45.807
-scan in          in     1.862     1.578     8.462     2.502     +1.161    +1.161    +38.660
-take             out    0.890     1.100     2.203     1.360     +8.562    +8.562    +46.062
-records          out    1.948     1.341     3.399     1.562     +7.164    +7.164    +44.664
-BIST status      out    1.122     1.240     2.118     1.701     +8.306    +8.306    +45.806
-scan out         out    1.807     1.780     7.891     2.086     +2.148    +2.148    +39.648
+dispatch         in     3.758     1.448     4.377     2.089     +5.659    +5.659    +43.159
+ring write       in     3.266     1.541     3.478     2.853     +5.794    +5.794    +43.294
+credit           in     2.189     1.814     2.563     2.583     +6.979    +6.979    +44.479
+reset            in     0.738     1.538     1.016     2.077     +9.032    +9.032    +46.532
+BIST select      in     1.305     1.836     1.515     2.325     +8.285    constant  +45.785
+scan in          in     2.036     1.543     8.680     2.442     +1.003    +1.003    +38.503
+take             out    1.037     1.220     1.878     1.660     +8.587    +8.587    +46.087
+records          out    0.593     1.486     3.065     2.009     +7.051    +7.051    +44.551
+BIST status      out    1.022     1.324     1.869     2.046     +8.210    +8.210    +45.709
+scan out         out    1.780     1.546     7.599     1.985     +2.541    +2.541    +40.041
 ===============  =====  ========  ========  ========  ========  ========  ========  ========
 
-The ring write inputs use the most of the top's share, 4.106 of 7.0 ns.
-Their path leaves a top register 0.37 ns after the engine's mean arrival,
-and its clock-to-output (1.03 ns) and five cells over the spine take
-3.738 ns. It ends at the enable of a clock gate in the engine
-(``u_write_gate``), whose clock arrives 1.10 ns before the engine's mean,
-so its engine share of 2.910 ns holds that offset. The dispatch path has
-the longest part in the top, 3.868 ns through six cells, but it leaves its
-top register 0.43 ns before the engine's mean arrival, so its top share is
-3.439 ns. It ends at a register of the engine (``start_track``), whose
-clock arrives 0.37 ns before the engine's mean. The scan inputs arrive
-8.462 ns after the engine's mean arrival, over the 7.0 ns, because the
+The dispatch inputs use the most of the top's share, 4.377 of 7.0 ns.
+Their path leaves a top register (``u_dispatch/disp_data[13]``) 0.62 ns
+after the engine's mean arrival, and its clock-to-output (0.87 ns) and six
+cells over the spine take 3.758 ns. It ends at a register of the engine
+(``start_track``), whose clock arrives 0.48 ns before the engine's mean,
+so its engine share of 2.089 ns holds that offset. The ring write path
+leaves its top register 0.21 ns after the engine's mean, and its
+clock-to-output (1.16 ns) and four cells over the spine take 3.266 ns, a
+top share of 3.478 ns. It ends at the enable of a clock gate in the engine
+(``u_write_gate``), whose clock arrives 1.01 ns before the engine's mean,
+and its engine share of 2.853 ns holds that offset. The scan inputs arrive
+8.680 ns after the engine's mean arrival, over the 7.0 ns, because the
 top's scan inputs take 6.2 ns at its pins. Their flat path keeps
-+1.161 ns only because the engine's scan path is short. It is timed at
++1.003 ns only because the engine's scan path is short. It is timed at
 12.5 ns in ``func`` and ``bist`` only because the scan flops' check on
 their scan input takes no condition, and scan data are captured in
-``shift`` alone, with +38.660 ns. The scan outputs leave 7.891 ns for the
+``shift`` alone, with +38.503 ns. The scan outputs leave 7.599 ns for the
 top, whose scan outputs take 6.2 ns at its pins. The test inputs
 (``test_mode``, ``scan_en``) are constant in every mode, and the BIST
 select is constant in ``bist``, so neither has a timed path there.
@@ -254,35 +260,34 @@ engine's pin to at least 0.0 ns in both directions.
 Group            Dir    Top       Engine    Edge      Slack     Top       Engine    Edge      Slack
                         ss        ss        ss        ss        ff        ff        ff        ff
 ===============  =====  ========  ========  ========  ========  ========  ========  ========  ========
-dispatch         in     0.835     1.283     -0.321    +0.624    0.263     0.437     -0.159    +0.100
-ring write       in     0.944     1.617     0.446     +1.836    0.292     0.538     0.134     +0.522
-credit           in     0.829     1.564     0.338     +1.540    0.253     0.512     0.101     +0.412
-reset            in     0.710     1.209     0.204     +1.001    0.248     0.436     0.038     +0.261
-BIST select      in     0.753     1.464     0.262     +1.293    0.237     0.498     0.085     +0.364
-scan in          in     0.878     0.474     0.433     +0.991    0.331     0.226     0.179     +0.351
-take             out    0.009     1.152     0.805     +0.731    0.005     0.365     0.246     +0.130
-records          out    0.001     1.120     0.749     +0.428    0.000     0.363     0.243     +0.105
-BIST status      out    0.001     1.167     1.015     +0.854    0.001     0.369     0.306     +0.163
-scan out         out    0.665     1.260     0.955     +1.840    0.263     0.428     0.306     +0.623
+dispatch         in     1.152     0.311     0.779     +1.207    0.365     0.084     0.230     +0.314
+ring write       in     0.842     1.313     0.454     +1.321    0.264     0.445     0.129     +0.361
+credit           in     0.837     1.577     0.282     +1.685    0.256     0.514     0.094     +0.470
+reset            in     0.644     1.236     0.120     +0.923    0.194     0.432     0.027     +0.234
+BIST select      in     0.763     1.465     0.375     +1.361    0.341     0.510     0.117     +0.383
+scan in          in     0.859     0.390     0.714     +1.189    0.308     0.139     0.254     +0.357
+take             out    0.010     1.070     0.881     +1.079    0.005     0.396     0.333     +0.251
+records          out    0.000     0.876     0.533     +0.906    0.000     0.296     0.187     +0.248
+BIST status      out    0.001     1.029     1.090     +1.021    0.001     0.315     0.332     +0.208
+scan out         out    1.098     1.059     0.716     +2.016    0.390     0.385     0.277     +0.715
 ===============  =====  ========  ========  ========  ========  ========  ========  ========  ========
 
 "Top" and "Engine" are the path delays of the two parts, and "Edge" is the
 arrival at the engine's pin. The top's capture registers on the shortest
 take, records and BIST status paths sit at the engine's pins, so their part
-in the top is below 10 ps. The dispatch inputs reach the engine's pin up
-to 0.321 ns before the engine's mean arrival at ss and 0.159 ns before it
-at ff, against the hold budget of 0.0 ns. Their flat hold slack stays at
-+0.624 ns at ss and +0.100 ns at ff, because the engine's path to its port
-register takes 1.283 and 0.437 ns, but the miss of the budget stands as an
-open item. The reset inputs keep the budget. They reach the pin 0.204 ns
-after the engine's mean at ss and 0.038 ns after it at ff. Every other
-group keeps its budgets in every mode, and so does every setup share
-except that of the scan inputs above. The flat run has no negative slack.
-Its worst setup slack, +0.271 ns at ss in ``func`` and ``bist``, lies
-inside the top at the enable of a clock gate of the record merge
-(``u_merge/g_engine[1].g_entry[1].u_entry_gate``), on a path that crosses
-no engine pin. Its worst hold slack, +0.021 ns at ff, lies on a scan input
-in the register file (``u_regs/w_t[1]``).
+in the top is 10 ps at most. No input reaches the engine's pin before the
+engine's mean arrival, so every group keeps the hold budget of 0.0 ns. The
+reset inputs come nearest, 0.120 ns after the engine's mean at ss and
+0.027 ns after it at ff. Every group keeps its budgets in every mode, and
+so does every setup share except that of the scan inputs above.
+
+The flat run misses hold on one path, which crosses no engine pin. The top's
+scan input ``scan_in[0]`` reaches the scan input of
+``u_extrap/input_id_q[0]`` with -0.028 ns of hold slack at ff in every
+mode, and with +0.092 ns at ss. The top's own sign-off misses hold on the
+same path (section 4.4). The worst setup slack, +0.444 ns at ss in
+``func`` and ``bist``, lies inside the top at the enable of a clock gate of
+the record merge (``u_merge/g_engine[2].g_entry[1].u_entry_gate``).
 
 4. Top level
 ============
@@ -323,10 +328,10 @@ channel and the south corridor, vertical met4 straps of 1.6 um at a pitch
 of 55.2 um over the spine and the corridor and one pair up the channel,
 and horizontal met5 straps of 3.2 um at a pitch of 54.4 um across the
 whole core, engines included. The met5 straps are the supply pins, 29 for
-each net, from x = 30.36 to 3,141.80 um. The top's static drop is 0.019%
-(0.339 mV on ``VDD``), with ideal supplies at the met5 pins and each
-engine's 31.16 mW drawn through its own supply pins, against its share of
-1.5%. The drops of the two levels add to 8.76 mV (0.487%) on ``VDD``.
+each net, from x = 30.36 to 3,141.80 um. The top's static drop is 0.025%
+(0.453 mV on ``VDD``), with ideal supplies at the met5 pins and each
+engine's 31.31 mW drawn through its own supply pins, against its share of
+1.5%. The drops of the two levels add to 8.88 mV (0.493%) on ``VDD``.
 
 The top routes its signals on met1 to met5 (section 2.3). Its abstract
 blocks li1 to met5 over x = 0 to 3,172.16 um and y = 0 to 1,580.56 um, so
@@ -345,12 +350,12 @@ sign-off run.
 ================  ==========  ===============  ===============  ===============
 Corner            Clock       Liberty min      Liberty max      Register mean
 ================  ==========  ===============  ===============  ===============
-``ss_100C_1v60``  core_clk    4.58 ns          6.38 ns          6.02 ns
-``ss_100C_1v60``  reg_clk     1.23 ns          1.49 ns          1.74 ns
-``tt_025C_1v80``  core_clk    2.55 ns          3.59 ns          3.37 ns
-``tt_025C_1v80``  reg_clk     0.70 ns          0.84 ns          0.98 ns
-``ff_n40C_1v95``  core_clk    1.71 ns          2.41 ns          2.23 ns
-``ff_n40C_1v95``  reg_clk     0.48 ns          0.56 ns          0.66 ns
+``ss_100C_1v60``  core_clk    4.85 ns          6.55 ns          6.18 ns
+``ss_100C_1v60``  reg_clk     1.14 ns          1.39 ns          1.67 ns
+``tt_025C_1v80``  core_clk    2.70 ns          3.66 ns          3.45 ns
+``tt_025C_1v80``  reg_clk     0.65 ns          0.80 ns          0.95 ns
+``ff_n40C_1v95``  core_clk    1.79 ns          2.43 ns          2.28 ns
+``ff_n40C_1v95``  reg_clk     0.44 ns          0.53 ns          0.63 ns
 ================  ==========  ===============  ===============  ===============
 
 The Liberty views take an ideal clock edge at the pin, while the sign-off
@@ -358,8 +363,8 @@ means include the SDC's ``clkbuf_8`` at the clock port, so the short
 ``reg_clk`` tree shows a mean above its Liberty maximum.
 
 The block's power from the top's workload run, in the functional mode at
-``tt_025C_1v80``, is 135.7 mW. Of that, 124.6 mW is in the four engines
-and 11.0 mW in the top's own cells, 7.8 mW of it in its clock network.
+``tt_025C_1v80``, is 136.6 mW. Of that, 125.3 mW is in the four engines
+and 11.3 mW in the top's own cells, 8.1 mW of it in its clock network.
 
 4.4 Port delays
 ---------------
@@ -371,6 +376,15 @@ stream's figure. BIST status, test and scan ports take 6.2 ns. Every input
 is driven by a ``buf_4`` and every output loads 10 fF. ``core_rst_n``,
 ``reg_rst_n`` and ``bist_run`` are asynchronous and bounded to one core
 period.
+
+Each port delay takes as its reference the register whose clock arrival
+lies nearest the mean, and which register that is depends on the corners
+loaded in a session. In the release 1.1 build the flow's hold check, with
+all three corners loaded, took a reference 0.17 ns later at ff than
+sign-off's session of the fast corner alone. It read the path from
+``scan_in[0]`` to ``u_extrap/input_id_q[0]`` at +0.124 ns and gave it no
+hold delay, and sign-off misses hold on it by 0.045 ns at ff and 0.030 ns
+at tt (release 1.1 run record, section 5).
 
 5. Building
 ===========
