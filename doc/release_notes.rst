@@ -114,8 +114,10 @@ checks and the IR drop across levels (0.493% summed on VDD) passed.
 
 * ``signoff run --release`` was not run, because its bars fail on any
   failed or open check.
-* ``make handoff`` was not run on this build, so the integration notes
-  still give the views and figures of release 1.0.
+* ``make handoff`` is not part of the sign-off target. It was run after
+  the release run in the same build folder, at 9b1799a, and rebuilt no
+  stage. It wrote the top's views and 24 files with a manifest, from
+  which the integration notes take their figures.
 * The flow's own ``make lvs`` fails as installed and is not used.
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
@@ -134,8 +136,11 @@ checks and the IR drop across levels (0.493% summed on VDD) passed.
   places repeaters on the routed wire's longest branch only, one branch a
   round.
 * The weaknesses of release 1.0 (section 2.5) stand, except the survivor
-  of the top, the final-stage rerun and the missing check after the
-  antenna stage, which this release removes.
+  of the top, the final-stage rerun, the missing check after the antenna
+  stage and the dispatch inputs' hold-budget miss, which this release
+  removes. The top's part of the scan inputs' path now reaches the
+  engine's edge at 8.680 ns against the 7.0 ns budget (integration notes,
+  section 3.1).
 
 2. Release 1.0
 ==============
