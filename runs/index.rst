@@ -455,3 +455,13 @@ cause and the fix.
      - 0 after 13 passes; ECO reroutes 0 and 0
      - 225,620
      - Release 1.1
+   * - clock-net repeaters in the ECO (trial from the release 1.1 routed top)
+     - top
+     - sign-off, FAIL (antenna, hold)
+     - +0.477
+     - 0
+     - \-0.012
+     - \-
+     - 0
+     - \-
+     - Release 1.1

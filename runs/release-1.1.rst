@@ -288,3 +288,46 @@ run; a reference that does not move between sessions is the other way.
 The following picture shows the top after routing.
 
 .. image:: top-route-1.1.png
+
+6. Trial: clock-net repeaters in the ECO
+========================================
+
+The ECO now also takes a clock net whose extracted slew exceeds the SDC's
+0.75 ns, and gives it ``clkbuf_16`` repeaters along its longest routed
+branch. A repeater takes only the loads that lie beyond it on the wire,
+each located on the segment nearest it, so the loads of another branch
+stay with the driver, one branch a round. A buffer beside the driver of a
+clock net would delay every sink behind it, so a clock net gets nothing
+else.
+
+The trial started from the release build's routed top (``7_route.odb``)
+at commit eec22f5, outside make, since the ECO's scripts are also inputs
+of the engine's ECO stage. The ECO and antenna rounds ran on three
+threads, the final stage, GDS and sign-off on eight, with the release
+engine's views and sign-off report. The first ECO round gave
+``clock_split_2_net`` two repeaters on the 1,320 um branch to
+``clock_far_206``; the other far-sink copy, 1,297 um the other way,
+stayed with the driver, whose net then read under the check's 0.675 ns.
+The data nets got the same four repeaters as in the release.
+
+===========================  ==============  ==============
+Top figure                   Release 1.1     Trial
+===========================  ==============  ==============
+slew pins over 0.75 ns (ss)  3 (0.820 ns)    0
+setup (func, ss)             +0.489 ns       +0.477 ns
+hold (ff)                    -0.045 ns       -0.012 ns
+hold misses (ff)             3               2
+port register skew           0.391 ns        0.428 ns
+antenna nets over the rule   1 (ratio 512)   1 (ratio 431)
+cells as placed              23,814          23,825
+===========================  ==============  ==============
+
+Sign-off of the trial ended SIGNOFF FAIL with 26 checks passed. The
+electrical check failed only on its pending row, which had no miss under
+it. The hold misses moved to ``down_valid`` to
+``u_extrap/input_valid_q`` (-0.012 ns at ff), because the register nearest
+the mean clock arrival, which every port delay takes as its reference,
+changed with the layout (section 5). The same net ``u_regs/_0267_`` stayed
+over the antenna rule after four rounds. The record check failed because
+``runs/signoff.csv`` held the release 1.0 figures at the time. This trial
+is not a release, and its commit has not been built from a clean checkout.
