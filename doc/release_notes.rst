@@ -27,7 +27,11 @@ At 00:47 the clone was moved on to commit 9b1799a, which changes only the
 checks' shared module, read by no build stage. The engine took 37 minutes
 from synthesis to its views, the top 1 h 31 min from its floorplan to its
 GDS, and both sign-offs were done 2 h 28 min after the start. The
-project's checks (``make checks``) followed in the same run.
+project's checks (``make checks``) followed in the same run. The
+``--record`` of that run wrote ``runs/signoff.csv`` into the clone, which
+was then reset. A second ``signoff run --record`` of each level in the same
+folder, at 9b1799a, gave the same verdicts and wrote the file that the
+repository now holds.
 
 The release differs from release 1.0 in these commits:
 
