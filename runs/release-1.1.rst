@@ -250,8 +250,8 @@ outline goals. Setup is +0.489 ns. The others:
   against 400, which four antenna rounds (19 diodes on it in the last two)
   left over the rule. The net feeds the A2 inputs of ten ``o21ai_0`` in
   ``u_regs``, and the ratio is the side area of the met1 piece that joins
-  ``_0868_/A2`` before its first via; the net's four diodes join other
-  pieces;
+  ``_0868_/A2`` before its first via, which the net's four diodes do not
+  bring under the rule;
 * slack fails on hold at the typical and fast corners: ``scan_in[0]`` to
   ``u_extrap/input_id_q[0]`` at -0.030 ns (tt) and -0.045 ns (ff), three
   endpoints at ff;
