@@ -63,6 +63,10 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# A stage's log is named after its script, with the corner and round that
+# its settings give, as in eco_hold_fast_1.log.
+log_suffix = $(subst $(empty) $(empty),,$(foreach word,$(1),$(if $(filter CORNERS=% ROUND=% ECO_ROUND=%,$(word)),_$(lastword $(subst =, ,$(word))))))
+
 define openroad
 	@mkdir -p $(BUILD)/$*/logs
 	@echo "$* $(1) $(2)"
@@ -73,8 +77,8 @@ define openroad
 	  DONT_USE="$(DONT_USE)" TOP_LAYER=$($*_TOP_LAYER) ROUTE_CORES=$(ROUTE_CORES) \
 	  QT_QPA_PLATFORM=offscreen \
 	  $(PIN) openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/$(1).tcl \
-	  > $(BUILD)/$*/logs/$(1)$(subst ROUND=,_,$(subst ECO_ROUND=,ROUND=,$(subst CORNERS=,_,$(lastword $(2))))).log 2>&1 \
-	  || { tail -40 $(BUILD)/$*/logs/$(1)$(subst ROUND=,_,$(subst ECO_ROUND=,ROUND=,$(subst CORNERS=,_,$(lastword $(2))))).log; exit 1; }
+	  > $(BUILD)/$*/logs/$(1)$(call log_suffix,$(2)).log 2>&1 \
+	  || { tail -40 $(BUILD)/$*/logs/$(1)$(call log_suffix,$(2)).log; exit 1; }
 endef
 
 .PHONY: FORCE
@@ -161,19 +165,27 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/route.sum
 	$(call openroad,route)
 
 $(BUILD)/%/eco.sum: $(BUILD)/%/7_route.odb FORCE
-	$(call digest,$< flow/common.tcl flow/eco_check.tcl flow/eco.tcl flow/antenna.tcl $($*_SDC))
+	$(call digest,$< flow/common.tcl flow/eco_check.tcl flow/eco_hold.tcl flow/eco.tcl flow/antenna.tcl $($*_SDC))
 
 # Up to three antenna rounds follow the ECO, each in a session of its own.
 # Their diodes and reroutes can put a net over the slew limit again, so the
 # extracted block is checked once more and a second ECO round and a fourth
 # antenna round follow; each leaves the block as it is when it finds nothing.
+# Hold is judged on each check's extraction one corner a session, as at
+# sign-off (eco_hold.tcl).
 $(BUILD)/%/7_eco.odb: $(BUILD)/%/eco.sum
 	$(call openroad,eco_check,ECO_ROUND=1)
+	$(call openroad,eco_hold,CORNERS=slow ECO_ROUND=1)
+	$(call openroad,eco_hold,CORNERS=typical ECO_ROUND=1)
+	$(call openroad,eco_hold,CORNERS=fast ECO_ROUND=1)
 	$(call openroad,eco,ECO_ROUND=1)
 	$(call openroad,antenna,ROUND=1)
 	$(call openroad,antenna,ROUND=2)
 	$(call openroad,antenna,ROUND=3)
 	$(call openroad,eco_check,ECO_ROUND=2)
+	$(call openroad,eco_hold,CORNERS=slow ECO_ROUND=2)
+	$(call openroad,eco_hold,CORNERS=typical ECO_ROUND=2)
+	$(call openroad,eco_hold,CORNERS=fast ECO_ROUND=2)
 	$(call openroad,eco,ECO_ROUND=2)
 	$(call openroad,antenna,ROUND=4)
 

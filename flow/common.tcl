@@ -44,13 +44,26 @@ foreach corner $corners {
 # The flow times the functional SDC with the test inputs left free, so that
 # shift paths get their hold repair in the same runs. The test inputs are
 # constant in every sign-off mode, so their own transitions are not timed.
-proc read_constraints {} {
+#
+# Once the tree is built, the port delays take as their reference the
+# register nearest the mean clock arrival, chosen when the SDC is read, on
+# the parasitics loaded then (at_mean_arrival). Sign-off reads its
+# parasitics first. A session of the flow that had read the SDC before them
+# took at the top's fast corner a register 0.19 ns ahead of the mean, and
+# so read a hold miss of -0.23 ns on a scan input where sign-off read
+# -0.045 ns; with three corners loaded it took one 0.18 ns behind the mean
+# and read +0.124 ns (release 1.1 run record, section 5). The commands in
+# 'parasitics' therefore run after the wire models are set and before the
+# SDC is read.
+proc read_constraints {{parasitics {}}} {
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  uplevel #0 $parasitics
+
   read_sdc [lindex $::env(SDC) 0]
   unset_case_analysis [get_ports test_mode]
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports {test_mode scan_en}]
 
-  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
   set_dont_use [concat $::env(DONT_USE)]
 }
 

@@ -394,23 +394,74 @@ set clock_nets [listed_nets $reports/eco_clock_nets_$round.txt]
 puts "eco: [llength $clock_nets] clock nets over the slew limit"
 
 # Hold was repaired on global-route parasitics. Each endpoint that the
-# check lists within 0.03 ns of a hold miss on the extracted wires gets a
-# dlygate4sd3_1 in front of it, where its setup slack leaves 1.5 ns for it.
-set stream [open $reports/eco_holds_$round.txt]
-set holds {}
-foreach line [split [string trim [read $stream]] "\n"] {
-  if {$line eq ""} continue
-  lassign $line pin hold setup
-  if {$setup > 1.5} {
-    lappend holds $pin
-  } else {
-    puts [format "eco: hold at %s (%.3f ns) left, with %.3f ns of setup slack" $pin $hold $setup]
+# check of one corner (eco_hold.tcl) lists within 0.03 ns of a hold miss on
+# the extracted wires gets a dlygate4sd3_1 in front of it, where its setup
+# slack at the slow corner leaves 1.5 ns for it.
+proc listed_slacks {file} {
+  if {![file exists $file]} {
+    error "eco: $file is missing"
+  }
+  set stream [open $file]
+  set slacks [dict create]
+  foreach line [split [string trim [read $stream]] "\n"] {
+    if {$line eq ""} continue
+    if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+      error "eco: line '$line' of $file does not parse"
+    }
+    dict set slacks {*}$line
+  }
+  close $stream
+  return $slacks
+}
+set holds_by_pin [dict create]
+foreach corner {slow typical fast} {
+  dict for {pin slack} [listed_slacks $reports/eco_holds_${corner}_$round.txt] {
+    if {![dict exists $holds_by_pin $pin] || $slack < [dict get $holds_by_pin $pin]} {
+      dict set holds_by_pin $pin $slack
+    }
   }
 }
-close $stream
+set tight [listed_slacks $reports/eco_setup_tight_$round.txt]
+set holds {}
+dict for {pin hold} $holds_by_pin {
+  if {![dict exists $tight $pin]} {
+    lappend holds $pin
+  } else {
+    puts [format "eco: hold at %s (%.3f ns) left, with %.3f ns of setup slack" $pin $hold [dict get $tight $pin]]
+  }
+}
 puts "eco: [llength $holds] endpoints given a hold delay"
 
-if {[llength $nets] || [llength $clock_nets] || [llength $holds]} {
+# A gate that the antenna rounds left over the rule keeps a long piece of
+# one layer that its diodes do not join: at the top, 290 um of met1 on
+# u_regs/_0267_ made a side-area ratio of 512 against 400 at an o21ai_0's
+# 0.159 um2 input after four rounds, with its diodes joined through met2
+# (release 1.1 run record, section 5). In the second round such a gate gets
+# a buf_8 beside it, whose 0.74 um2 input ends that piece instead, and the
+# round of diodes after this one takes what the reroute leaves.
+set antenna_pins {}
+if {$round == 2} {
+  set report $reports/antennas_eco.rpt
+  if {![file exists $report]} {
+    error "eco: $report of the last antenna round is missing"
+  }
+  set stream [open $report]
+  set pin ""
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match "*VIOLATED*" $line]} {
+      if {$pin eq ""} {
+        error "eco: a violation in $report names no pin"
+      }
+      lappend antenna_pins $pin
+    }
+  }
+  close $stream
+  set antenna_pins [lsort -unique $antenna_pins]
+}
+puts "eco: [llength $antenna_pins] gates over the antenna rule given a buffer"
+
+if {[llength $nets] || [llength $clock_nets] || [llength $holds] || [llength $antenna_pins]} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -461,6 +512,17 @@ if {[llength $nets] || [llength $clock_nets] || [llength $holds]} {
     insert_buffer -load_pins [list $pin] -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name hold_eco_ -net_name hold_eco_net_
+  }
+  foreach pin $antenna_pins {
+    set found [sta::find_pin $pin]
+    set iterm [expr {$found eq "NULL" || $found eq "" ? "NULL" : [sta::sta_to_db_pin $found]}]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "eco: pin $pin of the antenna report is not in the database"
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -load_pins [list $pin] -buffer_cell sky130_fd_sc_hd__buf_8 \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name antenna_eco_ -net_name antenna_eco_net_
   }
   detailed_placement
   foreach inst $locked {

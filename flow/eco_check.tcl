@@ -11,8 +11,6 @@ source flow/common.tcl
 # antenna rounds (eco.tcl).
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 read_db $build/[dict get {1 7_route 2 7_eco} $round].odb
-set ::clock_tree_built 1
-read_constraints
 
 set set_ups {slow max typical nom fast min}
 define_process_corner -ext_model_index 0 X
@@ -21,8 +19,11 @@ dict for {corner rc} $set_ups {
     $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
   write_spef $build/eco_$round.$corner.spef
 }
-dict for {corner rc} $set_ups {
-  read_spef -corner $corner $build/eco_$round.$corner.spef
+set ::clock_tree_built 1
+read_constraints {
+  dict for {corner rc} $set_ups {
+    read_spef -corner $corner $build/eco_$round.$corner.spef
+  }
 }
 
 # Nets within a tenth of the SDC's 0.75 ns slew limit are listed too. The

@@ -56,9 +56,10 @@ dict for {corner rc} $set_ups {
 }
 
 set ::clock_tree_built 1
-read_constraints
-dict for {corner rc} $set_ups {
-  read_spef -corner $corner $build/8_final.$corner.spef
+read_constraints {
+  dict for {corner rc} $set_ups {
+    read_spef -corner $corner $build/8_final.$corner.spef
+  }
 }
 
 # ---------------------------------------------------------------------------

@@ -9,7 +9,7 @@ source flow/common.tcl
 
 read_db $build/6_cts.odb
 set ::clock_tree_built 1
-read_constraints
+read_constraints {estimate_parasitics -placement}
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
