@@ -76,29 +76,5 @@ puts $stream [join $clock_nets "\n"]
 close $stream
 puts "eco check: [llength $clock_nets] clock nets over the slew limit on extracted wires"
 
-# ---------------------------------------------------------------------------
-# Hold
-# ---------------------------------------------------------------------------
-# Endpoints within 0.03 ns of a hold miss at any corner, with their worst
-# hold slack and their setup slack at the slow corner
-set holds [dict create]
-foreach corner $corners {
-  report_checks -path_delay min -scenes $corner -slack_max 0.03 \
-    -group_path_count 10000 -endpoint_path_count 1 -format end > $reports/eco_hold_${corner}_$round.rpt
-  set stream [open $reports/eco_hold_${corner}_$round.rpt]
-  set report [read $stream]
-  close $stream
-  foreach line [split $report "\n"] {
-    if {![regexp {^(\S+/\S+) \([^)]*\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \(} $line -> pin slack]} continue
-    if {![dict exists $holds $pin] || $slack < [dict get $holds $pin]} {
-      dict set holds $pin $slack
-    }
-  }
-}
-set stream [open $reports/eco_holds_$round.txt w]
-dict for {pin slack} $holds {
-  set setup [get_property [sta::find_pin $pin] slack_max]
-  puts $stream [format "%s %.3f %.3f" $pin $slack $setup]
-}
-close $stream
-puts "eco check: [dict size $holds] endpoints within 0.03 ns of a hold miss on extracted wires"
+# Hold is judged one corner a session (eco_hold.tcl), since with three
+# corners loaded one reference register serves them all.
