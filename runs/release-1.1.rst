@@ -288,6 +288,12 @@ Judging port hold one corner at a time would catch this path, with about
 60 hold delays more than sign-off needs. That change has not been made or
 run; a reference that does not move between sessions is the other way.
 
+Correction: the free test inputs and the other extraction were not the
+cause. The flow read the SDC before the parasitics, so its reference was
+the register nearest the mean of the unwired tree; read after the SPEF, as
+sign-off reads it, the flow's own session gives the path -0.04 ns at ff and
+-0.03 ns at tt (release 1.2 run record, section 1).
+
 The following picture shows the top after routing.
 
 .. image:: top-route-1.1.png
