@@ -461,6 +461,20 @@ if {$round == 2} {
 }
 puts "eco: [llength $antenna_pins] gates over the antenna rule given a buffer"
 
+# A buffer of the given cell ahead of one input pin, placed at the pin
+proc buffer_at_pin {pin cell prefix source} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set found [sta::find_pin $pin]
+  set iterm [expr {$found eq "NULL" || $found eq "" ? "NULL" : [sta::sta_to_db_pin $found]}]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    error "eco: pin $pin of the $source is not in the database"
+  }
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -load_pins [list $pin] -buffer_cell $cell \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $prefix -net_name ${prefix}net_
+}
+
 if {[llength $nets] || [llength $clock_nets] || [llength $holds] || [llength $antenna_pins]} {
   set locked {}
   foreach inst [$block getInsts] {
@@ -503,26 +517,10 @@ if {[llength $nets] || [llength $clock_nets] || [llength $holds] || [llength $an
   }
   puts "eco: $repeaters repeaters along routed wires"
   foreach pin $holds {
-    set found [sta::find_pin $pin]
-    set iterm [expr {$found eq "NULL" || $found eq "" ? "NULL" : [sta::sta_to_db_pin $found]}]
-    if {$iterm eq "NULL" || $iterm eq ""} {
-      error "eco: pin $pin of the hold check is not in the database"
-    }
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -load_pins [list $pin] -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name hold_eco_ -net_name hold_eco_net_
+    buffer_at_pin $pin sky130_fd_sc_hd__dlygate4sd3_1 hold_eco_ "hold check"
   }
   foreach pin $antenna_pins {
-    set found [sta::find_pin $pin]
-    set iterm [expr {$found eq "NULL" || $found eq "" ? "NULL" : [sta::sta_to_db_pin $found]}]
-    if {$iterm eq "NULL" || $iterm eq ""} {
-      error "eco: pin $pin of the antenna report is not in the database"
-    }
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -load_pins [list $pin] -buffer_cell sky130_fd_sc_hd__buf_8 \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name antenna_eco_ -net_name antenna_eco_net_
+    buffer_at_pin $pin sky130_fd_sc_hd__buf_8 antenna_eco_ "antenna report"
   }
   detailed_placement
   foreach inst $locked {
