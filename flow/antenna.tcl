@@ -55,7 +55,7 @@ if {$before == 0} {
   }
 
   set_thread_count $::env(ROUTE_CORES)
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 30 -verbose 1
+  detailed_route_again -output_drc $reports/eco_drc.rpt -droute_end_iter 30 -verbose 1
 
   set stream [open $reports/eco_drc.rpt]
   set markers [regexp -all -line {^\s*violation type:} [read $stream]]

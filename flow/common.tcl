@@ -83,3 +83,39 @@ proc repair_design_released {args} {
     $inst setDoNotTouch 1
   }
 }
+
+# ---------------------------------------------------------------------------
+# Detailed routing of an ECO
+# ---------------------------------------------------------------------------
+# On a routed block, the detailed router can stop with DRT-1231, a pin
+# without an access point, on a net that the change did not touch: the
+# top's first ECO round stopped on u_extrap/down_ready's RESET_B, with no
+# new cell within 3 um of it (release 1.2 run record, section 4). The nets
+# of the pins that it names lose their wires, and it runs again, three
+# times at most.
+proc detailed_route_again {args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {$attempt > 3 || ![llength $pins]} {
+      error $message
+    }
+    foreach {match name} $pins {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        error "detailed route: pin $name of DRT-1231 is not in the database"
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "detailed route: [$net getName] of $name routed afresh"
+    }
+  }
+}

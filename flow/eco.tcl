@@ -55,7 +55,7 @@ foreach name $nets {
 # ---------------------------------------------------------------------------
 set_thread_count $::env(ROUTE_CORES)
 if {[llength $nets]} {
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $passes -verbose 1
+  detailed_route_again -output_drc $reports/eco_drc.rpt -droute_end_iter $passes -verbose 1
 } else {
   if {$routing_report ne "eco_drc.rpt"} {
     file copy -force $reports/$routing_report $reports/eco_drc.rpt
@@ -540,7 +540,7 @@ if {[llength $nets] || [llength $clock_nets] || [llength $holds] || [llength $an
   }
   global_route -end_incremental
   puts "eco: $rerouted nets routed again after the repair"
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $passes -verbose 1
+  detailed_route_again -output_drc $reports/eco_drc.rpt -droute_end_iter $passes -verbose 1
 }
 
 # ---------------------------------------------------------------------------
