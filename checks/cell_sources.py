@@ -44,9 +44,10 @@ SOURCES = [
     ("ECO hold delays",      "eco.tcl",                                r"hold_eco_\d+"),
     ("ECO repeaters",        "eco.tcl, repeat_along_route",            r"eco_repeater_\d+"),
     ("ECO clock repeaters",  "eco.tcl, repeat_along_route",            r"eco_clock_repeater_\d+"),
+    ("ECO antenna buffers",  "eco.tcl, buffer_at_pin",                 r"antenna_eco_\d+"),
 ]
 REPAIRS = {"placement repair", "electrical repair", "setup repair", "hold repair", "ECO buffers",
-           "ECO hold delays", "ECO repeaters", "ECO clock repeaters"}
+           "ECO hold delays", "ECO repeaters", "ECO clock repeaters", "ECO antenna buffers"}
 REMOVABLE = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|conb)_\d+$")
 
 
