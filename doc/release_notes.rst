@@ -6,14 +6,145 @@
 Volans-BTM release notes
 ========================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 is the build of commit ``9a1368a``. **It is not signed off**:
+the engine ends SIGNOFF OPEN with its die-area goal open, and the top ends
+SIGNOFF FAIL on one check, the port register skew (section 1.3).
+
+1.1 How it was made
+-------------------
+
+The build is one run of the sign-off target from a clean clone into an
+empty build folder, on twelve threads, started at 06:47 UTC on 2026-12-27
+(release 1.2 run record, section 4)::
+
+  git clone <repository> release && cd release
+  make -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record
+
+At 08:10 the clone was moved on to commit d2336d5, which changes only the
+cell-source check, read by no build stage. The engine took 43 minutes from
+synthesis to its views, the top 1 h 4 min from its floorplan to its GDS,
+and both sign-offs were done 2 h 2 min after the start. The project's
+checks (``make checks``) followed in the same run, and ``--record`` wrote
+``runs/signoff.csv``, which the repository holds. An earlier run of
+d95c7d9 stopped in the top's first ECO round (section 1.4).
+
+The release differs from release 1.1 in these commits:
+
+* ad69c9d loads the parasitics before the SDC in every session after the
+  tree, as sign-off does, so that the port delays take the register
+  nearest the mean on the wires being timed, and judges hold after routing
+  one corner a session (run record, section 1). This removes the top's
+  hold miss on the scan input.
+* ad69c9d also gives a gate that the antenna rounds leave over the rule a
+  ``buf_8`` in the second ECO round (section 2). This removes the top's
+  antenna miss; the engine's one such gate got one too.
+* eec22f5 gives clock nets over the slew limit ``clkbuf_16`` repeaters
+  along their routed wire (release 1.1 run record, section 6), and 0331101
+  removes the top's electrical row, which no pin is under.
+* 9a1368a runs the ECO's detailed route again after DRT-1231 (section 4),
+  and c750d1a and d2336d5 name the dispatch gate delay and the antenna
+  buffers in the cell-source check.
+
+1.2 Results
+-----------
+
+The following table gives the figures of each level's sign-off.
+
+======================  ==============================  ==============================
+Item                    btm_engine                      btm_top
+======================  ==============================  ==============================
+Verdict                 SIGNOFF OPEN, 28 passed         SIGNOFF FAIL, 28 passed
+Failed checks           none                            clocks (port register skew)
+Open checks             goals (die area, listed)        levels
+Setup (func, ss)        +1.362 ns                       +0.164 ns
+Hold (worst corner)     +0.041 ns                       +0.029 ns
+Port register skew      0.414 ns                        **0.695 ns**
+Cells as placed         18,105                          23,749
+Outline                 1,525.8 x 601.1 um,             3,172.2 x 1,585.8 um,
+                        917,201 um2                     5,030,284 um2, 2.00:1
+Power (workload, tt)    31.33 mW                        136.75 mW with four engines
+Static IR drop          0.468%                          0.018%
+Mutants caught          96.7% and 85%                   100% and 100%
+======================  ==============================  ==============================
+
+Every project check (``make checks``) passed on the release databases:
+
+* flat timing across both levels, on extracted wires of both: setup
+  +0.135 ns at ss in func and bist, hold +0.246 ns at ss and +0.031 ns at
+  ff in every mode, and every engine port group met;
+* the memory paths keep at least 3.182 ns of setup slack on every read
+  group, 5.914 ns on every write group and 7.177 ns on every address and
+  select group (estimates on the SRAM's typical-only view);
+* scan shift on the final netlists (top chains of 844, 819, 832 and 82
+  flops, each engine with five chains of its own, 9,425 scan flops), BIST
+  on the final netlists (5,137 cycles, macro 5 faulted and named), the
+  reset and bank-read checks, the clock balance across the levels (engine
+  flops -0.079 to +0.148 ns from the top's mean at ss), the floorplan
+  checks and the IR drop across levels (0.486% summed on VDD);
+* the cell-source check counts 90,275 cells as placed without the 5,894
+  antenna diodes (+3.8% against about 87,000).
+
+1.3 Failed and open items
+-------------------------
+
+* The top's ``clocks`` check fails on the port register skew at ss in func
+  and bist: ``u_dispatch/lookup_threshold_q[9]``, the first register of
+  scan chain 2, lies 0.695 ns before the mean clock arrival (6.184 ns),
+  against 0.5 ns. It hangs from the lookup clock gate, whose registers the
+  tree stage left 0.74 ns early. Commit 6528dbb, after the release, delays
+  every gated tree that lies more than 0.2 ns early; at the tree stage it
+  brought the lookup group to -0.194 ns (run record, section 5), and it has
+  not been routed.
+* ``btm_engine:goals:die_area_um2`` and ``engine_utilization`` (listed),
+  as in releases 1.0 and 1.1.
+* The top's ``levels`` check is open because the engine's report is OPEN.
+
+1.4 What was not run
+--------------------
+
+* ``signoff run --release`` was not run, because its bars fail on any
+  failed or open check.
+* ``make handoff`` is not part of the sign-off target. It was run after
+  the release run in the same build folder, at d2336d5, and rebuilt no
+  stage. It wrote the top's views and the SDC of each mode and gathered 24
+  files with a manifest. The manifest names the checkout as modified,
+  because the run's ``--record`` had rewritten ``runs/signoff.csv`` there.
+* The first run of d95c7d9 stopped with DRT-1231 in the top's ECO; its
+  engine equals the release's (the same figures at sign-off), and its top
+  was not finished.
+* The flow's own ``make lvs`` fails as installed and is not used.
+* The SRAM macro has a typical Liberty view only, so every figure on a
+  macro path is an estimate. No silicon exists.
+
+1.5 Known weaknesses
+--------------------
+
+* The route stage still repairs hold with three corners loaded, where one
+  reference register must serve them all; the ECO's hold check, one corner
+  a session, takes what it leaves (one hold delay in each ECO round of
+  this release).
+* The antenna buffer ends a long piece of one layer on a larger gate; it
+  does not shorten the piece, and the fourth antenna round is the last.
+* The DRT-1231 retry reroutes whole nets, which for a reset net can be
+  long; in this release it was not needed.
+* The weaknesses of release 1.1 (section 2.5) stand, except port hold,
+  which this release removes. The top's tree halves an overloaded net by
+  distance, the engine's tree leaves two ``clkbuf_16`` delay buffers
+  without loads, the ECO's wire graph is approximate, the scan inputs
+  reach the engine's edge at 8.582 ns against the 7.0 ns budget (flat
+  timing, func, ss), and three engine mutants survive.
+
+2. Release 1.1
 ==============
 
 Release 1.1 is the build of commit ``2fe561d``. **It is not signed off**:
 the engine ends SIGNOFF OPEN with its die-area goal open, and the top ends
-SIGNOFF FAIL with the failed and open checks of section 1.3.
+SIGNOFF FAIL with the failed and open checks of section 2.3.
 
-1.1 How it was made
+2.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -49,7 +180,7 @@ The release differs from release 1.0 in these commits:
   the ECO's repeaters, and e4ee4bf makes the final stage's DEF and netlist
   hang on its database alone.
 
-1.2 Results
+2.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -75,7 +206,7 @@ Mutants caught          96.7% and 85%                   100% and 100%
 The project's checks (``make checks``) passed, except two:
 
 * ``checks/flat_timing.py`` fails on hold at the fast corner, -0.028 ns on
-  the same scan input path as the top's sign-off (section 1.3). Setup is
+  the same scan input path as the top's sign-off (section 2.3). Setup is
   +0.444 ns at ss in func and bist, and every engine port group is met.
 * ``checks/cell_sources.py`` failed, because its entry for the dispatch
   gate delay did not allow the number that ``insert_buffer`` appends to
@@ -91,7 +222,7 @@ named), the reset checks, the clock balance across the levels (engine
 flops -0.027 to +0.147 ns from the top's mean at ss), the floorplan
 checks and the IR drop across levels (0.493% summed on VDD) passed.
 
-1.3 Failed and open items
+2.3 Failed and open items
 -------------------------
 
 * The top's ``antenna`` check fails on one net, ``u_regs/_0267_``, at a
@@ -99,10 +230,9 @@ checks and the IR drop across levels (0.493% summed on VDD) passed.
   rule.
 * The top's ``slack`` check fails on hold at the typical and fast corners,
   on the scan input ``scan_in[0]`` to ``u_extrap/input_id_q[0]`` (-0.030
-  ns at tt, -0.045 ns at ff, three endpoints at ff). The flow judged port
-  hold with all three corners loaded, where the port delays take a later
-  reference register than in sign-off's session of one corner (run
-  record, section 5).
+  ns at tt, -0.045 ns at ff, three endpoints at ff). The flow read the SDC
+  before the parasitics, so its port delays took another reference
+  register than sign-off's (release 1.2 run record, section 1).
 * The top's ``clocks`` check fails only on the pending row for the port
   register skew, which the build met. Commit 292ccc2 removes the row.
 * ``btm_top:electrical`` (listed): three pins of one clock net at up to
@@ -113,7 +243,7 @@ checks and the IR drop across levels (0.493% summed on VDD) passed.
   as in release 1.0.
 * The top's ``levels`` check is open because the engine's report is OPEN.
 
-1.4 What was not run
+2.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -126,12 +256,11 @@ checks and the IR drop across levels (0.493% summed on VDD) passed.
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-1.5 Known weaknesses
+2.5 Known weaknesses
 --------------------
 
-* Port hold at the top is judged by the flow with several corners loaded,
-  which takes a different reference register for the port delays than
-  sign-off does (section 1.3).
+* Port hold at the top is judged by the flow on a different reference
+  register for the port delays than sign-off's (section 2.3).
 * The top's clock tree halves an overloaded net by distance, which can
   give one copy loads at both ends of the spine.
 * The engine's tree leaves two ``clkbuf_16`` delay buffers without loads,
@@ -139,21 +268,21 @@ checks and the IR drop across levels (0.493% summed on VDD) passed.
 * The ECO's wire graph joins layers wherever two points coincide, and it
   places repeaters on the routed wire's longest branch only, one branch a
   round.
-* The weaknesses of release 1.0 (section 2.5) stand, except the survivor
+* The weaknesses of release 1.0 (section 3.5) stand, except the survivor
   of the top, the final-stage rerun, the missing check after the antenna
   stage and the dispatch inputs' hold-budget miss, which this release
   removes. The top's part of the scan inputs' path now reaches the
   engine's edge at 8.680 ns against the 7.0 ns budget (integration notes,
   section 3.1).
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 is commit ``39a2247``. **It is not signed off**: the engine
 ends SIGNOFF OPEN with its die-area goal open, and the top ends
-SIGNOFF OPEN with the open items of section 2.3.
+SIGNOFF OPEN with the open items of section 3.3.
 
-2.1 How it was made
+3.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -182,7 +311,7 @@ of the README's table come from that run, and ``runs/signoff.csv`` holds
 the figures that its ``--record`` wrote. The release run record, section
 17, gives each step and its times.
 
-2.2 Results
+3.2 Results
 -----------
 
 ======================  ==============================  ==============================
@@ -222,11 +351,11 @@ found and named),
 the reset checks, the clock balance across the levels (engine flops
 -0.064 to +0.212 ns from the top's mean) and the floorplan checks passed.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 These rows stand in ``signoff/pending`` at the release commit, and the
-memory-path miss of section 2.2 is open besides:
+memory-path miss of section 3.2 is open besides:
 
 * ``btm_engine:goals:die_area_um2`` and ``engine_utilization``: the
   engine is 917,201 um2 against 830,000, and its synthesized cells fill
@@ -243,7 +372,7 @@ memory-path miss of section 2.2 is open besides:
 
 The top's ``levels`` check is open because the engine's report is OPEN.
 
-2.4 What was not run
+3.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any open
@@ -261,7 +390,7 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   macro path is an estimate.
 * No silicon exists.
 
-2.5 Known weaknesses
+3.5 Known weaknesses
 --------------------
 
 * The engine's timing view gives its clock latency without the clock
@@ -292,7 +421,7 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   ran no final stage, with one job and with two.
 * No electrical check or repair follows the antenna stage.
 
-2.6 Changes after the release
+3.6 Changes after the release
 -----------------------------
 
 * Commit fb0b45f gives the cell-source check the clock-split cells as a

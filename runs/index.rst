@@ -465,3 +465,63 @@ cause and the fix.
      - 0
      - \-
      - Release 1.1
+   * - SDC after the parasitics, per-corner hold, antenna buffer (trial on the clock-repeater trial's top, ad69c9d)
+     - top
+     - sign-off, FAIL (electrical row only)
+     - +0.477
+     - 0
+     - +0.034
+     - \-
+     - 0
+     - 225,850
+     - Release 1.2
+   * - first run of d95c7d9 (stopped)
+     - engine
+     - sign-off, OPEN (die area)
+     - +1.362
+     - 0
+     - +0.041
+     - \-
+     - 0
+     - 141,268
+     - Release 1.2
+   * - first run of d95c7d9 (stopped)
+     - top
+     - ECO round 1, DRT-1231
+     - \-
+     - \-
+     - \-
+     - 0
+     - stopped
+     - \-
+     - Release 1.2
+   * - release 1.2 build (9a1368a, moved to d2336d5)
+     - engine
+     - sign-off, OPEN (die area)
+     - +1.362
+     - 0
+     - +0.041
+     - 0
+     - 0; ECO reroutes 0 and 0
+     - 141,268
+     - Release 1.2
+   * - release 1.2 build (9a1368a, moved to d2336d5)
+     - top
+     - sign-off, FAIL (port register skew)
+     - +0.164
+     - 0
+     - +0.029
+     - 0
+     - 0; ECO reroutes 0 and 0
+     - 226,805
+     - Release 1.2
+   * - early gated trees delayed (trial of 6528dbb on the release 1.2 placement)
+     - top
+     - clock tree
+     - TNS 0
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - Release 1.2

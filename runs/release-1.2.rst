@@ -25,16 +25,16 @@ The probe below read release 1.1's final top (``8_final.odb`` and the
 flow's own ``8_final`` extraction), one corner a session, and timed the
 hold path from ``scan_in[0]`` to ``u_extrap/input_id_q[0]``:
 
-============  ======================  ================================  ==========  ==========
-Corner        SDC read                Reference register                Off mean    Hold slack
-============  ======================  ================================  ==========  ==========
-ff            before the SPEF         ``u_beam_writer/entry_start[784]`` -0.194 ns  -0.23 ns
-ff            after the SPEF          ``u_merge/match_data[1]``          about 0    -0.04 ns
-tt            before the SPEF         ``u_beam_writer/entry_start[259]`` \-         +0.22 ns
-tt            after the SPEF          ``u_beam_writer/entry_start[535]`` about 0    -0.03 ns
-sign-off, ff  after the SPEF          ``u_extrap/input_x_q[0]``          \-         -0.045 ns
-sign-off, tt  after the SPEF          ``u_beam_writer/entry_start[535]`` \-         -0.030 ns
-============  ======================  ================================  ==========  ==========
+============  ================  ====================================  ==========  ==========
+Corner        SDC read          Reference register                    Off mean    Hold slack
+============  ================  ====================================  ==========  ==========
+ff            before the SPEF   ``u_beam_writer/entry_start[784]``    -0.194 ns   -0.23 ns
+ff            after the SPEF    ``u_merge/match_data[1]``             about 0     -0.04 ns
+tt            before the SPEF   ``u_beam_writer/entry_start[259]``    \-          +0.22 ns
+tt            after the SPEF    ``u_beam_writer/entry_start[535]``    about 0     -0.03 ns
+sign-off, ff  after the SPEF    ``u_extrap/input_x_q[0]``             \-          -0.045 ns
+sign-off, tt  after the SPEF    ``u_beam_writer/entry_start[535]``    \-          -0.030 ns
+============  ================  ====================================  ==========  ==========
 
 The mean clock arrival of the top's registers on that extraction is
 2.277 ns at ff, 3.452 ns at tt and 6.181 ns at ss. Read after the SPEF, the
@@ -112,7 +112,147 @@ is open because the engine is OPEN. This trial is not a release: it ran a
 third ECO round on a database that had had two, and its commit was not
 built from a clean checkout.
 
-4. Release run of d95c7d9
+4. Release run of 9a1368a
 =========================
 
-RELEASE_RESULT
+A first run from a clean clone of commit d95c7d9, started at 04:44 UTC on
+2026-12-27, built the engine (SIGNOFF OPEN, the die-area goal only) and
+routed the top, and then stopped in the top's first ECO round::
+
+  [ERROR DRT-1231] Pin u_extrap/down_ready$_DFF_PN0_/RESET_B does not have access point
+  Error: eco.tcl, 546 DRT-1231
+
+No cell that the ECO had added lay within 3 um of that register. Commit
+9a1368a routes the nets of the pins that the message names afresh and runs
+the router again, three times at most. On that run's routed top, outside
+make on three threads, the router then passed pin access and came down
+from 421 violations to none in the same session.
+
+Release 1.2 was then built by one run of the sign-off target from a clean
+clone of commit 9a1368a into an empty build folder, on twelve threads,
+started at 06:47 UTC::
+
+  make -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record
+
+At 08:10, during the top's route stage, the clone was moved on to commit
+d2336d5, which changes only the cell-source check (it names the ECO's
+antenna buffers). No build stage reads it.
+
+The engine
+----------
+
+=========================  ==============  ================================
+Stage                      Time (UTC)      Result
+=========================  ==============  ================================
+Synthesis to clock tree    06:47 to 06:50
+Route stage                06:50 to 07:11  0 router violations
+ECO check, hold and ECO    07:11 to 07:18  23 nets, 29 repeaters; no hold
+                                           endpoint at any corner; reroute
+                                           of 64 nets to 0 violations
+Antenna rounds 1 to 3      07:18 to 07:26  54 nets and 126 diodes, then 1
+                                           and 2, then 1 and 3; 1 net left
+Second check and ECO       07:26 to 07:29  2 nets, 1 repeater, one
+                                           ``buf_8`` ahead of the gate left
+                                           over the rule; 6 nets rerouted
+Antenna round 4            07:29           no net over the rule
+Final stage and views      07:29 to 07:30
+Sign-off                   07:30 to 07:36  SIGNOFF OPEN, 28 passed
+=========================  ==============  ================================
+
+Only the die-area goal is open (listed). Setup is +1.362 ns (func, ss),
+hold +0.041 ns, and the port registers lie within 0.414 ns of the mean. The
+engine has 18,105 cells as placed, 31.33 mW and 0.468% of static drop.
+
+.. image:: engine-route-1.2.png
+
+The top
+-------
+
+=========================  ==============  ================================
+Stage                      Time (UTC)      Result
+=========================  ==============  ================================
+Floorplan to placement     07:30 to 07:37
+Clock tree                 07:37 to 07:39
+Route stage                07:39 to 08:14  no overflow before or after
+                                           repair (724 buffers, 3,112
+                                           resized, 35 hold buffers);
+                                           router 27,065 to 0
+ECO check, hold and ECO    08:14 to 08:17  3 nets, 6 repeaters, 1 hold
+                                           delay (ff); 11 nets rerouted
+Antenna rounds 1 to 3      08:17 to 08:30  216 nets and 737 diodes, then
+                                           15 and 31, then 2 and 14; none
+                                           left
+Second check and ECO       08:30 to 08:32  no net; 1 hold delay (ff)
+Antenna round 4            08:32 to 08:33  no net over the rule
+Final stage and GDS        08:33 to 08:34
+Sign-off                   08:34 to 08:49  SIGNOFF FAIL (below)
+=========================  ==============  ================================
+
+The top's sign-off passed 28 checks, against 25 in release 1.1. Antenna,
+slack and electrical pass: no net is over the antenna rule, no pin over
+the slew limit, and the worst slacks are +0.164 ns of setup (a recovery
+check from ``u_core_reset/stage2`` at ss) and +0.029 ns of hold. DRC, LVS,
+routing, IR drop (0.018%) and the outline goals pass. The top has 23,749
+cells as placed.
+
+* clocks fails on the port register skew at ss in func and bist:
+  ``u_dispatch/lookup_threshold_q[9]``, the first register of scan chain 2,
+  is clocked at 5.489 ns against the mean of 6.184 ns, 0.695 ns off where
+  0.5 ns is allowed; it is the only one of 176 port registers over. The
+  register hangs from the lookup clock gate, whose 220 registers the tree
+  stage left 0.74 ns before the mean after its two leaf-trim rounds
+  (section 5). In release 1.1 the same chain began at
+  ``lookup_threshold_q[7]`` of the same tree, which then lay about 0.2 ns
+  before the mean.
+* levels is open because the engine is OPEN.
+
+The following picture shows the top after routing.
+
+.. image:: top-route-1.2.png
+
+The project's checks followed in the same run and all passed (scan shift,
+reset unknowns, bank read, BIST on the netlists, memory paths, flat
+timing, clock trees, floorplan, IR across the levels and cell sources):
+
+=================================  ==========================================
+Check                              Release 1.2
+=================================  ==========================================
+flat timing, setup (ss)            +0.135 ns (func, bist)
+flat timing, hold                  +0.246 ns (ss), +0.031 ns (ff)
+memory paths, worst read           3.182 ns (``dout0[29]``, even macro)
+clock balance across the levels    -0.079 to +0.148 ns (ss)
+IR drop summed on VDD              0.486% (8.749 mV)
+cells as placed                    90,275 (+3.8%), 96,169 with diodes
+BIST on the netlists               5,137 cycles, macro 5 faulted and named
+=================================  ==========================================
+
+``make handoff`` then ran in the same folder at d2336d5, wrote the top's
+views and gathered 24 files with a manifest, and rebuilt no stage.
+
+5. Trial: early gated trees delayed at the tree stage
+=====================================================
+
+Commit 6528dbb measures every clock gate's registers after the leaf trim,
+on placement parasitics at the slow corner, and puts one more ``clkbuf_8``
+ahead of each gate whose registers' mean lies more than 0.2 ns before the
+mean of all registers of its clock, in up to six rounds, before the engine
+clock pins are balanced against their edge registers. The tree stage ran
+alone, on three threads, on the release 1.2 top's placement:
+
+==============================  ==================  ==================
+Tree stage figure               Release 1.2         Trial
+==============================  ==================  ==================
+lookup gate's registers         -0.740 ns           -0.194 ns
+dispatch gate's registers       \-                  -0.168 ns
+gated groups (84 gates)         down to -0.823 ns   -0.206 to +0.487 ns
+engines against edge registers  -0.016 to +0.043    -0.087 to +0.095 ns
+gate delays added               1 (dispatch)        1 + 73 on 28 gates
+hold buffers after the tree     394                 289
+==============================  ==================  ==================
+
+The release's lookup group is the first round's reading before any delay.
+The trial's route stage, on three threads, then had no overflow before or
+after its repair, which gave 95 hold buffers against the release's 35, and
+its worst slack on global-route parasitics was -0.01 ns against +0.04 ns.
+Its detailed routing did not end within the session, so its port register
+skew on extracted wires is not known. The trial is not part of release 1.2.
