@@ -52,15 +52,17 @@ engine's netlist and GDS contain the ring macros
 2. Engine partition
 ===================
 
-The figures of sections 2 to 4 are those of the release 1.1 build, which
-is one run of ``make signoff`` from a clean checkout of commit 2fe561d. The
-checkout was moved to commit 9b1799a during the engine's global placement,
-and that commit changes only the checks' shared module, which no build
-stage reads (release 1.1 run record, section 5). The figures were read from
-that build's final databases and from the views that ``make handoff``
-gathered from them at 9b1799a. The hand-off manifest gives the engine's
-database the SHA-256 ``59ad377c`` (first eight digits) and the top's
-``641d6e5b``, which are the databases that the sign-off runs judged.
+The figures of sections 2 to 4 are those of the release 1.2 build, which
+is one run of ``make signoff`` from a clean checkout of commit 9a1368a into
+an empty build folder. The checkout was moved to commit d2336d5 during the
+top's detailed route, and that commit changes only the cell-source check,
+which no build stage reads (release 1.2 run record, section 4). The figures
+were read from that build's final databases and from the views that
+``make handoff`` gathered from them at d2336d5. The hand-off manifest gives
+the engine's database the SHA-256 ``955f9cf0`` (first eight digits) and the
+top's ``4a687e00``, which are the databases that the sign-off runs judged.
+It marks the commit ``d2336d5-modified`` because sign-off writes its
+figures into the tracked ``runs/signoff.csv``, the only file that differs.
 ``make handoff`` wrote the top's views and rebuilt no stage. Power and IR
 drop are those of the sign-off runs, and flat timing and the clock balance
 across the levels those of ``make checks`` in the same build. The figures
@@ -117,7 +119,7 @@ supplies at the met4 pins, against the engine's share of 1.5%.
 --------------------------------
 
 The engine routes its signals on met1 to met4. Its abstract blocks li1 to
-met4 over x = 3.75 to 1,520.92 um and y = 0 to 601.11 um and leaves met5
+met4 over x = 4.205 to 1,521.155 um and y = 0 to 601.11 um and leaves met5
 open, so the top may route and strap on met5 across the engine. The final
 database holds no placement blockage. The following table gives the routed
 signal wire of each layer.
@@ -125,11 +127,11 @@ signal wire of each layer.
 =========  ===========  ===========
 Layer      Engine (mm)  Top (mm)
 =========  ===========  ===========
-met1       324.6        783.5
-met2       203.4        479.8
-met3       201.7        430.6
-met4       30.3         37.3
-met5       0            47.4
+met1       326.1        780.3
+met2       205.4        484.2
+met3       200.5        429.0
+met4       29.8         35.5
+met5       0            43.9
 =========  ===========  ===========
 
 2.4 Clock latency
@@ -143,9 +145,9 @@ budgets count.
 ================  ===============  ===============  ===============
 Corner            Liberty min      Liberty max      Register mean
 ================  ===============  ===============  ===============
-``ss_100C_1v60``  2.42 ns          3.20 ns          3.01 ns
-``tt_025C_1v80``  1.37 ns          1.80 ns          1.67 ns
-``ff_n40C_1v95``  0.92 ns          1.22 ns          1.11 ns
+``ss_100C_1v60``  2.40 ns          3.21 ns          3.00 ns
+``tt_025C_1v80``  1.36 ns          1.81 ns          1.67 ns
+``ff_n40C_1v95``  0.91 ns          1.22 ns          1.11 ns
 ================  ===============  ===============  ===============
 
 The Liberty views take an ideal clock edge at the pin. The engine's pin must
@@ -155,15 +157,15 @@ and the top's clock step then puts a ``clkbuf_8`` in front of each engine's
 pin, round by round, until the register mean that the views give beside the
 Liberty is no more than 0.1 ns ahead of the top's registers on the engine's
 edge, twelve rounds at most. In the flat design each engine's pin is then
-reached at 3.51 to 3.68 ns at ss, its flops 2.95 ns later on average, and
-the engine flops lie -0.027 to +0.147 ns from the top's mean arrival of
+reached at 3.47 to 3.69 ns at ss, its flops 2.95 ns later on average, and
+the engine flops lie -0.079 to +0.148 ns from the top's mean arrival of
 6.49 ns, within the plan's 0.3 ns.
 
 2.5 Power
 ---------
 
 The engine's power from the workload run of its sign-off, in the functional
-mode at ``tt_025C_1v80``, is 31.31 mW. Of that, 20.89 mW is in the two
+mode at ``tt_025C_1v80``, is 31.33 mW. Of that, 20.89 mW is in the two
 macros, 3.22 mW in the clock network and 0.036 mW is leakage.
 
 3. Engine port budgets
@@ -203,7 +205,7 @@ nearly all of it. The path delays of the two parts leave out the clocks.
 
 The shares are counted as the budgets are. The arrival at the engine's pin,
 from the engine's mean clock arrival (midway between its early and late
-arrival, 6.16 to 6.32 ns at ss and 2.27 to 2.33 ns at ff in the flat
+arrival, 6.11 to 6.32 ns at ss and 2.26 to 2.33 ns at ff in the flat
 design), is the top's share of an input and the engine's share of an
 output. The other share is what the period less the setup uncertainty
 leaves after that arrival and the slack, so it holds the capture register's
@@ -218,35 +220,36 @@ paths and shares are the same in every mode, and the period of 50 ns in
 Group            Dir    Path in   Path in   Top       Engine    Slack     Slack     Slack
                         top       engine    share     share     func      bist      shift
 ===============  =====  ========  ========  ========  ========  ========  ========  ========
-dispatch         in     3.758     1.448     4.377     2.089     +5.659    +5.659    +43.159
-ring write       in     3.266     1.541     3.478     2.853     +5.794    +5.794    +43.294
-credit           in     2.189     1.814     2.563     2.583     +6.979    +6.979    +44.479
-reset            in     0.738     1.538     1.016     2.077     +9.032    +9.032    +46.532
-BIST select      in     1.305     1.836     1.515     2.325     +8.285    constant  +45.785
-scan in          in     2.036     1.543     8.680     2.442     +1.003    +1.003    +38.503
-take             out    1.037     1.220     1.878     1.660     +8.587    +8.587    +46.087
-records          out    0.593     1.486     3.065     2.009     +7.051    +7.051    +44.551
-BIST status      out    1.022     1.324     1.869     2.046     +8.210    +8.210    +45.709
-scan out         out    1.780     1.546     7.599     1.985     +2.541    +2.541    +40.041
+dispatch         in     4.087     1.459     4.207     2.110     +5.808    +5.808    +43.308
+ring write       in     3.145     1.543     3.535     2.817     +5.773    +5.773    +43.273
+credit           in     2.270     1.830     2.188     2.604     +7.333    +7.333    +44.833
+reset            in     0.723     1.503     0.833     2.035     +9.257    +9.257    +46.757
+BIST select      in     1.539     1.737     1.439     2.234     +8.452    constant  +45.952
+scan in          in     1.948     1.614     8.582     2.510     +1.033    +1.033    +38.533
+take             out    1.076     1.526     2.041     1.979     +8.105    +8.105    +45.605
+records          out    1.096     1.296     3.500     1.817     +6.808    +6.808    +44.308
+BIST status      out    1.028     1.099     2.314     1.847     +7.964    +7.964    +45.464
+scan out         out    1.964     1.717     7.966     1.981     +2.178    +2.178    +39.678
 ===============  =====  ========  ========  ========  ========  ========  ========  ========
 
-The dispatch inputs use the most of the top's share, 4.377 of 7.0 ns.
-Their path leaves a top register (``u_dispatch/disp_data[13]``) 0.62 ns
-after the engine's mean arrival, and its clock-to-output (0.87 ns) and six
-cells over the spine take 3.758 ns. It ends at a register of the engine
+The dispatch inputs use the most of the top's share, 4.207 of 7.0 ns.
+Their path leaves a top register (``u_dispatch/disp_data[39]``) 0.12 ns
+after the engine's mean arrival, and its clock-to-output (0.85 ns) and seven
+cells over the spine take 4.087 ns. It ends at a register of the engine
 (``start_track``), whose clock arrives 0.48 ns before the engine's mean,
-so its engine share of 2.089 ns holds that offset. The ring write path
-leaves its top register 0.21 ns after the engine's mean, and its
-clock-to-output (1.16 ns) and four cells over the spine take 3.266 ns, a
-top share of 3.478 ns. It ends at the enable of a clock gate in the engine
-(``u_write_gate``), whose clock arrives 1.01 ns before the engine's mean,
-and its engine share of 2.853 ns holds that offset. The scan inputs arrive
-8.680 ns after the engine's mean arrival, over the 7.0 ns, because the
-top's scan inputs take 6.2 ns at its pins. Their flat path keeps
-+1.003 ns only because the engine's scan path is short. It is timed at
+so its engine share of 2.110 ns holds that offset. The ring write path
+leaves its top register (``u_beam_writer/ring_wen``) 0.39 ns after the
+engine's mean, and its clock-to-output (1.05 ns) and four cells over the
+spine take 3.145 ns, a top share of 3.535 ns. It ends at the enable of a
+clock gate in the engine (``u_write_gate``), whose clock arrives 0.98 ns
+before the engine's mean, and its engine share of 2.817 ns holds that
+offset. The scan inputs arrive 8.582 ns after the engine's mean arrival,
+over the 7.0 ns, because the top's scan inputs take 6.2 ns at its pins.
+Their flat path keeps +1.033 ns only because the engine's scan path is
+short. It is timed at
 12.5 ns in ``func`` and ``bist`` only because the scan flops' check on
 their scan input takes no condition, and scan data are captured in
-``shift`` alone, with +38.503 ns. The scan outputs leave 7.599 ns for the
+``shift`` alone, with +38.533 ns. The scan outputs leave 7.966 ns for the
 top, whose scan outputs take 6.2 ns at its pins. The test inputs
 (``test_mode``, ``scan_en``) are constant in every mode, and the BIST
 select is constant in ``bist``, so neither has a timed path there.
@@ -260,34 +263,37 @@ engine's pin to at least 0.0 ns in both directions.
 Group            Dir    Top       Engine    Edge      Slack     Top       Engine    Edge      Slack
                         ss        ss        ss        ss        ff        ff        ff        ff
 ===============  =====  ========  ========  ========  ========  ========  ========  ========  ========
-dispatch         in     1.152     0.311     0.779     +1.207    0.365     0.084     0.230     +0.314
-ring write       in     0.842     1.313     0.454     +1.321    0.264     0.445     0.129     +0.361
-credit           in     0.837     1.577     0.282     +1.685    0.256     0.514     0.094     +0.470
-reset            in     0.644     1.236     0.120     +0.923    0.194     0.432     0.027     +0.234
-BIST select      in     0.763     1.465     0.375     +1.361    0.341     0.510     0.117     +0.383
-scan in          in     0.859     0.390     0.714     +1.189    0.308     0.139     0.254     +0.357
-take             out    0.010     1.070     0.881     +1.079    0.005     0.396     0.333     +0.251
-records          out    0.000     0.876     0.533     +0.906    0.000     0.296     0.187     +0.248
-BIST status      out    0.001     1.029     1.090     +1.021    0.001     0.315     0.332     +0.208
-scan out         out    1.098     1.059     0.716     +2.016    0.390     0.385     0.277     +0.715
+dispatch         in     0.798     1.303     0.108     +1.171    0.251     0.446     -0.005    +0.302
+ring write       in     0.795     1.284     0.552     +1.446    0.249     0.441     0.152     +0.399
+credit           in     0.883     1.570     0.383     +1.784    0.272     0.512     0.119     +0.495
+reset            in     0.780     1.293     0.071     +0.925    0.245     0.441     0.003     +0.214
+BIST select      in     0.717     1.511     0.094     +1.126    0.229     0.509     0.028     +0.291
+scan in          in     0.900     0.492     0.521     +1.171    0.318     0.145     0.265     +0.378
+take             out    0.007     1.087     0.906     +0.918    0.004     0.399     0.340     +0.200
+records          out    0.001     0.853     0.514     +0.617    0.001     0.286     0.178     +0.150
+BIST status      out    0.002     1.032     1.117     +0.954    0.001     0.317     0.343     +0.198
+scan out         out    0.791     1.240     0.886     +1.880    0.319     0.421     0.281     +0.647
 ===============  =====  ========  ========  ========  ========  ========  ========  ========  ========
 
 "Top" and "Engine" are the path delays of the two parts, and "Edge" is the
 arrival at the engine's pin. The top's capture registers on the shortest
 take, records and BIST status paths sit at the engine's pins, so their part
-in the top is 10 ps at most. No input reaches the engine's pin before the
-engine's mean arrival, so every group keeps the hold budget of 0.0 ns. The
-reset inputs come nearest, 0.120 ns after the engine's mean at ss and
-0.027 ns after it at ff. Every group keeps its budgets in every mode, and
-so does every setup share except that of the scan inputs above.
+in the top is 7 ps at most. At ss every input reaches the engine's pin
+after the engine's mean arrival, the reset inputs nearest at 0.071 ns. At ff
+the reset inputs arrive 0.003 ns after it, and the dispatch inputs reach
+``u_engine1`` 0.005 ns before it (``start_track[152]``). The dispatch group
+therefore misses the hold budget of 0.0 ns by 5 ps at ff, although its
+flat hold slack is +0.302 ns. Every other group keeps its budgets in every
+mode, and so does every setup share except that of the scan inputs above.
 
-The flat run misses hold on one path, which crosses no engine pin. The top's
-scan input ``scan_in[0]`` reaches the scan input of
-``u_extrap/input_id_q[0]`` with -0.028 ns of hold slack at ff in every
-mode, and with +0.092 ns at ss. The top's own sign-off misses hold on the
-same path (section 4.4). The worst setup slack, +0.444 ns at ss in
-``func`` and ``bist``, lies inside the top at the enable of a clock gate of
-the record merge (``u_merge/g_engine[2].g_entry[1].u_entry_gate``).
+The flat run meets hold on every path, with +0.246 ns at ss and +0.031 ns
+at ff in every mode, the latter at the scan input of
+``u_beam_writer/newest_bin[6]``. The path from the top's ``scan_in[0]`` to
+the scan input of ``u_extrap/input_id_q[0]``, which missed hold by
+0.028 ns at ff in release 1.1, now meets it (section 4.4). The worst setup
+slack, +0.135 ns at ss in ``func`` and ``bist``, lies inside the top at the
+enable of a clock gate of the record merge
+(``u_merge/g_engine[1].g_entry[0].u_entry_gate``).
 
 4. Top level
 ============
@@ -328,10 +334,10 @@ channel and the south corridor, vertical met4 straps of 1.6 um at a pitch
 of 55.2 um over the spine and the corridor and one pair up the channel,
 and horizontal met5 straps of 3.2 um at a pitch of 54.4 um across the
 whole core, engines included. The met5 straps are the supply pins, 29 for
-each net, from x = 30.36 to 3,141.80 um. The top's static drop is 0.025%
-(0.453 mV on ``VDD``), with ideal supplies at the met5 pins and each
-engine's 31.31 mW drawn through its own supply pins, against its share of
-1.5%. The drops of the two levels add to 8.88 mV (0.493%) on ``VDD``.
+each net, from x = 30.36 to 3,141.80 um. The top's static drop is 0.018%
+(0.325 mV on ``VDD``), with ideal supplies at the met5 pins and each
+engine's 31.33 mW drawn through its own supply pins, against its share of
+1.5%. The drops of the two levels add to 8.75 mV (0.486%) on ``VDD``.
 
 The top routes its signals on met1 to met5 (section 2.3). Its abstract
 blocks li1 to met5 over x = 0 to 3,172.16 um and y = 0 to 1,580.56 um, so
@@ -350,12 +356,12 @@ sign-off run.
 ================  ==========  ===============  ===============  ===============
 Corner            Clock       Liberty min      Liberty max      Register mean
 ================  ==========  ===============  ===============  ===============
-``ss_100C_1v60``  core_clk    4.85 ns          6.55 ns          6.18 ns
-``ss_100C_1v60``  reg_clk     1.14 ns          1.39 ns          1.67 ns
-``tt_025C_1v80``  core_clk    2.70 ns          3.66 ns          3.45 ns
-``tt_025C_1v80``  reg_clk     0.65 ns          0.80 ns          0.95 ns
-``ff_n40C_1v95``  core_clk    1.79 ns          2.43 ns          2.28 ns
-``ff_n40C_1v95``  reg_clk     0.44 ns          0.53 ns          0.63 ns
+``ss_100C_1v60``  core_clk    4.82 ns          6.59 ns          6.18 ns
+``ss_100C_1v60``  reg_clk     1.24 ns          1.49 ns          1.76 ns
+``tt_025C_1v80``  core_clk    2.69 ns          3.70 ns          3.46 ns
+``tt_025C_1v80``  reg_clk     0.71 ns          0.85 ns          1.01 ns
+``ff_n40C_1v95``  core_clk    1.79 ns          2.49 ns          2.29 ns
+``ff_n40C_1v95``  reg_clk     0.48 ns          0.57 ns          0.67 ns
 ================  ==========  ===============  ===============  ===============
 
 The Liberty views take an ideal clock edge at the pin, while the sign-off
@@ -363,8 +369,8 @@ means include the SDC's ``clkbuf_8`` at the clock port, so the short
 ``reg_clk`` tree shows a mean above its Liberty maximum.
 
 The block's power from the top's workload run, in the functional mode at
-``tt_025C_1v80``, is 136.6 mW. Of that, 125.3 mW is in the four engines
-and 11.3 mW in the top's own cells, 8.1 mW of it in its clock network.
+``tt_025C_1v80``, is 136.7 mW. Of that, 125.3 mW is in the four engines
+and 11.4 mW in the top's own cells, 8.2 mW of it in its clock network.
 
 4.4 Port delays
 ---------------
@@ -378,13 +384,19 @@ is driven by a ``buf_4`` and every output loads 10 fF. ``core_rst_n``,
 period.
 
 Each port delay takes as its reference the register whose clock arrival
-lies nearest the mean, and which register that is depends on the corners
-loaded in a session. In the release 1.1 build the flow's hold check, with
-all three corners loaded, took a reference 0.17 ns later at ff than
-sign-off's session of the fast corner alone. It read the path from
-``scan_in[0]`` to ``u_extrap/input_id_q[0]`` at +0.124 ns and gave it no
-hold delay, and sign-off misses hold on it by 0.045 ns at ff and 0.030 ns
-at tt (release 1.1 run record, section 5).
+lies nearest the mean, and that register is chosen when the SDC is read,
+on the parasitics loaded then. Sign-off reads its SPEF first, and since
+release 1.2 the flow does too (release 1.2 run record, section 1), so the
+flow's hold check and sign-off agree. Read in that order on release 1.1's
+top, the path from ``scan_in[0]`` to ``u_extrap/input_id_q[0]`` gave
+-0.040 ns at ff in the flow's session against -0.045 ns in sign-off. The
+release 1.2 top meets hold, with +0.029 ns at ff.
+
+The top's sign-off fails its port register skew at ss in ``func`` and
+``bist``, with 0.695 ns against the specification's 0.5 ns. The register
+is ``u_dispatch/lookup_threshold_q[9]``, the head of scan chain 2, whose
+clock arrives at 5.489 ns, 0.695 ns before the mean of 6.184 ns. The other
+175 port registers lie within the limit.
 
 5. Building
 ===========
