@@ -130,6 +130,10 @@ Every project check (``make checks``) passed on the release databases:
   does not shorten the piece, and the fourth antenna round is the last.
 * The DRT-1231 retry reroutes whole nets, which for a reset net can be
   long; in this release it was not needed.
+* At ff the dispatch inputs reach ``u_engine1`` 0.005 ns before the
+  engine's mean clock arrival, which misses their hold budget of 0.0 ns by
+  5 ps, although the flat path keeps +0.302 ns (integration notes,
+  section 3).
 * The weaknesses of release 1.1 (section 2.5) stand, except port hold,
   which this release removes. The top's tree halves an overloaded net by
   distance, the engine's tree leaves two ``clkbuf_16`` delay buffers
