@@ -39,7 +39,6 @@ SOURCES = [
     ("clock net splits",     "cts.tcl, split_clock_nets",              r"clock_split_\d+"),
     ("engine clock pins",    "btm_top/clock.tcl",                      r"u_engine\d+_clock_\d+"),
     ("dispatch gate delay",  "btm_top/clock.tcl",                      r"dispatch_gate_delay\d*"),
-    ("clock gate delays",    "btm_top/clock.tcl",                      r"gate_delay_\d+"),
     ("macro clock leaves",   "btm_engine/clock.tcl",                   r".+_clk\d_clock_\d+"),
     ("ECO buffers",          "eco.tcl",                                r"eco_buffer_\d+"),
     ("ECO hold delays",      "eco.tcl",                                r"hold_eco_\d+"),
