@@ -94,10 +94,11 @@ Every project check (``make checks``) passed on the release databases:
   and bist: ``u_dispatch/lookup_threshold_q[9]``, the first register of
   scan chain 2, lies 0.695 ns before the mean clock arrival (6.184 ns),
   against 0.5 ns. It hangs from the lookup clock gate, whose registers the
-  tree stage left 0.74 ns early. Commit 6528dbb, after the release, delays
-  every gated tree that lies more than 0.2 ns early; at the tree stage it
-  brought the lookup group to -0.194 ns (run record, section 5), and it has
-  not been routed.
+  tree stage left 0.74 ns early. A trial after the release delayed every
+  gated tree more than 0.2 ns early (6528dbb). It brought the lookup group
+  to the mean but raised the mean by 0.254 ns, so 31 port registers of
+  free-running leaves were over (0.561 ns) and 25 diode pins over the slew
+  limit at sign-off; 3de02e3 reverts it (run record, section 5).
 * ``btm_engine:goals:die_area_um2`` and ``engine_utilization`` (listed),
   as in releases 1.0 and 1.1.
 * The top's ``levels`` check is open because the engine's report is OPEN.

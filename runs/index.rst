@@ -515,13 +515,13 @@ cause and the fix.
      - 0; ECO reroutes 0 and 0
      - 226,805
      - Release 1.2
-   * - early gated trees delayed (trial of 6528dbb on the release 1.2 placement)
+   * - early gated trees delayed (trial of 6528dbb on the release 1.2 placement, reverted)
      - top
-     - clock tree
-     - TNS 0
+     - sign-off, FAIL (port register skew, slew)
+     - +0.281
      - 0
-     - \-
-     - \-
-     - \-
-     - \-
+     - +0.032
+     - 0
+     - 0
+     - 226,784
      - Release 1.2

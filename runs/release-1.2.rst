@@ -251,8 +251,31 @@ hold buffers after the tree     394                 289
 ==============================  ==================  ==================
 
 The release's lookup group is the first round's reading before any delay.
-The trial's route stage, on three threads, then had no overflow before or
-after its repair, which gave 95 hold buffers against the release's 35, and
-its worst slack on global-route parasitics was -0.01 ns against +0.04 ns.
-Its detailed routing did not end within the session, so its port register
-skew on extracted wires is not known. The trial is not part of release 1.2.
+
+The trial then went on from its tree through the route stage, the ECO and
+antenna rounds, the final stage and sign-off, on twelve threads, outside
+make, with the release engine's views and sign-off report:
+
+================================  ==================  ==================
+Top figure                        Release 1.2         Trial
+================================  ==================  ==================
+mean clock arrival (ss)           6.184 ns            6.438 ns
+``lookup_threshold_q[9]`` (ss)    5.489 ns            on the mean within
+                                                      0.07 ns (flow's
+                                                      extraction)
+port register skew                0.695 ns, 1 over    0.561 ns, 31 over
+slew pins over 0.75 ns (ss)       0                   25, one net
+hold delays in the ECO            1 and 1             39 and 1
+setup (func, ss)                  +0.164 ns           +0.281 ns
+hold (worst corner)               +0.029 ns           +0.032 ns
+================================  ==================  ==================
+
+The delays brought the lookup group to the mean, but they also raised the
+mean by 0.254 ns, which left the registers of free-running leaves near the
+ports early: 31 of the 176 port registers lie more than 0.5 ns before it,
+the worst ``u_merge/head_q[1]`` at 5.878 ns. The slew misses are 25 diode
+pins of one net at up to 0.836 ns (``ANTENNA_2241``). Sign-off ended
+SIGNOFF FAIL with 28 checks passed (clocks and electrical failed). The
+change is reverted at 3de02e3. A delay that moves a group toward the mean
+must be judged against the mean it leaves, and a fix for one early group
+alone (the lookup gate's) is the next attempt.

@@ -27,9 +27,9 @@ or stay open:
 - clocks (fails): the port register skew at ss, 0.695 ns against 0.5 ns, on
   one register, `u_dispatch/lookup_threshold_q[9]`, the head of scan chain
   2. Its gated tree, the lookup clock gate's, lay 0.74 ns before the mean
-  at the tree stage. Commit 6528dbb, after the release, delays every gated
-  tree that early; a trial of the tree stage brought that group to
-  -0.194 ns (run record, section 5), and it has not been routed;
+  at the tree stage. Delaying every gated tree that early was tried after
+  the release and taken back: it raised the mean and left 31 port
+  registers of free-running leaves over (run record, section 5);
 - levels (open): the engine's report is OPEN.
 
 Against release 1.1, the top's hold miss on a scan input and its antenna
