@@ -177,7 +177,7 @@ proc scan_stitch {chains} {
       set entries [lsort -integer -index 1 [lsort -integer -index 0 $entries]]
       set x [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 0}]] / [llength $entries]}]
       set y [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
-      lappend runs [list $x $y [concat {*}[lmap entry $entries {lindex $entry 2}]]]
+      lappend runs [list $x $y [concat {*}[lmap entry $entries {lindex $entry 2}]] gated]
     }
 
     # Columns of near-equal length
@@ -200,6 +200,7 @@ proc scan_stitch {chains} {
       set half [expr {[llength $column] / 2}]
       set up   [lsort -integer -index 1 [lrange $column 0 [expr {$half - 1}]]]
       set down [lsort -integer -decreasing -index 1 [lrange $column $half end]]
+      set order [scan_chain_ends [concat $up $down]]
 
       set scan_in [$block findBTerm "scan_in\[$bit\]"]
       set net     [$scan_in getNet]
@@ -208,7 +209,7 @@ proc scan_stitch {chains} {
         $scan_in connect $net
       }
       set length 0
-      foreach run [concat $up $down] {
+      foreach run $order {
         foreach flop [lindex $run 2] {
           [$flop findITerm SCD] connect $net
           set net [[$flop findITerm Q] getNet]
@@ -225,6 +226,32 @@ proc scan_stitch {chains} {
       incr bit
     }
   }
+}
+
+# A chain's first flop captures its scan input and its last drives its scan
+# output, and the ports' budgets count from the clock's mean arrival. A small
+# gated group's tree lies off that mean (the top's lookup group, at the head
+# of chain 2 in release 1.2, 0.695 ns before it at sign-off), so each end of
+# a chain is the nearest run that no small gate clocks, where the chain has
+# one. Runs of a small gated group carry a fourth element.
+proc scan_chain_ends {runs} {
+  set first -1
+  set last  -1
+  for {set i 0} {$i < [llength $runs]} {incr i} {
+    if {[llength [lindex $runs $i]] == 3} {
+      if {$first < 0} {
+        set first $i
+      }
+      set last $i
+    }
+  }
+  if {$first > 0} {
+    set runs [linsert [lreplace $runs $first $first] 0 [lindex $runs $first]]
+  }
+  if {$last > $first && $last < [llength $runs] - 1} {
+    set runs [concat [lreplace $runs $last $last] [list [lindex $runs $last]]]
+  }
+  return $runs
 }
 
 # A tie net that drove only scan outputs goes, and its tie cell once idle.
