@@ -177,7 +177,7 @@ proc scan_stitch {chains} {
       set entries [lsort -integer -index 1 [lsort -integer -index 0 $entries]]
       set x [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 0}]] / [llength $entries]}]
       set y [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
-      lappend runs [list $x $y [concat {*}[lmap entry $entries {lindex $entry 2}]] gated]
+      lappend runs [list $x $y [concat {*}[lmap entry $entries {lindex $entry 2}]]]
     }
 
     # Columns of near-equal length
@@ -229,16 +229,16 @@ proc scan_stitch {chains} {
 }
 
 # A chain's first flop captures its scan input and its last drives its scan
-# output, and the ports' budgets count from the clock's mean arrival. A small
-# gated group's tree lies off that mean (the top's lookup group, at the head
-# of chain 2 in release 1.2, 0.695 ns before it at sign-off), so each end of
-# a chain is the nearest run that no small gate clocks, where the chain has
-# one. Runs of a small gated group carry a fourth element.
+# output, and the ports' budgets count from the clock's mean arrival. A
+# gated tree lies off that mean (the top's lookup group, whose flop
+# u_dispatch/lookup_threshold_q[9] headed chain 2 in release 1.2, 0.695 ns
+# before it at sign-off), so each end of a chain is the nearest run of flops
+# that no clock gate drives, where the chain has one.
 proc scan_chain_ends {runs} {
   set first -1
   set last  -1
   for {set i 0} {$i < [llength $runs]} {incr i} {
-    if {[llength [lindex $runs $i]] == 3} {
+    if {[scan_gate [lindex $runs $i 2 0]] eq ""} {
       if {$first < 0} {
         set first $i
       }
