@@ -497,8 +497,11 @@ synchroniser. Both clocks must run while a reset is asserted.
 Scan is full scan with ``sdfxtp`` and ``sdfrtp`` flops, inserted by the
 flow, with chains of at most 900 flops that never mix clocks. Each engine
 instance has five chains on its own scan pins, wired to top pins. The top
-has three ``core_clk`` chains and one ``reg_clk`` chain. Clock gates pass
-the clock while ``scan_en`` is high. The following table gives the modes.
+has three ``core_clk`` chains and one ``reg_clk`` chain. Each chain
+begins and ends on a flop that no clock gate drives, where the chain holds
+one, since the scan ports' budgets count from the clock's mean arrival and
+a gated tree can lie well off it. Clock gates pass the clock while
+``scan_en`` is high. The following table gives the modes.
 
 ==========  ============================================================
 Mode        Settings
