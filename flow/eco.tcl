@@ -272,6 +272,65 @@ proc sta_pin {iterm} {
   return $pin
 }
 
+# Each load's place on the wire from the driver: the source node, the
+# distances and predecessors, the farthest load's distance and node, and a
+# list of each load with its distance and next node. Where a load lies more
+# than 30 um off the wire that the driver reaches, the result is
+# {gap GAP LOAD} instead.
+proc place_loads {graph driver loads dbu} {
+  lassign [$driver getAvgXY] found x y
+  set source [nearest_node $graph $x $y]
+  lassign [wire_distances $graph $source] distance previous
+  set far 0
+  set far_node $source
+  set placed {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lassign [locate $graph $distance $x $y] at node off
+    set gap [expr {$off / double($dbu)}]
+    if {$gap > 30.0} {
+      return [list gap $gap [[$iterm getInst] getName]]
+    }
+    lappend placed [list $iterm $at $node]
+    if {$at > $far} {
+      set far $at
+      set far_node $node
+    }
+  }
+  list $source $distance $previous $far $far_node $placed
+}
+
+# The router may enter a pin at one point and leave it at another, so that
+# the pin's own shape carries the net between two pieces of wire that share
+# no point. In release 1.3's first ECO round, two nets of the top reached
+# their loads so through the input pin of a buffer, and their wire from the
+# driver ended 37.6 and 41.3 um short of a diode. Nodes that lie within one
+# pin's box (grown by 0.1 um) are joined here by edges of their distance.
+# It is used only where a load is not reached otherwise, so that the
+# repeaters of every other net stand where they stood.
+proc join_through_pins {graph net} {
+  set grow [expr {[[ord::get_db_block] getDbUnitsPerMicron] / 10}]
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set inside {}
+    foreach node [dict keys $graph] {
+      lassign $node x y
+      if {$x >= [$box xMin] - $grow && $x <= [$box xMax] + $grow \
+            && $y >= [$box yMin] - $grow && $y <= [$box yMax] + $grow} {
+        lappend inside $node
+      }
+    }
+    for {set i 1} {$i < [llength $inside]} {incr i} {
+      set a [lindex $inside [expr {$i - 1}]]
+      set b [lindex $inside $i]
+      set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+      dict lappend graph $a [list $b $length]
+      dict lappend graph $b [list $a $length]
+    }
+  }
+  return $graph
+}
+
 # Repeaters along the routed wire from a net's driver to its farthest load,
 # or 0 where that wire is not longer than the spacing or a port is among the
 # loads. A repeater takes the loads that lie beyond it on the wire, so the
@@ -297,27 +356,19 @@ proc repeat_along_route {net spacing dbu cell prefix} {
   if {![dict size $graph]} {
     return 0
   }
-  lassign [$driver getAvgXY] found x y
-  set source [nearest_node $graph $x $y]
-  lassign [wire_distances $graph $source] distance previous
-  set far 0
-  set far_node $source
-  set placed {}
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] found x y
-    lassign [locate $graph $distance $x $y] at node off
-    set gap [expr {$off / double($dbu)}]
-    if {$gap > 30.0} {
+  set placed [place_loads $graph $driver $loads $dbu]
+  if {[lindex $placed 0] eq "gap"} {
+    set graph [join_through_pins $graph $net]
+    set placed [place_loads $graph $driver $loads $dbu]
+    if {[lindex $placed 0] eq "gap"} {
+      lassign $placed - gap name
       puts [format "eco: %s, the routed wire joined from the driver ends %.1f um from %s" \
-        [$net getName] $gap [[$iterm getInst] getName]]
+        [$net getName] $gap $name]
       return 0
     }
-    lappend placed [list $iterm $at $node]
-    if {$at > $far} {
-      set far $at
-      set far_node $node
-    }
+    puts "eco: [$net getName], the routed wire joined through the net's pins"
   }
+  lassign $placed source distance previous far far_node placed
   set length [expr {$far / double($dbu)}]
   if {$length <= $spacing} {
     return 0
