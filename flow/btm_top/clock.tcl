@@ -63,38 +63,29 @@ if {![regexp -line {^core_clk ([-0-9.]+)$} [read $view] -> insertion]} {
 close $view
 puts "clock: engine registers at $insertion ns from the engine's clock pin"
 
-# Clock arrival at each engine's registers less that at the top's registers
-# on its edge, at the slow corner
+# Clock arrival at each engine's registers less the mean arrival at the
+# top's own core-clock registers, at the slow corner. Port budgets count from
+# each level's mean arrival, so the engines are balanced to the top's mean;
+# the top's registers on each engine's edge are reported beside it. In the
+# first release 1.3 run the tree was balanced to those edge registers, which
+# lay 0.41 to 0.54 ns after the top's mean at the tree stage, and the engine
+# flops of u_engine0 ended 0.550 ns after the top's mean at ss on extracted
+# wires (clock-tree check, within 0.3).
 proc edge_offsets {insertion} {
   estimate_parasitics -placement
+  set mean [mean_clock_arrival core_clk slow]
   set offsets {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set arrival [expr {[get_property [get_pins [$inst getName]/core_clk] arrival_max_rise] + $insertion}]
     set latencies [lmap name [edge_registers $inst] {get_property [get_pins $name/CLK] arrival_max_rise}]
-    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-    puts [format "clock: %s registers at %.3f ns, its top edge registers (%d) at %.3f ns, offset %+.3f ns" \
-      [$inst getName] $arrival [llength $latencies] $mean [expr {$arrival - $mean}]]
+    set edge [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    puts [format "clock: %s registers at %.3f ns, the top's registers at %.3f ns (its edge registers, %d, at %.3f ns), offset %+.3f ns" \
+      [$inst getName] $arrival $mean [llength $latencies] $edge [expr {$arrival - $mean}]]
     lappend offsets $inst [expr {$arrival - $mean}]
   }
   return $offsets
 }
-
-# The tree builder reads the insertion delay as a wire length and leaves the
-# engines 0.6 to 1.6 ns early. Each round puts one more clkbuf_8, about 0.2 ns
-# at the slow corner, in front of every engine clock pin still more than
-# 0.1 ns early, twelve rounds at most.
-for {set round 1} {$round <= 12} {incr round} {
-  set delayed 0
-  foreach {inst offset} [edge_offsets $insertion] {
-    if {$offset >= -0.10} continue
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [list [$inst getName]/core_clk] \
-      -buffer_name [$inst getName]_clock_$round -net_name [$inst getName]_clock_net_$round
-    incr delayed
-  }
-  if {!$delayed} break
-}
-edge_offsets $insertion
 
 # The dispatch registers on the engine ports hang from the dispatch clock
 # gate's tree, whose leaves the trim leaves early: in release 1.0 they lay
@@ -111,3 +102,19 @@ insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [list u_dispatch
 # 0.70 ns at the slow corner on placement estimates is split, as in the
 # engine.
 split_clock_nets 0.70 2
+
+# The tree builder reads the insertion delay as a wire length and leaves the
+# engines 0.6 to 1.6 ns early. Each round puts one more clkbuf_8, about 0.2 ns
+# at the slow corner, in front of every engine clock pin still more than
+# 0.1 ns early, twelve rounds at most.
+for {set round 1} {$round <= 12} {incr round} {
+  set delayed 0
+  foreach {inst offset} [edge_offsets $insertion] {
+    if {$offset >= -0.10} continue
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [list [$inst getName]/core_clk] \
+      -buffer_name [$inst getName]_clock_$round -net_name [$inst getName]_clock_net_$round
+    incr delayed
+  }
+  if {!$delayed} break
+}
+edge_offsets $insertion
