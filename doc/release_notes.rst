@@ -6,14 +6,138 @@
 Volans-BTM release notes
 ========================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 is the build of commit ``1ba5dd3``. **It is not signed off**:
+both levels end SIGNOFF OPEN, the engine with its die-area goal open and
+the top with only its levels check open, and the project's flat timing
+check misses hold by 0.012 ns at ff on one input path (section 1.3).
+
+1.1 How it was made
+-------------------
+
+The build is one run of the sign-off target from a clean clone into an
+empty build folder, on twelve threads, started at 12:56 UTC on 2026-12-27
+(release 1.3 run record, section 5)::
+
+  git clone <repository> release && cd release
+  make -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record
+
+The engine took 37 minutes from synthesis to its views, the top 57 minutes
+from its floorplan to its GDS, and both sign-offs were done 1 h 46 min
+after the start. The project's checks (``make checks``) followed in the
+same run, and ``--record`` wrote ``runs/signoff.csv``, which the
+repository holds. ``make handoff`` ran afterwards in the same folder.
+
+The release differs from release 1.2 in these commits:
+
+* 13fbb5d begins and ends every scan chain on a run of flops that no clock
+  gate drives, where the chain holds one (run record, section 1). Chain 2
+  of the top had begun on the lookup gate's tree, 0.695 ns before the mean
+  at sign-off, which failed the port register skew in release 1.2.
+* 9bb5575 lets the ECO's repeaters follow a routed wire that runs through
+  a pin of its own net (run record, sections 2 and 3). In a first run of
+  13fbb5d, two nets of 1.42 mm got no repeater and sign-off found 50 pins
+  over the slew limit.
+* 1ba5dd3 balances the engines' clock pins to the mean arrival at the
+  top's own registers instead of the top's registers on each engine's
+  edge, after the tree's other edits (run record, section 4). In the first
+  run the engine flops of ``u_engine0`` lay 0.550 ns after the top's mean,
+  which failed the clock-tree check.
+
+1.2 Results
+-----------
+
+The following table gives the figures of each level's sign-off.
+
+======================  ==============================  ==============================
+Item                    btm_engine                      btm_top
+======================  ==============================  ==============================
+Verdict                 SIGNOFF OPEN, 28 passed         SIGNOFF OPEN, 29 passed
+Failed checks           none                            none
+Open checks             goals (die area, listed)        levels
+Setup (func, ss)        +1.227 ns                       +0.204 ns
+Hold (worst corner)     +0.037 ns                       +0.037 ns
+Port register skew      0.386 ns                        0.410 ns
+Cells as placed         18,022                          23,886
+Outline                 1,525.8 x 601.1 um,             3,172.2 x 1,585.8 um,
+                        917,201 um2                     5,030,284 um2, 2.00:1
+Power (workload, tt)    31.28 mW                        136.92 mW with four engines
+Static IR drop          0.468%                          0.019%
+Mutants caught          96.7% and 85%                   100% and 100%
+======================  ==============================  ==============================
+
+The project checks (``make checks``) on the release databases:
+
+* flat timing across both levels, on extracted wires of both: setup
+  +0.204 ns at ss in func and bist and hold +0.251 ns at ss, every engine
+  port group met; **hold -0.012 ns at ff** in every mode, on one endpoint
+  (section 1.3);
+* the memory paths keep at least 2.895 ns of setup slack on every read
+  group, 5.826 ns on every write group and 6.979 ns on every address and
+  select group (estimates on the SRAM's typical-only view);
+* scan shift on the final netlists (top chains of 844, 819, 832 and 82
+  flops, each engine with five chains of its own, 9,425 scan flops), BIST
+  on the final netlists (5,137 cycles, macro 5 faulted and named), the
+  reset and bank-read checks, the clock balance across the levels (engine
+  flops -0.299 to -0.081 ns from the top's mean at ss, -0.124 to
+  -0.034 ns at ff), the floorplan checks and the IR drop across levels
+  (0.487% summed on VDD) pass;
+* the cell-source check counts 90,390 cells as placed without the 5,584
+  antenna diodes (+3.9% against about 87,000).
+
+1.3 Failed and open items
+-------------------------
+
+* ``checks/flat_timing.py`` fails on hold at ff: the input path from
+  ``match_ready`` to ``u_merge/last_q[1]`` arrives 0.012 ns early in func,
+  bist and shift. The flat session takes its input delays from the
+  register nearest the mean arrival of both levels' registers (2.082 ns),
+  while the top's own analysis takes the top's registers (2.135 ns); the
+  engines' registers lie 0.03 to 0.12 ns before the top's mean at ff. The
+  top's final report and its sign-off meet hold on that path (+0.041 ns).
+* ``btm_engine:goals:die_area_um2`` and ``engine_utilization`` (listed),
+  as in releases 1.0 to 1.2.
+* The top's ``levels`` check is open because the engine's report is OPEN.
+
+1.4 What was not run
+--------------------
+
+* ``signoff run --release`` was not run, because its bars fail on any
+  open check.
+* A first run of 13fbb5d (run record, section 2) was built and signed off
+  and its checks were run; it is not the release. A run of 9bb5575 was
+  stopped in the engine's route stage, and nothing of it is used.
+* The flow's own ``make lvs`` fails as installed and is not used.
+* The SRAM macro has a typical Liberty view only, so every figure on a
+  macro path is an estimate. No silicon exists.
+
+1.5 Known weaknesses
+--------------------
+
+* The engines are balanced at the tree stage, on placement parasitics, and
+  the top's mean then rises by about 0.28 ns at ss to the extracted wires
+  while the engine pins rise less: ``u_engine1`` ends 0.299 ns before the
+  top's mean, 1 ps inside the plan's 0.3 ns.
+* The top's registers on each engine's edge are not balanced to that
+  engine; at the tree stage they lay 0.12 to 0.14 ns after the engines'
+  registers.
+* The pin join of the ECO's wire graph is used only where a load is not
+  reached otherwise, and joins every node within a pin's box.
+* The weaknesses of release 1.2 (section 2.5) stand, except the dispatch
+  inputs' 5 ps hold-budget miss at ff, which the flat group figures of this
+  release no longer show (dispatch hold +0.304 ns at ff, +0.204 ns at the
+  edge).
+
+2. Release 1.2
 ==============
 
 Release 1.2 is the build of commit ``9a1368a``. **It is not signed off**:
 the engine ends SIGNOFF OPEN with its die-area goal open, and the top ends
-SIGNOFF FAIL on one check, the port register skew (section 1.3).
+SIGNOFF FAIL on one check, the port register skew (section 2.3).
 
-1.1 How it was made
+2.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -29,7 +153,7 @@ synthesis to its views, the top 1 h 4 min from its floorplan to its GDS,
 and both sign-offs were done 2 h 2 min after the start. The project's
 checks (``make checks``) followed in the same run, and ``--record`` wrote
 ``runs/signoff.csv``, which the repository holds. An earlier run of
-d95c7d9 stopped in the top's first ECO round (section 1.4).
+d95c7d9 stopped in the top's first ECO round (section 2.4).
 
 The release differs from release 1.1 in these commits:
 
@@ -48,7 +172,7 @@ The release differs from release 1.1 in these commits:
   and c750d1a and d2336d5 name the dispatch gate delay and the antenna
   buffers in the cell-source check.
 
-1.2 Results
+2.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -87,7 +211,7 @@ Every project check (``make checks``) passed on the release databases:
 * the cell-source check counts 90,275 cells as placed without the 5,894
   antenna diodes (+3.8% against about 87,000).
 
-1.3 Failed and open items
+2.3 Failed and open items
 -------------------------
 
 * The top's ``clocks`` check fails on the port register skew at ss in func
@@ -103,7 +227,7 @@ Every project check (``make checks``) passed on the release databases:
   as in releases 1.0 and 1.1.
 * The top's ``levels`` check is open because the engine's report is OPEN.
 
-1.4 What was not run
+2.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -120,7 +244,7 @@ Every project check (``make checks``) passed on the release databases:
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-1.5 Known weaknesses
+2.5 Known weaknesses
 --------------------
 
 * The route stage still repairs hold with three corners loaded, where one
@@ -135,21 +259,21 @@ Every project check (``make checks``) passed on the release databases:
   engine's mean clock arrival, which misses their hold budget of 0.0 ns by
   5 ps, although the flat path keeps +0.302 ns (integration notes,
   section 3).
-* The weaknesses of release 1.1 (section 2.5) stand, except port hold,
+* The weaknesses of release 1.1 (section 3.5) stand, except port hold,
   which this release removes. The top's tree halves an overloaded net by
   distance, the engine's tree leaves two ``clkbuf_16`` delay buffers
   without loads, the ECO's wire graph is approximate, the scan inputs
   reach the engine's edge at 8.582 ns against the 7.0 ns budget (flat
   timing, func, ss), and three engine mutants survive.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 is the build of commit ``2fe561d``. **It is not signed off**:
 the engine ends SIGNOFF OPEN with its die-area goal open, and the top ends
-SIGNOFF FAIL with the failed and open checks of section 2.3.
+SIGNOFF FAIL with the failed and open checks of section 3.3.
 
-2.1 How it was made
+3.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -185,7 +309,7 @@ The release differs from release 1.0 in these commits:
   the ECO's repeaters, and e4ee4bf makes the final stage's DEF and netlist
   hang on its database alone.
 
-2.2 Results
+3.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -211,7 +335,7 @@ Mutants caught          96.7% and 85%                   100% and 100%
 The project's checks (``make checks``) passed, except two:
 
 * ``checks/flat_timing.py`` fails on hold at the fast corner, -0.028 ns on
-  the same scan input path as the top's sign-off (section 2.3). Setup is
+  the same scan input path as the top's sign-off (section 3.3). Setup is
   +0.444 ns at ss in func and bist, and every engine port group is met.
 * ``checks/cell_sources.py`` failed, because its entry for the dispatch
   gate delay did not allow the number that ``insert_buffer`` appends to
@@ -227,7 +351,7 @@ named), the reset checks, the clock balance across the levels (engine
 flops -0.027 to +0.147 ns from the top's mean at ss), the floorplan
 checks and the IR drop across levels (0.493% summed on VDD) passed.
 
-2.3 Failed and open items
+3.3 Failed and open items
 -------------------------
 
 * The top's ``antenna`` check fails on one net, ``u_regs/_0267_``, at a
@@ -248,7 +372,7 @@ checks and the IR drop across levels (0.493% summed on VDD) passed.
   as in release 1.0.
 * The top's ``levels`` check is open because the engine's report is OPEN.
 
-2.4 What was not run
+3.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -261,11 +385,11 @@ checks and the IR drop across levels (0.493% summed on VDD) passed.
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-2.5 Known weaknesses
+3.5 Known weaknesses
 --------------------
 
 * Port hold at the top is judged by the flow on a different reference
-  register for the port delays than sign-off's (section 2.3).
+  register for the port delays than sign-off's (section 3.3).
 * The top's clock tree halves an overloaded net by distance, which can
   give one copy loads at both ends of the spine.
 * The engine's tree leaves two ``clkbuf_16`` delay buffers without loads,
@@ -273,21 +397,21 @@ checks and the IR drop across levels (0.493% summed on VDD) passed.
 * The ECO's wire graph joins layers wherever two points coincide, and it
   places repeaters on the routed wire's longest branch only, one branch a
   round.
-* The weaknesses of release 1.0 (section 3.5) stand, except the survivor
+* The weaknesses of release 1.0 (section 4.5) stand, except the survivor
   of the top, the final-stage rerun, the missing check after the antenna
   stage and the dispatch inputs' hold-budget miss, which this release
   removes. The top's part of the scan inputs' path now reaches the
   engine's edge at 8.680 ns against the 7.0 ns budget (integration notes,
   section 3.1).
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is commit ``39a2247``. **It is not signed off**: the engine
 ends SIGNOFF OPEN with its die-area goal open, and the top ends
-SIGNOFF OPEN with the open items of section 3.3.
+SIGNOFF OPEN with the open items of section 4.3.
 
-3.1 How it was made
+4.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -316,7 +440,7 @@ of the README's table come from that run, and ``runs/signoff.csv`` holds
 the figures that its ``--record`` wrote. The release run record, section
 17, gives each step and its times.
 
-3.2 Results
+4.2 Results
 -----------
 
 ======================  ==============================  ==============================
@@ -356,11 +480,11 @@ found and named),
 the reset checks, the clock balance across the levels (engine flops
 -0.064 to +0.212 ns from the top's mean) and the floorplan checks passed.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 These rows stand in ``signoff/pending`` at the release commit, and the
-memory-path miss of section 3.2 is open besides:
+memory-path miss of section 4.2 is open besides:
 
 * ``btm_engine:goals:die_area_um2`` and ``engine_utilization``: the
   engine is 917,201 um2 against 830,000, and its synthesized cells fill
@@ -377,7 +501,7 @@ memory-path miss of section 3.2 is open besides:
 
 The top's ``levels`` check is open because the engine's report is OPEN.
 
-3.4 What was not run
+4.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any open
@@ -395,7 +519,7 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   macro path is an estimate.
 * No silicon exists.
 
-3.5 Known weaknesses
+4.5 Known weaknesses
 --------------------
 
 * The engine's timing view gives its clock latency without the clock
@@ -426,7 +550,7 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   ran no final stage, with one job and with two.
 * No electrical check or repair follows the antenna stage.
 
-3.6 Changes after the release
+4.6 Changes after the release
 -----------------------------
 
 * Commit fb0b45f gives the cell-source check the clock-split cells as a

@@ -525,3 +525,63 @@ cause and the fix.
      - 0
      - 226,784
      - Release 1.2
+   * - scan chain ends off small gated groups (trial of e28f658, global placement alone)
+     - top
+     - global placement, chain 2 still on the lookup gate
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Release 1.3
+   * - release 1.3 candidate (13fbb5d, first run)
+     - engine
+     - sign-off, OPEN (die area)
+     - +1.227
+     - 0
+     - +0.037
+     - 0
+     - 0; ECO reroutes 0 and 0
+     - 141,024
+     - Release 1.3
+   * - release 1.3 candidate (13fbb5d, first run)
+     - top
+     - sign-off, FAIL (slew, two nets); check clock balance fails
+     - +0.491
+     - 0
+     - +0.031
+     - 0
+     - 0; ECO reroutes 0 and 0
+     - 226,727
+     - Release 1.3
+   * - engine pins to the top's mean (tree stage alone, 1ba5dd3, on the first run's placement)
+     - top
+     - clock tree, engines -0.085 to -0.007 ns from the mean
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Release 1.3
+   * - release 1.3 build (1ba5dd3)
+     - engine
+     - sign-off, OPEN (die area)
+     - +1.227
+     - 0
+     - +0.037
+     - 0
+     - 0; ECO reroutes 0 and 0
+     - 141,024
+     - Release 1.3
+   * - release 1.3 build (1ba5dd3)
+     - top
+     - sign-off, OPEN (levels only); flat hold -0.012 ns at ff
+     - +0.204
+     - 0
+     - +0.037
+     - 0
+     - 0; ECO reroutes 0 and 0
+     - 227,324
+     - Release 1.3

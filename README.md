@@ -10,82 +10,82 @@ four times, holds one ring of two 512x32 1RW+1R SRAM macros and scores the
 candidates. Memory BIST (March C- on all eight macros) and full scan are
 built in.
 
-![Top level after routing, release 1.2](runs/top-route-1.2.png)
+![Top level after routing, release 1.3](runs/top-route-1.3.png)
 
-**Release 1.2 (the build of commit 9a1368a) is not signed off.** Its build
-is one `make signoff` from a clean checkout of commit 9a1368a into an empty
-build folder; the clone was moved to d2336d5 during the top's route stage,
-a commit that changes only the cell-source check (release 1.2 run record,
-section 4; release notes, section 1). The engine ends SIGNOFF OPEN: it
-passes 28 checks and misses only its die-area goal, 917,201 against
-830,000 um2, where three floorplans at the goal overflowed global routing
-(engine outline trials record). The top ends SIGNOFF FAIL on one check. It
-passes 28, among them setup and hold in every mode and corner, antenna,
-electrical, DRC, LVS, routing, IR drop and its outline goals. These fail
-or stay open:
+**Release 1.3 (the build of commit 1ba5dd3) is not signed off.** Its
+build is one `make signoff` from a clean checkout of commit 1ba5dd3 into
+an empty build folder (release 1.3 run record, section 5; release notes,
+section 1). Both levels end SIGNOFF OPEN and neither fails a check:
 
-- clocks (fails): the port register skew at ss, 0.695 ns against 0.5 ns, on
-  one register, `u_dispatch/lookup_threshold_q[9]`, the head of scan chain
-  2. Its gated tree, the lookup clock gate's, lay 0.74 ns before the mean
-  at the tree stage. Delaying every gated tree that early was tried after
-  the release and taken back: it raised the mean and left 31 port
-  registers of free-running leaves over (run record, section 5);
-- levels (open): the engine's report is OPEN.
+- the engine passes 28 checks and misses only its die-area goal, 917,201
+  against 830,000 um2, where three floorplans at the goal overflowed
+  global routing (engine outline trials record);
+- the top passes 29 checks, among them setup and hold in every mode and
+  corner, clocks (port register skew 0.410 ns), antenna, electrical, DRC,
+  LVS, routing, IR drop and its outline goals. Only levels is open, because
+  the engine's report is OPEN.
 
-Against release 1.1, the top's hold miss on a scan input and its antenna
-miss are gone, and no pin is over the slew limit. The flow had read the
-SDC before the parasitics, so its port delays took another reference
-register than sign-off's; it now reads them in sign-off's order and judges
-hold one corner a session (run record, sections 1 to 3).
-Every project check of `make checks` passed on the release databases,
-flat timing across both levels among them (setup +0.135 ns, hold
-+0.031 ns at ff).
-The run built the engine in 43 minutes and the top in 1 h 4 min, and both
-sign-offs were done 2 h 2 min after the start.
+One project check of `make checks` fails: flat timing across both levels
+misses hold at ff by 0.012 ns on one input path (`match_ready` to
+`u_merge/last_q[1]`). The flat session takes its port delays from the
+register nearest the mean of both levels' registers, and the engines lie
+0.03 to 0.12 ns before the top's mean at ff; the top's own sign-off times
+the path at +0.04 ns (run record, section 5). Every other check passes,
+the clock balance across the levels among them (engine flops -0.299 to
+-0.034 ns from the top's mean).
+
+Against release 1.2, the top's port register miss is gone: scan chains
+now begin and end on flops that no clock gate drives (run record,
+section 1). Two further causes, found in a first run of that change, are
+fixed: the ECO's repeaters now follow a routed wire through a pin (50 pins
+over the slew limit in that run), and the engines are balanced to the
+top's mean arrival instead of their edge registers (engine flops up to
+0.550 ns late in that run; sections 2 to 4).
+The run built the engine in 37 minutes and the top in 57 minutes, and both
+sign-offs were done 1 h 46 min after the start.
 
 ## Targets and results
 
 The following table gives each target of the requirements against its
-measured figure. "Release 1.2" is the release run (commit 9a1368a from a
-clean checkout, moved to d2336d5 as above): the check named is that run's
-`signoff` check or the project's own check in `make checks`, all of which
-passed.
+measured figure. "Release 1.3" is the release run (commit 1ba5dd3 from a
+clean checkout): the check named is that run's `signoff` check or the
+project's own check in `make checks`, all of which passed but flat timing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 80 MHz (12.5 ns) | 12.5 ns in func, bist and shift | release 1.2, `sdc` |
-| Setup and hold, every mode and corner, engine | no negative slack | +1.362 ns setup (func, ss), +0.041 ns hold | release 1.2, engine `slack` |
-| Setup and hold, every mode and corner, top | no negative slack | +0.164 ns setup (func, ss, a reset recovery check), +0.029 ns hold | release 1.2, top `slack` |
-| Track interval x pipes | at most 8.0 cycles | 7.967 | release 1.2, `bench` (`workload`) |
-| Idle latency beyond the fetch | at most 24 cycles | 19 (51 - 32) | release 1.2, `bench` (`workload`) |
-| Pair pipes (`PAIR_PIPES`) | 1 to 2 | 1 | release 1.2, `bench` |
-| BIST cycles | at most 12,000 | 5,128 | release 1.2, `bench` (`bist`) |
-| Memory-path slack (estimates, typical-only SRAM model) | at least 0.5 ns | read 3.182 ns or more (`dout0[29]` of the even macro), write 5.914 ns, address and select 7.177 ns | release 1.2, `checks/memory_paths.py` |
-| Size as placed | about 87,000 cells | 90,275 without antenna diodes (4 x 17,325 + 20,975, +3.8%), 96,169 with them | release 1.2, `checks/cell_sources.py` |
-| Engine cells | at most 36,000 | 14,875 synthesized, 18,105 placed | release 1.2, `size` |
-| Top's own cells | 45,000 at most in synthesis | 13,691 synthesized | release 1.2, `size` |
-| Scan chains | at most 1,000 flops | top 844, 819, 832 and 82 flops, each engine 5 chains of its own; 9,425 scan flops shifted end to end on the final netlists | release 1.2, `checks/scan_shift.py` |
-| Flat timing across both levels | no negative slack | setup +0.135 ns (func, bist, ss), hold +0.246 ns (ss) and +0.031 ns (ff); every engine port group met | release 1.2, `checks/flat_timing.py` |
-| Clock balance across the levels | engine flops within 0.3 ns of the top's mean | -0.079 to +0.148 ns at ss | release 1.2, `checks/clock_tree.py` |
-| BIST on the final netlists | within 12,000 cycles, faulted macro reported | 5,137 cycles; a fault in macro 5 found and named (release 1.0 also faulted the other seven in turn) | release 1.2, `checks/bist_netlist.py` |
-| Engine outline | die area at most 830,000 um2 | **917,201 um2** (1,525.8 x 601.1 um), listed miss | release 1.2, engine `goals` |
-| Engine utilization | 50% start | **0.337** of the free core synthesized (listed miss), 0.435 routed | floorplan log and `flow/check_floorplan.py`, release 1.2 |
-| Die | aspect 1.8 to 2.2, area at most 5,120,000 um2 | 2.00, 5,030,284 um2 (3,172.2 x 1,585.8 um) | release 1.2, top `goals` |
-| Macro area per engine | at least 569,000 um2 | 569,077 um2 | release 1.2, engine sign-off figures |
-| Static IR drop per rail | 1.5% a level, 3% together | engine 0.468% (8.42 mV); top 0.018% (0.325 mV, with the engines' 4 x 31.33 mW through its grid); sum 0.486% (8.75 mV) on VDD | release 1.2, `ir`; `checks/ir_levels.py` |
-| DRC and LVS | clean | clean at both levels, 0 router violations | release 1.2, `drc`, `lvs`, `routing` |
-| Antenna | no net over the rule | clean at both levels | release 1.2, `antenna` |
-| Electrical (slew, capacitance) | Liberty and SDC limits | clean at both levels | release 1.2, `electrical` |
-| Port-register skew | within 0.5 ns of the mean | engine 0.414 ns; top **0.695 ns** at ss on `u_dispatch/lookup_threshold_q[9]`, a miss | release 1.2, `clocks` |
-| Coverage, lines and branches | 90% | 100%, 100% | release 1.2, `coverage` (also in CI) |
-| Mutants caught, engine | 85% and 70% | 96.7% (29/30), 85% (17/20) | release 1.2, engine `mutants` |
-| Mutants caught, top | 85% and 70% | 100% (30/30), 100% (20/20) | release 1.2, top `mutants` |
-| Power | | engine 31.33 mW, block 136.75 mW with four engines (workload, tt) | release 1.2, `power` |
-| Sign-off | SIGNOFF PASS | **engine OPEN** (goals); **top FAIL** (clocks; open levels) | release 1.2 |
+| Clock | 80 MHz (12.5 ns) | 12.5 ns in func, bist and shift | release 1.3, `sdc` |
+| Setup and hold, every mode and corner, engine | no negative slack | +1.227 ns setup (func, ss), +0.037 ns hold | release 1.3, engine `slack` |
+| Setup and hold, every mode and corner, top | no negative slack | +0.204 ns setup (func, ss), +0.037 ns hold | release 1.3, top `slack` |
+| Track interval x pipes | at most 8.0 cycles | 7.967 | release 1.3, `bench` (`workload`) |
+| Idle latency beyond the fetch | at most 24 cycles | 19 (51 - 32) | release 1.3, `bench` (`workload`) |
+| Pair pipes (`PAIR_PIPES`) | 1 to 2 | 1 | release 1.3, `bench` |
+| BIST cycles | at most 12,000 | 5,128 | release 1.3, `bench` (`bist`) |
+| Memory-path slack (estimates, typical-only SRAM model) | at least 0.5 ns | read 2.895 ns or more (`dout0[25]` of the even macro), write 5.826 ns, address and select 6.979 ns | release 1.3, `checks/memory_paths.py` |
+| Size as placed | about 87,000 cells | 90,390 without antenna diodes (4 x 17,343 + 21,018, +3.9%), 95,974 with them | release 1.3, `checks/cell_sources.py` |
+| Engine cells | at most 36,000 | 14,875 synthesized, 18,022 placed | release 1.3, `size` |
+| Top's own cells | 45,000 at most in synthesis | 13,691 synthesized | release 1.3, `size` |
+| Scan chains | at most 1,000 flops | top 844, 819, 832 and 82 flops, each engine 5 chains of its own (372 flops at most); 9,425 scan flops shifted end to end on the final netlists | release 1.3, `checks/scan_shift.py` |
+| Flat timing across both levels | no negative slack | setup +0.204 ns (func, bist, ss), hold +0.251 ns (ss) and **-0.012 ns (ff)** on one input path, a miss; every engine port group met | release 1.3, `checks/flat_timing.py` |
+| Clock balance across the levels | engine flops within 0.3 ns of the top's mean | -0.299 to -0.081 ns at ss, -0.124 to -0.034 ns at ff | release 1.3, `checks/clock_tree.py` |
+| BIST on the final netlists | within 12,000 cycles, faulted macro reported | 5,137 cycles; a fault in macro 5 found and named (release 1.0 also faulted the other seven in turn) | release 1.3, `checks/bist_netlist.py` |
+| Engine outline | die area at most 830,000 um2 | **917,201 um2** (1,525.8 x 601.1 um), listed miss | release 1.3, engine `goals` |
+| Engine utilization | 50% start | **0.337** of the free core synthesized (listed miss), 0.434 routed | floorplan log and `flow/check_floorplan.py`, release 1.3 |
+| Die | aspect 1.8 to 2.2, area at most 5,120,000 um2 | 2.00, 5,030,284 um2 (3,172.2 x 1,585.8 um) | release 1.3, top `goals` |
+| Macro area per engine | at least 569,000 um2 | 569,077 um2 | release 1.3, engine sign-off figures |
+| Static IR drop per rail | 1.5% a level, 3% together | engine 0.468% (8.42 mV); top 0.019% (0.348 mV, with the engines' 4 x 31.28 mW through its grid); sum 0.487% (8.77 mV) on VDD | release 1.3, `ir`; `checks/ir_levels.py` |
+| DRC and LVS | clean | clean at both levels, 0 router violations | release 1.3, `drc`, `lvs`, `routing` |
+| Antenna | no net over the rule | clean at both levels | release 1.3, `antenna` |
+| Electrical (slew, capacitance) | Liberty and SDC limits | clean at both levels | release 1.3, `electrical` |
+| Port-register skew | within 0.5 ns of the mean | engine 0.386 ns; top 0.410 ns (ss) | release 1.3, `clocks` |
+| Coverage, lines and branches | 90% | 100%, 100% | release 1.3, `coverage` (also in CI) |
+| Mutants caught, engine | 85% and 70% | 96.7% (29/30), 85% (17/20) | release 1.3, engine `mutants` |
+| Mutants caught, top | 85% and 70% | 100% (30/30), 100% (20/20) | release 1.3, top `mutants` |
+| Power | | engine 31.28 mW, block 136.92 mW with four engines (workload, tt) | release 1.3, `power` |
+| Sign-off | SIGNOFF PASS | **engine OPEN** (goals); **top OPEN** (levels only) | release 1.3 |
 
-Release 1.1 (commit 2fe561d) and release 1.0 (commit 39a2247) and their
-figures are described in the release notes, sections 2 and 3, and their
-run records.
+Release 1.2 (commit 9a1368a), release 1.1 (commit 2fe561d) and release
+1.0 (commit 39a2247) and their figures are described in the release notes,
+sections 2 to 4, and their run records.
 
 ## Tools
 
@@ -122,10 +122,10 @@ is built (with `-j2` the engine is judged while the top is built; the
 top's run waits for the engine's) and then the checks. Each stage saves a
 database in `build/LEVEL/` and runs again only when the content of its
 inputs changes. `build/` holds every result and is rebuilt from the
-committed files. In the release 1.2 run, on twelve threads, the engine took
-43 minutes from synthesis to its views, the top 1 h 4 min from its
-floorplan to its GDS, and both sign-offs were done 2 h 2 min after the
-start (release 1.2 run record, section 4).
+committed files. In the release 1.3 run, on twelve threads, the engine took
+37 minutes from synthesis to its views, the top 57 minutes from its
+floorplan to its GDS, and both sign-offs were done 1 h 46 min after the
+start (release 1.3 run record, section 5).
 
 ## Layout of the repository
 
