@@ -28,7 +28,11 @@ The engine took 37 minutes from synthesis to its views, the top 57 minutes
 from its floorplan to its GDS, and both sign-offs were done 1 h 46 min
 after the start. The project's checks (``make checks``) followed in the
 same run, and ``--record`` wrote ``runs/signoff.csv``, which the
-repository holds. ``make handoff`` ran afterwards in the same folder.
+repository holds. ``make handoff`` ran afterwards in the same folder and
+rebuilt no stage: it wrote the top's views, one corner a session, and the
+SDC of each mode, and gathered 24 files with a manifest. The manifest names
+the checkout as modified, because the run's ``--record`` had rewritten
+``runs/signoff.csv`` there.
 
 The release differs from release 1.2 in these commits:
 

@@ -264,3 +264,7 @@ The clock balance at ss ended 0.2 ns earlier than the tree stage's
 estimate: the top's mean rose from 6.115 ns at the tree stage to 6.398 ns
 on extracted wires, and the engine pins by less, so ``u_engine1`` lies
 0.299 ns before the top's mean, 1 ps inside the plan's 0.3 ns.
+
+``make handoff`` then ran in the same folder, wrote the top's views one
+corner a session and the SDC of each mode, and gathered 24 files with a
+manifest in 1 min 47 s; it rebuilt no stage.
