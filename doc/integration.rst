@@ -52,16 +52,15 @@ engine's netlist and GDS contain the ring macros
 2. Engine partition
 ===================
 
-The figures of sections 2 to 4 are those of the release 1.2 build, which
-is one run of ``make signoff`` from a clean checkout of commit 9a1368a into
-an empty build folder. The checkout was moved to commit d2336d5 during the
-top's detailed route, and that commit changes only the cell-source check,
-which no build stage reads (release 1.2 run record, section 4). The figures
-were read from that build's final databases and from the views that
-``make handoff`` gathered from them at d2336d5. The hand-off manifest gives
-the engine's database the SHA-256 ``955f9cf0`` (first eight digits) and the
-top's ``4a687e00``, which are the databases that the sign-off runs judged.
-It marks the commit ``d2336d5-modified`` because sign-off writes its
+The figures of sections 2 to 4 are those of the release 1.3 build, which
+is one run of ``make signoff`` from a clean checkout of commit 1ba5dd3 into
+an empty build folder (release 1.3 run record, section 5). The checkout
+stayed at 1ba5dd3 for the whole run. The figures were read from that
+build's final databases and from the views that ``make handoff`` gathered
+from them in the same folder. The hand-off manifest gives the engine's
+database the SHA-256 ``7565efde`` (first eight digits) and the top's
+``7e758560``, which are the databases that the sign-off runs judged.
+It marks the commit ``1ba5dd3-modified`` because sign-off writes its
 figures into the tracked ``runs/signoff.csv``, the only file that differs.
 ``make handoff`` wrote the top's views and rebuilt no stage. Power and IR
 drop are those of the sign-off runs, and flat timing and the clock balance
@@ -119,7 +118,7 @@ supplies at the met4 pins, against the engine's share of 1.5%.
 --------------------------------
 
 The engine routes its signals on met1 to met4. Its abstract blocks li1 to
-met4 over x = 4.205 to 1,521.155 um and y = 0 to 601.11 um and leaves met5
+met4 over x = 3.29 to 1,520.92 um and y = 0 to 601.11 um and leaves met5
 open, so the top may route and strap on met5 across the engine. The final
 database holds no placement blockage. The following table gives the routed
 signal wire of each layer.
@@ -127,11 +126,11 @@ signal wire of each layer.
 =========  ===========  ===========
 Layer      Engine (mm)  Top (mm)
 =========  ===========  ===========
-met1       326.1        780.3
-met2       205.4        484.2
-met3       200.5        429.0
-met4       29.8         35.5
-met5       0            43.9
+met1       326.9        783.1
+met2       203.0        482.9
+met3       197.0        424.6
+met4       30.1         34.1
+met5       0            42.9
 =========  ===========  ===========
 
 2.4 Clock latency
@@ -145,28 +144,33 @@ budgets count.
 ================  ===============  ===============  ===============
 Corner            Liberty min      Liberty max      Register mean
 ================  ===============  ===============  ===============
-``ss_100C_1v60``  2.40 ns          3.21 ns          3.00 ns
-``tt_025C_1v80``  1.36 ns          1.81 ns          1.67 ns
+``ss_100C_1v60``  2.41 ns          3.19 ns          3.00 ns
+``tt_025C_1v80``  1.36 ns          1.80 ns          1.67 ns
 ``ff_n40C_1v95``  0.91 ns          1.22 ns          1.11 ns
 ================  ===============  ===============  ===============
 
 The Liberty views take an ideal clock edge at the pin. The engine's pin must
 be reached ahead of the top's own registers by the register mean, not by the
-Liberty's longest path. The top's tree is built against the longest path,
-and the top's clock step then puts a ``clkbuf_8`` in front of each engine's
-pin, round by round, until the register mean that the views give beside the
-Liberty is no more than 0.1 ns ahead of the top's registers on the engine's
-edge, twelve rounds at most. In the flat design each engine's pin is then
-reached at 3.47 to 3.69 ns at ss, its flops 2.95 ns later on average, and
-the engine flops lie -0.079 to +0.148 ns from the top's mean arrival of
-6.49 ns, within the plan's 0.3 ns.
+Liberty's longest path. The top's tree is built against the longest path.
+The top's clock step then puts a ``clkbuf_8`` ahead of the dispatch clock
+gate and splits every clock net whose loads see more than 0.70 ns of slew.
+Only after these does it put a ``clkbuf_8`` in front of each engine's pin,
+round by round, until the register mean that the views give beside the
+Liberty is no more than 0.1 ns ahead of the mean arrival at the top's own
+core-clock registers, twelve rounds at most. The balance is made at the
+slow corner on placement estimates. On extracted wires the top's mean
+rises more than the engine pins do, so every engine ends early. In the
+flat design each engine's pin is reached at 3.146 to 3.361 ns at ss, its
+flops 2.95 ns later on average, and the engine flops lie -0.299 to
+-0.081 ns from the top's mean arrival of 6.398 ns. That is within the
+plan's 0.3 ns, for ``u_engine1`` by 1 ps.
 
 2.5 Power
 ---------
 
 The engine's power from the workload run of its sign-off, in the functional
-mode at ``tt_025C_1v80``, is 31.33 mW. Of that, 20.89 mW is in the two
-macros, 3.22 mW in the clock network and 0.036 mW is leakage.
+mode at ``tt_025C_1v80``, is 31.28 mW. Of that, 20.89 mW is in the two
+macros, 3.21 mW in the clock network and 0.036 mW is leakage.
 
 3. Engine port budgets
 ======================
@@ -205,7 +209,7 @@ nearly all of it. The path delays of the two parts leave out the clocks.
 
 The shares are counted as the budgets are. The arrival at the engine's pin,
 from the engine's mean clock arrival (midway between its early and late
-arrival, 6.11 to 6.32 ns at ss and 2.26 to 2.33 ns at ff in the flat
+arrival, 5.81 to 6.02 ns at ss and 2.14 to 2.22 ns at ff in the flat
 design), is the top's share of an input and the engine's share of an
 output. The other share is what the period less the setup uncertainty
 leaves after that arrival and the slack, so it holds the capture register's
@@ -220,36 +224,36 @@ paths and shares are the same in every mode, and the period of 50 ns in
 Group            Dir    Path in   Path in   Top       Engine    Slack     Slack     Slack
                         top       engine    share     share     func      bist      shift
 ===============  =====  ========  ========  ========  ========  ========  ========  ========
-dispatch         in     4.087     1.459     4.207     2.110     +5.808    +5.808    +43.308
-ring write       in     3.145     1.543     3.535     2.817     +5.773    +5.773    +43.273
-credit           in     2.270     1.830     2.188     2.604     +7.333    +7.333    +44.833
-reset            in     0.723     1.503     0.833     2.035     +9.257    +9.257    +46.757
-BIST select      in     1.539     1.737     1.439     2.234     +8.452    constant  +45.952
-scan in          in     1.948     1.614     8.582     2.510     +1.033    +1.033    +38.533
-take             out    1.076     1.526     2.041     1.979     +8.105    +8.105    +45.605
-records          out    1.096     1.296     3.500     1.817     +6.808    +6.808    +44.308
-BIST status      out    1.028     1.099     2.314     1.847     +7.964    +7.964    +45.464
-scan out         out    1.964     1.717     7.966     1.981     +2.178    +2.178    +39.678
+dispatch         in     2.189     1.582     2.986     3.634     +5.505    +5.505    +43.005
+ring write       in     3.656     1.525     4.246     2.811     +5.068    +5.068    +42.568
+credit           in     2.272     1.808     2.946     2.566     +6.613    +6.613    +44.113
+reset            in     0.675     1.523     1.383     2.053     +8.689    +8.689    +46.189
+BIST select      in     1.148     1.763     1.774     2.250     +8.101    constant  +45.601
+scan in          in     2.237     1.666     8.915     2.346     +0.864    +0.864    +38.364
+take             out    1.332     1.161     1.883     1.580     +8.662    +8.662    +46.163
+records          out    1.067     1.279     3.054     1.776     +7.295    +7.295    +44.795
+BIST status      out    1.253     1.223     1.785     1.919     +8.421    +8.421    +45.922
+scan out         out    2.149     1.693     8.123     2.300     +1.702    +1.702    +39.202
 ===============  =====  ========  ========  ========  ========  ========  ========  ========
 
-The dispatch inputs use the most of the top's share, 4.207 of 7.0 ns.
-Their path leaves a top register (``u_dispatch/disp_data[39]``) 0.12 ns
-after the engine's mean arrival, and its clock-to-output (0.85 ns) and seven
-cells over the spine take 4.087 ns. It ends at a register of the engine
-(``start_track``), whose clock arrives 0.48 ns before the engine's mean,
-so its engine share of 2.110 ns holds that offset. The ring write path
-leaves its top register (``u_beam_writer/ring_wen``) 0.39 ns after the
-engine's mean, and its clock-to-output (1.05 ns) and four cells over the
-spine take 3.145 ns, a top share of 3.535 ns. It ends at the enable of a
-clock gate in the engine (``u_write_gate``), whose clock arrives 0.98 ns
-before the engine's mean, and its engine share of 2.817 ns holds that
-offset. The scan inputs arrive 8.582 ns after the engine's mean arrival,
-over the 7.0 ns, because the top's scan inputs take 6.2 ns at its pins.
-Their flat path keeps +1.033 ns only because the engine's scan path is
-short. It is timed at
+The ring write inputs use the most of the top's share, 4.246 of 7.0 ns.
+Their path leaves its top register (``u_beam_writer/ring_wen``) 0.59 ns
+after the engine's mean arrival, and its clock-to-output (0.99 ns) and five
+cells over the spine take 3.656 ns. It ends at the enable of a clock gate
+in the engine (``u_write_gate``), whose clock arrives 0.99 ns before the
+engine's mean, so its engine share of 2.811 ns holds that offset. The
+dispatch path leaves a top register (``u_dispatch/disp_valid[1]``) 0.80 ns
+after the engine's mean, and its clock-to-output (1.12 ns) and three cells
+over the spine take 2.189 ns, a top share of 2.986 ns. It ends at the
+enable of the engine's waiting-track clock gate (``u_waiting_gate``), whose
+clock arrives 1.58 ns before the engine's mean, and its engine share of
+3.634 ns holds that offset. The scan inputs arrive 8.915 ns after the
+engine's mean arrival, over the 7.0 ns, because the top's scan inputs take
+6.2 ns at its pins. Their flat path keeps +0.864 ns only because the
+engine's scan path is short. It is timed at
 12.5 ns in ``func`` and ``bist`` only because the scan flops' check on
 their scan input takes no condition, and scan data are captured in
-``shift`` alone, with +38.533 ns. The scan outputs leave 7.966 ns for the
+``shift`` alone, with +38.364 ns. The scan outputs leave 8.123 ns for the
 top, whose scan outputs take 6.2 ns at its pins. The test inputs
 (``test_mode``, ``scan_en``) are constant in every mode, and the BIST
 select is constant in ``bist``, so neither has a timed path there.
@@ -263,37 +267,37 @@ engine's pin to at least 0.0 ns in both directions.
 Group            Dir    Top       Engine    Edge      Slack     Top       Engine    Edge      Slack
                         ss        ss        ss        ss        ff        ff        ff        ff
 ===============  =====  ========  ========  ========  ========  ========  ========  ========  ========
-dispatch         in     0.798     1.303     0.108     +1.171    0.251     0.446     -0.005    +0.302
-ring write       in     0.795     1.284     0.552     +1.446    0.249     0.441     0.152     +0.399
-credit           in     0.883     1.570     0.383     +1.784    0.272     0.512     0.119     +0.495
-reset            in     0.780     1.293     0.071     +0.925    0.245     0.441     0.003     +0.214
-BIST select      in     0.717     1.511     0.094     +1.126    0.229     0.509     0.028     +0.291
-scan in          in     0.900     0.492     0.521     +1.171    0.318     0.145     0.265     +0.378
-take             out    0.007     1.087     0.906     +0.918    0.004     0.399     0.340     +0.200
-records          out    0.001     0.853     0.514     +0.617    0.001     0.286     0.178     +0.150
-BIST status      out    0.002     1.032     1.117     +0.954    0.001     0.317     0.343     +0.198
-scan out         out    0.791     1.240     0.886     +1.880    0.319     0.421     0.281     +0.647
+dispatch         in     1.037     0.338     0.548     +1.045    0.371     0.124     0.204     +0.304
+ring write       in     0.903     1.614     0.734     +1.966    0.281     0.538     0.243     +0.576
+credit           in     0.921     1.569     0.928     +2.354    0.289     0.512     0.341     +0.726
+reset            in     0.767     1.302     0.566     +1.459    0.240     0.444     0.186     +0.411
+BIST select      in     0.697     1.462     0.690     +1.708    0.223     0.498     0.265     +0.530
+scan in          in     0.990     1.299     0.914     +1.875    0.345     0.446     0.328     +0.578
+take             out    0.007     1.082     0.902     +0.621    0.004     0.402     0.345     +0.076
+records          out    0.003     1.040     0.735     +0.393    0.002     0.378     0.288     +0.072
+BIST status      out    0.001     1.148     1.219     +0.741    0.001     0.362     0.384     +0.101
+scan out         out    0.802     1.052     0.717     +1.686    0.320     0.349     0.245     +0.590
 ===============  =====  ========  ========  ========  ========  ========  ========  ========  ========
 
 "Top" and "Engine" are the path delays of the two parts, and "Edge" is the
 arrival at the engine's pin. The top's capture registers on the shortest
 take, records and BIST status paths sit at the engine's pins, so their part
 in the top is 7 ps at most. At ss every input reaches the engine's pin
-after the engine's mean arrival, the reset inputs nearest at 0.071 ns. At ff
-the reset inputs arrive 0.003 ns after it, and the dispatch inputs reach
-``u_engine1`` 0.005 ns before it (``start_track[152]``). The dispatch group
-therefore misses the hold budget of 0.0 ns by 5 ps at ff, although its
-flat hold slack is +0.302 ns. Every other group keeps its budgets in every
-mode, and so does every setup share except that of the scan inputs above.
+after the engine's mean arrival, the dispatch inputs nearest at 0.548 ns.
+At ff the reset inputs come nearest, 0.186 ns after it. The dispatch
+inputs reach ``u_engine3`` 0.204 ns after it (``start_track[34]``), so
+their 5 ps miss of the hold budget in release 1.2 is gone. Every group
+keeps its budgets in every mode, and so does every setup share except that
+of the scan inputs above.
 
-The flat run meets hold on every path, with +0.246 ns at ss and +0.031 ns
-at ff in every mode, the latter at the scan input of
-``u_beam_writer/newest_bin[6]``. The path from the top's ``scan_in[0]`` to
-the scan input of ``u_extrap/input_id_q[0]``, which missed hold by
-0.028 ns at ff in release 1.1, now meets it (section 4.4). The worst setup
-slack, +0.135 ns at ss in ``func`` and ``bist``, lies inside the top at the
-enable of a clock gate of the record merge
-(``u_merge/g_engine[1].g_entry[0].u_entry_gate``).
+The flat run misses hold on one path, which crosses no engine pin. The
+top's input ``match_ready`` reaches ``u_merge/last_q[1]`` with -0.012 ns
+of hold slack at ff in every mode, and with +0.251 ns at ss, the least at
+that corner. The top's own analysis meets hold on the same path, because
+it takes another reference for the port delay (section 4.4). The worst
+setup slack, +0.204 ns at ss in ``func`` and ``bist``, lies inside the top
+on the path from ``u_extrap/track_bin[0]`` to
+``u_dispatch/lookup_start_q[74]``.
 
 4. Top level
 ============
@@ -334,10 +338,10 @@ channel and the south corridor, vertical met4 straps of 1.6 um at a pitch
 of 55.2 um over the spine and the corridor and one pair up the channel,
 and horizontal met5 straps of 3.2 um at a pitch of 54.4 um across the
 whole core, engines included. The met5 straps are the supply pins, 29 for
-each net, from x = 30.36 to 3,141.80 um. The top's static drop is 0.018%
-(0.325 mV on ``VDD``), with ideal supplies at the met5 pins and each
-engine's 31.33 mW drawn through its own supply pins, against its share of
-1.5%. The drops of the two levels add to 8.75 mV (0.486%) on ``VDD``.
+each net, from x = 30.36 to 3,141.80 um. The top's static drop is 0.019%
+(0.348 mV on ``VDD``), with ideal supplies at the met5 pins and each
+engine's 31.28 mW drawn through its own supply pins, against its share of
+1.5%. The drops of the two levels add to 8.77 mV (0.487%) on ``VDD``.
 
 The top routes its signals on met1 to met5 (section 2.3). Its abstract
 blocks li1 to met5 over x = 0 to 3,172.16 um and y = 0 to 1,580.56 um, so
@@ -356,21 +360,25 @@ sign-off run.
 ================  ==========  ===============  ===============  ===============
 Corner            Clock       Liberty min      Liberty max      Register mean
 ================  ==========  ===============  ===============  ===============
-``ss_100C_1v60``  core_clk    4.82 ns          6.59 ns          6.18 ns
-``ss_100C_1v60``  reg_clk     1.24 ns          1.49 ns          1.76 ns
-``tt_025C_1v80``  core_clk    2.69 ns          3.70 ns          3.46 ns
-``tt_025C_1v80``  reg_clk     0.71 ns          0.85 ns          1.01 ns
-``ff_n40C_1v95``  core_clk    1.79 ns          2.49 ns          2.29 ns
-``ff_n40C_1v95``  reg_clk     0.48 ns          0.57 ns          0.67 ns
+``ss_100C_1v60``  core_clk    2.39 ns          6.40 ns          6.09 ns
+``ss_100C_1v60``  reg_clk     1.35 ns          1.62 ns          1.91 ns
+``tt_025C_1v80``  core_clk    1.36 ns          3.61 ns          3.40 ns
+``tt_025C_1v80``  reg_clk     0.77 ns          0.92 ns          1.08 ns
+``ff_n40C_1v95``  core_clk    0.91 ns          2.43 ns          2.25 ns
+``ff_n40C_1v95``  reg_clk     0.52 ns          0.61 ns          0.72 ns
 ================  ==========  ===============  ===============  ===============
 
 The Liberty views take an ideal clock edge at the pin, while the sign-off
 means include the SDC's ``clkbuf_8`` at the clock port, so the short
-``reg_clk`` tree shows a mean above its Liberty maximum.
+``reg_clk`` tree shows a mean above its Liberty maximum. The shortest
+``core_clk`` path of the views is a falling arc, 2.39 ns at ss against
+4.76 ns for the rising one (1.36 against 2.65 ns at tt, 0.91 against
+1.75 ns at ff). It lies just below the engine views' own shortest path
+(2.41 ns at ss) and was not traced to its sink.
 
 The block's power from the top's workload run, in the functional mode at
-``tt_025C_1v80``, is 136.7 mW. Of that, 125.3 mW is in the four engines
-and 11.4 mW in the top's own cells, 8.2 mW of it in its clock network.
+``tt_025C_1v80``, is 136.9 mW. Of that, 125.1 mW is in the four engines
+and 11.8 mW in the top's own cells, 8.6 mW of it in its clock network.
 
 4.4 Port delays
 ---------------
@@ -390,13 +398,26 @@ release 1.2 the flow does too (release 1.2 run record, section 1), so the
 flow's hold check and sign-off agree. Read in that order on release 1.1's
 top, the path from ``scan_in[0]`` to ``u_extrap/input_id_q[0]`` gave
 -0.040 ns at ff in the flow's session against -0.045 ns in sign-off. The
-release 1.2 top meets hold, with +0.029 ns at ff.
+release 1.3 top meets hold, with +0.037 ns at ff.
 
-The top's sign-off fails its port register skew at ss in ``func`` and
-``bist``, with 0.695 ns against the specification's 0.5 ns. The register
-is ``u_dispatch/lookup_threshold_q[9]``, the head of scan chain 2, whose
-clock arrives at 5.489 ns, 0.695 ns before the mean of 6.184 ns. The other
-175 port registers lie within the limit.
+The mean also depends on which registers are loaded. The flat timing check
+(section 3.1) takes it over the registers of both levels, and the engines'
+registers lie 0.03 to 0.12 ns before the top's mean at ff, so its port
+reference is clocked at 2.082 ns at ff, while the top's own analysis takes
+the top's registers and a reference at 2.135 ns. The flat check therefore
+starts every input 0.053 ns earlier and misses hold at ff by 0.012 ns on
+the input path from ``match_ready`` to ``u_merge/last_q[1]``, in every
+mode. The top's final report gives +0.041 ns on that path and its sign-off
++0.045 ns.
+
+The top's sign-off passes its port register skew. Every core-clock port
+register lies within 0.410 ns of the mean at ss, against the
+specification's 0.5 ns, and none of the 175 is over. The farthest is
+``u_bist_seq/bist_done``, whose clock arrives at 6.505 ns, after the mean
+of 6.094 ns. Scan chains now begin and end on flops that no clock gate
+drives (release 1.3 run record, section 1), so no chain's first or last
+flop hangs from an early gated tree, as the head of chain 2 did in
+release 1.2 (0.695 ns before the mean).
 
 5. Building
 ===========
