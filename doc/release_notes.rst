@@ -129,6 +129,10 @@ The project checks (``make checks``) on the release databases:
   registers.
 * The pin join of the ECO's wire graph is used only where a load is not
   reached otherwise, and joins every node within a pin's box.
+* The top's timing views give a shortest ``core_clk`` path of 2.39 ns at
+  ss, on a falling arc, against 4.76 ns on the rising one (4.82 ns in
+  release 1.2). That arc was not traced to its register (integration
+  notes, section 4.3).
 * The weaknesses of release 1.2 (section 2.5) stand, except the dispatch
   inputs' 5 ps hold-budget miss at ff, which the flat group figures of this
   release no longer show (dispatch hold +0.304 ns at ff, +0.204 ns at the
