@@ -93,6 +93,18 @@ proc net_pins {} {
   return $pins
 }
 
+# Edges between each node of a list and the next, of their length
+proc link_nodes {graph nodes} {
+  for {set i 1} {$i < [llength $nodes]} {incr i} {
+    set a [lindex $nodes [expr {$i - 1}]]
+    set b [lindex $nodes $i]
+    set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+    dict lappend graph $a [list $b $length]
+    dict lappend graph $b [list $a $length]
+  }
+  return $graph
+}
+
 # The routed wire of a net as a graph: each end of a segment is a node named
 # by its coordinates, and each segment an edge with its length in database
 # units. The router writes segments as paths of their own, and a branch can
@@ -147,13 +159,7 @@ proc wire_graph {net} {
       lappend chain [lindex $entry 1]
     }
     lappend chain $to
-    for {set i 1} {$i < [llength $chain]} {incr i} {
-      set a [lindex $chain [expr {$i - 1}]]
-      set b [lindex $chain $i]
-      set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-      dict lappend graph $a [list $b $length]
-      dict lappend graph $b [list $a $length]
-    }
+    set graph [link_nodes $graph $chain]
   }
   return $graph
 }
@@ -320,13 +326,7 @@ proc join_through_pins {graph net} {
         lappend inside $node
       }
     }
-    for {set i 1} {$i < [llength $inside]} {incr i} {
-      set a [lindex $inside [expr {$i - 1}]]
-      set b [lindex $inside $i]
-      set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-      dict lappend graph $a [list $b $length]
-      dict lappend graph $b [list $a $length]
-    }
+    set graph [link_nodes $graph $inside]
   }
   return $graph
 }
