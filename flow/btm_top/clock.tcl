@@ -105,12 +105,14 @@ split_clock_nets 0.70 2
 
 # The tree builder reads the insertion delay as a wire length and leaves the
 # engines 0.6 to 1.6 ns early. Each round puts one more clkbuf_8, about 0.2 ns
-# at the slow corner, in front of every engine clock pin still more than
-# 0.1 ns early, twelve rounds at most.
+# at the slow corner, in front of every engine clock pin still early, twelve
+# rounds at most. The engines are left up to 0.2 ns late here, because the
+# top's mean rises by about 0.28 ns at ss from this stage to the extracted
+# wires and the engine pins by less (release 1.3 run record, section 5).
 for {set round 1} {$round <= 12} {incr round} {
   set delayed 0
   foreach {inst offset} [edge_offsets $insertion] {
-    if {$offset >= -0.10} continue
+    if {$offset >= 0.0} continue
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [list [$inst getName]/core_clk] \
       -buffer_name [$inst getName]_clock_$round -net_name [$inst getName]_clock_net_$round
     incr delayed
