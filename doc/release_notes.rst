@@ -138,6 +138,17 @@ The project checks (``make checks``) on the release databases:
   release no longer show (dispatch hold +0.304 ns at ff, +0.204 ns at the
   edge).
 
+1.6 Changes after the release
+-----------------------------
+
+* 172ca4d folds two copies of one loop of the ECO's wire graph into a
+  procedure; the release's probe nets read as before.
+* 5f24739 leaves the engines up to 0.2 ns late at the tree stage. A routed
+  trial on the release placement passed flat timing (hold +0.017 ns at ff)
+  and the clock-tree check (engine flops -0.172 to +0.137 ns from the top's
+  mean at ss), and the top's sign-off passed every design check (release
+  1.3 run record, section 6). It is not part of release 1.3.
+
 2. Release 1.2
 ==============
 

@@ -585,3 +585,13 @@ cause and the fix.
      - 0; ECO reroutes 0 and 0
      - 227,324
      - Release 1.3
+   * - engines left late at the tree stage (trial of 5f24739 on the release 1.3 placement)
+     - top
+     - sign-off (design checks pass; lvs, levels, record judge the trial's setting); flat timing and clock tree pass
+     - +0.442
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 227,014
+     - Release 1.3

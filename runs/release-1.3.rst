@@ -268,3 +268,49 @@ on extracted wires, and the engine pins by less, so ``u_engine1`` lies
 ``make handoff`` then ran in the same folder, wrote the top's views one
 corner a session and the SDC of each mode, and gathered 24 files with a
 manifest in 1 min 47 s; it rebuilt no stage.
+
+6. Trial: the engines left late at the tree stage
+=================================================
+
+In the release run the top's mean rose from 6.115 ns at the tree stage to
+6.398 ns on extracted wires at ss, and the engine pins rose less, so the
+engines that the tree stage had left -0.085 to -0.007 ns from the mean
+ended -0.299 to -0.081 ns from it. At ff they lay -0.124 to -0.034 ns off,
+which drew the flat session's port reference 0.053 ns before the top's own
+and gave the flat hold miss of section 5.
+
+Commit 5f24739 puts one more ``clkbuf_8`` in front of each engine pin while
+the engine is still early at all, so that the tree stage leaves the
+engines 0 to 0.2 ns late. The trial ran the top's stages from the release
+placement (its tree stage onward) with ``make btm_top-gds`` on ten threads,
+in a copy of the release build folder, followed by the top's sign-off and
+the flat-timing and clock-tree checks:
+
+=================================  ==================  ==================
+Figure                             Release 1.3         Trial
+=================================  ==================  ==================
+engines at the tree stage (ss)     -0.085 to -0.007    +0.114 to +0.192
+engine flops, extracted (ss)       -0.299 to -0.081    -0.172 to +0.137
+engine flops, extracted (ff)       -0.124 to -0.034    -0.070 to +0.043
+flat setup (ss)                    +0.204 ns           +0.492 ns
+flat hold (ss)                     +0.251 ns           +0.299 ns
+flat hold (ff)                     **-0.012 ns**       +0.017 ns
+top setup (func, ss)               +0.204 ns           +0.442 ns
+top hold (worst)                   +0.037 ns           +0.033 ns
+port register skew (ss)            0.410 ns            0.401 ns
+hold delays in the ECO             14 and 4            32 and 0
+cells as placed, top               23,886              23,764
+=================================  ==================  ==================
+
+Flat timing passed 117 of 117 items and the clock-tree check 37 of 37. The
+trial's sign-off of the top passed every design check (slack, clocks,
+electrical, antenna, routing, DRC, IR) and failed three that judge the
+trial's setting, not the design: lvs and levels, because the trial's
+``make`` wrote the engine's GDS again and no engine sign-off had judged
+that file, and record, which compares against the release figures in
+``runs/signoff.csv``. The first ECO round left 75 router violations after
+its reroute, which the antenna rounds' detailed routes cleared (routing
+and DRC pass).
+
+The trial is not a release. A clean run of 5f24739 was started at 15:42
+UTC on twelve threads.

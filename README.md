@@ -43,6 +43,11 @@ top's mean arrival instead of their edge registers (engine flops up to
 0.550 ns late in that run; sections 2 to 4).
 The run built the engine in 37 minutes and the top in 57 minutes, and both
 sign-offs were done 1 h 46 min after the start.
+After the release, commit 5f24739 leaves the engines up to 0.2 ns late at
+the tree stage, to allow for the rise of the top's mean on extracted
+wires. A routed trial of it on the release placement passed flat timing
+(hold +0.017 ns at ff) and the clock-tree check (run record, section 6);
+it is not released.
 
 ## Targets and results
 
