@@ -117,7 +117,37 @@ the detailed router started at 20,293 violations and came down to 16,219 in
 its second pass. The die area stays a listed miss, 917,201 um2 against
 830,000. Outlines between 880,000 and 920,000 um2 were not tried.
 
-One fault was found on the way. ``repair_design`` at the placement stage
-stopped on a net into a macro pin driver (RSZ-3006) once the logic moved
-away from the outer sides. The drivers are now released for every
-``repair_design`` of the flow, as the route stage already did.
+6. Outlines with the macros stacked
+===================================
+
+No outline with one macro above the other was built. The following figures
+are arithmetic on the floorplan logs, and they are the reason. The engine's
+synthesized cells take 109,541 um2 (floorplan log of release 1.4), and the
+table below gives their share of the region that holds the logic, the strip
+and the gap, in the outlines of sections 2 to 5.
+
+=====================  ===========  ==============  ===========  ============
+Outline                Die (um2)    Logic region    Cells share  Result
+=====================  ===========  ==============  ===========  ============
+goal, closed           825,896      184,281 um2     59%          overflow
+880,000 um2            879,849      236,541 um2     46%          router stopped
+release                917,201      278,349 um2     39%          routed
+=====================  ===========  ==============  ===========  ============
+
+The top's outline goal holds four engines of the same shape. Stacked macros
+are 833 um tall, so a 2:1 top of 5,120,000 um2 takes the engines in one row,
+at most 755 um wide and therefore at least 1,099 um tall at 830,000 um2.
+After the die margins, a 20 um far strip and a 20 um channel between the
+macros for the upper macro's read pins, the strip below is about 215 um by
+744 um, 160,000 um2, and the cells would fill 68% of it, or 49% with both
+30 um side columns counted. That is denser than the 880,000 um2 outline,
+which did not route, and the upper macro's 125 pins would reach the strip
+only along the side columns, over up to 833 um.
+
+7. Macro pin drivers
+====================
+
+``repair_design`` at the placement stage stopped on a net into a macro pin
+driver (RSZ-3006) once the logic moved away from the outer sides. The
+drivers are now released for every ``repair_design`` of the flow, as the
+route stage already did.
