@@ -6,15 +6,133 @@
 Volans-BTM release notes
 ========================
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 is the build of commit ``cbd695e``. **It is not signed off**:
+both levels end SIGNOFF OPEN, the engine with its die-area goal open and
+the top with only its levels check open. No sign-off check fails, and all
+13 of the project's checks pass, flat timing across both levels among
+them.
+
+1.1 How it was made
+-------------------
+
+The build is one run of the sign-off target from a clean clone into an
+empty build folder, on twelve threads, started at 15:55 UTC on 2026-12-27,
+with the hand-off target after it in the same folder (release 1.4 run
+record, section 2)::
+
+  git clone <repository> release && cd release
+  make -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record
+  make handoff NUM_CORES=12
+
+The engine took 23 minutes from synthesis to its views, the top 32 minutes
+from its floorplan to its GDS, and both sign-offs were done 1 h 04 min
+after the start. The project's checks (``make checks``) followed in the
+same run, and ``--record`` wrote ``runs/signoff.csv``, which the
+repository holds. ``make handoff`` rebuilt no stage and gathered 24 files
+with a manifest, which names the checkout as modified because of that
+file.
+
+The release differs from release 1.3 in one commit of the flow. 5f24739
+leaves each engine's clock pin up to 0.2 ns late at the top's tree stage,
+to allow for the rise of the top's mean arrival from placement to
+extracted wires (release 1.4 run record, section 1). In release 1.3 that
+rise left every engine early and failed flat hold at ff by 12 ps. The
+engine's database is byte for byte that of release 1.3.
+
+1.2 Results
+-----------
+
+The following table gives the figures of each level's sign-off.
+
+======================  ==============================  ==============================
+Item                    btm_engine                      btm_top
+======================  ==============================  ==============================
+Verdict                 SIGNOFF OPEN, 28 passed         SIGNOFF OPEN, 29 passed
+Failed checks           none                            none
+Open checks             goals (die area, listed)        levels
+Setup (func, ss)        +1.227 ns                       +0.442 ns
+Hold (worst corner)     +0.037 ns                       +0.033 ns
+Port register skew      0.386 ns                        0.401 ns
+Cells as placed         18,022                          23,764
+Outline                 1,525.8 x 601.1 um,             3,172.2 x 1,585.8 um,
+                        917,201 um2                     5,030,284 um2, 2.00:1
+Power (workload, tt)    31.28 mW                        136.96 mW with four engines
+Static IR drop          0.468%                          0.019%
+Mutants caught          96.7% and 85%                   100% and 100%
+======================  ==============================  ==============================
+
+The project checks (``make checks``) on the release databases all pass:
+
+* flat timing across both levels, on extracted wires of both: setup
+  +0.492 ns at ss in func and bist, hold +0.299 ns at ss and +0.017 ns at
+  ff in every mode, every engine port group met;
+* the memory paths keep at least 2.895 ns of setup slack on every read
+  group, 5.826 ns on every write group and 6.979 ns on every address and
+  select group (estimates on the SRAM's typical-only view);
+* scan shift on the final netlists (top chains of 844, 819, 832 and 82
+  flops, each engine with five chains of its own, 9,425 scan flops), BIST
+  on the final netlists (5,137 cycles, macro 5 faulted and named), the
+  reset and bank-read checks, the clock balance across the levels (engine
+  flops -0.172 to +0.137 ns from the top's mean at ss, -0.070 to
+  +0.043 ns at ff), the floorplan checks and the IR drop across levels
+  (0.487% summed on VDD);
+* the cell-source check counts 90,382 cells as placed without the 5,470
+  antenna diodes (+3.9% against about 87,000).
+
+1.3 Failed and open items
+-------------------------
+
+* ``btm_engine:goals:die_area_um2`` and ``engine_utilization`` (listed),
+  as in releases 1.0 to 1.3. Section 6 of the engine outline trials record
+  adds why an outline with stacked macros was not built.
+* The top's ``levels`` check is open because the engine's report is OPEN.
+
+1.4 What was not run
+--------------------
+
+* ``signoff run --release`` was not run, because its bars fail on any
+  open check.
+* The flow's own ``make lvs`` fails as installed and is not used.
+* The SRAM macro has a typical Liberty view only, so every figure on a
+  macro path is an estimate. No silicon exists.
+
+1.5 Known weaknesses
+--------------------
+
+* The engines' balance still rests on an allowance for the rise of the
+  top's mean from the tree stage to the extracted wires. In this release
+  the engines lay +0.114 to +0.192 ns after the top's mean at the tree
+  stage and -0.172 to +0.137 ns from it on extracted wires.
+* The top's registers on each engine's edge are not balanced to that
+  engine.
+* The flat hold margin at ff is +0.017 ns, at ``u_beam_writer/beam_valid_q``.
+* The falling clock-tree figure of the top's release 1.3 views (2.39 ns at
+  ss) is now traced to ``u_engine1``'s clock pin. The rule by which the
+  view took an engine pin on that edge, and not in release 1.4, is not
+  known (release 1.4 run record, section 3). No check of the views uses
+  that edge.
+* The pin join of the ECO's wire graph is used only where a load is not
+  reached otherwise, and joins every node within a pin's box.
+* The scan inputs reach the engine's edge 8.937 ns after its mean clock
+  arrival, against the 7.0 ns budget, at ss in func (integration notes,
+  section 3.1).
+* The other weaknesses of releases 1.1 and 1.2 (sections 4.5 and 3.5)
+  stand, among them route-stage hold with three corners loaded, the
+  antenna buffer that does not shorten a piece, the engine tree's two
+  delay buffers without loads and three engine mutants that survive.
+
+2. Release 1.3
 ==============
 
 Release 1.3 is the build of commit ``1ba5dd3``. **It is not signed off**:
 both levels end SIGNOFF OPEN, the engine with its die-area goal open and
 the top with only its levels check open, and the project's flat timing
-check misses hold by 0.012 ns at ff on one input path (section 1.3).
+check misses hold by 0.012 ns at ff on one input path (section 2.3).
 
-1.1 How it was made
+2.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -50,7 +168,7 @@ The release differs from release 1.2 in these commits:
   run the engine flops of ``u_engine0`` lay 0.550 ns after the top's mean,
   which failed the clock-tree check.
 
-1.2 Results
+2.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -77,7 +195,7 @@ The project checks (``make checks``) on the release databases:
 * flat timing across both levels, on extracted wires of both: setup
   +0.204 ns at ss in func and bist and hold +0.251 ns at ss, every engine
   port group met; **hold -0.012 ns at ff** in every mode, on one endpoint
-  (section 1.3);
+  (section 2.3);
 * the memory paths keep at least 2.895 ns of setup slack on every read
   group, 5.826 ns on every write group and 6.979 ns on every address and
   select group (estimates on the SRAM's typical-only view);
@@ -91,7 +209,7 @@ The project checks (``make checks``) on the release databases:
 * the cell-source check counts 90,390 cells as placed without the 5,584
   antenna diodes (+3.9% against about 87,000).
 
-1.3 Failed and open items
+2.3 Failed and open items
 -------------------------
 
 * ``checks/flat_timing.py`` fails on hold at ff: the input path from
@@ -105,7 +223,7 @@ The project checks (``make checks``) on the release databases:
   as in releases 1.0 to 1.2.
 * The top's ``levels`` check is open because the engine's report is OPEN.
 
-1.4 What was not run
+2.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -117,7 +235,7 @@ The project checks (``make checks``) on the release databases:
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-1.5 Known weaknesses
+2.5 Known weaknesses
 --------------------
 
 * The engines are balanced at the tree stage, on placement parasitics, and
@@ -133,12 +251,12 @@ The project checks (``make checks``) on the release databases:
   ss, on a falling arc, against 4.76 ns on the rising one (4.82 ns in
   release 1.2). That arc was not traced to its register (integration
   notes, section 4.3).
-* The weaknesses of release 1.2 (section 2.5) stand, except the dispatch
+* The weaknesses of release 1.2 (section 3.5) stand, except the dispatch
   inputs' 5 ps hold-budget miss at ff, which the flat group figures of this
   release no longer show (dispatch hold +0.304 ns at ff, +0.204 ns at the
   edge).
 
-1.6 Changes after the release
+2.6 Changes after the release
 -----------------------------
 
 * 172ca4d folds two copies of one loop of the ECO's wire graph into a
@@ -149,14 +267,14 @@ The project checks (``make checks``) on the release databases:
   mean at ss), and the top's sign-off passed every design check (release
   1.3 run record, section 6). It is not part of release 1.3.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 is the build of commit ``9a1368a``. **It is not signed off**:
 the engine ends SIGNOFF OPEN with its die-area goal open, and the top ends
-SIGNOFF FAIL on one check, the port register skew (section 2.3).
+SIGNOFF FAIL on one check, the port register skew (section 3.3).
 
-2.1 How it was made
+3.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -172,7 +290,7 @@ synthesis to its views, the top 1 h 4 min from its floorplan to its GDS,
 and both sign-offs were done 2 h 2 min after the start. The project's
 checks (``make checks``) followed in the same run, and ``--record`` wrote
 ``runs/signoff.csv``, which the repository holds. An earlier run of
-d95c7d9 stopped in the top's first ECO round (section 2.4).
+d95c7d9 stopped in the top's first ECO round (section 3.4).
 
 The release differs from release 1.1 in these commits:
 
@@ -191,7 +309,7 @@ The release differs from release 1.1 in these commits:
   and c750d1a and d2336d5 name the dispatch gate delay and the antenna
   buffers in the cell-source check.
 
-2.2 Results
+3.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -230,7 +348,7 @@ Every project check (``make checks``) passed on the release databases:
 * the cell-source check counts 90,275 cells as placed without the 5,894
   antenna diodes (+3.8% against about 87,000).
 
-2.3 Failed and open items
+3.3 Failed and open items
 -------------------------
 
 * The top's ``clocks`` check fails on the port register skew at ss in func
@@ -246,7 +364,7 @@ Every project check (``make checks``) passed on the release databases:
   as in releases 1.0 and 1.1.
 * The top's ``levels`` check is open because the engine's report is OPEN.
 
-2.4 What was not run
+3.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -263,7 +381,7 @@ Every project check (``make checks``) passed on the release databases:
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-2.5 Known weaknesses
+3.5 Known weaknesses
 --------------------
 
 * The route stage still repairs hold with three corners loaded, where one
@@ -278,21 +396,21 @@ Every project check (``make checks``) passed on the release databases:
   engine's mean clock arrival, which misses their hold budget of 0.0 ns by
   5 ps, although the flat path keeps +0.302 ns (integration notes,
   section 3).
-* The weaknesses of release 1.1 (section 3.5) stand, except port hold,
+* The weaknesses of release 1.1 (section 4.5) stand, except port hold,
   which this release removes. The top's tree halves an overloaded net by
   distance, the engine's tree leaves two ``clkbuf_16`` delay buffers
   without loads, the ECO's wire graph is approximate, the scan inputs
   reach the engine's edge at 8.582 ns against the 7.0 ns budget (flat
   timing, func, ss), and three engine mutants survive.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is the build of commit ``2fe561d``. **It is not signed off**:
 the engine ends SIGNOFF OPEN with its die-area goal open, and the top ends
-SIGNOFF FAIL with the failed and open checks of section 3.3.
+SIGNOFF FAIL with the failed and open checks of section 4.3.
 
-3.1 How it was made
+4.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -328,7 +446,7 @@ The release differs from release 1.0 in these commits:
   the ECO's repeaters, and e4ee4bf makes the final stage's DEF and netlist
   hang on its database alone.
 
-3.2 Results
+4.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -354,7 +472,7 @@ Mutants caught          96.7% and 85%                   100% and 100%
 The project's checks (``make checks``) passed, except two:
 
 * ``checks/flat_timing.py`` fails on hold at the fast corner, -0.028 ns on
-  the same scan input path as the top's sign-off (section 3.3). Setup is
+  the same scan input path as the top's sign-off (section 4.3). Setup is
   +0.444 ns at ss in func and bist, and every engine port group is met.
 * ``checks/cell_sources.py`` failed, because its entry for the dispatch
   gate delay did not allow the number that ``insert_buffer`` appends to
@@ -370,7 +488,7 @@ named), the reset checks, the clock balance across the levels (engine
 flops -0.027 to +0.147 ns from the top's mean at ss), the floorplan
 checks and the IR drop across levels (0.493% summed on VDD) passed.
 
-3.3 Failed and open items
+4.3 Failed and open items
 -------------------------
 
 * The top's ``antenna`` check fails on one net, ``u_regs/_0267_``, at a
@@ -391,7 +509,7 @@ checks and the IR drop across levels (0.493% summed on VDD) passed.
   as in release 1.0.
 * The top's ``levels`` check is open because the engine's report is OPEN.
 
-3.4 What was not run
+4.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -404,11 +522,11 @@ checks and the IR drop across levels (0.493% summed on VDD) passed.
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-3.5 Known weaknesses
+4.5 Known weaknesses
 --------------------
 
 * Port hold at the top is judged by the flow on a different reference
-  register for the port delays than sign-off's (section 3.3).
+  register for the port delays than sign-off's (section 4.3).
 * The top's clock tree halves an overloaded net by distance, which can
   give one copy loads at both ends of the spine.
 * The engine's tree leaves two ``clkbuf_16`` delay buffers without loads,
@@ -416,21 +534,21 @@ checks and the IR drop across levels (0.493% summed on VDD) passed.
 * The ECO's wire graph joins layers wherever two points coincide, and it
   places repeaters on the routed wire's longest branch only, one branch a
   round.
-* The weaknesses of release 1.0 (section 4.5) stand, except the survivor
+* The weaknesses of release 1.0 (section 5.5) stand, except the survivor
   of the top, the final-stage rerun, the missing check after the antenna
   stage and the dispatch inputs' hold-budget miss, which this release
   removes. The top's part of the scan inputs' path now reaches the
   engine's edge at 8.680 ns against the 7.0 ns budget (integration notes,
   section 3.1).
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is commit ``39a2247``. **It is not signed off**: the engine
 ends SIGNOFF OPEN with its die-area goal open, and the top ends
-SIGNOFF OPEN with the open items of section 4.3.
+SIGNOFF OPEN with the open items of section 5.3.
 
-4.1 How it was made
+5.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -459,7 +577,7 @@ of the README's table come from that run, and ``runs/signoff.csv`` holds
 the figures that its ``--record`` wrote. The release run record, section
 17, gives each step and its times.
 
-4.2 Results
+5.2 Results
 -----------
 
 ======================  ==============================  ==============================
@@ -499,11 +617,11 @@ found and named),
 the reset checks, the clock balance across the levels (engine flops
 -0.064 to +0.212 ns from the top's mean) and the floorplan checks passed.
 
-4.3 Open items
+5.3 Open items
 --------------
 
 These rows stand in ``signoff/pending`` at the release commit, and the
-memory-path miss of section 4.2 is open besides:
+memory-path miss of section 5.2 is open besides:
 
 * ``btm_engine:goals:die_area_um2`` and ``engine_utilization``: the
   engine is 917,201 um2 against 830,000, and its synthesized cells fill
@@ -520,7 +638,7 @@ memory-path miss of section 4.2 is open besides:
 
 The top's ``levels`` check is open because the engine's report is OPEN.
 
-4.4 What was not run
+5.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any open
@@ -538,7 +656,7 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   macro path is an estimate.
 * No silicon exists.
 
-4.5 Known weaknesses
+5.5 Known weaknesses
 --------------------
 
 * The engine's timing view gives its clock latency without the clock
@@ -569,7 +687,7 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   ran no final stage, with one job and with two.
 * No electrical check or repair follows the antenna stage.
 
-4.6 Changes after the release
+5.6 Changes after the release
 -----------------------------
 
 * Commit fb0b45f gives the cell-source check the clock-split cells as a

@@ -602,6 +602,38 @@ at ff), while the top alone takes its own registers (2.135 ns), because
 the engines' registers lie 0.03 to 0.12 ns before the top's mean at that
 corner. The top's final report gives +0.041 ns on the same path.
 
+The release 1.4 build (commit cbd695e, release 1.4 run record, section 2)
+ran every script on both final databases with their extracted parasitics.
+Its engine database is that of release 1.3. The following table gives the
+results, which replace those above for the released layout.
+
+=====================  ======================================================  ======
+Check                  Figure                                                  Result
+=====================  ======================================================  ======
+scan shift, engine     5 chains of 312 to 372 flops, 1,712 flops, 18 items     pass
+scan shift, top        24 chains: 844, 819 and 832 (``core_clk``) and 82       pass
+                       (``reg_clk``) of the top, 20 engine chains of 312 to
+                       372, each engine on chains of its own, 99 items
+reset X                17 controls known for 400 cycles after reset            pass
+bank read              4 items                                                 pass
+BIST on netlists       5,137 cycles to ``bist_done`` (``BIST_CYCLES`` 5,128),  pass
+                       macro 5 alone fails with its fault
+memory paths           least slack 6.98 ns at addresses and selects, 5.83 ns   pass
+                       at write data, 2.895 ns at read data (``dout0[25]``,
+                       port 0), 4.147 ns on port 1 (estimates)
+flat timing            setup WNS +0.492 ns (func and bist, slow), hold WNS     pass
+                       +0.299 ns (slow) and +0.017 ns (fast, every mode) at
+                       ``u_beam_writer/beam_valid_q``; every engine port
+                       group met, 117 items
+clock trees            top ``core_clk`` insertion 6.40 ns mean and 1.69 ns     pass
+                       skew at the slow corner, engine flops -0.172 to
+                       +0.137 ns from the top's mean at ss and -0.070 to
+                       +0.043 ns at ff (within 0.3), 13 and 37 items
+floorplan              engine 1,055 items, top 629 items                       pass
+supply drop            0.487% summed on VDD, 28 items                          pass
+cells as placed        90,382 (+3.9%), 10 items                                pass
+=====================  ======================================================  ======
+
 The self-tests of ``memory_paths.py`` and ``check_floorplan.py`` were run on
 the engine, and those of ``clock_tree.py`` and ``flat_timing.py`` on the
 top, where all their faults are caught. On the engine alone the balance fault has no top to be

@@ -595,3 +595,23 @@ cause and the fix.
      - 0
      - 227,014
      - Release 1.3
+   * - release 1.4 build (cbd695e)
+     - engine
+     - sign-off, OPEN (die area); database that of release 1.3
+     - +1.227
+     - 0
+     - +0.037
+     - 0
+     - 0; ECO reroutes 0 and 0
+     - 141,024
+     - Release 1.4
+   * - release 1.4 build (cbd695e)
+     - top
+     - sign-off, OPEN (levels only); flat timing and every project check pass
+     - +0.442
+     - 0
+     - +0.033
+     - 0
+     - 0; ECO reroutes 75 and 0
+     - 227,014
+     - Release 1.4

@@ -19,20 +19,20 @@ btm_top,bench_bist_cycles,5128
 btm_top,bench_cycles_per_track,7.967
 btm_top,bench_idle_latency_cycles,51
 btm_top,bench_pair_pipes,1
-btm_top,cell_area_um2,227324
+btm_top,cell_area_um2,227014
 btm_top,core_area_um2,4.90014e+06
 btm_top,die_area_um2,5.03028e+06
 btm_top,die_aspect,2.0004
-btm_top,excepted_endpoints,1026
+btm_top,excepted_endpoints,972
 btm_top,exceptions,15
-btm_top,hold_slack_ns,0.036582
+btm_top,hold_slack_ns,0.032862
 btm_top,latency_beyond_fetch,19
 btm_top,max_delays_ns,12.5
 btm_top,pair_pipes,1
 btm_top,period_ns,12.5
-btm_top,power_mw,136.92
-btm_top,setup_slack_ns,0.204095
+btm_top,power_mw,136.957
+btm_top,setup_slack_ns,0.442219
 btm_top,synth_cells,13691
-btm_top,timed_endpoints,19405
+btm_top,timed_endpoints,19378
 btm_top,track_interval_scaled,7.967
-btm_top,wire_length_um,1.76758e+06
+btm_top,wire_length_um,1.76825e+06

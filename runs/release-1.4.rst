@@ -1,0 +1,185 @@
+.. ===========================================================================
+.. release-1.4.rst : engines left late at the tree stage, release 1.4
+.. ===========================================================================
+
+======================================
+Run record: release 1.4 of both levels
+======================================
+
+1. Change against release 1.3
+=============================
+
+Release 1.3 missed one project check. Flat timing across both levels failed
+hold at ff by 12 ps on the input path from ``match_ready`` to
+``u_merge/last_q[1]``, because the engines' registers ended 0.03 to
+0.12 ns before the top's mean at ff and drew the flat port reference
+earlier. The top's tree had balanced each engine clock pin to the top's
+mean at the tree stage, on placement parasitics. From there to the
+extracted wires the top's mean rose by about 0.28 ns at ss and the engine
+pins by less, so every engine ended early (release 1.3 run record,
+section 5).
+
+Commit 5f24739 leaves each engine pin up to 0.2 ns late at the tree stage.
+The balancing rounds of ``flow/btm_top/clock.tcl`` add one ``clkbuf_8``
+to an engine's branch only while the engine is still early, and no longer
+stop within 0.1 ns of the mean. A routed trial of the change on the
+release 1.3 placement passed flat timing and the clock-tree check (release
+1.3 run record, section 6). Release 1.4 is the first clean build with it.
+The engine's inputs are unchanged.
+
+2. Release run of cbd695e
+=========================
+
+Release 1.4 is one run of the sign-off target from a clean clone of commit
+cbd695e into an empty build folder, on twelve threads, started at 15:55
+UTC, and the hand-off target after it in the same folder::
+
+  make -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record
+  make handoff NUM_CORES=12
+
+Commit cbd695e differs from 5f24739 only in documents. The hand-off
+manifest names the commit ``cbd695e-modified``, because ``--record``
+rewrites ``runs/signoff.csv`` in the clone during the run. That file is
+committed as written.
+
+The engine
+----------
+
+The engine took 23 minutes to its views (15:55 to 16:18), and its
+database and DEF are byte for byte those of release 1.3. It ended
+SIGNOFF OPEN, 28 passed, with only the die-area goal open (listed): setup
++1.227 ns (func, ss), hold +0.037 ns, port register skew 0.386 ns, 18,022
+cells as placed, 31.28 mW and 0.468% of static drop. Its picture is that
+of release 1.3.
+
+.. image:: engine-route-1.3.png
+
+The top
+-------
+
+The following table gives the top's stages from the build log and the
+stage logs.
+
+=========================  ==============  ================================
+Stage                      Time (UTC)      Result
+=========================  ==============  ================================
+Floorplan to placement     16:18 to 16:22
+Clock tree                 16:22 to 16:24  engines +0.114 to +0.192 ns
+                                           after the top's mean (6.130 ns)
+Route stage                16:24 to 16:38  no overflow before or after
+                                           repair (728 buffers, 3,088
+                                           resized, 57 hold buffers);
+                                           router to 0
+ECO check, hold and ECO    16:38 to 16:41  2 nets, 2 repeaters and a
+                                           buffer; 32 hold delays; 65
+                                           nets rerouted, 75 violations
+                                           left
+Antenna rounds 1 to 3      16:41 to 16:47  212 nets and 878 diodes, then
+                                           15 and 27, then 1 and 3; the
+                                           first round's router took the
+                                           75 violations to 0
+Second check and ECO       16:47 to 16:49  1 net, 2 repeaters; no hold
+                                           delay; 3 nets rerouted to 0
+Antenna round 4            16:49           no net over the rule
+Final stage and GDS        16:49 to 16:50
+Sign-off                   16:50 to 16:59  SIGNOFF OPEN, 29 passed
+=========================  ==============  ================================
+
+The clock tree stage reported each engine's registers against the top's
+mean as follows::
+
+  clock: u_engine0 registers at 6.311 ns, the top's registers at 6.130 ns (its edge registers, 255, at 6.232 ns), offset +0.180 ns
+  clock: u_engine1 registers at 6.249 ns, the top's registers at 6.130 ns (its edge registers, 255, at 6.182 ns), offset +0.118 ns
+  clock: u_engine2 registers at 6.244 ns, the top's registers at 6.130 ns (its edge registers, 255, at 6.188 ns), offset +0.114 ns
+  clock: u_engine3 registers at 6.322 ns, the top's registers at 6.130 ns (its edge registers, 255, at 6.255 ns), offset +0.192 ns
+
+The top passes 29 checks and fails none. levels is open only because the
+engine is OPEN. The worst setup is +0.442 ns (func, ss, from
+``match_ready`` to the clock-gate enable of
+``u_merge/g_engine[1].g_entry[1]``), the worst hold +0.033 ns (ff,
+``u_beam_writer/beam_data_q[7]`` to ``u_beam_writer/ring_word[7]``), and
+every core-clock port register lies within 0.401 ns of the mean at ss
+(``u_bist_seq/bist_done``, late; 0 of 175 over). No pin is over the slew
+limit and no net over the antenna rule. The top has 23,764 cells as
+placed, 136.96 mW and 0.019% of static drop. Both sign-offs were done
+1 h 04 min after the start, the project's checks at 17:08 and the
+hand-off at 17:10.
+
+.. image:: top-route-1.4.png
+
+The project's checks
+--------------------
+
+The project's checks followed in the same run, and all 13 passed. The
+following table compares them with release 1.3.
+
+=================================  ====================  ====================
+Check                              Release 1.3           Release 1.4
+=================================  ====================  ====================
+flat timing, setup (ss)            +0.204 ns             +0.492 ns (func,
+                                                         bist)
+flat timing, hold (ss)             +0.251 ns             +0.299 ns
+flat timing, hold (ff)             **-0.012 ns**         +0.017 ns
+clock balance, ss                  -0.299 to -0.081 ns   -0.172 to +0.137 ns
+clock balance, ff                  -0.124 to -0.034 ns   -0.070 to +0.043 ns
+memory paths, worst read           2.895 ns              2.895 ns
+                                   (``dout0[25]``)       (``dout0[25]``)
+IR drop summed on VDD              0.487%                0.487%
+cells as placed                    90,390                90,382 (+3.9%),
+                                                         95,852 with diodes
+BIST on the netlists               5,137 cycles,         5,137 cycles,
+                                   macro 5 named         macro 5 named
+scan shift                         top 844, 819, 832,    the same
+                                   82; engines 372,
+                                   312, 344, 341, 343
+=================================  ====================  ====================
+
+The worst flat hold at ff is +0.017 ns, at ``u_beam_writer/beam_valid_q``,
+in every mode. The release 1.3 miss, ``match_ready`` to
+``u_merge/last_q[1]``, no longer appears among the worst paths. The engines
+now lie on both sides of the top's mean, and the flat port reference moves
+with them. Of the engine port groups, records keep the least hold at ff
+(+0.063 ns, 0.235 ns at the edge) and scan inputs the least setup at ss
+(+0.839 ns), arriving 8.937 ns after the engine's mean clock arrival
+against the 7.0 ns budget (integration notes, section 3.1).
+
+3. Clock paths of the top's views
+=================================
+
+The top's slow view of release 1.3 gave a shortest ``core_clk`` path of
+2.39 ns on the falling edge against 4.76 ns on the rising one. The probe
+``runs/fall_arc.tcl`` loads the routed top as the view's session does and
+lists the sinks with the earliest and latest arrivals. Each of the view's
+four figures equals the arrival at one sink without the SDC's derate
+(0.95 early, 1.05 late), which the view leaves out. The following table
+gives them for both releases.
+
+==================  ================================  ===========  ===========
+Figure              Sink                              Release 1.3  Release 1.4
+==================  ================================  ===========  ===========
+min, rising         dispatch registers                4.756 ns     4.766 ns
+min, falling        release 1.3: ``u_engine1`` clock  2.392 ns     4.834 ns
+                    pin; release 1.4: dispatch
+                    registers
+max, rising         beam writer registers             6.388 ns     6.373 ns
+max, falling        release 1.3: ``u_regs``;          6.399 ns     6.378 ns
+                    release 1.4: beam writer
+==================  ================================  ===========  ===========
+
+In release 1.3 the falling minimum was the falling arrival at
+``u_engine1``'s clock pin (2.272 ns with the derate), without the engine's
+own tree. In release 1.4 the engine pins arrive at 2.41 to 2.85 ns falling,
+still earlier than any register, and do not set the figure. Why the engine
+pin set it in release 1.3 only was not found. The views hold only
+rising-edge checks and arcs, so the falling figure enters no check of the
+level above.
+
+4. Not run and open
+===================
+
+- The engine's die area stays a listed miss, 917,201 against 830,000 um2
+  (engine outline trials record).
+- The falling clock-tree figure of the top's views in release 1.3 is
+  traced to its sink, but the rule by which the view takes an engine pin
+  on one edge only is not known.
+- The probe of section 3 was run at ss only.

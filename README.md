@@ -10,87 +10,74 @@ four times, holds one ring of two 512x32 1RW+1R SRAM macros and scores the
 candidates. Memory BIST (March C- on all eight macros) and full scan are
 built in.
 
-![Top level after routing, release 1.3](runs/top-route-1.3.png)
+![Top level after routing, release 1.4](runs/top-route-1.4.png)
 
-**Release 1.3 (the build of commit 1ba5dd3) is not signed off.** Its
-build is one `make signoff` from a clean checkout of commit 1ba5dd3 into
-an empty build folder (release 1.3 run record, section 5; release notes,
+**Release 1.4 (the build of commit cbd695e) is not signed off.** Its
+build is one `make signoff` from a clean checkout of commit cbd695e into
+an empty build folder (release 1.4 run record, section 2; release notes,
 section 1). Both levels end SIGNOFF OPEN and neither fails a check:
 
 - the engine passes 28 checks and misses only its die-area goal, 917,201
   against 830,000 um2, where three floorplans at the goal overflowed
   global routing (engine outline trials record);
 - the top passes 29 checks, among them setup and hold in every mode and
-  corner, clocks (port register skew 0.410 ns), antenna, electrical, DRC,
+  corner, clocks (port register skew 0.401 ns), antenna, electrical, DRC,
   LVS, routing, IR drop and its outline goals. Only levels is open, because
   the engine's report is OPEN.
 
-One project check of `make checks` fails: flat timing across both levels
-misses hold at ff by 0.012 ns on one input path (`match_ready` to
-`u_merge/last_q[1]`). The flat session takes its port delays from the
-register nearest the mean of both levels' registers, and the engines lie
-0.03 to 0.12 ns before the top's mean at ff; the top's own sign-off times
-the path at +0.04 ns (run record, section 5). Every other check passes,
-the clock balance across the levels among them (engine flops -0.299 to
--0.034 ns from the top's mean).
-
-Against release 1.2, the top's port register miss is gone: scan chains
-now begin and end on flops that no clock gate drives (run record,
-section 1). Two further causes, found in a first run of that change, are
-fixed: the ECO's repeaters now follow a routed wire through a pin (50 pins
-over the slew limit in that run), and the engines are balanced to the
-top's mean arrival instead of their edge registers (engine flops up to
-0.550 ns late in that run; sections 2 to 4).
-The run built the engine in 37 minutes and the top in 57 minutes, and both
-sign-offs were done 1 h 46 min after the start.
-After the release, commit 5f24739 leaves the engines up to 0.2 ns late at
-the tree stage, to allow for the rise of the top's mean on extracted
-wires. A routed trial of it on the release placement passed flat timing
-(hold +0.017 ns at ff) and the clock-tree check (run record, section 6);
-it is not released.
+All 13 project checks of `make checks` pass, flat timing across both
+levels among them (setup +0.492 ns, hold +0.017 ns at ff). Against release
+1.3, whose flat timing missed hold at ff by 0.012 ns, the top's tree now
+leaves each engine clock pin up to 0.2 ns late at the tree stage, because
+the top's mean arrival rises more than the engine pins from placement to
+extracted wires (commit 5f24739, release 1.4 run record, section 1). The
+engine flops now lie -0.172 to +0.137 ns from the top's mean at ss. The
+engine's database is that of release 1.3.
+The run built the engine in 23 minutes and the top in 32 minutes, and both
+sign-offs were done 1 h 04 min after the start.
 
 ## Targets and results
 
 The following table gives each target of the requirements against its
-measured figure. "Release 1.3" is the release run (commit 1ba5dd3 from a
+measured figure. "Release 1.4" is the release run (commit cbd695e from a
 clean checkout): the check named is that run's `signoff` check or the
-project's own check in `make checks`, all of which passed but flat timing.
+project's own check in `make checks`, all of which passed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 80 MHz (12.5 ns) | 12.5 ns in func, bist and shift | release 1.3, `sdc` |
-| Setup and hold, every mode and corner, engine | no negative slack | +1.227 ns setup (func, ss), +0.037 ns hold | release 1.3, engine `slack` |
-| Setup and hold, every mode and corner, top | no negative slack | +0.204 ns setup (func, ss), +0.037 ns hold | release 1.3, top `slack` |
-| Track interval x pipes | at most 8.0 cycles | 7.967 | release 1.3, `bench` (`workload`) |
-| Idle latency beyond the fetch | at most 24 cycles | 19 (51 - 32) | release 1.3, `bench` (`workload`) |
-| Pair pipes (`PAIR_PIPES`) | 1 to 2 | 1 | release 1.3, `bench` |
-| BIST cycles | at most 12,000 | 5,128 | release 1.3, `bench` (`bist`) |
-| Memory-path slack (estimates, typical-only SRAM model) | at least 0.5 ns | read 2.895 ns or more (`dout0[25]` of the even macro), write 5.826 ns, address and select 6.979 ns | release 1.3, `checks/memory_paths.py` |
-| Size as placed | about 87,000 cells | 90,390 without antenna diodes (4 x 17,343 + 21,018, +3.9%), 95,974 with them | release 1.3, `checks/cell_sources.py` |
-| Engine cells | at most 36,000 | 14,875 synthesized, 18,022 placed | release 1.3, `size` |
-| Top's own cells | 45,000 at most in synthesis | 13,691 synthesized | release 1.3, `size` |
-| Scan chains | at most 1,000 flops | top 844, 819, 832 and 82 flops, each engine 5 chains of its own (372 flops at most); 9,425 scan flops shifted end to end on the final netlists | release 1.3, `checks/scan_shift.py` |
-| Flat timing across both levels | no negative slack | setup +0.204 ns (func, bist, ss), hold +0.251 ns (ss) and **-0.012 ns (ff)** on one input path, a miss; every engine port group met | release 1.3, `checks/flat_timing.py` |
-| Clock balance across the levels | engine flops within 0.3 ns of the top's mean | -0.299 to -0.081 ns at ss, -0.124 to -0.034 ns at ff | release 1.3, `checks/clock_tree.py` |
-| BIST on the final netlists | within 12,000 cycles, faulted macro reported | 5,137 cycles; a fault in macro 5 found and named (release 1.0 also faulted the other seven in turn) | release 1.3, `checks/bist_netlist.py` |
-| Engine outline | die area at most 830,000 um2 | **917,201 um2** (1,525.8 x 601.1 um), listed miss | release 1.3, engine `goals` |
-| Engine utilization | 50% start | **0.337** of the free core synthesized (listed miss), 0.434 routed | floorplan log and `flow/check_floorplan.py`, release 1.3 |
-| Die | aspect 1.8 to 2.2, area at most 5,120,000 um2 | 2.00, 5,030,284 um2 (3,172.2 x 1,585.8 um) | release 1.3, top `goals` |
-| Macro area per engine | at least 569,000 um2 | 569,077 um2 | release 1.3, engine sign-off figures |
-| Static IR drop per rail | 1.5% a level, 3% together | engine 0.468% (8.42 mV); top 0.019% (0.348 mV, with the engines' 4 x 31.28 mW through its grid); sum 0.487% (8.77 mV) on VDD | release 1.3, `ir`; `checks/ir_levels.py` |
-| DRC and LVS | clean | clean at both levels, 0 router violations | release 1.3, `drc`, `lvs`, `routing` |
-| Antenna | no net over the rule | clean at both levels | release 1.3, `antenna` |
-| Electrical (slew, capacitance) | Liberty and SDC limits | clean at both levels | release 1.3, `electrical` |
-| Port-register skew | within 0.5 ns of the mean | engine 0.386 ns; top 0.410 ns (ss) | release 1.3, `clocks` |
-| Coverage, lines and branches | 90% | 100%, 100% | release 1.3, `coverage` (also in CI) |
-| Mutants caught, engine | 85% and 70% | 96.7% (29/30), 85% (17/20) | release 1.3, engine `mutants` |
-| Mutants caught, top | 85% and 70% | 100% (30/30), 100% (20/20) | release 1.3, top `mutants` |
-| Power | | engine 31.28 mW, block 136.92 mW with four engines (workload, tt) | release 1.3, `power` |
-| Sign-off | SIGNOFF PASS | **engine OPEN** (goals); **top OPEN** (levels only) | release 1.3 |
+| Clock | 80 MHz (12.5 ns) | 12.5 ns in func, bist and shift | release 1.4, `sdc` |
+| Setup and hold, every mode and corner, engine | no negative slack | +1.227 ns setup (func, ss), +0.037 ns hold | release 1.4, engine `slack` |
+| Setup and hold, every mode and corner, top | no negative slack | +0.442 ns setup (func, ss), +0.033 ns hold | release 1.4, top `slack` |
+| Track interval x pipes | at most 8.0 cycles | 7.967 | release 1.4, `bench` (`workload`) |
+| Idle latency beyond the fetch | at most 24 cycles | 19 (51 - 32) | release 1.4, `bench` (`workload`) |
+| Pair pipes (`PAIR_PIPES`) | 1 to 2 | 1 | release 1.4, `bench` |
+| BIST cycles | at most 12,000 | 5,128 | release 1.4, `bench` (`bist`) |
+| Memory-path slack (estimates, typical-only SRAM model) | at least 0.5 ns | read 2.895 ns or more (`dout0[25]` of the even macro), write 5.826 ns, address and select 6.979 ns | release 1.4, `checks/memory_paths.py` |
+| Size as placed | about 87,000 cells | 90,382 without antenna diodes (4 x 17,343 + 21,010, +3.9%), 95,852 with them | release 1.4, `checks/cell_sources.py` |
+| Engine cells | at most 36,000 | 14,875 synthesized, 18,022 placed | release 1.4, `size` |
+| Top's own cells | 45,000 at most in synthesis | 13,691 synthesized | release 1.4, `size` |
+| Scan chains | at most 1,000 flops | top 844, 819, 832 and 82 flops, each engine 5 chains of its own (372 flops at most); 9,425 scan flops shifted end to end on the final netlists | release 1.4, `checks/scan_shift.py` |
+| Flat timing across both levels | no negative slack | setup +0.492 ns (func, bist, ss), hold +0.299 ns (ss) and +0.017 ns (ff); every engine port group met | release 1.4, `checks/flat_timing.py` |
+| Clock balance across the levels | engine flops within 0.3 ns of the top's mean | -0.172 to +0.137 ns at ss, -0.070 to +0.043 ns at ff | release 1.4, `checks/clock_tree.py` |
+| BIST on the final netlists | within 12,000 cycles, faulted macro reported | 5,137 cycles; a fault in macro 5 found and named (release 1.0 also faulted the other seven in turn) | release 1.4, `checks/bist_netlist.py` |
+| Engine outline | die area at most 830,000 um2 | **917,201 um2** (1,525.8 x 601.1 um), listed miss | release 1.4, engine `goals` |
+| Engine utilization | 50% start | **0.337** of the free core synthesized (listed miss), 0.434 routed | floorplan log and `flow/check_floorplan.py`, release 1.4 |
+| Die | aspect 1.8 to 2.2, area at most 5,120,000 um2 | 2.00, 5,030,284 um2 (3,172.2 x 1,585.8 um) | release 1.4, top `goals` |
+| Macro area per engine | at least 569,000 um2 | 569,077 um2 | release 1.4, engine sign-off figures |
+| Static IR drop per rail | 1.5% a level, 3% together | engine 0.468% (8.42 mV); top 0.019% (0.345 mV, with the engines' 4 x 31.28 mW through its grid); sum 0.487% (8.77 mV) on VDD | release 1.4, `ir`; `checks/ir_levels.py` |
+| DRC and LVS | clean | clean at both levels, 0 router violations | release 1.4, `drc`, `lvs`, `routing` |
+| Antenna | no net over the rule | clean at both levels | release 1.4, `antenna` |
+| Electrical (slew, capacitance) | Liberty and SDC limits | clean at both levels | release 1.4, `electrical` |
+| Port-register skew | within 0.5 ns of the mean | engine 0.386 ns; top 0.401 ns (ss) | release 1.4, `clocks` |
+| Coverage, lines and branches | 90% | 100%, 100% | release 1.4, `coverage` (also in CI) |
+| Mutants caught, engine | 85% and 70% | 96.7% (29/30), 85% (17/20) | release 1.4, engine `mutants` |
+| Mutants caught, top | 85% and 70% | 100% (30/30), 100% (20/20) | release 1.4, top `mutants` |
+| Power | | engine 31.28 mW, block 136.96 mW with four engines (workload, tt) | release 1.4, `power` |
+| Sign-off | SIGNOFF PASS | **engine OPEN** (goals); **top OPEN** (levels only) | release 1.4 |
 
-Release 1.2 (commit 9a1368a), release 1.1 (commit 2fe561d) and release
-1.0 (commit 39a2247) and their figures are described in the release notes,
-sections 2 to 4, and their run records.
+Release 1.3 (commit 1ba5dd3), release 1.2 (commit 9a1368a), release 1.1
+(commit 2fe561d) and release 1.0 (commit 39a2247) and their figures are
+described in the release notes, sections 2 to 5, and their run records.
 
 ## Tools
 
@@ -127,10 +114,10 @@ is built (with `-j2` the engine is judged while the top is built; the
 top's run waits for the engine's) and then the checks. Each stage saves a
 database in `build/LEVEL/` and runs again only when the content of its
 inputs changes. `build/` holds every result and is rebuilt from the
-committed files. In the release 1.3 run, on twelve threads, the engine took
-37 minutes from synthesis to its views, the top 57 minutes from its
-floorplan to its GDS, and both sign-offs were done 1 h 46 min after the
-start (release 1.3 run record, section 5).
+committed files. In the release 1.4 run, on twelve threads, the engine took
+23 minutes from synthesis to its views, the top 32 minutes from its
+floorplan to its GDS, and both sign-offs were done 1 h 04 min after the
+start (release 1.4 run record, section 2).
 
 ## Layout of the repository
 
