@@ -87,7 +87,7 @@ The project checks (``make checks``) on the release databases all pass:
 
 * ``btm_engine:goals:die_area_um2`` and ``engine_utilization`` (listed),
   as in releases 1.0 to 1.3. Section 6 of the engine outline trials record
-  adds why an outline with stacked macros was not built.
+  adds why outlines with the macros stacked or turned were not built.
 * The top's ``levels`` check is open because the engine's report is OPEN.
 
 1.4 What was not run

@@ -117,10 +117,10 @@ the detailed router started at 20,293 violations and came down to 16,219 in
 its second pass. The die area stays a listed miss, 917,201 um2 against
 830,000. Outlines between 880,000 and 920,000 um2 were not tried.
 
-6. Outlines with the macros stacked
-===================================
+6. Outlines not built
+=====================
 
-No outline with one macro above the other was built. The following figures
+No outline with the macros stacked or turned was built. The following figures
 are arithmetic on the floorplan logs, and they are the reason. The engine's
 synthesized cells take 109,541 um2 (floorplan log of release 1.4), and the
 table below gives their share of the region that holds the logic, the strip
@@ -143,6 +143,18 @@ macros for the upper macro's read pins, the strip below is about 215 um by
 30 um side columns counted. That is denser than the 880,000 um2 outline,
 which did not route, and the upper macro's 125 pins would reach the strip
 only along the side columns, over up to 833 um.
+
+With the macros turned by 90 degrees (416.5 um wide, 683.1 um tall) and
+side by side, the logic takes a column between them. The engine is then at
+least about 725 um tall, for a 30 um channel round one end of the macros
+that takes each macro's 80 port-0 nets to its outer side, and so at most
+1,145 um wide. After two 20 um outer strips and the die margins, the column
+is about 261 um wide, 189,000 um2, and the cells would fill 58% of it,
+about as much as the goal outline that overflowed. Four such engines fit
+the top's aspect goal only turned by 90 degrees in one row, where their
+pins face the channels between them. Each channel would then carry the
+540 nets of two engines, against about 195 vertical tracks on met2 and
+met4 in 60 um, so it would need about 150 um.
 
 7. Macro pin drivers
 ====================
