@@ -52,20 +52,22 @@ engine's netlist and GDS contain the ring macros
 2. Engine partition
 ===================
 
-The figures of sections 2 to 4 are those of the release 1.3 build, which
-is one run of ``make signoff`` from a clean checkout of commit 1ba5dd3 into
-an empty build folder (release 1.3 run record, section 5). The checkout
-stayed at 1ba5dd3 for the whole run. The figures were read from that
-build's final databases and from the views that ``make handoff`` gathered
-from them in the same folder. The hand-off manifest gives the engine's
-database the SHA-256 ``7565efde`` (first eight digits) and the top's
-``7e758560``, which are the databases that the sign-off runs judged.
-It marks the commit ``1ba5dd3-modified`` because sign-off writes its
-figures into the tracked ``runs/signoff.csv``, the only file that differs.
-``make handoff`` wrote the top's views and rebuilt no stage. Power and IR
-drop are those of the sign-off runs, and flat timing and the clock balance
-across the levels those of ``make checks`` in the same build. The figures
-hold for that layout alone.
+The figures of sections 2 to 4 are those of the release 1.4 build, which
+is one run of ``make signoff`` from a clean checkout of commit cbd695e into
+an empty build folder, followed by ``make handoff``. The checkout stayed at
+cbd695e for the whole run. The figures were read from that build's final
+databases and from the views that ``make handoff`` gathered from them in
+the same folder. The hand-off manifest gives the engine's database the
+SHA-256 ``7565efde`` (first eight digits) and the top's ``d2ede833``, which
+are the databases that the sign-off runs judged. It marks the commit
+``cbd695e-modified`` because sign-off writes its figures into the tracked
+``runs/signoff.csv``, the only file that differs. ``make handoff`` wrote
+the top's views and rebuilt no stage. Against release 1.3 only the top's
+clock step has changed (commit 5f24739), and the engine was rebuilt into
+the same database byte for byte, so its own figures are those of
+release 1.3. Power and IR drop are those of the sign-off runs, and flat
+timing and the clock balance across the levels those of ``make checks`` in
+the same build. The figures hold for that layout alone.
 
 2.1 Outline and pins
 --------------------
@@ -126,11 +128,11 @@ signal wire of each layer.
 =========  ===========  ===========
 Layer      Engine (mm)  Top (mm)
 =========  ===========  ===========
-met1       326.9        783.1
-met2       203.0        482.9
-met3       197.0        424.6
-met4       30.1         34.1
-met5       0            42.9
+met1       326.9        779.7
+met2       203.0        479.5
+met3       197.0        428.6
+met4       30.1         38.2
+met5       0            42.3
 =========  ===========  ===========
 
 2.4 Clock latency
@@ -155,15 +157,16 @@ Liberty's longest path. The top's tree is built against the longest path.
 The top's clock step then puts a ``clkbuf_8`` ahead of the dispatch clock
 gate and splits every clock net whose loads see more than 0.70 ns of slew.
 Only after these does it put a ``clkbuf_8`` in front of each engine's pin,
-round by round, until the register mean that the views give beside the
-Liberty is no more than 0.1 ns ahead of the mean arrival at the top's own
-core-clock registers, twelve rounds at most. The balance is made at the
-slow corner on placement estimates. On extracted wires the top's mean
-rises more than the engine pins do, so every engine ends early. In the
-flat design each engine's pin is reached at 3.146 to 3.361 ns at ss, its
-flops 2.95 ns later on average, and the engine flops lie -0.299 to
--0.081 ns from the top's mean arrival of 6.398 ns. That is within the
-plan's 0.3 ns, for ``u_engine1`` by 1 ps.
+round by round, while the register mean that the views give beside the
+Liberty is still ahead of the mean arrival at the top's own core-clock
+registers, twelve rounds at most. The balance is made at the slow corner
+on placement estimates and leaves every engine 0 to 0.2 ns late, because
+on extracted wires the top's mean rises more than the engine pins do. The
+tree stage left the engines +0.114 to +0.192 ns from the top's mean of
+6.130 ns. In the flat design each engine's pin is reached at 3.270 to
+3.577 ns at ss, its flops 2.95 ns later on average, and the engine flops
+lie -0.172 to +0.137 ns from the top's mean arrival of 6.395 ns, within
+the plan's 0.3 ns. At ff they lie -0.070 to +0.043 ns from it.
 
 2.5 Power
 ---------
@@ -209,7 +212,7 @@ nearly all of it. The path delays of the two parts leave out the clocks.
 
 The shares are counted as the budgets are. The arrival at the engine's pin,
 from the engine's mean clock arrival (midway between its early and late
-arrival, 5.81 to 6.02 ns at ss and 2.14 to 2.22 ns at ff in the flat
+arrival, 5.93 to 6.22 ns at ss and 2.19 to 2.30 ns at ff in the flat
 design), is the top's share of an input and the engine's share of an
 output. The other share is what the period less the setup uncertainty
 leaves after that arrival and the slack, so it holds the capture register's
@@ -224,36 +227,36 @@ paths and shares are the same in every mode, and the period of 50 ns in
 Group            Dir    Path in   Path in   Top       Engine    Slack     Slack     Slack
                         top       engine    share     share     func      bist      shift
 ===============  =====  ========  ========  ========  ========  ========  ========  ========
-dispatch         in     2.189     1.582     2.986     3.634     +5.505    +5.505    +43.005
-ring write       in     3.656     1.525     4.246     2.811     +5.068    +5.068    +42.568
-credit           in     2.272     1.808     2.946     2.566     +6.613    +6.613    +44.113
-reset            in     0.675     1.523     1.383     2.053     +8.689    +8.689    +46.189
-BIST select      in     1.148     1.763     1.774     2.250     +8.101    constant  +45.601
-scan in          in     2.237     1.666     8.915     2.346     +0.864    +0.864    +38.364
-take             out    1.332     1.161     1.883     1.580     +8.662    +8.662    +46.163
-records          out    1.067     1.279     3.054     1.776     +7.295    +7.295    +44.795
-BIST status      out    1.253     1.223     1.785     1.919     +8.421    +8.421    +45.922
-scan out         out    2.149     1.693     8.123     2.300     +1.702    +1.702    +39.202
+dispatch         in     2.217     1.582     2.821     3.644     +5.660    +5.660    +43.160
+ring write       in     3.616     1.516     4.125     2.804     +5.196    +5.196    +42.696
+credit           in     2.342     1.833     2.818     2.600     +6.707    +6.707    +44.207
+reset            in     0.745     1.537     1.279     2.072     +8.774    +8.774    +46.274
+BIST select      in     1.149     1.764     1.634     2.256     +8.235    constant  +45.735
+scan in          in     2.208     1.666     8.937     2.349     +0.839    +0.839    +38.339
+take             out    1.376     1.160     2.019     1.581     +8.525    +8.525    +46.025
+records          out    0.950     1.279     3.198     1.785     +7.142    +7.142    +44.642
+BIST status      out    0.743     1.343     1.525     2.059     +8.541    +8.541    +46.041
+scan out         out    2.220     1.690     8.294     2.308     +1.523    +1.523    +39.023
 ===============  =====  ========  ========  ========  ========  ========  ========  ========
 
-The ring write inputs use the most of the top's share, 4.246 of 7.0 ns.
-Their path leaves its top register (``u_beam_writer/ring_wen``) 0.59 ns
-after the engine's mean arrival, and its clock-to-output (0.99 ns) and five
-cells over the spine take 3.656 ns. It ends at the enable of a clock gate
+The ring write inputs use the most of the top's share, 4.125 of 7.0 ns.
+Their path leaves its top register (``u_beam_writer/ring_wen``) 0.51 ns
+after the engine's mean arrival, and its clock-to-output (1.00 ns) and five
+cells over the spine take 3.616 ns. It ends at the enable of a clock gate
 in the engine (``u_write_gate``), whose clock arrives 0.99 ns before the
-engine's mean, so its engine share of 2.811 ns holds that offset. The
-dispatch path leaves a top register (``u_dispatch/disp_valid[1]``) 0.80 ns
+engine's mean, so its engine share of 2.804 ns holds that offset. The
+dispatch path leaves a top register (``u_dispatch/disp_valid[1]``) 0.60 ns
 after the engine's mean, and its clock-to-output (1.12 ns) and three cells
-over the spine take 2.189 ns, a top share of 2.986 ns. It ends at the
+over the spine take 2.217 ns, a top share of 2.821 ns. It ends at the
 enable of the engine's waiting-track clock gate (``u_waiting_gate``), whose
-clock arrives 1.58 ns before the engine's mean, and its engine share of
-3.634 ns holds that offset. The scan inputs arrive 8.915 ns after the
+clock arrives 1.59 ns before the engine's mean, and its engine share of
+3.644 ns holds that offset. The scan inputs arrive 8.937 ns after the
 engine's mean arrival, over the 7.0 ns, because the top's scan inputs take
-6.2 ns at its pins. Their flat path keeps +0.864 ns only because the
+6.2 ns at its pins. Their flat path keeps +0.839 ns only because the
 engine's scan path is short. It is timed at
 12.5 ns in ``func`` and ``bist`` only because the scan flops' check on
 their scan input takes no condition, and scan data are captured in
-``shift`` alone, with +38.364 ns. The scan outputs leave 8.123 ns for the
+``shift`` alone, with +38.339 ns. The scan outputs leave 8.294 ns for the
 top, whose scan outputs take 6.2 ns at its pins. The test inputs
 (``test_mode``, ``scan_en``) are constant in every mode, and the BIST
 select is constant in ``bist``, so neither has a timed path there.
@@ -267,37 +270,35 @@ engine's pin to at least 0.0 ns in both directions.
 Group            Dir    Top       Engine    Edge      Slack     Top       Engine    Edge      Slack
                         ss        ss        ss        ss        ff        ff        ff        ff
 ===============  =====  ========  ========  ========  ========  ========  ========  ========  ========
-dispatch         in     1.037     0.338     0.548     +1.045    0.371     0.124     0.204     +0.304
-ring write       in     0.903     1.614     0.734     +1.966    0.281     0.538     0.243     +0.576
-credit           in     0.921     1.569     0.928     +2.354    0.289     0.512     0.341     +0.726
-reset            in     0.767     1.302     0.566     +1.459    0.240     0.444     0.186     +0.411
-BIST select      in     0.697     1.462     0.690     +1.708    0.223     0.498     0.265     +0.530
-scan in          in     0.990     1.299     0.914     +1.875    0.345     0.446     0.328     +0.578
-take             out    0.007     1.082     0.902     +0.621    0.004     0.402     0.345     +0.076
-records          out    0.003     1.040     0.735     +0.393    0.002     0.378     0.288     +0.072
-BIST status      out    0.001     1.148     1.219     +0.741    0.001     0.362     0.384     +0.101
-scan out         out    0.802     1.052     0.717     +1.686    0.320     0.349     0.245     +0.590
+dispatch         in     1.053     0.337     0.481     +0.973    0.378     0.124     0.176     +0.275
+ring write       in     0.910     1.616     0.512     +1.735    0.284     0.539     0.162     +0.492
+credit           in     0.923     1.570     0.791     +2.211    0.290     0.512     0.282     +0.665
+reset            in     0.771     1.303     0.341     +1.225    0.240     0.444     0.102     +0.324
+BIST select      in     0.684     1.435     0.557     +1.543    0.211     0.492     0.193     +0.450
+scan in          in     0.993     1.299     0.886     +1.841    0.348     0.446     0.317     +0.565
+take             out    0.009     1.085     0.899     +0.763    0.005     0.404     0.343     +0.137
+records          out    0.001     0.967     0.627     +0.392    0.000     0.341     0.235     +0.063
+BIST status      out    0.002     1.167     1.235     +0.669    0.001     0.369     0.390     +0.085
+scan out         out    0.804     1.053     0.712     +1.706    0.321     0.349     0.243     +0.599
 ===============  =====  ========  ========  ========  ========  ========  ========  ========  ========
 
 "Top" and "Engine" are the path delays of the two parts, and "Edge" is the
 arrival at the engine's pin. The top's capture registers on the shortest
 take, records and BIST status paths sit at the engine's pins, so their part
-in the top is 7 ps at most. At ss every input reaches the engine's pin
-after the engine's mean arrival, the dispatch inputs nearest at 0.548 ns.
-At ff the reset inputs come nearest, 0.186 ns after it. The dispatch
-inputs reach ``u_engine3`` 0.204 ns after it (``start_track[34]``), so
-their 5 ps miss of the hold budget in release 1.2 is gone. Every group
-keeps its budgets in every mode, and so does every setup share except that
-of the scan inputs above.
+in the top is 9 ps at most. Every input reaches the engine's pin after
+the engine's mean arrival, and the reset inputs come nearest, 0.341 ns
+after it at ss and 0.102 ns at ff (``u_engine0/reset_n``). The dispatch
+inputs reach ``u_engine3`` 0.176 ns after it at ff (``start_track[34]``).
+Every group keeps its budgets in every mode, and so does every setup share
+except that of the scan inputs above.
 
-The flat run misses hold on one path, which crosses no engine pin. The
-top's input ``match_ready`` reaches ``u_merge/last_q[1]`` with -0.012 ns
-of hold slack at ff in every mode, and with +0.251 ns at ss, the least at
-that corner. The top's own analysis meets hold on the same path, because
-it takes another reference for the port delay (section 4.4). The worst
-setup slack, +0.204 ns at ss in ``func`` and ``bist``, lies inside the top
-on the path from ``u_extrap/track_bin[0]`` to
-``u_dispatch/lookup_start_q[74]``.
+The flat run meets hold on every path in every mode. The least hold slack
+is +0.299 ns at ss and +0.017 ns at ff, both on the top's input path from
+``beam_valid`` to ``u_beam_writer/beam_valid_q``, which crosses no engine
+pin. The worst setup slack, +0.492 ns at ss in ``func`` and ``bist``, also
+lies inside the top, on the input path from ``match_ready`` to the enable
+of the record merge's clock gate
+``u_merge/g_engine[1].g_entry[1].u_entry_gate``.
 
 4. Top level
 ============
@@ -339,7 +340,7 @@ of 55.2 um over the spine and the corridor and one pair up the channel,
 and horizontal met5 straps of 3.2 um at a pitch of 54.4 um across the
 whole core, engines included. The met5 straps are the supply pins, 29 for
 each net, from x = 30.36 to 3,141.80 um. The top's static drop is 0.019%
-(0.348 mV on ``VDD``), with ideal supplies at the met5 pins and each
+(0.345 mV on ``VDD``), with ideal supplies at the met5 pins and each
 engine's 31.28 mW drawn through its own supply pins, against its share of
 1.5%. The drops of the two levels add to 8.77 mV (0.487%) on ``VDD``.
 
@@ -360,24 +361,39 @@ sign-off run.
 ================  ==========  ===============  ===============  ===============
 Corner            Clock       Liberty min      Liberty max      Register mean
 ================  ==========  ===============  ===============  ===============
-``ss_100C_1v60``  core_clk    2.39 ns          6.40 ns          6.09 ns
-``ss_100C_1v60``  reg_clk     1.35 ns          1.62 ns          1.91 ns
-``tt_025C_1v80``  core_clk    1.36 ns          3.61 ns          3.40 ns
-``tt_025C_1v80``  reg_clk     0.77 ns          0.92 ns          1.08 ns
-``ff_n40C_1v95``  core_clk    0.91 ns          2.43 ns          2.25 ns
-``ff_n40C_1v95``  reg_clk     0.52 ns          0.61 ns          0.72 ns
+``ss_100C_1v60``  core_clk    4.77 ns          6.38 ns          6.09 ns
+``ss_100C_1v60``  reg_clk     1.36 ns          1.64 ns          1.93 ns
+``tt_025C_1v80``  core_clk    2.66 ns          3.61 ns          3.40 ns
+``tt_025C_1v80``  reg_clk     0.77 ns          0.92 ns          1.09 ns
+``ff_n40C_1v95``  core_clk    1.75 ns          2.43 ns          2.25 ns
+``ff_n40C_1v95``  reg_clk     0.53 ns          0.61 ns          0.72 ns
 ================  ==========  ===============  ===============  ===============
 
 The Liberty views take an ideal clock edge at the pin, while the sign-off
 means include the SDC's ``clkbuf_8`` at the clock port, so the short
-``reg_clk`` tree shows a mean above its Liberty maximum. The shortest
-``core_clk`` path of the views is a falling arc, 2.39 ns at ss against
-4.76 ns for the rising one (1.36 against 2.65 ns at tt, 0.91 against
-1.75 ns at ff). It lies just below the engine views' own shortest path
-(2.41 ns at ss) and was not traced to its sink.
+``reg_clk`` tree shows a mean above its Liberty maximum.
+
+Each of the slow view's four ``core_clk`` tree figures (shortest and
+longest, rising and falling) equals the arrival at one clock sink divided
+by the SDC's derate (0.95 early, 1.05 late), because the view leaves the
+derate out. Both shortest figures are set by the dispatch registers
+(``u_dispatch/lookup_threshold_q[8]``), reached at 4.527 ns rising and
+4.592 ns falling with the derate, which gives the view's 4.766 and
+4.834 ns. The engines' clock pins are reached earlier, from 2.411 ns
+falling at ``u_engine2``, but set neither figure. The longest figures,
+6.373 and 6.378 ns, are the latest arrivals at ``u_beam_writer`` registers
+(6.692 and 6.697 ns with the derate). In release 1.3 the falling minimum
+of 2.392 ns was the falling arrival at the clock pin of ``u_engine1``
+(2.272 ns with the derate), without the engine's own tree, while the
+rising minimum of 4.756 ns was set by the dispatch registers (4.518 ns
+with the derate). Why the engine pin set the falling figure in release 1.3
+alone was not found. The view contains only rising-edge checks and arcs
+and no ``falling_edge`` timing type, so the falling figure enters no check
+of the level above. The sinks were listed with the probe
+``runs/fall_arc.tcl`` on the routed top, loaded as for its slow view.
 
 The block's power from the top's workload run, in the functional mode at
-``tt_025C_1v80``, is 136.9 mW. Of that, 125.1 mW is in the four engines
+``tt_025C_1v80``, is 137.0 mW. Of that, 125.1 mW is in the four engines
 and 11.8 mW in the top's own cells, 8.6 mW of it in its clock network.
 
 4.4 Port delays
@@ -398,23 +414,23 @@ release 1.2 the flow does too (release 1.2 run record, section 1), so the
 flow's hold check and sign-off agree. Read in that order on release 1.1's
 top, the path from ``scan_in[0]`` to ``u_extrap/input_id_q[0]`` gave
 -0.040 ns at ff in the flow's session against -0.045 ns in sign-off. The
-release 1.3 top meets hold, with +0.037 ns at ff.
+release 1.4 top meets hold, with +0.033 ns at ff, and its worst setup
+slack is +0.442 ns at ss.
 
 The mean also depends on which registers are loaded. The flat timing check
-(section 3.1) takes it over the registers of both levels, and the engines'
-registers lie 0.03 to 0.12 ns before the top's mean at ff, so its port
-reference is clocked at 2.082 ns at ff, while the top's own analysis takes
-the top's registers and a reference at 2.135 ns. The flat check therefore
-starts every input 0.053 ns earlier and misses hold at ff by 0.012 ns on
-the input path from ``match_ready`` to ``u_merge/last_q[1]``, in every
-mode. The top's final report gives +0.041 ns on that path and its sign-off
-+0.045 ns.
+(section 3.1) takes it over the registers of both levels, while the top's
+own analysis takes the top's registers alone. The engines' registers now
+lie -0.070 to +0.043 ns from the top's mean at ff, and the flat port
+reference is clocked at 2.120 ns there. In release 1.3 they lay 0.03 to
+0.12 ns before it, which drew the flat reference 0.053 ns ahead of the
+top's own and gave a flat hold miss of 0.012 ns at ff from
+``match_ready`` to ``u_merge/last_q[1]``.
 
 The top's sign-off passes its port register skew. Every core-clock port
-register lies within 0.410 ns of the mean at ss, against the
+register lies within 0.401 ns of the mean at ss, against the
 specification's 0.5 ns, and none of the 175 is over. The farthest is
-``u_bist_seq/bist_done``, whose clock arrives at 6.505 ns, after the mean
-of 6.094 ns. Scan chains now begin and end on flops that no clock gate
+``u_bist_seq/bist_done``, whose clock arrives at 6.493 ns, after the mean
+of 6.092 ns. Scan chains begin and end on flops that no clock gate
 drives (release 1.3 run record, section 1), so no chain's first or last
 flop hangs from an early gated tree, as the head of chain 2 did in
 release 1.2 (0.695 ns before the mean).
