@@ -35,12 +35,14 @@ repository holds. ``make handoff`` rebuilt no stage and gathered 24 files
 with a manifest, which names the checkout as modified because of that
 file.
 
-The release differs from release 1.3 in one commit of the flow. 5f24739
+The release differs from release 1.3 in two commits of the flow. 5f24739
 leaves each engine's clock pin up to 0.2 ns late at the top's tree stage,
 to allow for the rise of the top's mean arrival from placement to
 extracted wires (release 1.4 run record, section 1). In release 1.3 that
-rise left every engine early and failed flat hold at ff by 12 ps. The
-engine's database is byte for byte that of release 1.3.
+rise left every engine early and failed flat hold at ff by 12 ps. 172ca4d
+gathers the edges of the ECO's wire graph into one procedure of
+``flow/eco.tcl`` and builds the same graph. The engine's database is byte
+for byte that of release 1.3.
 
 1.2 Results
 -----------

@@ -25,7 +25,9 @@ to an engine's branch only while the engine is still early, and no longer
 stop within 0.1 ns of the mean. A routed trial of the change on the
 release 1.3 placement passed flat timing and the clock-tree check (release
 1.3 run record, section 6). Release 1.4 is the first clean build with it.
-The engine's inputs are unchanged.
+Of the engine's inputs only ``flow/eco.tcl`` has changed, by 172ca4d,
+which gathers the edges of the ECO's wire graph into one procedure and
+builds the same graph.
 
 2. Release run of cbd695e
 =========================

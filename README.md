@@ -45,7 +45,7 @@ project's own check in `make checks`, all of which passed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 80 MHz (12.5 ns) | 12.5 ns in func, bist and shift | release 1.4, `sdc` |
+| Clock | 80 MHz (12.5 ns) | 12.5 ns in func and bist, 50 ns in shift | release 1.4, `sdc` |
 | Setup and hold, every mode and corner, engine | no negative slack | +1.227 ns setup (func, ss), +0.037 ns hold | release 1.4, engine `slack` |
 | Setup and hold, every mode and corner, top | no negative slack | +0.442 ns setup (func, ss), +0.033 ns hold | release 1.4, top `slack` |
 | Track interval x pipes | at most 8.0 cycles | 7.967 | release 1.4, `bench` (`workload`) |
