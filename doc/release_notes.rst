@@ -121,6 +121,13 @@ The project checks (``make checks``) on the release databases all pass:
 * The scan inputs reach the engine's edge 8.937 ns after its mean clock
   arrival, against the 7.0 ns budget, at ss in func (integration notes,
   section 3.1).
+* The top's tree leaves three ``clkbuf_16`` cells without loads
+  (``clkbuf_3_5__f_reg_clk``, ``clkbuf_4_5__f_u_dispatch/dispatch_clk`` and
+  ``u_beam_writer/delaybuf_65_core_clk``), as the engine's leaves two. The
+  clock-tree check's sessions list them among the outputs that drive no
+  net, and the clock tree stage's database holds them so already. Which
+  step of that stage left them was not traced, and no step removes a
+  buffer that is left without loads.
 * The other weaknesses of releases 1.1 and 1.2 (sections 4.5 and 3.5)
   stand, among them route-stage hold with three corners loaded, the
   antenna buffer that does not shorten a piece, the engine tree's two

@@ -571,7 +571,7 @@ cause and the fix.
      - +1.227
      - 0
      - +0.037
-     - 0
+     - 1, macro edge
      - 0; ECO reroutes 0 and 0
      - 141,024
      - Release 1.3

@@ -54,7 +54,7 @@ project's own check in `make checks`, all of which passed.
 | BIST cycles | at most 12,000 | 5,128 | release 1.4, `bench` (`bist`) |
 | Memory-path slack (estimates, typical-only SRAM model) | at least 0.5 ns | read 2.895 ns or more (`dout0[25]` of the even macro), write 5.826 ns, address and select 6.979 ns | release 1.4, `checks/memory_paths.py` |
 | Size as placed | about 87,000 cells | 90,382 without antenna diodes (4 x 17,343 + 21,010, +3.9%), 95,852 with them | release 1.4, `checks/cell_sources.py` |
-| Engine cells | at most 36,000 | 14,875 synthesized, 18,022 placed | release 1.4, `size` |
+| Engine cells | at most 36,000 | 14,875 synthesized, 18,022 placed | release 1.4, `size` and `placement` |
 | Top's own cells | 45,000 at most in synthesis | 13,691 synthesized | release 1.4, `size` |
 | Scan chains | at most 1,000 flops | top 844, 819, 832 and 82 flops, each engine 5 chains of its own (372 flops at most); 9,425 scan flops shifted end to end on the final netlists | release 1.4, `checks/scan_shift.py` |
 | Flat timing across both levels | no negative slack | setup +0.492 ns (func, bist, ss), hold +0.299 ns (ss) and +0.017 ns (ff); every engine port group met | release 1.4, `checks/flat_timing.py` |
