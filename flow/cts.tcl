@@ -232,40 +232,7 @@ proc gather_far_sinks {distance} {
     }
   }
   puts "clock: $moved registers and clock gates moved to a nearer leaf of their clock,\
-    $copies given a copy of their driver, [remove_unloaded_clock_buffers] buffers left\
-    without loads removed"
-}
-
-# A buffer whose every sink has moved away or been given a copy of it drives
-# nothing, and its own driver may then drive nothing either. The tree
-# builder's dummy loads have no output net and stay.
-proc remove_unloaded_clock_buffers {} {
-  set removed 0
-  while {1} {
-    set unloaded {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {![regexp {__(clkbuf|clkinv)_} [[$inst getMaster] getName]]} continue
-      set net [output_net $inst]
-      if {$net eq "NULL" || [llength [$net getBTerms]]} continue
-      set loads 0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-          incr loads
-        }
-      }
-      if {!$loads} {
-        lappend unloaded $inst $net
-      }
-    }
-    if {![llength $unloaded]} {
-      return $removed
-    }
-    foreach {inst net} $unloaded {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      incr removed
-    }
-  }
+    $copies given a copy of their driver"
 }
 
 # ---------------------------------------------------------------------------
