@@ -125,13 +125,27 @@ The project checks (``make checks``) on the release databases all pass:
   (``clkbuf_3_5__f_reg_clk``, ``clkbuf_4_5__f_u_dispatch/dispatch_clk`` and
   ``u_beam_writer/delaybuf_65_core_clk``), as the engine's leaves two. The
   clock-tree check's sessions list them among the outputs that drive no
-  net, and the clock tree stage's database holds them so already. Which
-  step of that stage left them was not traced, and no step removes a
-  buffer that is left without loads.
+  net. In the engine the tree's far-sink step leaves them, when it gives
+  every sink of a buffer a copy of it, and the top's three are without
+  loads by the end of that step (release 1.4 run record, section 4).
+* The top's port register skew passes at 0.401 ns against 0.5 ns, and no
+  step of the top's tree balances the port registers to the mean. A build
+  that removed the unloaded buffers above changed the engine's views and
+  so the top's placement, and failed it at 0.577 ns (section 1.6).
 * The other weaknesses of releases 1.1 and 1.2 (sections 4.5 and 3.5)
   stand, among them route-stage hold with three corners loaded, the
-  antenna buffer that does not shorten a piece, the engine tree's two
-  delay buffers without loads and three engine mutants that survive.
+  antenna buffer that does not shorten a piece and three engine mutants
+  that survive.
+
+1.6 Changes after the release
+-----------------------------
+
+* 8372edd removed every clock buffer that the far-sink step leaves
+  without loads. Its clean build passed all 13 project checks, with flat
+  hold +0.039 ns at ff, and the engine ended as release 1.4's (OPEN, die
+  area only), but the top failed sign-off's port register skew at ss
+  (0.577 ns, 26 of 175 port registers over). The change was reverted, so
+  main builds the flow of release 1.4 (release 1.4 run record, section 4).
 
 2. Release 1.3
 ==============

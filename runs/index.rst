@@ -615,3 +615,23 @@ cause and the fix.
      - 0; ECO reroutes 75 and 0
      - 227,014
      - Release 1.4
+   * - unloaded clock buffers removed (build of 8372edd, reverted)
+     - engine
+     - sign-off, OPEN (die area); 2 unloaded buffers removed
+     - +1.154
+     - 0
+     - +0.039
+     - 1, macro edge
+     - 0
+     - 141,095
+     - Release 1.4
+   * - unloaded clock buffers removed (build of 8372edd, reverted)
+     - top
+     - sign-off, FAIL (port register skew 0.577 ns at ss); project checks pass
+     - +0.344
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 224,171
+     - Release 1.4

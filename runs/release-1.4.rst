@@ -176,7 +176,58 @@ pin set it in release 1.3 only was not found. The views hold only
 rising-edge checks and arcs, so the falling figure enters no check of the
 level above.
 
-4. Not run and open
+4. Build of 8372edd after the release
+=====================================
+
+The engine's tree of release 1.4 left two ``clkbuf_16`` without loads
+(``delaybuf_0_core_clk`` and ``u_ring_even/u_capture0_gate/delaybuf_5_core_clk``)
+and the top's three. A rerun of the engine's tree stage on the release
+placement, with a trace after each step of ``flow/cts.tcl``, found both
+engine buffers without loads first while ``gather_far_sinks`` gave far
+sinks (more than 100 um from their leaf) a copy of their driver. Every
+sink of each buffer had moved or been given a copy, so the original kept
+no load. Commit 8372edd removed every clock buffer
+that the gathering leaves without loads, and then their drivers in turn.
+On the release placement the tree stage then removed two buffers in the
+engine and three in the top, and the engines' offsets at the tree stage
+stayed within 1 ps of release 1.4's.
+
+A clean build of 8372edd was run as release 1.4 was, on twelve threads,
+from 17:29 UTC. The following table compares it with release 1.4.
+
+==============================  ===================  ===================
+Figure                          Release 1.4          Build of 8372edd
+==============================  ===================  ===================
+engine sign-off                 OPEN, 28 passed      OPEN, 28 passed
+engine setup, hold              +1.227, +0.037 ns    +1.154, +0.039 ns
+engine power                    31.28 mW             31.24 mW
+top sign-off                    OPEN, 29 passed      **FAIL**, 28 passed
+top port register skew (ss)     0.401 ns             **0.577 ns**
+top setup, hold                 +0.442, +0.033 ns    +0.344, +0.048 ns
+unloaded buffers removed (top)  \-                   17
+flat timing, hold (ff)          +0.017 ns            +0.039 ns
+clock balance (ss)              -0.172 to +0.137 ns  -0.038 to +0.106 ns
+cells as placed                 90,382               90,235
+project checks                  13 of 13             13 of 13
+==============================  ===================  ===================
+
+The top failed the clocks check at ss in func and bist::
+
+  fail port_skew/func/ss_100C_1v60/core_clk: 0.57654 ns (at most 0.5), u_merge/match_data[2]$_DFF_PN0_/CLK at 5.62, mean 6.197; 26 of 175 port registers over
+
+The engine's views changed with its netlist, so the top's timing-driven
+placement and its tree changed as well, and on that placement the tree
+stage removed 17 buffers. The early registers are the merge unit's record
+outputs, below the clock gate ``u_merge/u_output_gate``, which the tree
+builder reached through a chain of eight delay buffers. No step of the
+top's tree balances its port registers to the mean, so their skew passes
+or fails with the placement: 0.401 ns in release 1.4, 0.577 ns here. The
+change was reverted on main, so main builds release 1.4's flow again, and
+the unloaded buffers stay a listed weakness.
+
+.. image:: top-route-unloaded-buffers.png
+
+5. Not run and open
 ===================
 
 - The engine's die area stays a listed miss, 917,201 against 830,000 um2
@@ -185,3 +236,5 @@ level above.
   traced to its sink, but the rule by which the view takes an engine pin
   on one edge only is not known.
 - The probe of section 3 was run at ss only.
+- The top's port register skew has no step of its own in the tree
+  (section 4).

@@ -35,6 +35,11 @@ engine flops now lie -0.172 to +0.137 ns from the top's mean at ss. The
 engine's database is that of release 1.3.
 The run built the engine in 23 minutes and the top in 32 minutes, and both
 sign-offs were done 1 h 04 min after the start.
+A later build removed the clock buffers that the trees leave without
+loads (two in the engine, three in the top). It changed the engine's views
+and so the top's placement, and the top failed its port register skew at
+0.577 ns, so the change was reverted and main builds release 1.4's flow
+(release 1.4 run record, section 4).
 
 ## Targets and results
 
