@@ -635,3 +635,23 @@ cause and the fix.
      - 0
      - 224,171
      - Release 1.4
+   * - trial, clock delays on early port registers (build of 8372edd)
+     - top
+     - sign-off, FAIL (port register skew 0.544 ns at ss, 3 of 175 over)
+     - +0.337
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - \-
+     - Release 1.4
+   * - trial, clock delays on early port registers (release 1.4 build)
+     - top
+     - sign-off, design checks pass (record fails on the trial's checkout)
+     - +0.439
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - \-
+     - Release 1.4

@@ -227,7 +227,56 @@ the unloaded buffers stay a listed weakness.
 
 .. image:: top-route-unloaded-buffers.png
 
-5. Not run and open
+5. Trials: clock delays on early port registers
+===============================================
+
+The port register skew is judged at ss on extracted wires without the
+SDC's derates, and the tree stage sees placement estimates only. The trial
+patch ``runs/port-clock-eco.patch`` moves the correction to the routed
+block. The slow corner's hold session of the first ECO round
+(``eco_hold.tcl``) lists every core-clock port register more than 0.30 ns
+before the mean, and the ECO (``eco.tcl``) puts a ``clkbuf_4`` on its clock
+pin, two beyond 0.50 ns. On the build of 8372edd, at the route stage, the
+record outputs ``u_merge/match_data`` lay up to 0.425 ns before the mean of
+6.200 ns. Each trial ran ``make -j2 signoff NUM_CORES=6`` from the ECO
+stage in a copy of a build folder, with the patch applied to that build's
+commit.
+
+==============================  ===================  ===================
+Figure                          Build of 8372edd     Release 1.4 build
+==============================  ===================  ===================
+registers given clock delays    44                   1 (two delays)
+top sign-off                    **FAIL** (clocks)    design checks pass
+port register skew (ss)         0.577 to **0.544**   0.401 to 0.399 ns
+                                ns, 3 of 175 over
+top setup, hold                 +0.337, +0.048 ns    +0.439, +0.033 ns
+flat timing, hold (ff)          +0.039 ns            +0.016 ns
+project checks                  12 of 13             12 of 13
+==============================  ===================  ===================
+
+The patch is not adopted, for three faults that the trials showed:
+
+- The search for port registers follows buffers both ways from a port, so
+  from an output's driver it can reach registers that are no port
+  register. It listed ``u_dispatch/lookup_w_d_q[6]`` (0.724 ns early) in
+  the release 1.4 build and one ``u_dispatch/lookup_threshold_q`` register
+  in the other, and it finds 147 core-clock port registers where sign-off
+  counts 175.
+- The same ECO round put two repeaters on ``clock_split_2_net``, over the
+  slew limit, which lies on the record outputs' clock path. The outputs
+  then arrived earlier than the list had measured, and
+  ``u_merge/match_data[26]`` ended 0.544 ns before the mean.
+- ``checks/cell_sources.py`` knows no source for the new cells
+  (``port_clock_eco_``) and failed, as it is meant to. The other project
+  checks passed. In the release 1.4 build the top's ``record`` check also
+  failed, because the trial's checkout held release 1.3's
+  ``runs/signoff.csv``.
+
+A next attempt would follow ports forward from inputs and backward from
+outputs, measure after the ECO's clock repeaters, and name the new cells
+in ``checks/cell_sources.py``.
+
+6. Not run and open
 ===================
 
 - The engine's die area stays a listed miss, 917,201 against 830,000 um2
@@ -237,4 +286,4 @@ the unloaded buffers stay a listed weakness.
   on one edge only is not known.
 - The probe of section 3 was run at ss only.
 - The top's port register skew has no step of its own in the tree
-  (section 4).
+  (section 4), and the ECO step of section 5 was tried and not adopted.
