@@ -39,7 +39,9 @@ A later build removed the clock buffers that the trees leave without
 loads (two in the engine, three in the top). It changed the engine's views
 and so the top's placement, and the top failed its port register skew at
 0.577 ns, so the change was reverted and main builds release 1.4's flow
-(release 1.4 run record, section 4).
+(release 1.4 run record, section 4). A trial ECO step that delays the clock
+of early port registers brought that build to 0.544 ns and is not adopted
+(section 5 of the same record).
 
 ## Targets and results
 
