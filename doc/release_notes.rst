@@ -146,10 +146,12 @@ The project checks (``make checks``) on the release databases all pass:
   area only), but the top failed sign-off's port register skew at ss
   (0.577 ns, 26 of 175 port registers over). The change was reverted, so
   main builds the flow of release 1.4 (release 1.4 run record, section 4).
-* A trial ECO step gave early port registers a clock delay on the routed
-  block. It took the skew of the build of 8372edd from 0.577 to 0.544 ns
-  and left release 1.4's at 0.399 ns, and it is not adopted (release 1.4
-  run record, section 5).
+* Three trials of an ECO step gave early port registers a clock delay on
+  the routed block. The first took the skew of the build of 8372edd from
+  0.577 to 0.544 ns and left release 1.4's at 0.399 ns. The later two
+  delayed only registers with hold slack for it, and the record outputs
+  had too little at ff. None is adopted (release 1.4 run record,
+  section 5).
 
 2. Release 1.3
 ==============

@@ -655,3 +655,23 @@ cause and the fix.
      - 0
      - \-
      - Release 1.4
+   * - trial 2, port register delays in the second ECO round (build of 8372edd)
+     - top
+     - sign-off, FAIL (port register skew 0.577 ns, 1 register delayed)
+     - +0.344
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - \-
+     - Release 1.4
+   * - trial 3, hold slack judged per corner (build of 8372edd)
+     - top
+     - stopped in the second ECO round on a fault of the trial code
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - Release 1.4

@@ -272,9 +272,34 @@ The patch is not adopted, for three faults that the trials showed:
   failed, because the trial's checkout held release 1.3's
   ``runs/signoff.csv``.
 
-A next attempt would follow ports forward from inputs and backward from
-outputs, measure after the ECO's clock repeaters, and name the new cells
-in ``checks/cell_sources.py``.
+Two more trials on the build of 8372edd took up those faults
+(``runs/port-clock-eco-2.patch`` and ``runs/port-clock-eco-3.patch``, on
+twelve threads). The search follows ports forward from inputs and
+backward from outputs (146 registers, no lookup register), the list is
+made by the second round's check, after every repeater, and the new cells
+have a source in ``checks/cell_sources.py``. Since no hold check follows
+the second round, each corner's check also lists the hold slack at every
+port register's data and scan inputs, and a register is delayed only
+where that slack covers the delay.
+
+The second round's check found the record outputs 0.505 to 0.576 ns before
+the mean of 6.196 ns, as sign-off did, and 28 port registers more than
+0.30 ns before it. Their hold slack at ff is 0.167 to 0.328 ns.
+
+- With 0.25 ns of hold slack asked for each delay at every corner, one
+  register was delayed, and the top failed as before (0.577 ns, 26 of 175
+  over).
+- With each delay taken at its own corner (0.22, 0.14 and 0.10 ns) and
+  0.05 ns of margin, 9 registers got 13 delays and the 19 furthest out were
+  left for their hold slack at ff. That run stopped in the second ECO round
+  on a fault of the trial code, whose hold lists overwrote the ECO's list
+  of hold endpoints, and it was not run again.
+
+So the record outputs cannot take the clock delay that they need without
+hold repair on their inputs. Their early arrival comes from the ECO's
+repeaters on ``clock_split_2_net``, the split copy of the tree that
+drives their clock gate. A fix would have to act there, or repair hold at
+those registers along with the delay.
 
 6. Not run and open
 ===================

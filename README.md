@@ -39,9 +39,10 @@ A later build removed the clock buffers that the trees leave without
 loads (two in the engine, three in the top). It changed the engine's views
 and so the top's placement, and the top failed its port register skew at
 0.577 ns, so the change was reverted and main builds release 1.4's flow
-(release 1.4 run record, section 4). A trial ECO step that delays the clock
-of early port registers brought that build to 0.544 ns and is not adopted
-(section 5 of the same record).
+(release 1.4 run record, section 4). Three trials of an ECO step that
+delays the clock of early port registers did not bring that build within
+the limit (0.544 ns at best), because the registers have too little hold
+slack for the delay (section 5 of the same record).
 
 ## Targets and results
 
