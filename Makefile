@@ -165,7 +165,8 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/route.sum
 	$(call openroad,route)
 
 $(BUILD)/%/eco.sum: $(BUILD)/%/7_route.odb FORCE
-	$(call digest,$< flow/common.tcl flow/eco_check.tcl flow/eco_hold.tcl flow/eco.tcl flow/antenna.tcl $($*_SDC))
+	$(call digest,$< flow/common.tcl flow/eco_check.tcl flow/eco_hold.tcl flow/eco.tcl flow/antenna.tcl $($*_SDC) \
+	  $(call macro_views,$*) $($*_MACRO_LATENCY))
 
 # Up to three antenna rounds follow the ECO, each in a session of its own.
 # Their diodes and reroutes can put a net over the slew limit again, so the
@@ -245,7 +246,8 @@ $(BUILD)/%/views_placed/slow.lib: $(BUILD)/%/views_placed.sum
 	$(call openroad,abstract,VIEWS_FROM=5_place CORNERS=fast)
 
 $(BUILD)/%/views/abstract.lef $(BUILD)/%/views/slow.lib $(BUILD)/%/views/typical.lib \
-  $(BUILD)/%/views/fast.lib $(BUILD)/%/views/slow.latency: $(BUILD)/%/abstract.sum
+  $(BUILD)/%/views/fast.lib $(BUILD)/%/views/slow.latency $(BUILD)/%/views/typical.latency \
+  $(BUILD)/%/views/fast.latency: $(BUILD)/%/abstract.sum
 	$(call openroad,abstract,CORNERS=slow)
 	$(call openroad,abstract,CORNERS=typical)
 	$(call openroad,abstract,CORNERS=fast)

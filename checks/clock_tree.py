@@ -13,7 +13,7 @@ from pathlib import Path
 import common
 
 CORNERS = ["slow", "fast"]
-BALANCE_NS = 0.300
+BALANCE_NS = 0.150
 MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 
@@ -137,6 +137,18 @@ def main():
             results = list(pool.map(lambda run: measure(flat, run[0], run[1], folder / "run"), runs))
         for (mode, corner), (text, pins, boundary) in zip(runs, results):
             judge(tally, flat, mode, corner, text, pins, boundary, clock_path_limit(flat["top"], mode))
+
+        # Clock buffers and inverters without loads, from the first run: the
+        # netlist is the same in every mode and corner.
+        text = results[0][0]
+        summary = re.search(r"^CLOCK_CELLS (\d+) IDLE (\d+)$", text, re.M)
+        idle = re.findall(r"^IDLE_CLOCK_CELL (\S+) (\S+)$", text, re.M)
+        if not summary or int(summary[2]) != len(idle):
+            tally.check(False, "clock buffers and inverters without loads: the count was not read")
+        else:
+            shown = ", ".join(f"{name} ({cell.split('__')[-1]})" for name, cell in idle[:6])
+            tally.check(not idle, f"{len(idle)} of {summary[1]} clock buffers and inverters drive no load"
+                                  + (f": {shown}" + (", ..." if len(idle) > 6 else "") if idle else ""))
 
         # The first run is judged again against a clock-path limit of 1 ps
         # and a balance of 0 ps, which must both fail.

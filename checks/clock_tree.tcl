@@ -39,3 +39,34 @@ foreach instance [get_cells -quiet *] {
   }
   puts "BOUNDARY [get_full_name $instance] $earliest"
 }
+
+# ---------------------------------------------------------------------------
+# Clock buffers and inverters that drive nothing
+# ---------------------------------------------------------------------------
+# A buffer or inverter whose input is on a clock network and whose output
+# reaches no pin or port, such as the tree builder's dummy loads and a leaf
+# buffer whose registers were moved elsewhere.
+set idle 0
+set cells_seen {}
+foreach pin [get_pins -hierarchical *] {
+  if {![sta::is_clock $pin] || [get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
+  set cell [get_cells -of_objects $pin]
+  set name [get_full_name $cell]
+  set ref  [get_property $cell ref_name]
+  if {![regexp {__(clkbuf|clkinv|clkinvlp|clkdlybuf4s\d+|buf|bufinv|inv|dlygate4sd\d|dlymetal6s\d+s)_} $ref]} continue
+  if {[dict exists $cells_seen $name]} continue
+  dict set cells_seen $name 1
+  set loads 0
+  # An output without a net comes back as NULL, as the tree builder's dummy
+  # loads have.
+  foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $output]
+    if {$net eq "" || $net eq "NULL"} continue
+    incr loads [expr {[llength [get_pins -quiet -of_objects $net]] - 1 + [llength [get_ports -quiet -of_objects $net]]}]
+  }
+  if {!$loads} {
+    puts "IDLE_CLOCK_CELL $name $ref"
+    incr idle
+  }
+}
+puts "CLOCK_CELLS [dict size $cells_seen] IDLE $idle"

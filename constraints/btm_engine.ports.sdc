@@ -38,8 +38,13 @@ set_load 0.010 $outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Dispatch, ring write, credit, reset, BIST and scan inputs
+# Dispatch, ring write, credit, reset and BIST inputs. The scan inputs come
+# from the top's scan-in pins, whose own budget is 6.2 ns, over the spine,
+# and reached the engine's edge 8.937 ns after its mean arrival at ss in
+# release 1.4: their budget is 9.5 ns, which leaves the engine 2.625 ns for
+# its short path to the first scan flop of each chain.
 set_input_delay  {*}$outside -max 7.0 $inputs
+set_input_delay  {*}$outside -max 9.5 [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0.0 $inputs
 
 # Take pulse, records, BIST status and scan outputs

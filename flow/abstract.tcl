@@ -12,8 +12,11 @@ read_db $build/$source.odb
 # The view is written without the SDC's port drivers, because
 # write_timing_model would count the clock driver into every arc.
 set ::clock_tree_built 1
+set ::driving_cells {}
 rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
+proc set_driving_cell {args} {
+  lappend ::driving_cells $args
+}
 read_sdc [lindex $::env(SDC) 0]
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
@@ -29,11 +32,48 @@ write_timing_model -scene $corners -library_name $::env(BLOCK)_$corners $build/$
 
 # The mean clock latency of the block's registers, which the level above
 # balances against its own registers. The view's max_clock_tree_path is the
-# longest latency, 0.2 ns above the mean in the engine.
+# longest latency, 0.2 ns above the mean in the engine. It is read with the
+# SDC's driver on each clock port, which stands for the last clock buffer of
+# the level above, and counts from the first pin behind the port, as the
+# project's clock-tree check does. Read with an ideal edge at the port, it
+# was 2.699 ns at ss in release 1.4, and the engine's flops sat 2.812 ns
+# behind that pin in the flat top, so the top's tree left them 0.11 ns
+# later than it had balanced them for.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach arguments $::driving_cells {
+  set clocked {}
+  foreach port [lindex $arguments end] {
+    if {[get_full_name $port] in $clock_ports} {
+      lappend clocked $port
+    }
+  }
+  if {[llength $clocked]} {
+    set_driving_cell {*}[lrange $arguments 0 end-1] $clocked
+  }
+}
+unset_timing_derate
 set stream [open $build/$views/$corners.latency w]
 foreach clock [all_clocks] {
-  set name [get_name $clock]
-  puts $stream [format "%s %.4f" $name [mean_clock_arrival $name $corners]]
+  set name  [get_name $clock]
+  set first ""
+  foreach source [get_property $clock sources] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $source]]] {
+      if {[get_property $pin direction] ne "input"} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {$first eq "" || $arrival < $first} {
+        set first $arrival
+      }
+    }
+  }
+  if {$first eq ""} {
+    error "abstract: no pin behind the port of clock $name"
+  }
+  puts $stream [format "%s %.4f" $name [expr {[mean_clock_arrival $name $corners] - $first}]]
 }
 close $stream
 

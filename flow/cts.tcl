@@ -21,73 +21,6 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 # ---------------------------------------------------------------------------
-# Leaf trim
-# ---------------------------------------------------------------------------
-# The tree builder leaves some leaf clusters 0.3 to 0.6 ns ahead of the rest
-# of their clock at the slow corner. The leaf at the 90th percentile of each
-# clock sets the target, and each round delays every leaf still more than
-# the tolerance ahead of it by one more clkbuf_4 on its input, about 0.2 ns
-# there. A median target left the engine's dispatch registers 0.64 ns after
-# the mean arrival, where port registers may be 0.5 ns off it. A leaf buffer
-# is one that drives flop clock pins and no further clock cells.
-proc leaf_arrivals {} {
-  set block [ord::get_db_block]
-  estimate_parasitics -placement
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm X] getNet]
-    if {$output eq "NULL"} continue
-    set arrivals {}
-    set branches 0
-    foreach load [$output getITerms] {
-      set master [[[$load getInst] getMaster] getName]
-      if {[string match sky130_fd_sc_hd__sdf* $master] && [[$load getMTerm] getName] eq "CLK"} {
-        set pin [get_pins [[$load getInst] getName]/CLK]
-        set clock [get_name [lindex [get_property $pin clocks] 0]]
-        lappend arrivals [get_property $pin arrival_max_rise]
-      } elseif {[regexp {__(clkbuf|sdlclkp|dlclkp)_} $master] && ![$load isOutputSignal]} {
-        incr branches
-      }
-    }
-    if {[llength $arrivals] && !$branches} {
-      dict lappend leaves $clock [list $inst [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
-    }
-  }
-  return $leaves
-}
-
-proc trim_leaves {tolerance rounds} {
-  dict for {clock entries} [leaf_arrivals] {
-    set means [lsort -real [lmap entry $entries {lindex $entry 1}]]
-    set target($clock) [lindex $means [expr {int(0.9 * ([llength $means] - 1))}]]
-    puts [format "clock trim: %s has %d leaves from %.3f to %.3f ns, median %.3f ns" $clock \
-      [llength $means] [lindex $means 0] [lindex $means end] [lindex $means [expr {[llength $means] / 2}]]]
-  }
-
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set delayed 0
-    dict for {clock entries} [leaf_arrivals] {
-      foreach entry $entries {
-        lassign $entry inst mean
-        if {$target($clock) - $mean <= $tolerance} continue
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [list [$inst getName]/A] \
-          -buffer_name clock_trim_${round}_ -net_name clock_trim_net_${round}_
-        incr delayed
-      }
-    }
-    puts "clock trim: round $round, $delayed leaves delayed"
-    if {!$delayed} break
-  }
-
-  dict for {clock entries} [leaf_arrivals] {
-    set means [lmap entry $entries {lindex $entry 1}]
-    puts [format "clock trim: %s leaves from %.3f to %.3f ns, target %.3f ns" $clock \
-      [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target($clock)]
-  }
-}
-
-# ---------------------------------------------------------------------------
 # Far sinks
 # ---------------------------------------------------------------------------
 # The tree builder can leave a register or a clock gate in a leaf cluster
@@ -96,8 +29,8 @@ proc trim_leaves {tolerance rounds} {
 # of 150, and clock gates of the beam writer sat up to 520 um from theirs.
 # Each sink more than the given distance from its leaf buffer moves to the
 # nearest leaf buffer below the same clock gate or port and as many clock
-# buffers deep, where that one is at most half as far. The block's clock
-# script calls this ahead of the branch buffers and the leaf trim.
+# buffers deep, where that one is at most half as far. The top's clock
+# script calls this ahead of the branch buffers and the balancing.
 proc clock_root {inst} {
   set depth 0
   while {[regexp {__(clkbuf|clkinv)_} [[$inst getMaster] getName]]} {
@@ -231,8 +164,12 @@ proc gather_far_sinks {distance} {
       $sink connect $net
     }
   }
+  # A leaf whose sinks all moved away drives nothing now, and neither may
+  # the buffers above it: in release 1.4 two engine delay buffers and three
+  # of the top's clock buffers shipped so.
+  set removed [remove_unloaded_clock_buffers]
   puts "clock: $moved registers and clock gates moved to a nearer leaf of their clock,\
-    $copies given a copy of their driver"
+    $copies given a copy of their driver, $removed clock buffers left without loads removed"
 }
 
 # ---------------------------------------------------------------------------
@@ -242,9 +179,8 @@ proc gather_far_sinks {distance} {
 # from its driver. One such register in the engine, 290 um from its clkbuf_16,
 # saw 205 ps of clock slew at the typical corner against the limit of 150.
 # Each gets a clkbuf_4 of its own beside it, one stage deep like the leaf
-# buffers around it. The block's clock script calls this ahead of the leaf
-# trim, so that the trim sees these buffers. Added after it, one of them left
-# an engine port register 0.57 ns after the mean arrival.
+# buffers around it. The top's clock script calls this ahead of the
+# balancing, so that the balancing sees these buffers.
 proc buffer_branch_registers {} {
   set clock_cells {__(clkbuf|clkinv|sdlclkp|dlclkp)_}
   set stranded {}
@@ -281,9 +217,9 @@ proc buffer_branch_registers {} {
 # Overloaded clock nets
 # ---------------------------------------------------------------------------
 # The far-sink copies and the macro clock copies hang on the net above their
-# leaf, so that one net can carry many long wires. Without the leaf trim, one
-# engine net with 21 loads, 10 of them far copies, saw 0.79 ns of slew at the
-# slow corner against the SDC's 0.75. A clock buffer whose loads see more
+# leaf, so that one net can carry many long wires. One engine net with 21
+# loads, 10 of them far copies, saw 0.79 ns of slew at the slow corner
+# against the SDC's 0.75. A clock buffer whose loads see more
 # than the given slew gets a copy of itself, fed from its own input, which
 # takes one half of its loads and sits at their centre. The farther half by
 # distance from the buffer serves the top. In the engine that half held
@@ -363,6 +299,305 @@ proc split_clock_nets {limit rounds {halves distance}} {
   }
 }
 set ::clock_splits 0
+
+# ---------------------------------------------------------------------------
+# Latency balancing on the timer's arrivals
+# ---------------------------------------------------------------------------
+# The tree builder balances its register tree against the sinks that it
+# takes for macros, the clock gates and the engines, with chains of
+# delaybuf cells that it sizes from its own delay model. In the top's trial
+# of the stock tree (release 1.5 run record, trial X1) they left the clock
+# gates' registers from 0.90 ns before to 1.51 ns after the mean arrival at
+# the slow corner, the merge unit's output gate 1.07 ns after it, and the
+# registers 2.42 ns apart. Those chains are taken out again, and the tree is
+# balanced on the timer's arrivals instead.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc is_clock_buffer {inst} {
+  regexp {__clkbuf_} [[$inst getMaster] getName]
+}
+
+proc is_clock_gate {inst} {
+  regexp {__(sdlclkp|dlclkp)_} [[$inst getMaster] getName]
+}
+
+proc is_register_clock {iterm} {
+  expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {__s?df} [[[$iterm getInst] getMaster] getName]]}
+}
+
+# A clock buffer out of the tree: its loads go to the net at its input.
+proc remove_clock_buffer {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [output_net $inst]
+  if {$output ne "NULL"} {
+    foreach load [net_loads $output] {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL"} {
+    odb::dbNet_destroy $output
+  }
+}
+
+proc remove_tree_delay_buffers {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_clock_buffer $inst] && [regexp {(^|/)delaybuf_\d+_} [$inst getName]]} {
+      remove_clock_buffer $inst
+      incr removed
+    }
+  }
+  puts "clock: $removed delay buffers of the tree builder taken out"
+}
+
+# Clock buffers left without loads, and then those that fed only them. A
+# cell without an output net is a dummy load of the tree builder, which both
+# levels now build without: taken out here, the engine's next repair_design
+# stopped on a pin of one of them (signal 11 in
+# sta::dbNetwork::findFlatDbNet, trial E0).
+proc remove_unloaded_clock_buffers {} {
+  set removed 0
+  while {1} {
+    set idle {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {__(clkbuf|clkinv)_} [[$inst getMaster] getName]]} continue
+      set output [output_net $inst]
+      if {$output ne "NULL" && ![llength [net_loads $output]] && ![llength [$output getBTerms]]} {
+        lappend idle $inst $output
+      }
+    }
+    if {![llength $idle]} break
+    foreach {inst output} $idle {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  return $removed
+}
+
+# The registers below a clock net, through clock buffers and gates
+proc registers_below {net} {
+  set registers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net  [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach load [net_loads $net] {
+      set inst [$load getInst]
+      if {[is_clock_buffer $inst] || [is_clock_gate $inst]} {
+        set output [output_net $inst]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[is_register_clock $load]} {
+        lappend registers $load
+      }
+    }
+  }
+  return $registers
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# A balance point is a load that is delayed as a whole: a clock gate, a
+# block's clock pin, a leaf buffer (one that drives registers only) or a
+# register on a net that also feeds buffers. Its arrival is its registers'
+# mean, or for a block the pin's arrival and the latency that its views give.
+#
+# A block pin with a clock buffer of its own counts at that buffer's input,
+# so that delay buffers go ahead of it and drive one small input each. At
+# the pin itself a clkbuf_8 drives the engine's 0.093 pF and takes 0.37 ns
+# at ss, against about 0.2 ns ahead of its driver (design review, C2).
+proc block_driver {inst} {
+  if {![is_clock_buffer $inst] || [set output [output_net $inst]] eq "NULL"} {
+    return NULL
+  }
+  set loads [net_loads $output]
+  if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    return [lindex $loads 0]
+  }
+  return NULL
+}
+
+proc balance_point {load} {
+  set inst [$load getInst]
+  if {[[$inst getMaster] isBlock] || [is_clock_gate $inst] || [is_register_clock $load]} {
+    return 1
+  }
+  if {![is_clock_buffer $inst] || [block_driver $inst] ne "NULL"} {
+    return 1
+  }
+  set output [output_net $inst]
+  if {$output eq "NULL"} {
+    return 1
+  }
+  foreach other [net_loads $output] {
+    if {![is_register_clock $other]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc point_arrival {load latencies} {
+  set inst [$load getInst]
+  set pin  [block_driver $inst]
+  if {$pin eq "NULL" && [[$inst getMaster] isBlock]} {
+    set pin $load
+  }
+  if {$pin ne "NULL"} {
+    return [expr {[get_property [get_pins [pin_name $pin]] arrival_max_rise] + \
+      [dict get $latencies [[$pin getMTerm] getName]]}]
+  }
+  if {[is_register_clock $load]} {
+    set registers [list $load]
+  } else {
+    set registers [registers_below [output_net $inst]]
+  }
+  if {![llength $registers]} {
+    return ""
+  }
+  set sum 0.0
+  foreach register $registers {
+    set sum [expr {$sum + [get_property [get_pins [pin_name $register]] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $registers]}]
+}
+
+# Arrival of every point below a net, and for each load the least delay
+# that every point below it still needs to reach the target
+proc collect_points {net latencies arrivals_var} {
+  upvar 1 $arrivals_var arrivals
+  foreach load [net_loads $net] {
+    if {[balance_point $load]} {
+      set arrival [point_arrival $load $latencies]
+      if {$arrival ne ""} {
+        dict set arrivals $load $arrival
+      }
+    } else {
+      collect_points [output_net [$load getInst]] $latencies arrivals
+    }
+  }
+}
+
+proc least_need {load target arrivals} {
+  if {[dict exists $arrivals $load]} {
+    return [expr {$target - [dict get $arrivals $load]}]
+  }
+  if {[balance_point $load]} {
+    return ""
+  }
+  set least ""
+  foreach other [net_loads [output_net [$load getInst]]] {
+    set need [least_need $other $target $arrivals]
+    if {$need ne "" && ($least eq "" || $need < $least)} {
+      set least $need
+    }
+  }
+  return $least
+}
+
+# From the root down, each load gets as many delay buffers as every point
+# below it still needs, whole steps at a branch and the nearest number at a
+# point. A point left later than the target by more than half a step loses
+# a delay buffer that drives it alone.
+proc delay_loads {net target arrivals step cell round} {
+  set added 0
+  foreach load [net_loads $net] {
+    set need [least_need $load $target $arrivals]
+    if {$need eq ""} continue
+    set point [dict exists $arrivals $load]
+    set count [expr {$point ? int(floor($need / $step + 0.5)) : max(0, int(floor($need / $step)))}]
+    if {$point && $count < 0} {
+      set source [net_driver [$load getNet]]
+      if {$source ne "NULL" && [regexp {(^|/)clock_delay_\d+_\d+$} [[$source getInst] getName]] &&
+          [llength [net_loads [$load getNet]]] == 1} {
+        lappend ::clock_delays_late [$source getInst]
+      }
+      continue
+    }
+    # The chain stands beside the pin that it drives, so that the long wire
+    # stays on the net above it: placed by the tool, the last buffer of an
+    # engine's chain left 0.170 ns of slew on the engine's clock pin at the
+    # typical corner (trial X7).
+    set box [$load getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $cell -load_pins [list [pin_name $load]] -location $location \
+        -buffer_name clock_delay_${round}_ -net_name clock_delay_net_${round}_
+      incr added
+    }
+    if {!$point} {
+      incr added [delay_loads [output_net [$load getInst]] [expr {$target - $count * $step}] $arrivals \
+        $step $cell $round]
+    }
+  }
+  return $added
+}
+
+# Arrivals are judged without the SDC's derates, as sign-off judges the port
+# registers against the mean, and as the engine's views state its latency.
+#
+# Every round is timed before the next, and the last change too: a round
+# that the loop did not time had left engines 0.28 to 0.31 ns past the
+# target (design review, C1).
+proc balance_clock {clock latencies step cell tolerance rounds} {
+  set root [[ord::get_db_block] findNet $clock]
+  unset_timing_derate
+  for {set round 1} {1} {incr round} {
+    # Each round is judged on legal positions, since the legaliser moves the
+    # new chains: judged before it, the top's mean arrival rose by 0.1 ns
+    # after the stage (trial X8).
+    detailed_placement
+    estimate_parasitics -placement
+    set arrivals [dict create]
+    collect_points $root $latencies arrivals
+    set values [lsort -real [dict values $arrivals]]
+    if {$round == 1} {
+      set target [lindex $values end]
+    }
+    set early 0
+    set late 0
+    foreach value $values {
+      if {$value < $target - $tolerance} { incr early }
+      if {$value > $target + $tolerance} { incr late }
+    }
+    puts [format "clock balance: %s round %d, %d points from %.3f to %.3f ns, target %.3f ns, %d early and %d late" \
+      $clock $round [llength $values] [lindex $values 0] [lindex $values end] $target $early $late]
+    if {(!$early && !$late) || $round > $rounds} break
+    # Buffers are taken out only once the round's insertions are done, since
+    # the estimated parasitics do not follow a removed cell.
+    set ::clock_delays_late {}
+    set added [delay_loads $root $target $arrivals $step $cell $round]
+    foreach inst $::clock_delays_late {
+      remove_clock_buffer $inst
+    }
+    puts "clock balance: $added delay buffers added, [llength $::clock_delays_late] taken out"
+    if {!$added && ![llength $::clock_delays_late]} break
+  }
+}
 
 # ---------------------------------------------------------------------------
 # Tree

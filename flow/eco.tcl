@@ -445,7 +445,7 @@ set clock_nets [listed_nets $reports/eco_clock_nets_$round.txt]
 puts "eco: [llength $clock_nets] clock nets over the slew limit"
 
 # Hold was repaired on global-route parasitics. Each endpoint that the
-# check of one corner (eco_hold.tcl) lists within 0.03 ns of a hold miss on
+# check of one corner (eco_hold.tcl) lists within its margin of a hold miss on
 # the extracted wires gets a dlygate4sd3_1 in front of it, where its setup
 # slack at the slow corner leaves 1.5 ns for it.
 proc listed_slacks {file} {
@@ -482,6 +482,58 @@ dict for {pin hold} $holds_by_pin {
   }
 }
 puts "eco: [llength $holds] endpoints given a hold delay"
+
+# In the first round, each engine pin's driver takes the size that brings
+# the engine nearest the top's mean at both slow and fast corners on the
+# extracted wires (eco_hold.tcl), where that gains more than 10 ps. The
+# second round's change would have no hold check after it (design review,
+# C5).
+proc engine_offsets {file} {
+  set offsets [dict create]
+  set stream [open $file]
+  foreach line [split [string trim [read $stream]] "\n"] {
+    if {$line eq ""} continue
+    if {[llength $line] != 3 || ![string is double [lindex $line 2]]} {
+      error "eco: line '$line' of $file does not parse"
+    }
+    dict set offsets [lindex $line 0] [lindex $line 1] [lindex $line 2]
+  }
+  close $stream
+  return $offsets
+}
+set slow_offsets [engine_offsets $reports/eco_engine_clocks_slow_$round.txt]
+set fast_offsets [engine_offsets $reports/eco_engine_clocks_fast_$round.txt]
+set engine_sizes {}
+if {$round != 1} {
+  set slow_offsets {}
+}
+dict for {pin sizes} $slow_offsets {
+  set iterm  [sta::sta_to_db_pin [sta::find_pin $pin]]
+  set driver NULL
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  set current [[$driver getMaster] getName]
+  set cost [dict create]
+  dict for {size offset} $sizes {
+    dict set cost $size [expr {max(abs($offset), abs([dict get $fast_offsets $pin $size]))}]
+  }
+  set best $current
+  dict for {size value} $cost {
+    if {$value < [dict get $cost $best] - 0.010} {
+      set best $size
+    }
+  }
+  puts [format "eco: %s at %+.3f ns (ss) and %+.3f ns (ff) with its %s, %s" $pin \
+    [dict get $sizes $current] [dict get $fast_offsets $pin $current] [string range $current 16 end] \
+    [expr {$best eq $current ? "kept" : "resized to [string range $best 16 end]: [format {%+.3f and %+.3f ns} \
+      [dict get $sizes $best] [dict get $fast_offsets $pin $best]]"}]]
+  if {$best ne $current} {
+    lappend engine_sizes $driver $best
+  }
+}
 
 # A gate that the antenna rounds left over the rule keeps a long piece of
 # one layer that its diodes do not join: at the top, 290 um of met1 on
@@ -526,7 +578,8 @@ proc buffer_at_pin {pin cell prefix source} {
     -buffer_name $prefix -net_name ${prefix}net_
 }
 
-if {[llength $nets] || [llength $clock_nets] || [llength $holds] || [llength $antenna_pins]} {
+if {[llength $nets] || [llength $clock_nets] || [llength $holds] || [llength $antenna_pins] ||
+    [llength $engine_sizes]} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -572,6 +625,10 @@ if {[llength $nets] || [llength $clock_nets] || [llength $holds] || [llength $an
   }
   foreach pin $antenna_pins {
     buffer_at_pin $pin sky130_fd_sc_hd__buf_8 antenna_eco_ "antenna report"
+  }
+  foreach {inst size} $engine_sizes {
+    replace_cell [$inst getName] $size
+    $inst setPlacementStatus PLACED
   }
   detailed_placement
   foreach inst $locked {

@@ -28,18 +28,17 @@ foreach inst [$block getInsts] {
 # Clusters of 16 registers within 60 um keep each leaf net near 0.1 pF, so
 # that the clock pins' slew stays within the typical corner's 150 ps. At 40
 # registers the leaves reached 260 ps there.
+# The tree builder's dummy loads are left out. In the release 1.4 flow its 22
+# dummy inverters hung on leaf nets, where the branch-register step took them
+# for branches and gave 165 registers a buffer of their own (trial E_main).
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 60 \
-  -repair_clock_nets
+  -dont_use_dummy_load -repair_clock_nets
 
-# The engine's leaves are not trimmed. With the far-sink moves and the branch
-# buffers, the trim delayed 264 and then 285 of 445 leaves, and its 549
-# clkbuf_4 crowded the strip, where the router left 91 violations. Without
-# it, the port registers lay 0.05 ns before to 0.29 ns after the mean of all
-# registers at the slow corner (placement estimates), within the 0.5 ns that
-# the clock check allows them (release run record, section 11).
-gather_far_sinks 100
-buffer_branch_registers
+# The far-sink moves and the branch-register buffers of the top are not
+# needed here. Without dummy loads and without them, the worst register clock
+# pin saw 0.127 ns of slew at the typical corner on release 1.4's placement,
+# against the limit of 0.150 ns (trial E6).
 
 # ---------------------------------------------------------------------------
 # Macro clock leaves
@@ -78,19 +77,15 @@ proc ungated_leaf {inst} {
 
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[string match clock_sink_* [$inst getName]]} continue
   if {[string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]] && [ungated_leaf $inst]} {
     lappend leaves $inst
   }
 }
 puts "clock: [llength $leaves] ungated leaf buffers"
 
-# Each macro clock pin gets a copy of the nearest ungated leaf buffer and of
-# the trim buffers ahead of it, fed from the net above them and placed 6 um
-# outside the macro edge beside the pin, so that it sees the clock when the
-# nearby registers do. The port-0 clock pins lie 600 um from any leaf. Fed
-# from a trim buffer's output, that wire slowed the leaf behind it and left
-# a result register 0.58 ns after the port registers' mean.
+# Each macro clock pin gets a copy of the nearest ungated leaf buffer, fed
+# from the net above it and placed 6 um outside the macro edge beside the
+# pin, so that it sees the clock when the nearby registers do.
 set offset [expr {round(6.0 * $dbu)}]
 foreach iterm $macro_clocks {
   set macro   [$iterm getInst]
@@ -120,38 +115,35 @@ foreach iterm $macro_clocks {
     north { set y [expr {[$outline yMax] + $offset}] }
   }
 
-  set chain  [list $nearest]
-  set source [[$nearest findITerm A] getNet]
-  while {1} {
-    set driver NULL
-    foreach candidate [$source getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![string match clock_trim_* [$driver getName]]} break
-    set chain  [linsert $chain 0 $driver]
-    set source [[$driver findITerm A] getNet]
-  }
-
-  set stage 0
-  foreach cell $chain {
-    set name   [string map {/ _} "[$macro getName]_[[$iterm getMTerm] getName]_clock_$stage"]
-    set buffer [odb::dbInst_create $block [$cell getMaster] $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $source
-    set source [odb::dbNet_create $block ${name}_net]
-    $source setSigType CLOCK
-    [$buffer findITerm X] connect $source
-    incr stage
-  }
-  $iterm connect $source
+  set name   [string map {/ _} "[$macro getName]_[[$iterm getMTerm] getName]_clock_0"]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  $iterm connect $output
   puts [format "clock: %s/%s beside %s, %.0f um away" [$macro getName] \
     [[$iterm getMTerm] getName] [$nearest getName] [expr {$shortest / double($dbu)}]]
 }
 
-# The macro clock copies and the far-sink copies load the nets above the
-# leaves; a net whose loads see more than 0.70 ns of slew at the slow corner
-# is split.
+# The macro clock copies load the nets above the leaves; a net whose loads
+# see more than 0.70 ns of slew at the slow corner is split. Without the
+# split, the input of u_ring_even's clk0 copy saw 0.769 ns against the SDC's
+# 0.75 (trial E5).
 split_clock_nets 0.70 2 extent
+
+# ---------------------------------------------------------------------------
+# Balance
+# ---------------------------------------------------------------------------
+# On release 1.4's placement the release 1.4 tree stage left the registers
+# 0.651 ns apart at ss and the port registers from 0.168 ns before to
+# 0.405 ns after the mean arrival (trial E_main), and without this step the
+# tree of this script left them 0.680 ns apart, -0.139 to +0.370 ns (trial
+# E2). Balanced on the timer's arrivals, with the macro clock pins as points
+# of their own, the registers were 0.268 ns apart and the port registers
+# within -0.100 to +0.126 ns (trial E6). The tree builder's own 15 delay
+# buffers stay: taken out first, the latest point came later and the step
+# needed 91 buffers (trial E4).
+balance_clock core_clk [dict create clk0 0.0 clk1 0.0] 0.20 sky130_fd_sc_hd__clkbuf_8 0.10 6

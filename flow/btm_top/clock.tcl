@@ -6,16 +6,15 @@ set block [ord::get_db_block]
 # ---------------------------------------------------------------------------
 # Tree
 # ---------------------------------------------------------------------------
-# Each engine's slow view states the latency from its clock pin to its
-# registers (max_clock_tree_path), and the tree builder feeds the engine pins
-# that much ahead of the top's own registers.
+# The tree builder's dummy loads are left out, so that no clock buffer or
+# inverter ships without loads.
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 60 \
-  -repair_clock_nets
+  -dont_use_dummy_load -repair_clock_nets
+remove_tree_delay_buffers
 
 gather_far_sinks 100
 buffer_branch_registers
-trim_leaves 0.10 2
 
 # ---------------------------------------------------------------------------
 # Engine edges
@@ -87,36 +86,70 @@ proc edge_offsets {insertion} {
   return $offsets
 }
 
-# The dispatch registers on the engine ports hang from the dispatch clock
-# gate's tree, whose leaves the trim leaves early: in release 1.0 they lay
-# up to 0.44 ns before the mean arrival on extracted wires, and one of them
-# 0.622 ns at sign-off. A clkbuf_8 ahead of the gate moves them by about
-# 0.21 ns at the slow corner (release run record, section 19).
-insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [list u_dispatch/u_dispatch_gate/u_cell/CLK] \
-  -buffer_name dispatch_gate_delay -net_name dispatch_gate_delay_net
-
 # The top trial's dispatch clock net (clknet_1_1_0 of u_dispatch/dispatch_clk),
 # which the far-sink copies and the leaf trim load with long branches, read
 # 0.77 ns of slew at the slow corner on extracted wires against the SDC's
 # 0.75 (release run record, section 14). A net whose loads see more than
 # 0.70 ns at the slow corner on placement estimates is split, as in the
 # engine.
-split_clock_nets 0.70 2
+split_clock_nets 0.70 2 extent
 
-# The tree builder reads the insertion delay as a wire length and leaves the
-# engines 0.6 to 1.6 ns early. Each round puts one more clkbuf_8, about 0.2 ns
-# at the slow corner, in front of every engine clock pin still early, twelve
-# rounds at most. The engines are left up to 0.2 ns late here, because the
-# top's mean rises by about 0.28 ns at ss from this stage to the extracted
-# wires and the engine pins by less (release 1.3 run record, section 5).
-for {set round 1} {$round <= 12} {incr round} {
-  set delayed 0
-  foreach {inst offset} [edge_offsets $insertion] {
-    if {$offset >= 0.0} continue
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [list [$inst getName]/core_clk] \
-      -buffer_name [$inst getName]_clock_$round -net_name [$inst getName]_clock_net_$round
-    incr delayed
-  }
-  if {!$delayed} break
+# ---------------------------------------------------------------------------
+# Engine pin drivers
+# ---------------------------------------------------------------------------
+# Each engine pin gets a clkbuf_16 of its own beside it, whose size can then
+# move the engine's arrival in steps finer than a buffer's delay, here and in
+# the ECO on extracted wires (eco.tcl). The tree builder had hung three of
+# the four engine pins on leaf nets with three other loads (trial A).
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [[$inst findITerm core_clk] getBBox]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [list [$inst getName]/core_clk] \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]] \
+    -buffer_name engine_clock_ -net_name engine_clock_net_
 }
+
+# ---------------------------------------------------------------------------
+# Balance
+# ---------------------------------------------------------------------------
+# Every clock gate, leaf and engine pin is delayed to the latest of them,
+# the engines counted with the latency that their views give.
+balance_clock core_clk [dict create core_clk $insertion] 0.20 sky130_fd_sc_hd__clkbuf_8 0.10 6
+balance_clock reg_clk {} 0.20 sky130_fd_sc_hd__clkbuf_8 0.10 6
+
+# The driver of each engine pin takes the size of clkbuf_4, clkbuf_8 or
+# clkbuf_16 that brings the engine nearest the top's mean. On trial A's
+# routed top, a clkbuf_8 in place of a clkbuf_16 moved an engine by
+# +0.11 ns at ss and a clkbuf_4 in place of a clkbuf_8 by +0.14 ns, against
+# about 0.2 ns for a delay buffer.
+proc size_engine_drivers {insertion} {
+  set sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  detailed_placement
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival core_clk slow]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin    [$inst findITerm core_clk]
+    set driver [net_driver [$pin getNet]]
+    if {[llength [[$pin getNet] getITerms]] != 2 || ![is_clock_buffer [$driver getInst]]} {
+      error "clock: [$inst getName]/core_clk has no clock buffer of its own"
+    }
+    set buffer [[$driver getInst] getName]
+    set best   ""
+    foreach size $sizes {
+      replace_cell $buffer $size
+      estimate_parasitics -placement
+      set offset [expr {[get_property [get_pins [$inst getName]/core_clk] arrival_max_rise] + $insertion - $mean}]
+      if {$best eq "" || abs($offset) < abs($least)} {
+        set best  $size
+        set least $offset
+      }
+    }
+    replace_cell $buffer $best
+    puts [format "clock: %s driven by %s (%s), %+.3f ns from the mean" [$inst getName] $buffer \
+      [string range $best 16 end] $least]
+  }
+}
+size_engine_drivers $insertion
 edge_offsets $insertion

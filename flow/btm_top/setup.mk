@@ -29,7 +29,9 @@ btm_top_MACRO_LEFS         := $(BUILD)/btm_engine/views/abstract.lef
 btm_top_MACRO_SLOW_LIBS    := $(BUILD)/btm_engine/views/slow.lib
 btm_top_MACRO_TYPICAL_LIBS := $(BUILD)/btm_engine/views/typical.lib
 btm_top_MACRO_FAST_LIBS    := $(BUILD)/btm_engine/views/fast.lib
-btm_top_MACRO_LATENCY      := $(BUILD)/btm_engine/views/slow.latency
+btm_top_MACRO_LATENCY      := $(BUILD)/btm_engine/views/slow.latency \
+                              $(BUILD)/btm_engine/views/typical.latency \
+                              $(BUILD)/btm_engine/views/fast.latency
 btm_top_MACRO_GDS          := $(BUILD)/btm_engine/8_final.gds
 
 btm_top_TOP_LAYER := met5
