@@ -16,8 +16,17 @@ fix taken into the specification and the testbench run or flow run that
 covers it. Row T1 records a change to the top's RTL after the freeze, with
 the failing case that led to it. Rows L1 to L3 come from a later reading of
 that change and of the engine outline at 880,000 um2 against the plan, and
-say what is still open. Runs are the testbench's ``+test`` names and the
-flow's stages.
+say what is still open. Rows C1 to C10 come from a separate reading of the
+clock-tree changes of release 1.5, made before its release run. Rows C1 to C10 come from a reading of the clock
+tree changes for release 1.5, which balance both levels' trees on the
+timer's arrivals, move engine clocks in the ECO, check for clock cells
+without loads and give the engine's scan inputs a budget of their own.
+Their cases rest on the tree-stage trials on the placements of release 1.4
+and of the build of 8372edd (X8), on trial A, which routed the new top tree
+on release 1.4's placement, on the ECO of the committed scripts on trial
+A's routed top, on the branch's full build and on sessions of OpenROAD and
+OpenSTA on these databases and on the release 1.4 build. None of them is
+fixed yet. Runs are the testbench's ``+test`` names and the flow's stages.
 
 .. list-table::
    :header-rows: 1
@@ -216,3 +225,178 @@ flow's stages.
        outline and its miss.
      - the engine's ``goals`` check at its next full sign-off, not run;
        the figures are read from ``5_place.odb``
+   * - C1
+     - ``balance_clock`` in ``flow/cts.tcl`` stops after its fourth round
+       without timing that round's changes, and it keeps the first round's
+       latest point as its target. In all three tree-stage trials the
+       fourth round put one ``clkbuf_8`` in front of one engine's clock pin,
+       which moved that engine 0.28 to 0.31 ns later and past the target.
+       The stage then reported the engines -0.164 to +0.162 ns from the
+       top's mean at ss in X8 on release 1.4's placement, -0.183 to
+       +0.205 ns in X8 on the placement of the build of 8372edd and -0.206
+       to +0.145 ns in trial A, against the 0.15 ns that the engines are
+       held to. In trial A's ``6_cts.odb`` 24 of 143 points lie more than
+       0.10 ns from the target. A point that ends later than the target
+       and has no delay buffer of its own cannot be brought back.
+     - serious
+     - The rounds go on until one finds nothing to change, at most six,
+       and every round is timed before the next, the last change too. The
+       target stays the latest point of the first round. The engines then
+       get their final offset from the size of their own pin driver (row
+       C2).
+     - release 1.5 top's tree stage: four rounds of changes, the last
+       timed at 0 early and 0 late, engines -0.018 to +0.077 ns; trial X11
+       on the placement of the build of 8372edd, the same; the engine's
+       tree stage ended two points 0.113 ns late after alternating (open,
+       release notes, section 1.5); pass
+   * - C2
+     - The balance takes one ``clkbuf_8`` as 0.20 ns at ss, and the ECO's
+       engine step in ``flow/eco.tcl`` as 0.20 ns at ss and 0.08 ns at ff.
+       Both act at half of that step. The engine's view gives its clock pin
+       0.093 pF, and the ``clkbuf_8`` beside each engine pin of the release
+       1.4 top takes 0.372 to 0.377 ns at ss and 0.142 to 0.144 ns at ff on
+       its extracted wires. On trial A's routed top the committed ECO gave
+       ``u_engine0``, ``u_engine2`` and ``u_engine3``, at -0.160, -0.151 and
+       -0.148 ns, one buffer each, and the next extraction put them at
+       +0.157, +0.147 and +0.126 ns at ss and +0.080 to +0.090 ns at ff.
+       ``u_engine0`` went from one side of the 0.15 ns window to the other.
+     - serious
+     - Each engine pin gets a clock buffer of its own, delay buffers go
+       ahead of that driver, and the driver's size (``clkbuf_4``, ``_8`` or
+       ``_16``) is timed at each pin: at the tree stage at ss, and in the
+       first ECO round on the extracted wires at ss and ff, where the size
+       with the least larger offset of the two corners is kept.
+     - release 1.5: the second ECO round's lists put the engines at
+       -0.024 to +0.008 ns at ss and +0.024 to +0.042 ns at ff;
+       ``checks/clock_tree.py`` -0.067 to +0.082 ns at ss, pass; trial A3:
+       +0.173 ns flat for u_engine2 behind a ``clkbuf_4``, fail, listed
+       (release notes, section 1.5)
+   * - C3
+     - A late point loses its delay buffer only when ``string match
+       clock_delay_*`` holds for the buffer's name (``delay_loads``). The
+       buffers are named inside the module of their load, so in trial A's
+       ``6_cts.odb`` 155 of 454 ``clock_delay`` buffers carry a module
+       prefix and can never be taken out. There the clock gate of
+       ``u_beam_writer/g_entry[29]`` is 0.148 ns late, driven alone by
+       ``u_beam_writer/g_entry[29].u_entry_gate/clock_delay_2_8868``. In
+       the branch's engine the delay buffers of three ring macro clock pins
+       sit inside ``u_ring_even`` and ``u_ring_odd``.
+     - moderate
+     - The test matches the last part of the name, as
+       ``remove_tree_delay_buffers`` does
+       (``regexp {(^|/)clock_delay_\d+_\d+$}``).
+     - release 1.5 top's tree stage took out 14 late delay buffers; which
+       of them carry a module prefix was not read
+   * - C4
+     - ``flow/eco.tcl`` locks every placed cell and keeps the list, then
+       destroys the delay buffer of each engine that it moves earlier, and
+       after legalization calls ``setPlacementStatus`` on every cell of the
+       list, the destroyed one included. In an OpenROAD session that
+       destroys ``clock_delay_4_8871`` of trial A's ECO database in the same
+       way, the old handle's name reads as garbage and
+       ``setPlacementStatus`` on it returns without an error, so it writes
+       into freed memory. An earlier ECO run on trial A, which took that
+       buffer out at +0.099 ns where the committed code would not, ended
+       after its reroute with ``invalid command name "ed-routing"`` at its
+       ``write_db`` line.
+     - serious
+     - The ECO no longer destroys engine clock buffers. It only resizes the
+       pin's driver, with ``replace_cell``, which keeps the instance, and
+       sets that driver to PLACED so that legalisation may move it.
+     - release 1.5 and trials A2 and A3: each first ECO round resized two
+       or three engine drivers and wrote ``7_eco.odb`` with 0 routing
+       violations
+   * - C5
+     - The ECO reads the engine lists of its own round, so the second
+       round, which no hold check or ECO follows, moves engine clocks as
+       well. Its cut matches only ``clock_delay`` drivers, so a
+       ``clkbuf_8`` that the first round added (``engine_clock_eco_N``) is
+       never taken out again. On trial A's ECO the second round's lists
+       give ``u_engine1`` +0.109 ns at ss and +0.068 ns at ff with
+       ``clock_delay_4_8871`` driving its pin alone, so that round removes
+       it and moves ``u_engine1`` about 0.1 ns earlier at ff, unchecked.
+       The record outputs kept +0.063 ns of flat hold at ff in release 1.4.
+       ``u_engine0``, at +0.157 ns behind ``engine_clock_eco_10008``,
+       cannot be moved back.
+     - moderate
+     - Engine clocks move in the first round only, where the second
+       round's hold check and ECO follow. The ECO adds no engine clock
+       buffer of its own.
+     - release 1.5: the second round changed no engine driver, its hold
+       check gave 5 delays, and flat hold is +0.062 ns at ff, pass
+   * - C6
+     - In ``checks/clock_tree.tcl`` an output pin without a net gives
+       ``get_nets -of_objects`` the string ``NULL``, not an empty list, so
+       the pin counts -1 loads and its cell is never listed. On the release
+       1.4 engine's final netlist and slow SPEF in ``func`` the new section
+       lists the two delay buffers and none of the 63 dummy loads
+       (``clkload*``), and on the flat top 11 cells and none of the top's
+       own 184.
+       The cell pattern also leaves out ``bufinv``, which 23 of those dummy
+       loads use, and the self-test does not exercise the section.
+     - moderate
+     - A pin whose net is empty or ``NULL`` counts no loads, the loads
+       counted are the pins other than the driver, and the pattern takes
+       ``bufinv``. The fault run is the release 1.4 databases, on which the
+       check lists 65 cells in the engine and 447 in the flat top; it is
+       not an option of ``--selftest``.
+     - ``checks/clock_tree.py`` on release 1.4's databases: 65 of 494 in
+       the engine and 447 of 5,018 in the flat top, fail as it must; on
+       release 1.5's, 0 of 235 and 0 of 2,135, pass
+   * - C7
+     - With the scan-in budget of 9.5 ns the engine keeps 2.625 ns, and its
+       own scan input path needs nearly all of it. At the engine's tree
+       stage in the branch's full build, ``scan_in[2]`` to the scan input of
+       ``disp_take`` has +0.084 ns at ss in ``func``, with a 1.177 ns hold
+       delay at the pin, 0.554 ns of setup and the capture clock 0.452 ns
+       ahead of the reference under the derates. The route stage's repair
+       found -0.182 ns there before resizing gave +0.526 ns. The engine's
+       least setup slack was +1.227 ns in release
+       1.4. The integration notes, section 3, still give 7.0 ns for every
+       input, as does the comment of the engine's sign-off configuration.
+     - moderate
+     - Not changed. No path was cut, because a false path inside one clock
+       needs a proof or an assertion. The engine's repair meets the
+       9.5 ns budget, and the integration notes, section 3, give the
+       scan-in budget and its derivation.
+     - release 1.5 engine ``slack``: +0.714 ns on ``scan_in[2]``, pass;
+       flat scan-in group: 8.777 ns at the engines' pins, +1.535 ns, pass
+   * - C8
+     - Flat hold at one of the top's input registers is its hold in the
+       top's own timing plus the shift of the flat port reference. That
+       reference is the register nearest the mean of all flops, and 6,848
+       of the 9,343 are in the engines, so it moves by about 0.73 times
+       the engines' mean offset. In release 1.4
+       ``u_beam_writer/beam_valid_q`` kept +0.037 ns at ff in the top's own
+       timing and +0.017 ns flat. The top's ECO hold margin of 0.06 ns
+       therefore gives +0.05 ns flat only while the engines average at
+       most 0.014 ns early at ff, and the engine step of the same round
+       moves them by about 0.1 ns there after the hold list is made.
+     - moderate
+     - Not changed. The engines are balanced to the top's mean on the
+       extracted wires before the second round's hold list, which keeps
+       the flat reference near the top's own. Listing the endpoints
+       against the flat reference stays open (release notes, section 1.5).
+     - release 1.5 flat hold +0.062 ns at ff, pass; trial A3 +0.037 ns,
+       inside release 1.4's engine; the listing against the flat reference
+       is not built
+   * - C9
+     - When the view's latency file is missing, ``flow/eco_hold.tcl``
+       writes an empty engine list and the ECO moves no engine clock,
+       without a message. The ECO's digest in the Makefile holds neither
+       the views nor their latency files, so a change of the fast latency
+       alone does not run it again.
+     - minor
+     - The session stops with an error when a block instance has a pin
+       named after a clock and no latency file is found, and the ECO's
+       digest takes the views and their three latency files.
+     - release 1.5 top's ECO logs list the four engines at each round;
+       the error path was not exercised
+   * - C10
+     - The new comments cite a release 1.5 run record and its trials (X1,
+       X7, X8, A, E0 to E4), which ``runs/`` does not hold, so none of
+       their figures can be traced or rerun from the repository.
+     - minor
+     - The release 1.5 run record gives the trials, the tool's lines and
+       the figures before and after.
+     - the release 1.5 run record, sections 1 to 8
