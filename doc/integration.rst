@@ -52,22 +52,21 @@ engine's netlist and GDS contain the ring macros
 2. Engine partition
 ===================
 
-The figures of sections 2 to 4 are those of the release 1.4 build, which
-is one run of ``make signoff`` from a clean checkout of commit cbd695e into
+The figures of sections 2 to 4 are those of the release 1.5 build, which
+is one run of ``make signoff`` from a clean checkout of commit ccba67c into
 an empty build folder, followed by ``make handoff``. The checkout stayed at
-cbd695e for the whole run. The figures were read from that build's final
+ccba67c for the whole run. The figures were read from that build's final
 databases and from the views that ``make handoff`` gathered from them in
 the same folder. The hand-off manifest gives the engine's database the
-SHA-256 ``7565efde`` (first eight digits) and the top's ``d2ede833``, which
+SHA-256 ``552bf6f6`` (first eight digits) and the top's ``2b2fde44``, which
 are the databases that the sign-off runs judged. It marks the commit
-``cbd695e-modified`` because sign-off writes its figures into the tracked
+``ccba67c-modified`` because sign-off writes its figures into the tracked
 ``runs/signoff.csv``, the only file that differs. ``make handoff`` wrote
-the top's views and rebuilt no stage. Against release 1.3 only the top's
-clock step has changed (commit 5f24739), and the engine was rebuilt into
-the same database byte for byte, so its own figures are those of
-release 1.3. Power and IR drop are those of the sign-off runs, and flat
-timing and the clock balance across the levels those of ``make checks`` in
-the same build. The figures hold for that layout alone.
+the top's views and rebuilt no stage. Against release 1.4 the clock trees
+of both levels, the engine's latency files, its scan-in budget and the ECO
+have changed (release notes, section 1). Power and IR drop are those of the
+sign-off runs, and flat timing and the clock balance across the levels
+those of ``make checks`` in the same build. The figures hold for that layout alone.
 
 2.1 Outline and pins
 --------------------
@@ -128,52 +127,51 @@ signal wire of each layer.
 =========  ===========  ===========
 Layer      Engine (mm)  Top (mm)
 =========  ===========  ===========
-met1       326.9        779.7
-met2       203.0        479.5
-met3       197.0        428.6
-met4       30.1         38.2
-met5       0            42.3
+met1       319.8        785.6
+met2       201.5        478.5
+met3       197.3        424.7
+met4       32.5         38.6
+met5       0            45.1
 =========  ===========  ===========
 
 2.4 Clock latency
 -----------------
 
 The engine's clock tree starts at its ``core_clk`` pin. The following table
-gives the shortest and longest clock path of its Liberty views and the mean
+gives the shortest and longest clock path of its Liberty views, the mean
 arrival at its registers from its own sign-off run, from which its port
-budgets count.
+budgets count, and the latency that its latency files give the top.
 
-================  ===============  ===============  ===============
-Corner            Liberty min      Liberty max      Register mean
-================  ===============  ===============  ===============
-``ss_100C_1v60``  2.41 ns          3.19 ns          3.00 ns
-``tt_025C_1v80``  1.36 ns          1.80 ns          1.67 ns
-``ff_n40C_1v95``  0.91 ns          1.22 ns          1.11 ns
-================  ===============  ===============  ===============
+================  ===========  ===========  =============  =============
+Corner            Liberty min  Liberty max  Register mean  Latency file
+================  ===========  ===========  =============  =============
+``ss_100C_1v60``  3.08 ns      3.51 ns      3.58 ns        3.40 ns
+``tt_025C_1v80``  1.73 ns      1.94 ns      1.99 ns        1.88 ns
+``ff_n40C_1v95``  1.15 ns      1.28 ns      1.32 ns        1.24 ns
+================  ===========  ===========  =============  =============
 
-The Liberty views take an ideal clock edge at the pin. The engine's pin must
-be reached ahead of the top's own registers by the register mean, not by the
-Liberty's longest path. The top's tree is built against the longest path.
-The top's clock step then puts a ``clkbuf_8`` ahead of the dispatch clock
-gate and splits every clock net whose loads see more than 0.70 ns of slew.
-Only after these does it put a ``clkbuf_8`` in front of each engine's pin,
-round by round, while the register mean that the views give beside the
-Liberty is still ahead of the mean arrival at the top's own core-clock
-registers, twelve rounds at most. The balance is made at the slow corner
-on placement estimates and leaves every engine 0 to 0.2 ns late, because
-on extracted wires the top's mean rises more than the engine pins do. The
-tree stage left the engines +0.114 to +0.192 ns from the top's mean of
-6.130 ns. In the flat design each engine's pin is reached at 3.270 to
-3.577 ns at ss, its flops 2.95 ns later on average, and the engine flops
-lie -0.172 to +0.137 ns from the top's mean arrival of 6.395 ns, within
-the plan's 0.3 ns. At ff they lie -0.070 to +0.043 ns from it.
+The Liberty views take an ideal clock edge at the pin. The latency file is
+the register mean with the SDC's ``clkbuf_8`` on the clock port, counted
+from the first pin behind the port. The top's tree gives each engine pin a
+clock buffer of its own and balances the engines with the top's clock gates
+and leaves, each engine counted at its pin's arrival plus that latency, at
+the slow corner on placement estimates. The size of each pin's driver then
+sets the engine's offset, at the tree stage at ss and in the first ECO
+round on the extracted wires at ss and ff. In release 1.5 the tree stage
+left the engines -0.018 to +0.077 ns from the top's mean of 6.225 ns, and
+the second ECO round read them at -0.024 to +0.008 ns at ss. In the flat
+design the engine flops lie -0.067 to +0.082 ns from the top's mean at ss
+and +0.015 to +0.056 ns at ff, within 0.15 ns. The latency holds for a
+``clkbuf_8`` driver only: behind a ``clkbuf_4`` an engine sits about
+0.08 ns later in the flat design, behind a ``clkbuf_16`` about 0.04 ns
+earlier (release 1.5 run record, section 8).
 
 2.5 Power
 ---------
 
 The engine's power from the workload run of its sign-off, in the functional
-mode at ``tt_025C_1v80``, is 31.28 mW. Of that, 20.89 mW is in the two
-macros, 3.21 mW in the clock network and 0.036 mW is leakage.
+mode at ``tt_025C_1v80``, is 30.95 mW. Of that, 20.89 mW is in the two
+macros, 2.90 mW in the clock network and 0.036 mW is leakage.
 
 3. Engine port budgets
 ======================
@@ -187,6 +185,7 @@ the 0.375 ns setup uncertainty is shared as below.
 Direction      Top       Engine    Derivation
 =============  ========  ========  ==========================================
 top to engine  7.0 ns    5.125 ns  12.5 - 7.0 - 0.375
+scan in        9.5 ns    2.625 ns  12.5 - 9.5 - 0.375
 engine to top  9.0 ns    3.125 ns  12.5 - 9.0 - 0.375
 hold           0.0 ns    0.0 ns    registers on both sides
 =============  ========  ========  ==========================================
@@ -198,7 +197,11 @@ pin for its input buffer, the hold delay cells that its repair placed at the
 pins and the setup of its port register. An output path starts at an engine
 port register next to the pin, so the engine needs only 3.125 ns for
 clock-to-output and its output buffer, and the top keeps 9.0 ns for its wire
-and capture register. The shift mode keeps the same figures at 50 ns.
+and capture register. The scan inputs enter the top at its own scan-in pins,
+whose budget is 6.2 ns, and cross the spine without a register, so the top
+takes 9.5 ns for them. The engine's share of 2.625 ns covers its input
+buffer and the first scan flop of each chain. The shift mode keeps the same
+figures at 50 ns.
 
 3.1 Budgets against flat timing
 -------------------------------
@@ -212,54 +215,44 @@ nearly all of it. The path delays of the two parts leave out the clocks.
 
 The shares are counted as the budgets are. The arrival at the engine's pin,
 from the engine's mean clock arrival (midway between its early and late
-arrival, 5.93 to 6.22 ns at ss and 2.19 to 2.30 ns at ff in the flat
-design), is the top's share of an input and the engine's share of an
-output. The other share is what the period less the setup uncertainty
-leaves after that arrival and the slack, so it holds the capture register's
-setup time and clock offset. The top's share is held to 7.0 ns for an input
-and 9.0 ns for an output, and the engine's to 5.125 ns and 3.125 ns.
+arrival in the flat design), is the top's share of an input and the
+engine's share of an output. The other share is what the period less the
+setup uncertainty leaves after that arrival and the slack, so it holds the
+capture register's setup time and clock offset. The top's share is held to
+7.0 ns for an input, 9.5 ns for a scan input and 9.0 ns for an output, and
+the engine's to 5.125 ns, 2.625 ns and 3.125 ns.
 
-The following table gives the setup figures at ``ss_100C_1v60`` in ns. The
-paths and shares are the same in every mode, and the period of 50 ns in
-``shift`` gives the larger slack.
+The following table gives the setup figures at ``ss_100C_1v60`` in ns for
+release 1.5. The paths and shares are the same in every mode, and the
+period of 50 ns in ``shift`` gives the larger slack.
 
 ===============  =====  ========  ========  ========  ========  ========  ========  ========
 Group            Dir    Path in   Path in   Top       Engine    Slack     Slack     Slack
                         top       engine    share     share     func      bist      shift
 ===============  =====  ========  ========  ========  ========  ========  ========  ========
-dispatch         in     2.217     1.582     2.821     3.644     +5.660    +5.660    +43.160
-ring write       in     3.616     1.516     4.125     2.804     +5.196    +5.196    +42.696
-credit           in     2.342     1.833     2.818     2.600     +6.707    +6.707    +44.207
-reset            in     0.745     1.537     1.279     2.072     +8.774    +8.774    +46.274
-BIST select      in     1.149     1.764     1.634     2.256     +8.235    constant  +45.735
-scan in          in     2.208     1.666     8.937     2.349     +0.839    +0.839    +38.339
-take             out    1.376     1.160     2.019     1.581     +8.525    +8.525    +46.025
-records          out    0.950     1.279     3.198     1.785     +7.142    +7.142    +44.642
-BIST status      out    0.743     1.343     1.525     2.059     +8.541    +8.541    +46.041
-scan out         out    2.220     1.690     8.294     2.308     +1.523    +1.523    +39.023
+dispatch         in     3.915     1.628     4.335     2.207     +5.583    +5.583    +43.083
+ring write       in     2.730     1.585     3.005     3.184     +5.936    +5.936    +43.436
+credit           in     2.173     1.889     2.382     2.769     +6.974    +6.974    +44.474
+reset            in     0.826     1.513     1.051     2.394     +8.680    +8.680    +46.180
+BIST select      in     1.735     1.727     1.964     2.563     +7.598    constant  +45.098
+scan in          in     2.150     0.821     8.777     1.813     +1.535    +1.535    +39.035
+take             out    1.096     1.227     2.171     1.390     +8.564    +8.564    +46.064
+records          out    1.146     1.330     2.531     1.464     +8.130    +8.130    +45.630
+BIST status      out    1.023     1.346     2.092     1.621     +8.412    +8.412    +45.912
+scan out         out    1.825     1.818     7.703     1.946     +2.476    +2.476    +39.976
 ===============  =====  ========  ========  ========  ========  ========  ========  ========
 
-The ring write inputs use the most of the top's share, 4.125 of 7.0 ns.
-Their path leaves its top register (``u_beam_writer/ring_wen``) 0.51 ns
-after the engine's mean arrival, and its clock-to-output (1.00 ns) and five
-cells over the spine take 3.616 ns. It ends at the enable of a clock gate
-in the engine (``u_write_gate``), whose clock arrives 0.99 ns before the
-engine's mean, so its engine share of 2.804 ns holds that offset. The
-dispatch path leaves a top register (``u_dispatch/disp_valid[1]``) 0.60 ns
-after the engine's mean, and its clock-to-output (1.12 ns) and three cells
-over the spine take 2.217 ns, a top share of 2.821 ns. It ends at the
-enable of the engine's waiting-track clock gate (``u_waiting_gate``), whose
-clock arrives 1.59 ns before the engine's mean, and its engine share of
-3.644 ns holds that offset. The scan inputs arrive 8.937 ns after the
-engine's mean arrival, over the 7.0 ns, because the top's scan inputs take
-6.2 ns at its pins. Their flat path keeps +0.839 ns only because the
-engine's scan path is short. It is timed at
-12.5 ns in ``func`` and ``bist`` only because the scan flops' check on
-their scan input takes no condition, and scan data are captured in
-``shift`` alone, with +38.339 ns. The scan outputs leave 8.294 ns for the
-top, whose scan outputs take 6.2 ns at its pins. The test inputs
-(``test_mode``, ``scan_en``) are constant in every mode, and the BIST
-select is constant in ``bist``, so neither has a timed path there.
+The dispatch inputs use the most of the top's share, 4.335 of 7.0 ns, with
+3.915 ns of path in the top. The scan inputs arrive 8.777 ns after the
+engine's mean arrival, within their 9.5 ns, because the top's scan inputs
+take 6.2 ns at its pins, and the engine's part takes 1.813 ns of its
+2.625 ns. They are timed at 12.5 ns in ``func`` and ``bist`` only because
+the scan flops' check on their scan input takes no condition, and scan
+data are captured in ``shift`` alone, with +39.035 ns. The scan outputs
+leave 7.703 ns for the top, whose scan outputs take 6.2 ns at its pins. The
+test inputs (``test_mode``, ``scan_en``) are constant in every mode, and
+the BIST select is constant in ``bist``, so neither has a timed path
+there.
 
 The following table gives the hold figures in ns at ``ss_100C_1v60`` and
 ``ff_n40C_1v95``, which are the same in every mode except that the BIST
@@ -270,35 +263,31 @@ engine's pin to at least 0.0 ns in both directions.
 Group            Dir    Top       Engine    Edge      Slack     Top       Engine    Edge      Slack
                         ss        ss        ss        ss        ff        ff        ff        ff
 ===============  =====  ========  ========  ========  ========  ========  ========  ========  ========
-dispatch         in     1.053     0.337     0.481     +0.973    0.378     0.124     0.176     +0.275
-ring write       in     0.910     1.616     0.512     +1.735    0.284     0.539     0.162     +0.492
-credit           in     0.923     1.570     0.791     +2.211    0.290     0.512     0.282     +0.665
-reset            in     0.771     1.303     0.341     +1.225    0.240     0.444     0.102     +0.324
-BIST select      in     0.684     1.435     0.557     +1.543    0.211     0.492     0.193     +0.450
-scan in          in     0.993     1.299     0.886     +1.841    0.348     0.446     0.317     +0.565
-take             out    0.009     1.085     0.899     +0.763    0.005     0.404     0.343     +0.137
-records          out    0.001     0.967     0.627     +0.392    0.000     0.341     0.235     +0.063
-BIST status      out    0.002     1.167     1.235     +0.669    0.001     0.369     0.390     +0.085
-scan out         out    0.804     1.053     0.712     +1.706    0.321     0.349     0.243     +0.599
+dispatch         in     0.728     1.214     0.675     +1.909    0.562     0.240     0.372     +0.525
+ring write       in     0.791     1.264     0.433     +1.651    0.248     0.434     0.082     +0.453
+credit           in     0.900     1.639     0.392     +1.999    0.281     0.529     0.098     +0.546
+reset            in     0.699     1.200     0.294     +1.453    0.197     0.420     0.040     +0.379
+BIST select      in     0.829     1.469     0.320     +1.707    0.255     0.500     0.072     +0.473
+scan in          in     0.881     0.445     0.530     +1.143    0.326     0.200     0.207     +0.363
+take             out    0.007     1.111     0.683     +0.792    0.004     0.406     0.266     +0.211
+records          out    0.000     0.845     0.386     +0.490    0.000     0.281     0.127     +0.140
+BIST status      out    0.002     1.073     0.746     +0.684    0.001     0.330     0.206     +0.146
+scan out         out    1.024     1.016     0.554     +1.926    0.375     0.364     0.210     +0.678
 ===============  =====  ========  ========  ========  ========  ========  ========  ========  ========
 
 "Top" and "Engine" are the path delays of the two parts, and "Edge" is the
 arrival at the engine's pin. The top's capture registers on the shortest
 take, records and BIST status paths sit at the engine's pins, so their part
-in the top is 9 ps at most. Every input reaches the engine's pin after
-the engine's mean arrival, and the reset inputs come nearest, 0.341 ns
-after it at ss and 0.102 ns at ff (``u_engine0/reset_n``). The dispatch
-inputs reach ``u_engine3`` 0.176 ns after it at ff (``start_track[34]``).
-Every group keeps its budgets in every mode, and so does every setup share
-except that of the scan inputs above.
+in the top is 7 ps at most. Every input reaches the engine's pin after the
+engine's mean arrival, and the reset inputs come nearest, 0.294 ns after it
+at ss and 0.040 ns at ff. Every group keeps its budgets in every mode.
 
 The flat run meets hold on every path in every mode. The least hold slack
-is +0.299 ns at ss and +0.017 ns at ff, both on the top's input path from
-``beam_valid`` to ``u_beam_writer/beam_valid_q``, which crosses no engine
-pin. The worst setup slack, +0.492 ns at ss in ``func`` and ``bist``, also
-lies inside the top, on the input path from ``match_ready`` to the enable
-of the record merge's clock gate
-``u_merge/g_engine[1].g_entry[1].u_entry_gate``.
+is +0.275 ns at ss, inside an engine (``g_pipe[0].u_pipe/cross_sum[10]``
+of u_engine3), and +0.062 ns at ff, at the scan input of
+``u_dispatch/disp_data[122]`` inside the top. The worst setup slack,
++1.289 ns at ss in ``func`` and ``bist``, lies inside the top, at the
+enable of the clock gate ``u_merge/g_engine[1].g_entry[1].u_entry_gate``.
 
 4. Top level
 ============
@@ -339,10 +328,10 @@ channel and the south corridor, vertical met4 straps of 1.6 um at a pitch
 of 55.2 um over the spine and the corridor and one pair up the channel,
 and horizontal met5 straps of 3.2 um at a pitch of 54.4 um across the
 whole core, engines included. The met5 straps are the supply pins, 29 for
-each net, from x = 30.36 to 3,141.80 um. The top's static drop is 0.019%
-(0.345 mV on ``VDD``), with ideal supplies at the met5 pins and each
-engine's 31.28 mW drawn through its own supply pins, against its share of
-1.5%. The drops of the two levels add to 8.77 mV (0.487%) on ``VDD``.
+each net, from x = 30.36 to 3,141.80 um. The top's static drop is 0.023%
+(0.410 mV on ``VDD``), with ideal supplies at the met5 pins and each
+engine's 30.95 mW drawn through its own supply pins, against its share of
+1.5%. The drops of the two levels add to 8.83 mV (0.491%) on ``VDD``.
 
 The top routes its signals on met1 to met5 (section 2.3). Its abstract
 blocks li1 to met5 over x = 0 to 3,172.16 um and y = 0 to 1,580.56 um, so
@@ -361,40 +350,29 @@ sign-off run.
 ================  ==========  ===============  ===============  ===============
 Corner            Clock       Liberty min      Liberty max      Register mean
 ================  ==========  ===============  ===============  ===============
-``ss_100C_1v60``  core_clk    4.77 ns          6.38 ns          6.09 ns
-``ss_100C_1v60``  reg_clk     1.36 ns          1.64 ns          1.93 ns
-``tt_025C_1v80``  core_clk    2.66 ns          3.61 ns          3.40 ns
-``tt_025C_1v80``  reg_clk     0.77 ns          0.92 ns          1.09 ns
-``ff_n40C_1v95``  core_clk    1.75 ns          2.43 ns          2.25 ns
-``ff_n40C_1v95``  reg_clk     0.53 ns          0.61 ns          0.72 ns
+``ss_100C_1v60``  core_clk    2.21 ns          5.93 ns          6.10 ns
+``ss_100C_1v60``  reg_clk     1.42 ns          1.61 ns          1.83 ns
+``tt_025C_1v80``  core_clk    2.93 ns          3.23 ns          3.35 ns
+``tt_025C_1v80``  reg_clk     0.80 ns          0.91 ns          1.03 ns
+``ff_n40C_1v95``  core_clk    1.93 ns          2.13 ns          2.21 ns
+``ff_n40C_1v95``  reg_clk     0.53 ns          0.60 ns          0.69 ns
 ================  ==========  ===============  ===============  ===============
 
 The Liberty views take an ideal clock edge at the pin, while the sign-off
 means include the SDC's ``clkbuf_8`` at the clock port, so the short
-``reg_clk`` tree shows a mean above its Liberty maximum.
-
-Each of the slow view's four ``core_clk`` tree figures (shortest and
-longest, rising and falling) equals the arrival at one clock sink divided
-by the SDC's derate (0.95 early, 1.05 late), because the view leaves the
-derate out. Both shortest figures are set by the dispatch registers
-(``u_dispatch/lookup_threshold_q[8]``), reached at 4.527 ns rising and
-4.592 ns falling with the derate, which gives the view's 4.766 and
-4.834 ns. The engines' clock pins are reached earlier, from 2.411 ns
-falling at ``u_engine2``, but set neither figure. The longest figures,
-6.373 and 6.378 ns, are the latest arrivals at ``u_beam_writer`` registers
-(6.692 and 6.697 ns with the derate). In release 1.3 the falling minimum
-of 2.392 ns was the falling arrival at the clock pin of ``u_engine1``
-(2.272 ns with the derate), without the engine's own tree, while the
-rising minimum of 4.756 ns was set by the dispatch registers (4.518 ns
-with the derate). Why the engine pin set the falling figure in release 1.3
-alone was not found. The view contains only rising-edge checks and arcs
-and no ``falling_edge`` timing type, so the falling figure enters no check
-of the level above. The sinks were listed with the probe
-``runs/fall_arc.tcl`` on the routed top, loaded as for its slow view.
+``reg_clk`` tree shows a mean above its Liberty maximum. In release 1.4
+each of the slow view's four ``core_clk`` tree figures equalled the arrival
+at one clock sink divided by the SDC's derate, and no figure came from an
+engine pin; in release 1.3 the falling minimum did (release 1.4 run
+record, section 3, with the probe ``runs/fall_arc.tcl``). The slow view of
+release 1.5 gives 2.21 ns as its shortest rising path, well below its
+typical one (2.93 ns). Its sink was not traced, because the probe was not
+run on this build. The view contains only rising-edge checks and arcs and
+no ``falling_edge`` timing type.
 
 The block's power from the top's workload run, in the functional mode at
-``tt_025C_1v80``, is 137.0 mW. Of that, 125.1 mW is in the four engines
-and 11.8 mW in the top's own cells, 8.6 mW of it in its clock network.
+``tt_025C_1v80``, is 135.7 mW. Of that, 123.8 mW is in the four engines
+and 11.9 mW in the top's own cells, 8.6 mW of it in its clock network.
 
 4.4 Port delays
 ---------------
@@ -414,23 +392,22 @@ release 1.2 the flow does too (release 1.2 run record, section 1), so the
 flow's hold check and sign-off agree. Read in that order on release 1.1's
 top, the path from ``scan_in[0]`` to ``u_extrap/input_id_q[0]`` gave
 -0.040 ns at ff in the flow's session against -0.045 ns in sign-off. The
-release 1.4 top meets hold, with +0.033 ns at ff, and its worst setup
-slack is +0.442 ns at ss.
+release 1.5 top meets hold, with +0.060 ns at ff, and its worst setup
+slack is +1.271 ns at ss.
 
 The mean also depends on which registers are loaded. The flat timing check
 (section 3.1) takes it over the registers of both levels, while the top's
 own analysis takes the top's registers alone. The engines' registers now
-lie -0.070 to +0.043 ns from the top's mean at ff, and the flat port
-reference is clocked at 2.120 ns there. In release 1.3 they lay 0.03 to
+lie +0.015 to +0.056 ns from the top's mean at ff. In release 1.3 they lay 0.03 to
 0.12 ns before it, which drew the flat reference 0.053 ns ahead of the
 top's own and gave a flat hold miss of 0.012 ns at ff from
 ``match_ready`` to ``u_merge/last_q[1]``.
 
 The top's sign-off passes its port register skew. Every core-clock port
-register lies within 0.401 ns of the mean at ss, against the
+register lies within 0.296 ns of the mean at ss, against the
 specification's 0.5 ns, and none of the 175 is over. The farthest is
-``u_bist_seq/bist_done``, whose clock arrives at 6.493 ns, after the mean
-of 6.092 ns. Scan chains begin and end on flops that no clock gate
+``u_extrap/input_fine_q[3]``, whose clock arrives at 5.803 ns, before the
+mean of 6.099 ns. At tt and ff the skew is 0.158 and 0.105 ns. Scan chains begin and end on flops that no clock gate
 drives (release 1.3 run record, section 1), so no chain's first or last
 flop hangs from an early gated tree, as the head of chain 2 did in
 release 1.2 (0.695 ns before the mean).

@@ -6,7 +6,159 @@
 Volans-BTM release notes
 ========================
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 is the build of commit ``ccba67c``. **It is not signed off**:
+both levels end SIGNOFF OPEN, the engine with its die-area goal open and
+the top with only its levels check open. No sign-off check fails, and all
+13 of the project's checks pass.
+
+1.1 How it was made
+-------------------
+
+The build is one run of the sign-off target from a clean clone into an
+empty build folder, on eight threads, started at 00:53 UTC on 2026-12-28,
+with the hand-off target after it in the same folder (release 1.5 run
+record, section 7)::
+
+  git clone <repository> release && cd release
+  make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS=--record
+  make handoff NUM_CORES=8
+
+The engine took 37 minutes from synthesis to its views while other runs
+shared the machine, the top 54 minutes from its floorplan to its GDS, and
+both sign-offs were done 1 h 41 min after the start. The project's checks
+followed in the same run, and ``--record`` wrote ``runs/signoff.csv``,
+which the repository holds. ``make handoff`` rebuilt no stage and gathered
+24 files with a manifest, which names the checkout as modified because of
+that file.
+
+The release differs from release 1.4 in the clock trees of both levels, in
+the engine's timing views and constraints and in the ECO (release 1.5 run
+record, sections 1 to 6):
+
+* The tree builder's delay chains are taken out of the top's tree, whose
+  clock gates, leaves and engine pins are then balanced to the latest of
+  them in timed rounds on the timer's arrivals (``balance_clock`` in
+  ``flow/cts.tcl``). The engine's tree is balanced the same way, with its
+  macro clock pins as points of their own. The leaf trim, the engines'
+  delay loops and the dispatch gate's delay buffer are gone.
+* Neither tree has dummy loads, the engine's tree has no far-sink moves and
+  no branch-register buffers, and the top's far-sink step removes the clock
+  buffers that it leaves without loads.
+* Each engine pin has a clock buffer of its own, whose size the tree stage
+  picks on placement estimates and the first ECO round on the extracted
+  wires at ss and ff.
+* The engine's latency files are read with the SDC's clock driver and count
+  from the first pin behind the clock port (2.811 ns at ss for release
+  1.4's engine, against 2.699 ns before).
+* The ECO's hold margin is 0.06 ns at both levels, and the engine's scan
+  inputs have a budget of 9.5 ns (integration notes, section 3).
+* ``checks/clock_tree.py`` fails on a clock buffer or inverter without
+  loads, which it finds in release 1.4's databases (65 in the engine, 447
+  in the flat top), and holds the engines to 0.15 ns of the top's mean.
+
+1.2 Results
+-----------
+
+The following table gives the figures of each level's sign-off.
+
+======================  ==============================  ==============================
+Item                    btm_engine                      btm_top
+======================  ==============================  ==============================
+Verdict                 SIGNOFF OPEN, 28 passed         SIGNOFF OPEN, 29 passed
+Failed checks           none                            none
+Open checks             goals (die area, listed)        levels
+Setup (func, ss)        +0.714 ns (scan input)          +1.271 ns
+Hold (worst corner)     +0.059 ns                       +0.060 ns
+Port register skew      0.208 ns (ss)                   0.296 ns (ss), 0.158 (tt),
+                                                        0.105 (ff)
+Clock skew              0.433 ns                        0.599 ns
+Cells as placed         17,761                          21,738
+Outline                 1,525.8 x 601.1 um,             3,172.2 x 1,585.8 um,
+                        917,201 um2                     5,030,284 um2, 2.00:1
+Power (workload, tt)    30.95 mW                        135.67 mW with four engines
+Static IR drop          0.468%                          0.023%
+Mutants caught          96.7% and 85%                   100% and 100%
+======================  ==============================  ==============================
+
+The project checks (``make checks``) on the release databases all pass:
+
+* flat timing across both levels, on extracted wires of both: setup
+  +1.289 ns at ss in func and bist, hold +0.275 ns at ss and +0.062 ns at
+  ff in every mode, every engine port group met, the scan inputs reaching
+  the engines' pins 8.777 ns after their mean arrival against the budget of
+  9.5 ns;
+* the clock trees: engine flops -0.067 to +0.082 ns from the top's mean at
+  ss and +0.015 to +0.056 ns at ff, within 0.15 ns, and no clock buffer or
+  inverter without loads (0 of 235 in the engine, 0 of 2,135 in the flat
+  top);
+* the memory paths keep at least 3.646 ns of setup slack on every read
+  group, 5.360 ns on every write group and 6.609 ns on every address group
+  (estimates on the SRAM's typical-only view);
+* scan shift on the final netlists (top chains of 839, 824, 832 and 82
+  flops, each engine with five chains of its own, 9,425 scan flops), BIST
+  on the final netlists (5,137 cycles, macro 5 faulted and named), the
+  reset and bank-read checks, the floorplan checks and the IR drop across
+  levels (0.491% summed on VDD);
+* the cell-source check counts 87,124 cells as placed without the 5,658
+  antenna diodes (+0.1% against about 87,000).
+
+A second build of the top on release 1.4's engine and placement (trial A3,
+release 1.5 run record, section 8) met the port register skew too: 0.221 ns
+at ss, 0.110 ns at tt and 0.067 ns at ff.
+
+1.3 Failed and open items
+-------------------------
+
+* ``btm_engine:goals:die_area_um2`` and ``engine_utilization`` (listed),
+  as in releases 1.0 to 1.4.
+* The top's ``levels`` check is open because the engine's report is OPEN.
+* Four figures of release 1.4 were not kept. The engine's worst setup slack
+  is +0.714 ns against +1.227 ns, on its scan inputs, whose budget rose by
+  2.5 ns; without them it is +1.65 ns. The memory write and address slacks
+  are 5.360 and 6.609 ns against 5.826 and 6.979 ns. The IR sum is 0.491%
+  against 0.487%, because the top's own drop rose from 0.345 to 0.410 mV.
+  No attempt was made to recover them, and each keeps its limit with room.
+* In trial A3 the flat clock-tree check fails u_engine2, +0.173 ns from the
+  top's mean at ss against 0.15 ns, and its flat hold at ff is +0.037 ns
+  inside release 1.4's engine (section 1.5).
+
+1.4 What was not run
+--------------------
+
+* ``signoff run --release`` was not run, because its bars fail on any
+  open check.
+* The flow's own ``make lvs`` fails as installed and is not used.
+* Trial A3 ran the top's sign-off and two project checks (clock trees and
+  flat timing) only.
+* The SRAM macro has a typical Liberty view only, so every figure on a
+  macro path is an estimate. No silicon exists.
+
+1.5 Known weaknesses
+--------------------
+
+* The engines' latency depends on the size of their pin driver, which the
+  latency files do not state: behind a ``clkbuf_4`` an engine sits about
+  0.08 ns later in the flat design than the top's tree and ECO take it,
+  behind a ``clkbuf_16`` about 0.04 ns earlier. This left u_engine2 of
+  trial A3 at +0.173 ns and the release's u_engine3 at +0.082 ns.
+* The balancing can alternate between two states a delay buffer apart; two
+  of the engine's points ended 0.113 ns late at the tree stage.
+* The ECO's hold list judges the top against its own mean arrival, not the
+  flat design's (design review, C8).
+* The engine's scan inputs keep +0.714 ns of setup in ``func`` at ss, the
+  least of its paths.
+* The slow view of the top gives 2.21 ns as its shortest ``core_clk`` path,
+  below the typical view's 2.93 ns. Its sink was not traced (integration
+  notes, section 4.3).
+* The top's registers on each engine's edge are not balanced to that
+  engine.
+* The unloaded-cell section of ``checks/clock_tree.py`` has no fault of its
+  own in ``--selftest``; its fault run is release 1.4's databases.
+
+2. Release 1.4
 ==============
 
 Release 1.4 is the build of commit ``cbd695e``. **It is not signed off**:
@@ -15,7 +167,7 @@ the top with only its levels check open. No sign-off check fails, and all
 13 of the project's checks pass, flat timing across both levels among
 them.
 
-1.1 How it was made
+2.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -44,7 +196,7 @@ gathers the edges of the ECO's wire graph into one procedure of
 ``flow/eco.tcl`` and builds the same graph. The engine's database is byte
 for byte that of release 1.3.
 
-1.2 Results
+2.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -84,7 +236,7 @@ The project checks (``make checks``) on the release databases all pass:
 * the cell-source check counts 90,382 cells as placed without the 5,470
   antenna diodes (+3.9% against about 87,000).
 
-1.3 Failed and open items
+2.3 Failed and open items
 -------------------------
 
 * ``btm_engine:goals:die_area_um2`` and ``engine_utilization`` (listed),
@@ -92,7 +244,7 @@ The project checks (``make checks``) on the release databases all pass:
   adds why outlines with the macros stacked or turned were not built.
 * The top's ``levels`` check is open because the engine's report is OPEN.
 
-1.4 What was not run
+2.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -101,7 +253,7 @@ The project checks (``make checks``) on the release databases all pass:
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-1.5 Known weaknesses
+2.5 Known weaknesses
 --------------------
 
 * The engines' balance still rests on an allowance for the rise of the
@@ -131,13 +283,13 @@ The project checks (``make checks``) on the release databases all pass:
 * The top's port register skew passes at 0.401 ns against 0.5 ns, and no
   step of the top's tree balances the port registers to the mean. A build
   that removed the unloaded buffers above changed the engine's views and
-  so the top's placement, and failed it at 0.577 ns (section 1.6).
-* The other weaknesses of releases 1.1 and 1.2 (sections 4.5 and 3.5)
+  so the top's placement, and failed it at 0.577 ns (section 2.6).
+* The other weaknesses of releases 1.1 and 1.2 (sections 5.5 and 4.5)
   stand, among them route-stage hold with three corners loaded, the
   antenna buffer that does not shorten a piece and three engine mutants
   that survive.
 
-1.6 Changes after the release
+2.6 Changes after the release
 -----------------------------
 
 * 8372edd removed every clock buffer that the far-sink step leaves
@@ -153,15 +305,15 @@ The project checks (``make checks``) on the release databases all pass:
   had too little at ff. None is adopted (release 1.4 run record,
   section 5).
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 is the build of commit ``1ba5dd3``. **It is not signed off**:
 both levels end SIGNOFF OPEN, the engine with its die-area goal open and
 the top with only its levels check open, and the project's flat timing
-check misses hold by 0.012 ns at ff on one input path (section 2.3).
+check misses hold by 0.012 ns at ff on one input path (section 3.3).
 
-2.1 How it was made
+3.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -197,7 +349,7 @@ The release differs from release 1.2 in these commits:
   run the engine flops of ``u_engine0`` lay 0.550 ns after the top's mean,
   which failed the clock-tree check.
 
-2.2 Results
+3.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -224,7 +376,7 @@ The project checks (``make checks``) on the release databases:
 * flat timing across both levels, on extracted wires of both: setup
   +0.204 ns at ss in func and bist and hold +0.251 ns at ss, every engine
   port group met; **hold -0.012 ns at ff** in every mode, on one endpoint
-  (section 2.3);
+  (section 3.3);
 * the memory paths keep at least 2.895 ns of setup slack on every read
   group, 5.826 ns on every write group and 6.979 ns on every address and
   select group (estimates on the SRAM's typical-only view);
@@ -238,7 +390,7 @@ The project checks (``make checks``) on the release databases:
 * the cell-source check counts 90,390 cells as placed without the 5,584
   antenna diodes (+3.9% against about 87,000).
 
-2.3 Failed and open items
+3.3 Failed and open items
 -------------------------
 
 * ``checks/flat_timing.py`` fails on hold at ff: the input path from
@@ -252,7 +404,7 @@ The project checks (``make checks``) on the release databases:
   as in releases 1.0 to 1.2.
 * The top's ``levels`` check is open because the engine's report is OPEN.
 
-2.4 What was not run
+3.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -264,7 +416,7 @@ The project checks (``make checks``) on the release databases:
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-2.5 Known weaknesses
+3.5 Known weaknesses
 --------------------
 
 * The engines are balanced at the tree stage, on placement parasitics, and
@@ -280,12 +432,12 @@ The project checks (``make checks``) on the release databases:
   ss, on a falling arc, against 4.76 ns on the rising one (4.82 ns in
   release 1.2). That arc was not traced to its register (integration
   notes, section 4.3).
-* The weaknesses of release 1.2 (section 3.5) stand, except the dispatch
+* The weaknesses of release 1.2 (section 4.5) stand, except the dispatch
   inputs' 5 ps hold-budget miss at ff, which the flat group figures of this
   release no longer show (dispatch hold +0.304 ns at ff, +0.204 ns at the
   edge).
 
-2.6 Changes after the release
+3.6 Changes after the release
 -----------------------------
 
 * 172ca4d folds two copies of one loop of the ECO's wire graph into a
@@ -296,14 +448,14 @@ The project checks (``make checks``) on the release databases:
   mean at ss), and the top's sign-off passed every design check (release
   1.3 run record, section 6). It is not part of release 1.3.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 is the build of commit ``9a1368a``. **It is not signed off**:
 the engine ends SIGNOFF OPEN with its die-area goal open, and the top ends
-SIGNOFF FAIL on one check, the port register skew (section 3.3).
+SIGNOFF FAIL on one check, the port register skew (section 4.3).
 
-3.1 How it was made
+4.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -319,7 +471,7 @@ synthesis to its views, the top 1 h 4 min from its floorplan to its GDS,
 and both sign-offs were done 2 h 2 min after the start. The project's
 checks (``make checks``) followed in the same run, and ``--record`` wrote
 ``runs/signoff.csv``, which the repository holds. An earlier run of
-d95c7d9 stopped in the top's first ECO round (section 3.4).
+d95c7d9 stopped in the top's first ECO round (section 4.4).
 
 The release differs from release 1.1 in these commits:
 
@@ -338,7 +490,7 @@ The release differs from release 1.1 in these commits:
   and c750d1a and d2336d5 name the dispatch gate delay and the antenna
   buffers in the cell-source check.
 
-3.2 Results
+4.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -377,7 +529,7 @@ Every project check (``make checks``) passed on the release databases:
 * the cell-source check counts 90,275 cells as placed without the 5,894
   antenna diodes (+3.8% against about 87,000).
 
-3.3 Failed and open items
+4.3 Failed and open items
 -------------------------
 
 * The top's ``clocks`` check fails on the port register skew at ss in func
@@ -393,7 +545,7 @@ Every project check (``make checks``) passed on the release databases:
   as in releases 1.0 and 1.1.
 * The top's ``levels`` check is open because the engine's report is OPEN.
 
-3.4 What was not run
+4.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -410,7 +562,7 @@ Every project check (``make checks``) passed on the release databases:
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-3.5 Known weaknesses
+4.5 Known weaknesses
 --------------------
 
 * The route stage still repairs hold with three corners loaded, where one
@@ -425,21 +577,21 @@ Every project check (``make checks``) passed on the release databases:
   engine's mean clock arrival, which misses their hold budget of 0.0 ns by
   5 ps, although the flat path keeps +0.302 ns (integration notes,
   section 3).
-* The weaknesses of release 1.1 (section 4.5) stand, except port hold,
+* The weaknesses of release 1.1 (section 5.5) stand, except port hold,
   which this release removes. The top's tree halves an overloaded net by
   distance, the engine's tree leaves two ``clkbuf_16`` delay buffers
   without loads, the ECO's wire graph is approximate, the scan inputs
   reach the engine's edge at 8.582 ns against the 7.0 ns budget (flat
   timing, func, ss), and three engine mutants survive.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 is the build of commit ``2fe561d``. **It is not signed off**:
 the engine ends SIGNOFF OPEN with its die-area goal open, and the top ends
-SIGNOFF FAIL with the failed and open checks of section 4.3.
+SIGNOFF FAIL with the failed and open checks of section 5.3.
 
-4.1 How it was made
+5.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -475,7 +627,7 @@ The release differs from release 1.0 in these commits:
   the ECO's repeaters, and e4ee4bf makes the final stage's DEF and netlist
   hang on its database alone.
 
-4.2 Results
+5.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -501,7 +653,7 @@ Mutants caught          96.7% and 85%                   100% and 100%
 The project's checks (``make checks``) passed, except two:
 
 * ``checks/flat_timing.py`` fails on hold at the fast corner, -0.028 ns on
-  the same scan input path as the top's sign-off (section 4.3). Setup is
+  the same scan input path as the top's sign-off (section 5.3). Setup is
   +0.444 ns at ss in func and bist, and every engine port group is met.
 * ``checks/cell_sources.py`` failed, because its entry for the dispatch
   gate delay did not allow the number that ``insert_buffer`` appends to
@@ -517,7 +669,7 @@ named), the reset checks, the clock balance across the levels (engine
 flops -0.027 to +0.147 ns from the top's mean at ss), the floorplan
 checks and the IR drop across levels (0.493% summed on VDD) passed.
 
-4.3 Failed and open items
+5.3 Failed and open items
 -------------------------
 
 * The top's ``antenna`` check fails on one net, ``u_regs/_0267_``, at a
@@ -538,7 +690,7 @@ checks and the IR drop across levels (0.493% summed on VDD) passed.
   as in release 1.0.
 * The top's ``levels`` check is open because the engine's report is OPEN.
 
-4.4 What was not run
+5.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -551,11 +703,11 @@ checks and the IR drop across levels (0.493% summed on VDD) passed.
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-4.5 Known weaknesses
+5.5 Known weaknesses
 --------------------
 
 * Port hold at the top is judged by the flow on a different reference
-  register for the port delays than sign-off's (section 4.3).
+  register for the port delays than sign-off's (section 5.3).
 * The top's clock tree halves an overloaded net by distance, which can
   give one copy loads at both ends of the spine.
 * The engine's tree leaves two ``clkbuf_16`` delay buffers without loads,
@@ -563,21 +715,21 @@ checks and the IR drop across levels (0.493% summed on VDD) passed.
 * The ECO's wire graph joins layers wherever two points coincide, and it
   places repeaters on the routed wire's longest branch only, one branch a
   round.
-* The weaknesses of release 1.0 (section 5.5) stand, except the survivor
+* The weaknesses of release 1.0 (section 6.5) stand, except the survivor
   of the top, the final-stage rerun, the missing check after the antenna
   stage and the dispatch inputs' hold-budget miss, which this release
   removes. The top's part of the scan inputs' path now reaches the
   engine's edge at 8.680 ns against the 7.0 ns budget (integration notes,
   section 3.1).
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 is commit ``39a2247``. **It is not signed off**: the engine
 ends SIGNOFF OPEN with its die-area goal open, and the top ends
-SIGNOFF OPEN with the open items of section 5.3.
+SIGNOFF OPEN with the open items of section 6.3.
 
-5.1 How it was made
+6.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -606,7 +758,7 @@ of the README's table come from that run, and ``runs/signoff.csv`` holds
 the figures that its ``--record`` wrote. The release run record, section
 17, gives each step and its times.
 
-5.2 Results
+6.2 Results
 -----------
 
 ======================  ==============================  ==============================
@@ -646,11 +798,11 @@ found and named),
 the reset checks, the clock balance across the levels (engine flops
 -0.064 to +0.212 ns from the top's mean) and the floorplan checks passed.
 
-5.3 Open items
+6.3 Open items
 --------------
 
 These rows stand in ``signoff/pending`` at the release commit, and the
-memory-path miss of section 5.2 is open besides:
+memory-path miss of section 6.2 is open besides:
 
 * ``btm_engine:goals:die_area_um2`` and ``engine_utilization``: the
   engine is 917,201 um2 against 830,000, and its synthesized cells fill
@@ -667,7 +819,7 @@ memory-path miss of section 5.2 is open besides:
 
 The top's ``levels`` check is open because the engine's report is OPEN.
 
-5.4 What was not run
+6.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any open
@@ -685,7 +837,7 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   macro path is an estimate.
 * No silicon exists.
 
-5.5 Known weaknesses
+6.5 Known weaknesses
 --------------------
 
 * The engine's timing view gives its clock latency without the clock
@@ -716,7 +868,7 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   ran no final stage, with one job and with two.
 * No electrical check or repair follows the antenna stage.
 
-5.6 Changes after the release
+6.6 Changes after the release
 -----------------------------
 
 * Commit fb0b45f gives the cell-source check the clock-split cells as a

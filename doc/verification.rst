@@ -419,11 +419,13 @@ For each mode and corner, with clocks propagated, the slew and arrival are
 read at every pin of the clock network (buffers, gates, muxes and the clock
 pins of registers and macros). For each level and clock the script reports
 the insertion delay and skew at the flops, the engine's counted from its
-clock pin. The mean arrival at each engine's flops must lie within 300 ps of
+clock pin. The mean arrival at each engine's flops must lie within 150 ps of
 the mean at the top's ``core_clk`` flops (integration notes, section 2).
 Where the SDC sets ``set_max_transition -clock_path``, every clock pin is
-held to it. The engine's utilization of the core area that its macros leave
-free is reported from its database.
+held to it. Every buffer or inverter whose input lies on a clock network
+must drive at least one pin or port, and the script fails when that count
+is not read. The engine's utilization of the core area that its macros
+leave free is reported from its database.
 
 4.7 Self-tests
 --------------
@@ -455,7 +457,14 @@ Script                Fault                                  Caught by
 ``flat_timing.py``    engine SPEF left out                   annotation, port groups
 ``clock_tree.py``     a clock-path limit of 1 ps             slew
 ``clock_tree.py``     a balance of 0 ps                      balance
+``clock_tree.py``     the release 1.4 databases              2 unloaded clock buffers
+                                                             in the engine, 11 at the
+                                                             top
 ====================  =====================================  ==========================
+
+The last fault is no option of the script. It is the run of the script on
+the final databases of release 1.4 (release 1.5 run record, section 5),
+whose trees shipped those buffers.
 
 4.8 Results on the placed databases
 -----------------------------------
@@ -634,7 +643,47 @@ supply drop            0.487% summed on VDD, 28 items                          p
 cells as placed        90,382 (+3.9%), 10 items                                pass
 =====================  ======================================================  ======
 
-The self-tests of ``memory_paths.py`` and ``check_floorplan.py`` were run on
+The release 1.5 build (commit ccba67c, release 1.5 run record, section 7)
+ran every script on both final databases with their extracted parasitics.
+The following table gives the results, which replace those above for the
+released layout.
+
+=====================  ======================================================  ======
+Check                  Figure                                                  Result
+=====================  ======================================================  ======
+scan shift, engine     5 chains of 340 to 344 flops, 1,712 flops, 18 items     pass
+scan shift, top        24 chains: 839, 824 and 832 (``core_clk``) and 82       pass
+                       (``reg_clk``) of the top, 20 engine chains of 340 to
+                       344, each engine on chains of its own, 99 items
+reset X                17 controls known for 400 cycles after reset            pass
+bank read              4 items                                                 pass
+BIST on netlists       5,137 cycles to ``bist_done`` (``BIST_CYCLES`` 5,128),  pass
+                       macro 5 alone fails with its fault
+memory paths           least slack 6.61 ns at addresses, 5.41 ns at selects,   pass
+                       5.36 ns at write data, 3.646 ns at read data (port
+                       1), 3.766 ns on port 0 (estimates), 21 items
+flat timing            setup WNS +1.289 ns (func and bist, slow), hold WNS     pass
+                       +0.275 ns (slow) and +0.062 ns (fast, every mode) at
+                       ``u_dispatch/disp_data[122]``; every engine port
+                       group met, 117 items
+clock trees            top ``core_clk`` insertion 6.40 ns mean and 0.63 ns     pass
+                       skew at the slow corner, engine flops -0.067 to
+                       +0.082 ns from the top's mean at ss and +0.015 to
+                       +0.056 ns at ff (within 0.15), no clock buffer or
+                       inverter without loads (0 of 235 and 0 of 2,135), 14
+                       and 38 items
+floorplan              engine 1,055 items, top 629 items                       pass
+supply drop            0.491% summed on VDD, 28 items                          pass
+cells as placed        87,124 (+0.1%), 10 items                                pass
+=====================  ======================================================  ======
+
+On the top of trial A3 (release 1.5 run record, section 8), with release
+1.4's engine, ``clock_tree.py`` fails on u_engine2 (+0.173 ns at ss) and
+on the 260 dummy loads of that engine's four instances, and
+``flat_timing.py`` passes with a hold WNS of +0.037 ns at ff inside the
+engine.
+
+The self-test of ``clock_tree.py`` was run on the release 1.5 top, where both its faults are caught (40 items); the other self-tests were not run again on the release 1.5 databases. The self-tests of ``memory_paths.py`` and ``check_floorplan.py`` were run on
 the engine, and those of ``clock_tree.py`` and ``flat_timing.py`` on the
 top, where all their faults are caught. On the engine alone the balance fault has no top to be
 measured against and is not caught. On the routed databases, antenna

@@ -675,3 +675,173 @@ cause and the fix.
      - \-
      - \-
      - Release 1.4
+   * - tree trial base9, release 1.4 flow on its placement
+     - top
+     - tree (registers 1.642 ns apart at ss, port registers -0.257 to +0.484 ns)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Release 1.5
+   * - tree trial X1, tree builder only
+     - top
+     - tree (2.424 ns apart, port registers -0.725 to +1.084 ns)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Release 1.5
+   * - tree trial X5, builder's delay chains taken out
+     - top
+     - tree (2.041 ns apart, engines 1.73 to 2.06 ns late)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Release 1.5
+   * - tree trial X8, balanced on the timer
+     - top
+     - tree (0.452 ns apart, port registers -0.285 to +0.128 ns)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Release 1.5
+   * - tree trial X9, without far sinks and splits
+     - top
+     - tree (one clock net at 0.813 ns of slew against 0.75)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Release 1.5
+   * - tree trial X11, release 1.5 flow, release 1.4 placement
+     - top
+     - tree (0.408 ns apart, port registers -0.100 to +0.198 ns)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Release 1.5
+   * - tree trial X11, release 1.5 flow, placement of 8372edd
+     - top
+     - tree (0.507 ns apart, port registers -0.214 to +0.093 ns)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Release 1.5
+   * - tree trial E_main, release 1.4 flow
+     - engine
+     - tree (0.651 ns apart, port registers -0.168 to +0.405 ns)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Release 1.5
+   * - tree trial E0, dummy loads removed
+     - engine
+     - stopped in repair_design (signal 11)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Release 1.5
+   * - tree trial E5, without far sinks and splits
+     - engine
+     - tree (0.769 ns of slew at a macro clock copy)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Release 1.5
+   * - tree trial E6, release 1.5 engine tree
+     - engine
+     - tree (0.268 ns apart, port registers -0.100 to +0.126 ns)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Release 1.5
+   * - trial A, balanced top tree routed (6a5d04d)
+     - top
+     - route (engines -0.160 to +0.099 ns from the mean at ss on extracted wires)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - Release 1.5
+   * - trial A, engine clock buffer in the ECO
+     - top
+     - ECO (engines moved 0.30 ns, to +0.126 to +0.157 ns)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Release 1.5
+   * - trial A2, engine pin drivers sized in the ECO (d9fab19)
+     - top
+     - ECO round 1 (two drivers to clkbuf_4, engines +0.003 to +0.031 ns at ss), stopped
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - Release 1.5
+   * - release 1.5 (ccba67c)
+     - engine
+     - sign-off, OPEN (goals, listed)
+     - +0.714
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 137,217
+     - Release 1.5
+   * - release 1.5 (ccba67c)
+     - top
+     - sign-off, OPEN (levels), port register skew 0.296 ns
+     - +1.271
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 213,282
+     - Release 1.5
+   * - trial A3, release 1.5 top on release 1.4's placement
+     - top
+     - sign-off, FAIL on record only, port register skew 0.221 ns
+     - +1.210
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 210,922
+     - Release 1.5
