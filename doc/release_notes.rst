@@ -158,6 +158,14 @@ at ss, 0.110 ns at tt and 0.067 ns at ff.
 * The unloaded-cell section of ``checks/clock_tree.py`` has no fault of its
   own in ``--selftest``; its fault run is release 1.4's databases.
 
+1.6 Changes after the release
+-----------------------------
+
+* ``flow/cts.tcl`` names the trials that show the need of the far-sink
+  step, the branch buffers and the net splits, in comments only. The next
+  build runs every stage from the clock tree on again, since its digests
+  change.
+
 2. Release 1.4
 ==============
 

@@ -30,7 +30,10 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 # Each sink more than the given distance from its leaf buffer moves to the
 # nearest leaf buffer below the same clock gate or port and as many clock
 # buffers deep, where that one is at most half as far. The top's clock
-# script calls this ahead of the branch buffers and the balancing.
+# script calls this ahead of the branch buffers and the balancing. Without
+# this step and the branch buffers, the top's tree left register clock pins
+# of u_reg_port within 2 ps of the typical corner's limit (release 1.5 run
+# record, trial X9); the engine needs neither (trial E6).
 proc clock_root {inst} {
   set depth 0
   while {[regexp {__(clkbuf|clkinv)_} [[$inst getMaster] getName]]} {
@@ -227,7 +230,10 @@ proc buffer_branch_registers {} {
 # drove 1,000 um of wire at 0.71 ns of slew, which left bist_select 0.502 ns
 # after the mean at sign-off. There the loads are halved across their wider
 # extent instead, and the copy takes the half whose centre lies farther from
-# the buffer. Those loads stay as many buffers deep.
+# the buffer. Those loads stay as many buffers deep. Without the splits, a
+# net of the top's register tree saw 0.813 ns of slew at ss and the input of
+# an engine macro clock copy 0.769 ns (release 1.5 run record, trials X9 and
+# E5).
 proc split_clock_nets {limit rounds {halves distance}} {
   set block [ord::get_db_block]
   for {set round 1} {$round <= $rounds} {incr round} {
