@@ -265,6 +265,7 @@ $(BLOCKS:%=%-abstract):     %-abstract:     $(BUILD)/%/views/slow.lib
 $(BLOCKS:%=%-views-placed): %-views-placed: $(BUILD)/%/views_placed/slow.lib
 
 include flow/handoff.mk
+include flow/eco_source.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off
