@@ -140,7 +140,7 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/pdn.sum
 	$(call openroad,pdn)
 
 $(BUILD)/%/global_place.sum: $(BUILD)/%/3_pdn.odb FORCE
-	$(call digest,$< flow/common.tcl flow/global_place.tcl flow/scan.tcl $($*_SDC),$($*_CHAINS))
+	$(call digest,$< flow/common.tcl flow/global_place.tcl flow/scan.tcl flow/spares.tcl $($*_SDC),$($*_CHAINS))
 
 $(BUILD)/%/4_global_place.odb: $(BUILD)/%/global_place.sum
 	$(call openroad,global_place)
@@ -265,7 +265,7 @@ $(BLOCKS:%=%-abstract):     %-abstract:     $(BUILD)/%/views/slow.lib
 $(BLOCKS:%=%-views-placed): %-views-placed: $(BUILD)/%/views_placed/slow.lib
 
 include flow/handoff.mk
-include flow/eco_source.mk
+include flow/eco.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -278,14 +278,15 @@ include flow/eco_source.mk
 # The recipe's shell stops at a failed command, so the status is caught with
 # ||. A release run adds SIGNOFF_FLAGS=--record, so that runs/signoff.csv
 # takes its figures.
-SIGNOFF_JOBS  ?= $(NUM_CORES)
-SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS   ?= $(NUM_CORES)
+SIGNOFF_FLAGS  ?=
+SIGNOFF_LEVELS := $(BLOCKS) btm_top_eco
 
-signoff: $(BLOCKS:%=signoff-%)
+signoff: $(SIGNOFF_LEVELS:%=signoff-%)
 	@status=0; \
-	for block in $(BLOCKS); do \
-	  code=$$(cat $(BUILD)/signoff/$$block.status 2>/dev/null || echo missing); \
-	  if [ "$$code" != 0 ]; then echo "signoff of $$block: exit status $$code"; status=1; fi; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  code=$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null || echo missing); \
+	  if [ "$$code" != 0 ]; then echo "signoff of $$level: exit status $$code"; status=1; fi; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
@@ -293,39 +294,50 @@ signoff: $(BLOCKS:%=signoff-%)
 # The top's LVS takes the engine as a black box on the strength of the
 # engine's sign-off report, which the engine's run empties when it starts:
 # run side by side, the top's LVS found no report (release run record,
-# section 17), so the top's run waits for the engine's.
+# section 17), so each top's run waits for the engine's.
 signoff-btm_top: | signoff-btm_engine
+signoff-btm_top_eco: | signoff-btm_engine
+signoff-btm_top_eco: $(ECO_SRC)/design.json $(BUILD)/synth/eco/btm_top.v
 
-$(BLOCKS:%=signoff-%): signoff-%: $(BUILD)/%/8_final.gds
+$(SIGNOFF_LEVELS:%=signoff-%): signoff-%: $(BUILD)/%/8_final.gds
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/$*.status
 	@status=0; signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* \
 	  || status=$$?; echo $$status > $(BUILD)/signoff/$*.status
 
 # The project's own checks on the final databases, with each level's
-# extracted parasitics at every corner
+# extracted parasitics at every corner: the engine, the base top and the
+# top after the functional ECO
 ENGINE_FINAL := $(BUILD)/btm_engine/8_final.odb
 TOP_FINAL    := $(BUILD)/btm_top/8_final.odb
+ECO_FINAL    := $(BUILD)/btm_top_eco/8_final.odb
 spefs = $(foreach corner,slow typical fast,$(1) $(corner)=$(BUILD)/$(2)/8_final.$(corner).spef)
 
-checks: $(ENGINE_FINAL) $(TOP_FINAL)
+checks: $(ENGINE_FINAL) $(TOP_FINAL) $(ECO_FINAL)
 	@status=0; \
 	run() { echo "check: $$*"; $(PIN) "$$@" || status=1; }; \
 	run python3 checks/scan_shift.py $(ENGINE_FINAL); \
-	run python3 checks/scan_shift.py $(TOP_FINAL) --engine $(ENGINE_FINAL); \
 	run python3 checks/reset_xprop.py; \
 	run python3 checks/bank_read.py; \
-	run python3 checks/bist_netlist.py $(TOP_FINAL) --engine $(ENGINE_FINAL); \
 	run python3 checks/memory_paths.py $(ENGINE_FINAL) $(call spefs,--spef,btm_engine); \
-	run python3 checks/flat_timing.py $(TOP_FINAL) --engine $(ENGINE_FINAL) \
-	  $(call spefs,--top-spef,btm_top) $(call spefs,--engine-spef,btm_engine); \
 	run python3 checks/clock_tree.py $(ENGINE_FINAL) $(call spefs,--spef,btm_engine); \
-	run python3 checks/clock_tree.py $(TOP_FINAL) --engine $(ENGINE_FINAL) \
-	  $(call spefs,--spef,btm_top) $(call spefs,--engine-spef,btm_engine); \
 	run openroad -python -exit flow/check_floorplan.py -- btm_engine $(ENGINE_FINAL); \
-	run openroad -python -exit flow/check_floorplan.py -- btm_top $(TOP_FINAL); \
-	run openroad -python -exit checks/ir_levels.py -- $(BUILD)/signoff/btm_top/ir $(TOP_FINAL) \
-	  --engine $(BUILD)/signoff/btm_engine/ir $(ENGINE_FINAL); \
+	run openroad -python -exit checks/spares.py -- $(ENGINE_FINAL); \
+	for top in btm_top btm_top_eco; do \
+	  final=$(BUILD)/$$top/8_final.odb; \
+	  spef() { for corner in slow typical fast; do echo "$$1 $$corner=$(BUILD)/$$2/8_final.$$corner.spef"; done; }; \
+	  run python3 checks/scan_shift.py $$final --engine $(ENGINE_FINAL); \
+	  run python3 checks/bist_netlist.py $$final --engine $(ENGINE_FINAL); \
+	  run python3 checks/flat_timing.py $$final --engine $(ENGINE_FINAL) \
+	    $$(spef --top-spef $$top) $(call spefs,--engine-spef,btm_engine); \
+	  run python3 checks/clock_tree.py $$final --engine $(ENGINE_FINAL) \
+	    $$(spef --spef $$top) $(call spefs,--engine-spef,btm_engine); \
+	  run openroad -python -exit flow/check_floorplan.py -- btm_top $$final; \
+	  run openroad -python -exit checks/ir_levels.py -- $(BUILD)/signoff/$$top/ir $$final \
+	    --engine $(BUILD)/signoff/btm_engine/ir $(ENGINE_FINAL); \
+	done; \
+	run openroad -python -exit checks/spares.py -- $(TOP_FINAL); \
+	run openroad -python -exit checks/spares.py -- $(ECO_FINAL) --used $$(cat $(BUILD)/btm_top_eco/spares_used.txt); \
 	run openroad -python -exit checks/cell_sources.py -- $(TOP_FINAL) $(BUILD)/synth/btm_top.v \
 	  --engine $(ENGINE_FINAL) $(BUILD)/synth/btm_engine.v; \
 	exit $$status

@@ -110,6 +110,8 @@ def role(inst):
     master = inst.getMaster()
     if master.isBlock():
         return "block"
+    if re.fullmatch(r"spare_\d+_\w+", inst.getName()):
+        return "spare"
     name = master.getName()
     if master.getType() == "CORE_ANTENNACELL" or "__diode_" in name:
         return "diode"
@@ -182,8 +184,8 @@ def report(tally, level):
     placed = counts["cell"]
     name = level["block"]
     tally.note(f"{name}: {level['synthesized']:,} cells synthesized, {placed:,} placed, "
-               f"{counts['diode']:,} antenna diodes apart (taps {counts['tap']:,}, fill {counts['fill']:,} and "
-               f"{counts['block']} macros or partitions left out)")
+               f"{counts['diode']:,} antenna diodes and {counts['spare']:,} spare cells apart (taps "
+               f"{counts['tap']:,}, fill {counts['fill']:,} and {counts['block']} macros or partitions left out)")
     tally.check(level["synthesized_blocks"] == counts["block"],
                 f"{name}: {counts['block']} macros or partitions placed, {level['synthesized_blocks']} synthesized")
     tally.check(not level["odd_diodes"], f"{name}: every antenna diode is named ANTENNA_N"
@@ -227,11 +229,13 @@ def total(tally, top, engine):
     copies = len(common.ENGINES)
     placed = copies * engine["counts"]["cell"] + top["counts"]["cell"]
     diodes = copies * engine["counts"]["diode"] + top["counts"]["diode"]
+    spares = copies * engine["counts"]["spare"] + top["counts"]["spare"]
     synthesized = copies * engine["synthesized"] + top["synthesized"]
     planned = copies * PLANNED["btm_engine"] + PLANNED["btm_top"]
     tally.note(f"whole design: {copies} x {engine['counts']['cell']:,} + {top['counts']['cell']:,} = {placed:,} cells "
                f"placed ({100 * placed / planned - 100:+.1f}% against about {planned:,}), {placed + diodes:,} with "
-               f"{diodes:,} antenna diodes, {synthesized:,} synthesized")
+               f"{diodes:,} antenna diodes, {placed + spares:,} with {spares:,} spare cells "
+               f"({copies} x {engine['counts']['spare']:,} + {top['counts']['spare']:,}), {synthesized:,} synthesized")
     tally.note(f"against the estimates: engine {engine['counts']['cell']:,} placed of about "
                f"{PLANNED['btm_engine']:,}, top {top['counts']['cell']:,} of about {PLANNED['btm_top']:,}")
 

@@ -104,6 +104,32 @@ def judge(tally, flat, mode, corner, text, pins, boundary, limit, balance=BALANC
                               f"{worst['name']}, {len(over)} over the SDC's {limit} ns")
 
 
+def judge_idle(tally, text):
+    summary = re.search(r"^CLOCK_CELLS (\d+) IDLE (\d+)$", text, re.M)
+    idle = re.findall(r"^IDLE_CLOCK_CELL (\S+) (\S+)$", text, re.M)
+    if not summary or int(summary[2]) != len(idle):
+        tally.check(False, "clock buffers and inverters without loads: the count was not read")
+        return
+    shown = ", ".join(f"{name} ({cell.split('__')[-1]})" for name, cell in idle[:6])
+    tally.check(not idle, f"{len(idle)} of {summary[1]} clock buffers and inverters drive no load"
+                          + (f": {shown}" + (", ..." if len(idle) > 6 else "") if idle else ""))
+
+
+def plant_idle_buffer(flat, folder):
+    """The flat design with a clock buffer on the first level's core_clk net and nothing on its output."""
+    folder.mkdir(parents=True, exist_ok=True)
+    source = Path(flat["netlists"][0])
+    text = source.read_text()
+    start = re.search(rf"^module\s+{re.escape(flat['top'])}\b", text, re.M)
+    if not start:
+        raise common.ToolError(f"{source} has no module {flat['top']}")
+    end = text.index("\nendmodule", start.end())
+    text = text[:end] + "\n sky130_fd_sc_hd__clkbuf_1 planted_idle_buffer (.A(core_clk));" + text[end:]
+    planted = folder / source.name
+    planted.write_text(text)
+    return dict(flat, netlists=[planted] + list(flat["netlists"][1:]))
+
+
 def main():
     parser = argparse.ArgumentParser(description="skew, insertion delay and clock slew at both levels")
     parser.add_argument("design", help="netlist (.v) or database (.odb) of btm_top, or of btm_engine alone")
@@ -140,15 +166,7 @@ def main():
 
         # Clock buffers and inverters without loads, from the first run: the
         # netlist is the same in every mode and corner.
-        text = results[0][0]
-        summary = re.search(r"^CLOCK_CELLS (\d+) IDLE (\d+)$", text, re.M)
-        idle = re.findall(r"^IDLE_CLOCK_CELL (\S+) (\S+)$", text, re.M)
-        if not summary or int(summary[2]) != len(idle):
-            tally.check(False, "clock buffers and inverters without loads: the count was not read")
-        else:
-            shown = ", ".join(f"{name} ({cell.split('__')[-1]})" for name, cell in idle[:6])
-            tally.check(not idle, f"{len(idle)} of {summary[1]} clock buffers and inverters drive no load"
-                                  + (f": {shown}" + (", ..." if len(idle) > 6 else "") if idle else ""))
+        judge_idle(tally, results[0][0])
 
         # The first run is judged again against a clock-path limit of 1 ps
         # and a balance of 0 ps, which must both fail.
@@ -162,6 +180,14 @@ def main():
                 tally.check(len(caught) > 0, f"self-test: '{name}' is caught ({len(caught)} failures)")
                 for line in caught[:2]:
                     tally.note(f"  caught: {line}")
+
+            # A clock buffer planted on the clock port's net, with no load
+            planted = plant_idle_buffer(flat, folder / "fault")
+            inner = common.Tally("fault", quiet=True)
+            judge_idle(inner, measure(planted, mode, corner, folder / "fault" / "run")[0])
+            caught = [line for line in inner.failed if "planted_idle_buffer" in line]
+            tally.check(len(caught) > 0, f"self-test: 'a clock buffer without loads' is caught "
+                                         f"({len(caught)} failures)")
     except common.ToolError as error:
         tally.check(False, f"could not run: {error}")
     sys.exit(tally.close())

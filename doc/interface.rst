@@ -67,6 +67,8 @@ A downstream track is transferred in a cycle with ``down_valid`` and
 ``down_ready`` both high. While ``down_valid`` is high and ``down_ready`` low,
 the sender holds ``down_data``. ``down_ready`` is the output of a register
 and is low while the core domain is in reset and while BIST drains or runs.
+It also falls while every engine is out of service, once the top holds five
+tracks (section 6).
 A track's bin must lag the newest beam bin by less than 128 bins when it is
 first offered.
 
@@ -142,6 +144,10 @@ register write against dispatch     a track whose lookup (``DZ``: extrapolation)
                                     after the core's write sees the new value; tracks in
                                     flight at the write may see either, and every track
                                     accepted after ``reg_ack`` sees the new value
+``ENGINE_OFF`` write against        a track whose engine is chosen after the core's
+dispatch                            write obeys the new value, a track already bound to
+                                    an engine is finished there, and every dispatch
+                                    after ``reg_ack`` obeys it
 beam write against fetch            a fetch never reads the slot written in the same
                                     cycle: the lost check (specification, section 4.4)
                                     keeps 48 writes of margin
@@ -151,6 +157,9 @@ BIST start against traffic          accepted tracks all get their records first;
                                     run starts only after the drain, ``down_ready`` is
                                     low from the start, and beam words are dropped from
                                     the start of the run and counted
+BIST start with every engine out    the drain waits while the top holds a track, until a
+of service                          bit of ``ENGINE_OFF`` is cleared; with no track held
+                                    the drain and the run proceed as usual
 register access during BIST         served normally; ``BIST_STATUS`` shows running
 core reset against a register       an access not yet acknowledged is performed after the
 access                              reset ends; an acknowledged one is never repeated;
@@ -165,3 +174,33 @@ core reset against BIST             the run stops and the status is cleared; if
                                     new run starts
 bist_run held high after a run      no new run starts until ``bist_run`` falls
 ==================================  ====================================================
+
+6. Engines out of service
+=========================
+
+``ENGINE_OFF`` (specification, section 6) takes engines out of service, one
+bit an engine. The block dispatches no new track to an engine whose bit is
+set and finishes every track that the engine already holds, so the streams
+keep the rules of section 2 with fewer engines. With all four bits set,
+tracks wait at the port until a bit is cleared.
+
+An engine whose macro failed BIST is taken out of service as follows. After
+``bist_done`` rises, ``BIST_STATUS`` is read, and bit ``e`` of
+``ENGINE_OFF`` is written 1 for every engine ``e`` with a fail bit set. The
+following table gives the bits of each engine.
+
+=============  ======================  ===================
+Engine         ``BIST_STATUS`` bits    ``ENGINE_OFF`` bit
+=============  ======================  ===================
+``u_engine0``  8 (even), 9 (odd)       0
+``u_engine1``  10 (even), 11 (odd)     1
+``u_engine2``  12 (even), 13 (odd)     2
+``u_engine3``  14 (even), 15 (odd)     3
+=============  ======================  ===================
+
+Tracks accepted between the end of the run and ``reg_ack`` of that write can
+still reach the failed engine. To avoid that, the sender holds
+``down_valid`` low until ``reg_ack``. BIST still tests all eight macros, so
+a later run with the same fault again ends with ``bist_pass`` low. A core
+reset clears ``ENGINE_OFF``, and the register must be written again after
+each core reset.

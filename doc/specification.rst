@@ -301,8 +301,9 @@ of ``W_D``, ``W_T``, ``THRESHOLD``, ``SCORE_SHIFT`` and ``N_FLOOR``. Each
 engine has one waiting register. The top keeps one flag an engine, set when
 it dispatches to that engine and cleared when the engine reports that it
 has moved the waiting track into its fetch (``disp_take``). The top
-dispatches to an engine whose flag is clear, preferring an engine that has
-no track in flight, then the lowest engine number.
+dispatches to an engine whose flag is clear and whose ``ENGINE_OFF`` bit is
+clear, preferring an engine that has no track in flight, then the lowest
+engine number.
 
 4.6 Engine
 ----------
@@ -339,6 +340,34 @@ in the dispatch register, five for each engine (its waiting register, two
 result-queue entries and two record entries in the top) and one in the
 output register. A track offered while 26 are held waits at the port.
 
+4.8 Engines out of service
+--------------------------
+
+Bit ``e`` of ``ENGINE_OFF`` takes engine ``e`` out of service. While the bit
+is set, the top dispatches no new track to that engine, and the engines in
+service take every new track by the rule of section 4.5. The engine still
+receives the ring writes and runs BIST.
+
+A track already bound to the engine when its bit is set is finished there.
+This covers a track whose dispatch pulse (``disp_valid``) is issued, a track
+in the engine's waiting register, fetch or result queue, and a record in the
+merge. Its record leaves as usual, so no track is lost and exactly one
+record still leaves for every accepted track. A track in the dispatch
+register that is not yet bound goes to an engine in service.
+
+With ``n`` engines in service and 32 candidates a window, the block accepts
+about one track every ``32 / n`` cycles (``16 / n`` with ``PAIR_PIPES`` at
+2). The latency with an idle engine is that of section 5.
+
+While all four bits are set, no track is dispatched. The track in the
+dispatch register stays there, the lookup register and the three stages in
+front of it fill, and ``down_ready`` falls once these five tracks are held.
+Records of tracks already bound to an engine still leave. Offered tracks
+wait at the port until a bit is cleared, and dispatch then resumes with the
+track in the dispatch register. A held track keeps its lost checks (section
+4.4), and one that waits until its window is overwritten gets a record with
+code 2.
+
 5. Latency and throughput
 =========================
 
@@ -369,7 +398,8 @@ four cycles when every window holds 32 candidates.
 The register port reaches the registers below. Addresses are byte addresses
 of 32-bit words. A read of an unmapped address returns 0, and a write to it
 or to a read-only register is acknowledged and ignored. No register clears
-on read.
+on read. ``ENGINE_OFF`` is added by the ECO of release 1.6. The base build
+of release 1.6 lacks it, and there address 0x0028 is unmapped.
 
 =======  ================  ====  ===========  =========================================
 Address  Name              Type  Reset        Fields
@@ -386,13 +416,18 @@ Address  Name              Type  Reset        Fields
 0x0020   ``BIST_STATUS``   RO    0            0 done, 1 pass, 2 running,
                                               15:8 fail bit of each macro
 0x0024   ``BIST_CYCLES``   RO    0            15:0 cycles of the last run
+0x0028   ``ENGINE_OFF``    RW    0            3:0 bit ``e`` takes engine ``e`` out of
+                                              service
 =======  ================  ====  ===========  =========================================
 
 Fail bit ``2e + m`` of ``BIST_STATUS`` belongs to engine ``e`` and macro
 ``m`` (0 even, 1 odd). Writes to ``DZ`` apply to tracks that enter
-extrapolation after the write. Writes to the other configuration registers
+extrapolation after the write. Writes to ``ENGINE_OFF`` apply to tracks
+whose engine is chosen after the write, including a track that waits in the
+dispatch register at the write. Writes to the other configuration registers
 apply to tracks whose lookup comes after the write. A track accepted after
-the acknowledge sees every earlier write.
+the acknowledge sees every earlier write, and every dispatch after the
+acknowledge of a write to ``ENGINE_OFF`` obeys it.
 
 7. Memory BIST
 ==============
@@ -425,6 +460,12 @@ write never meets a read of the same address on the other port. A run takes
 about 5,200 cycles, against the limit of 12,000. The collars are 2:1
 selects in front of each port, and ``test_mode`` holds both chip selects of
 every macro inactive.
+
+A run tests all eight macros whatever ``ENGINE_OFF`` holds, and a run does
+not change it. While every engine is out of service and the top holds a
+track, the drain waits until a bit is cleared (section 4.8). An engine whose
+macro fails can be taken out of service by setting its ``ENGINE_OFF`` bit
+after the run. The interface document (section 6) gives the steps.
 
 8. Clocks, resets and test
 ==========================

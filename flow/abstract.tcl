@@ -45,6 +45,27 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
+
+proc clock_latencies {stream suffix} {
+  foreach clock [all_clocks] {
+    set name  [get_name $clock]
+    set first ""
+    foreach source [get_property $clock sources] {
+      foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $source]]] {
+        if {[get_property $pin direction] ne "input"} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$first eq "" || $arrival < $first} {
+          set first $arrival
+        }
+      }
+    }
+    if {$first eq ""} {
+      error "abstract: no pin behind the port of clock $name"
+    }
+    puts $stream [format "%s%s %.4f" $name $suffix [expr {[mean_clock_arrival $name $::corners] - $first}]]
+  }
+}
+
 foreach arguments $::driving_cells {
   set clocked {}
   foreach port [lindex $arguments end] {
@@ -58,22 +79,16 @@ foreach arguments $::driving_cells {
 }
 unset_timing_derate
 set stream [open $build/$views/$corners.latency w]
-foreach clock [all_clocks] {
-  set name  [get_name $clock]
-  set first ""
-  foreach source [get_property $clock sources] {
-    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $source]]] {
-      if {[get_property $pin direction] ne "input"} continue
-      set arrival [get_property $pin arrival_max_rise]
-      if {$first eq "" || $arrival < $first} {
-        set first $arrival
-      }
-    }
-  }
-  if {$first eq ""} {
-    error "abstract: no pin behind the port of clock $name"
-  }
-  puts $stream [format "%s %.4f" $name [expr {[mean_clock_arrival $name $corners] - $first}]]
+clock_latencies $stream ""
+
+# The latency also follows the slew that the level above brings to the
+# pin. Trial A3's top drove one engine with a clkbuf_4, which put that
+# engine's flops 0.08 ns later than the clkbuf_8 of the SDC had, so the view
+# gives the latency for each size that the level above may put at the pin,
+# under the name CLOCK:CELL.
+foreach size {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} {
+  set_driving_cell -lib_cell $size -pin X [get_ports $clock_ports]
+  clock_latencies $stream ":$size"
 }
 close $stream
 

@@ -69,11 +69,12 @@ proc read_constraints {{parasitics {}}} {
 
 # The macro pin drivers are kept, and repair_design stops on a net whose
 # load is a kept cell (RSZ-3006), so they are released for the repair and
-# kept again after it.
+# kept again after it. Spare cells stay kept, since their inputs hang on tie
+# nets that are kept too.
 proc repair_design_released {args} {
   set kept {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst isDoNotTouch]} {
+    if {[$inst isDoNotTouch] && ![string match spare_* [$inst getName]]} {
       $inst setDoNotTouch 0
       lappend kept $inst
     }
@@ -118,4 +119,33 @@ proc detailed_route_again {args} {
       puts "detailed route: [$net getName] of $name routed afresh"
     }
   }
+}
+
+# ---------------------------------------------------------------------------
+# Block clock latency
+# ---------------------------------------------------------------------------
+# A block's view of one corner gives its registers' mean clock latency for
+# each cell that may drive its clock pin, as CLOCK:CELL, or CLOCK:* for any
+# driver. A pin whose driver the view does not name stops the stage.
+proc read_block_latencies {file} {
+  set stream [open $file]
+  set latencies [dict create]
+  foreach {name value} [read $stream] {
+    if {![string is double -strict $value]} {
+      error "block latency: '$name $value' of $file does not parse"
+    }
+    dict set latencies $name $value
+  }
+  close $stream
+  return $latencies
+}
+
+proc block_latency {latencies pin driver} {
+  if {[dict exists $latencies $pin:*]} {
+    return [dict get $latencies $pin:*]
+  }
+  if {![dict exists $latencies $pin:$driver]} {
+    error "block latency: the view gives no latency of $pin behind a $driver"
+  }
+  return [dict get $latencies $pin:$driver]
 }

@@ -474,8 +474,9 @@ proc point_arrival {load latencies} {
     set pin $load
   }
   if {$pin ne "NULL"} {
+    set driver [[[net_driver [$pin getNet]] getInst] getMaster]
     return [expr {[get_property [get_pins [pin_name $pin]] arrival_max_rise] + \
-      [dict get $latencies [[$pin getMTerm] getName]]}]
+      [block_latency $latencies [[$pin getMTerm] getName] [$driver getName]]}]
   }
   if {[is_register_clock $load]} {
     set registers [list $load]
@@ -528,7 +529,10 @@ proc least_need {load target arrivals} {
 # From the root down, each load gets as many delay buffers as every point
 # below it still needs, whole steps at a branch and the nearest number at a
 # point. A point left later than the target by more than half a step loses
-# a delay buffer that drives it alone.
+# a delay buffer that drives it alone, and gets none back in a later round.
+# Two engine points of release 1.5's top alternated between a buffer more
+# and a buffer less from round to round, and the last round left them
+# 0.113 ns late.
 proc delay_loads {net target arrivals step cell round} {
   set added 0
   foreach load [net_loads $net] {
@@ -541,7 +545,11 @@ proc delay_loads {net target arrivals step cell round} {
       if {$source ne "NULL" && [regexp {(^|/)clock_delay_\d+_\d+$} [[$source getInst] getName]] &&
           [llength [net_loads [$load getNet]]] == 1} {
         lappend ::clock_delays_late [$source getInst]
+        dict set ::clock_delays_taken [pin_name $load] 1
       }
+      continue
+    }
+    if {$point && [dict exists $::clock_delays_taken [pin_name $load]]} {
       continue
     }
     # The chain stands beside the pin that it drives, so that the long wire
@@ -571,6 +579,7 @@ proc delay_loads {net target arrivals step cell round} {
 # target (design review, C1).
 proc balance_clock {clock latencies step cell tolerance rounds} {
   set root [[ord::get_db_block] findNet $clock]
+  set ::clock_delays_taken [dict create]
   unset_timing_derate
   for {set round 1} {1} {incr round} {
     # Each round is judged on legal positions, since the legaliser moves the

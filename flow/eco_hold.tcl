@@ -95,12 +95,7 @@ if {$clocked_blocks && ![file exists $latency_file]} {
 }
 set stream [open $reports/eco_engine_clocks_${corners}_$round.txt w]
 if {$clocked_blocks} {
-  set view [open $latency_file]
-  set latencies [dict create]
-  foreach {name value} [read $view] {
-    dict set latencies $name $value
-  }
-  close $view
+  set latencies [read_block_latencies $latency_file]
   unset_timing_derate
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -122,7 +117,8 @@ if {$clocked_blocks} {
       set current [[$driver getMaster] getName]
       foreach size {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} {
         replace_cell [$driver getName] $size
-        set offset [expr {[get_property [get_pins $pin] arrival_max_rise] + [dict get $latencies $name] - $mean}]
+        set offset [expr {[get_property [get_pins $pin] arrival_max_rise] + \
+          [block_latency $latencies $name $size] - $mean}]
         puts $stream [format "%s %s %.3f" $pin $size $offset]
         puts [format "eco hold: %s with a %s driver %+.3f ns from the mean arrival at the %s corner" \
           $pin [string range $size 16 end] $offset $corners]

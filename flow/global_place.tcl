@@ -84,8 +84,6 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates: $moved placed among their registers"
 
-scan_stitch $::env(CHAINS)
-
 # ---------------------------------------------------------------------------
 # Macro pin drivers
 # ---------------------------------------------------------------------------
@@ -133,6 +131,20 @@ foreach inst [$block getInsts] {
   }
 }
 puts "macro drivers: [llength $drivers]"
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Clusters go among the placed logic, the macro pin drivers included, before
+# the chains are stitched, so that the spare flops join the chains by
+# location. The site search stops at 140 um, which leaves room for
+# legalisation and repair below the 150 um that the spare plan allows. Left
+# out, the engine's macro pin drivers lay up to 251 um from a cluster.
+source flow/spares.tcl
+place_spares core_clk 140 0.025
+
+scan_stitch $::env(CHAINS)
+
 
 estimate_parasitics -placement
 report_worst_slack -max

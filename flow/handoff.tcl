@@ -13,5 +13,5 @@ foreach corner $corners {
 # of this layout. The written file names that register as the reference pin
 # of every port delay, so it needs no helper of its own.
 set ::clock_tree_built 1
-read_sdc constraints/$::env(BLOCK).$::env(MODE).sdc
+read_sdc constraints/$::env(CONSTRAINTS).$::env(MODE).sdc
 write_sdc -no_timestamp -digits 4 $::env(HANDOFF_SDC)

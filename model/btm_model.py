@@ -13,6 +13,7 @@ from dataclasses import dataclass, field
 # Sizes
 # ---------------------------------------------------------------------------
 
+ENGINES      = 4
 RING_SLOTS   = 1024
 MAX_CAND     = 32
 LOST_MARGIN  = 48
@@ -45,6 +46,7 @@ REGISTERS = {
     0x001C: ("BEAM_DROPPED", 0x00000000, 0x00000000),
     0x0020: ("BIST_STATUS",  0x00000000, 0x00000000),
     0x0024: ("BIST_CYCLES",  0x00000000, 0x00000000),
+    0x0028: ("ENGINE_OFF",   0x00000000, 0x0000000F),
 }
 
 ADDRESS = {name: address for address, (name, _, _) in REGISTERS.items()}
@@ -94,6 +96,10 @@ class Config:
     @property
     def gap_limit(self):
         return self.values[ADDRESS["GAP_LIMIT"]] & 0xFFFF
+
+    @property
+    def engine_off(self):
+        return self.values[ADDRESS["ENGINE_OFF"]] & 0xF
 
 # ---------------------------------------------------------------------------
 # Formats
@@ -522,6 +528,19 @@ def record(track, window, config, lost=False):
                   truncated=int(window.truncated), incomplete=incomplete, code=code)
 
 # ---------------------------------------------------------------------------
+# Engine choice
+# ---------------------------------------------------------------------------
+
+def choose_engine(waiting, in_flight, engine_off):
+    """Engine that the dispatch register's track goes to, or None while it
+    waits. waiting and in_flight are per engine, engine_off is the register.
+    A record does not depend on its engine, so record() never calls this, and
+    the queue model of btm_timing still dispatches to all four engines."""
+    free = [e for e in range(ENGINES) if not waiting[e] and not (engine_off >> e) & 1]
+    unused = [e for e in free if in_flight[e] == 0]
+    return (unused or free or [None])[0]
+
+# ---------------------------------------------------------------------------
 # Self-test
 # ---------------------------------------------------------------------------
 
@@ -575,6 +594,24 @@ def selftest(verbose=False):
     expect("pair d", result.d, 0)
     expect("pair dt", result.dt, 21)
     expect("pair score", result.score, 105)
+
+    # Engine out of service
+    config = Config()
+    expect("ENGINE_OFF reset", config.read(ADDRESS["ENGINE_OFF"]), 0)
+    config.write(ADDRESS["ENGINE_OFF"], 0xFFFFFFF5)
+    expect("ENGINE_OFF bits 3:0 only", config.read(ADDRESS["ENGINE_OFF"]), 0x5)
+    expect("ENGINE_OFF field", config.engine_off, 0x5)
+    config.reset()
+    expect("ENGINE_OFF after reset", config.engine_off, 0)
+    idle = [False] * ENGINES
+    nothing = [0] * ENGINES
+    expect("choice, all in service", choose_engine(idle, nothing, 0x0), 0)
+    expect("choice skips engines 0 and 2", choose_engine(idle, nothing, 0x5), 1)
+    expect("choice prefers an idle engine", choose_engine(idle, [1, 0, 1, 0], 0x2), 3)
+    expect("choice of a busy engine", choose_engine(idle, [1, 1, 0, 1], 0x4), 0)
+    expect("no choice with a full waiting register",
+           choose_engine([False, True, False, False], nothing, 0xD), None)
+    expect("no choice, all out of service", choose_engine(idle, nothing, 0xF), None)
 
     # Record packing
     sample = Record(id=0xA5, slot=0x2C3, score=0x3FF, truncated=1, incomplete=0, code=CODE_ABOVE)

@@ -5,6 +5,16 @@ include = ["signoff/btm_top.limits.toml", "signoff/btm_top.common.toml"]
 design  = "build/eco/src/design.json"
 
 [files]
-synth = "build/synth/btm_top_eco.v"
+synth = "build/synth/eco/btm_top.v"
 odb   = "build/btm_top_eco/8_final.odb"
 gds   = "build/btm_top_eco/8_final.gds"
+
+# ---------------------------------------------------------------------------
+# Metal-only change
+# ---------------------------------------------------------------------------
+# The change is made on spare cells and wires alone: every cell of the base
+# stays in place with its size, and so do the pins and the outline.
+[frozen]
+start  = "build/btm_top/8_final.odb"
+keep   = ["base_layers", "placement", "pins", "pin_order", "outline"]
+reason = "ENGINE_OFF is added by rewiring spare cells of the routed base; its base layers are those of release 1.6"

@@ -146,4 +146,4 @@ split_clock_nets 0.70 2 extent
 # within -0.100 to +0.126 ns (trial E6). The tree builder's own 15 delay
 # buffers stay: taken out first, the latest point came later and the step
 # needed 91 buffers (trial E4).
-balance_clock core_clk [dict create clk0 0.0 clk1 0.0] 0.20 sky130_fd_sc_hd__clkbuf_8 0.10 6
+balance_clock core_clk [dict create clk0:* 0.0 clk1:* 0.0] 0.20 sky130_fd_sc_hd__clkbuf_8 0.10 6

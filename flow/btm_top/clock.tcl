@@ -53,14 +53,17 @@ proc edge_registers {engine} {
   return [lsort -unique $registers]
 }
 
-# The engine registers' mean clock latency at the slow corner, which its
-# views give beside the Liberty
-set view [open [file rootname [lindex $::env(MACRO_SLOW_LIBS) 0]].latency]
-if {![regexp -line {^core_clk ([-0-9.]+)$} [read $view] -> insertion]} {
-  error "clock: the engine's views give no core_clk latency"
+# The engine registers' mean clock latency at the slow corner for each
+# driver of its clock pin, which its views give beside the Liberty
+set latencies [read_block_latencies [file rootname [lindex $::env(MACRO_SLOW_LIBS) 0]].latency]
+dict for {name value} $latencies {
+  puts "clock: engine registers at $value ns from the engine's clock pin ($name)"
 }
-close $view
-puts "clock: engine registers at $insertion ns from the engine's clock pin"
+
+proc engine_latency {engine latencies} {
+  set driver [[[net_driver [[$engine findITerm core_clk] getNet]] getInst] getMaster]
+  return [block_latency $latencies core_clk [$driver getName]]
+}
 
 # Clock arrival at each engine's registers less the mean arrival at the
 # top's own core-clock registers, at the slow corner. Port budgets count from
@@ -70,13 +73,14 @@ puts "clock: engine registers at $insertion ns from the engine's clock pin"
 # lay 0.41 to 0.54 ns after the top's mean at the tree stage, and the engine
 # flops of u_engine0 ended 0.550 ns after the top's mean at ss on extracted
 # wires (clock-tree check, within 0.3).
-proc edge_offsets {insertion} {
+proc edge_offsets {views} {
   estimate_parasitics -placement
   set mean [mean_clock_arrival core_clk slow]
   set offsets {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set arrival [expr {[get_property [get_pins [$inst getName]/core_clk] arrival_max_rise] + $insertion}]
+    set arrival [expr {[get_property [get_pins [$inst getName]/core_clk] arrival_max_rise] + \
+      [engine_latency $inst $views]}]
     set latencies [lmap name [edge_registers $inst] {get_property [get_pins $name/CLK] arrival_max_rise}]
     set edge [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
     puts [format "clock: %s registers at %.3f ns, the top's registers at %.3f ns (its edge registers, %d, at %.3f ns), offset %+.3f ns" \
@@ -115,7 +119,7 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 # Every clock gate, leaf and engine pin is delayed to the latest of them,
 # the engines counted with the latency that their views give.
-balance_clock core_clk [dict create core_clk $insertion] 0.20 sky130_fd_sc_hd__clkbuf_8 0.10 6
+balance_clock core_clk $latencies 0.20 sky130_fd_sc_hd__clkbuf_8 0.10 6
 balance_clock reg_clk {} 0.20 sky130_fd_sc_hd__clkbuf_8 0.10 6
 
 # The driver of each engine pin takes the size of clkbuf_4, clkbuf_8 or
@@ -123,7 +127,7 @@ balance_clock reg_clk {} 0.20 sky130_fd_sc_hd__clkbuf_8 0.10 6
 # routed top, a clkbuf_8 in place of a clkbuf_16 moved an engine by
 # +0.11 ns at ss and a clkbuf_4 in place of a clkbuf_8 by +0.14 ns, against
 # about 0.2 ns for a delay buffer.
-proc size_engine_drivers {insertion} {
+proc size_engine_drivers {latencies} {
   set sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
   detailed_placement
   estimate_parasitics -placement
@@ -140,7 +144,8 @@ proc size_engine_drivers {insertion} {
     foreach size $sizes {
       replace_cell $buffer $size
       estimate_parasitics -placement
-      set offset [expr {[get_property [get_pins [$inst getName]/core_clk] arrival_max_rise] + $insertion - $mean}]
+      set offset [expr {[get_property [get_pins [$inst getName]/core_clk] arrival_max_rise] + \
+        [block_latency $latencies core_clk $size] - $mean}]
       if {$best eq "" || abs($offset) < abs($least)} {
         set best  $size
         set least $offset
@@ -151,5 +156,5 @@ proc size_engine_drivers {insertion} {
       [string range $best 16 end] $least]
   }
 }
-size_engine_drivers $insertion
-edge_offsets $insertion
+size_engine_drivers $latencies
+edge_offsets $latencies
