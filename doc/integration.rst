@@ -161,10 +161,24 @@ round on the extracted wires at ss and ff. In release 1.5 the tree stage
 left the engines -0.018 to +0.077 ns from the top's mean of 6.225 ns, and
 the second ECO round read them at -0.024 to +0.008 ns at ss. In the flat
 design the engine flops lie -0.067 to +0.082 ns from the top's mean at ss
-and +0.015 to +0.056 ns at ff, within 0.15 ns. The latency holds for a
-``clkbuf_8`` driver only: behind a ``clkbuf_4`` an engine sits about
-0.08 ns later in the flat design, behind a ``clkbuf_16`` about 0.04 ns
-earlier (release 1.5 run record, section 8).
+and +0.015 to +0.056 ns at ff, within 0.15 ns. The latency also follows the slew that the pin's driver gives. Behind a
+``clkbuf_4`` an engine of release 1.5 sat about 0.08 ns later in the flat
+design than its ``clkbuf_8`` latency said (release 1.5 run record,
+section 8). Since release 1.6 the latency file therefore gives one line for
+each driver that the top may put at the pin, named ``core_clk:CELL``,
+beside the line of the SDC's driver. The following table gives them for
+release 1.5's engine, written by the release 1.6 flow.
+
+================  ==============  ==============  ===============
+Corner            ``clkbuf_4``    ``clkbuf_8``    ``clkbuf_16``
+================  ==============  ==============  ===============
+``ss_100C_1v60``  3.468 ns        3.396 ns        3.357 ns
+``tt_025C_1v80``  1.908 ns        1.876 ns        1.859 ns
+``ff_n40C_1v95``  1.256 ns        1.244 ns        1.235 ns
+================  ==============  ==============  ===============
+
+The top's tree stage and its first ECO round read the line of each pin's
+own driver, and a stage stops when the view has no line for it.
 
 2.5 Power
 ---------
@@ -366,9 +380,19 @@ at one clock sink divided by the SDC's derate, and no figure came from an
 engine pin; in release 1.3 the falling minimum did (release 1.4 run
 record, section 3, with the probe ``runs/fall_arc.tcl``). The slow view of
 release 1.5 gives 2.21 ns as its shortest rising path, well below its
-typical one (2.93 ns). Its sink was not traced, because the probe was not
-run on this build. The view contains only rising-edge checks and arcs and
-no ``falling_edge`` timing type.
+typical one (2.93 ns). Traced on release 1.5's top with each corner's
+extracted wires and no port driver, as the views are written, the slow
+figure is the arrival at ``u_engine2/core_clk`` (2.206 ns), an engine's
+clock pin. The typical and fast figures are the arrival at the top's
+earliest flop, ``u_extrap/input_fine_q[3]`` (2.928 and 1.934 ns), while
+the engine pins there arrive at 1.240 and 0.820 ns. So the view writer
+takes the engine pins as sinks of the shortest path at the slow corner
+only, and that figure holds no register of either level. The earliest
+register at ss is that flop at 5.329 ns. A level above that reads the
+slow view's clock tree paths, to balance its tree or to report skew, must
+take the minimum as an engine pin's arrival and not a register's. Why the
+writer treats the corners differently was not found. The view contains only rising-edge checks and
+arcs and no ``falling_edge`` timing type.
 
 The block's power from the top's workload run, in the functional mode at
 ``tt_025C_1v80``, is 135.7 mW. Of that, 123.8 mW is in the four engines

@@ -5,9 +5,9 @@
 #
 #   python3 flow/eco_patch.py PATCH.v MODULE OUT.tcl
 #
-# Yosys maps the module to simple gates, each of which one spare cell kind
-# provides, and the gates are written out in the order of their inputs for
-# spare_eco.tcl, which binds each to a spare cell.
+# Yosys maps the module onto the spare cells' gates, which are written out
+# in the order of their inputs for spare_eco.tcl, which binds each to a
+# spare cell.
 
 import json
 import subprocess
@@ -15,26 +15,43 @@ import sys
 import tempfile
 from pathlib import Path
 
-# Yosys gate, spare cell and the cell's pins for the gate's A, B, S or C, Y
-CELLS = {
-    "$_NOT_":  ("sky130_fd_sc_hd__inv_2",   {"A": "A", "Y": "Y"}),
-    "$_NAND_": ("sky130_fd_sc_hd__nand2_2", {"A": "A", "B": "B", "Y": "Y"}),
-    "$_NOR_":  ("sky130_fd_sc_hd__nor2_2",  {"A": "A", "B": "B", "Y": "Y"}),
-    "$_AND_":  ("sky130_fd_sc_hd__and2_2",  {"A": "A", "B": "B", "Y": "X"}),
-    "$_OR_":   ("sky130_fd_sc_hd__or2_2",   {"A": "A", "B": "B", "Y": "X"}),
-    "$_XOR_":  ("sky130_fd_sc_hd__xor2_2",  {"A": "A", "B": "B", "Y": "X"}),
-    "$_XNOR_": ("sky130_fd_sc_hd__xnor2_2", {"A": "A", "B": "B", "Y": "Y"}),
-    "$_MUX_":  ("sky130_fd_sc_hd__mux2_2",  {"A": "A0", "B": "A1", "S": "S", "Y": "X"}),
-    "$_AOI3_": ("sky130_fd_sc_hd__a21oi_2", {"A": "A1", "B": "A2", "C": "B1", "Y": "Y"}),
-    "$_OAI3_": ("sky130_fd_sc_hd__o21ai_2", {"A": "A1", "B": "A2", "C": "B1", "Y": "Y"}),
-}
+# Spare gates for the mapper, each with its cost, output pin and function.
+# Every cluster holds an inverter, a nand2 and a nor2, any of which can
+# serve as an inverter, and each of the others stands in every third
+# cluster only. At a cost of 2 for those the ENGINE_OFF patch takes 52 gates
+# from at least 13 clusters; at 1 it takes 15 and2 (45 clusters), at 3 it
+# takes 23 nor2 (19 clusters).
+GATES = [
+    ("sky130_fd_sc_hd__inv_2",   1, "Y", "!A",                 "A"),
+    ("sky130_fd_sc_hd__nand2_2", 1, "Y", "!(A*B)",             "A B"),
+    ("sky130_fd_sc_hd__nor2_2",  1, "Y", "!(A+B)",             "A B"),
+    ("sky130_fd_sc_hd__and2_2",  2, "X", "A*B",                "A B"),
+    ("sky130_fd_sc_hd__or2_2",   2, "X", "A+B",                "A B"),
+    ("sky130_fd_sc_hd__xor2_2",  2, "X", "A*!B+!A*B",          "A B"),
+    ("sky130_fd_sc_hd__xnor2_2", 2, "Y", "A*B+!A*!B",          "A B"),
+    ("sky130_fd_sc_hd__mux2_2",  2, "X", "A0*!S+A1*S",         "A0 A1 S"),
+    ("sky130_fd_sc_hd__a21oi_2", 2, "Y", "!(A1*A2+B1)",        "A1 A2 B1"),
+    ("sky130_fd_sc_hd__o21ai_2", 2, "Y", "!((A1+A2)*B1)",      "A1 A2 B1"),
+    ("sky130_fd_sc_hd__buf_4",   2, "X", "A",                  "A"),
+]
+OUTPUTS = {name: output for name, _, output, _, _ in GATES}
+
+
+def genlib(path):
+    lines = ["GATE zero 0 Y=CONST0;", "GATE one 0 Y=CONST1;"]
+    for name, cost, output, function, pins in GATES:
+        lines.append(f"GATE {name} {cost} {output}={function};")
+        for pin in pins.split():
+            lines.append(f"  PIN {pin} UNKNOWN 1 999 1 0 1 0")
+    path.write_text("\n".join(lines) + "\n")
 
 
 def synthesise(source, module, folder):
     netlist = folder / "patch.json"
+    library = folder / "spares.genlib"
+    genlib(library)
     script = (f"read_verilog -sv {source}; synth -top {module} -flatten; "
-              f"abc -g AND,NAND,OR,NOR,XOR,XNOR,MUX,AOI3,OAI3; opt_clean -purge; "
-              f"stat; write_json {netlist}")
+              f"abc -genlib {library}; opt_clean -purge; stat; write_json {netlist}")
     result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
     if result.returncode != 0:
         sys.exit(f"eco_patch: yosys stopped\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
@@ -65,15 +82,14 @@ def main():
 
     gates = []
     for cell_name, cell in design["cells"].items():
-        if cell["type"] not in CELLS:
+        if cell["type"] not in OUTPUTS:
             sys.exit(f"eco_patch: {cell['type']} has no spare cell")
-        master, pins = CELLS[cell["type"]]
         connections = {}
         for pin, bits in cell["connections"].items():
             if isinstance(bits[0], str):
                 sys.exit(f"eco_patch: a constant on {cell['type']} pin {pin}")
-            connections[pins[pin]] = bits[0]
-        gates.append((master, connections, "Y" if "Y" in pins.values() and pins["Y"] == "Y" else "X"))
+            connections[pin] = bits[0]
+        gates.append((cell["type"], connections, OUTPUTS[cell["type"]]))
 
     # An output bit that a gate drives names that gate's net
     for name, bit in outputs:

@@ -12,9 +12,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # ---------------------------------------------------------------------------
 # Base layout
 # ---------------------------------------------------------------------------
+# The database escapes the brackets of a register's bit
 proc base_pin {reference} {
   lassign $reference name pin
-  set inst [[ord::get_db_block] findInst $name]
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
   if {$inst eq "NULL"} {
     error "spare eco: no instance $name in the base layout"
   }
@@ -116,44 +117,55 @@ foreach inst [$block getInsts] {
 set touched [dict create]
 set used {}
 
-# Repair may have sized a spare flop up, so flops are taken by kind
-proc take_spare {master x y} {
-  global free used
-  set kind [regsub {_\d+$} $master ""]
+proc same_kind {cell master} {
+  if {$cell eq $master} {
+    return 1
+  }
+  # A nand2 or a nor2 with both inputs on one net serves as an inverter
+  if {$master eq "sky130_fd_sc_hd__inv_2"} {
+    return [expr {$cell in {sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2}}]
+  }
+  # Repair may have sized a spare flop up, so flops are taken by kind
+  expr {[string match *__sdf* $master] && [regsub {_\d+$} $cell ""] eq [regsub {_\d+$} $master ""]}
+}
+
+proc free_spares {master} {
   set candidates {}
-  dict for {cell insts} $free {
-    if {$cell eq $master || ([string match *__sdf* $master] && [regsub {_\d+$} $cell ""] eq $kind)} {
+  dict for {cell insts} $::free {
+    if {[same_kind $cell $master]} {
       lappend candidates {*}$insts
     }
   }
-  if {![llength $candidates]} {
-    error "spare eco: no free $master left"
-  }
-  set best ""
-  foreach inst $candidates {
-    lassign [inst_centre $inst] sx sy
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$best eq "" || $distance < $least} {
-      set best  $inst
-      set least $distance
-    }
-  }
-  set cell [[$best getMaster] getName]
-  dict set free $cell [lsearch -all -inline -not -exact [dict get $free $cell] $best]
-  lappend used [$best getName]
+  return $candidates
+}
 
-  # The tie nets are kept, so each is released while its pins move
-  foreach iterm [$best getITerms] {
+proc claim {inst} {
+  set cell [[$inst getMaster] getName]
+  dict set ::free $cell [lsearch -all -inline -not -exact [dict get $::free $cell] $inst]
+}
+
+proc unclaim {inst} {
+  dict lappend ::free [[$inst getMaster] getName] $inst
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# The spare's inputs leave their tie nets, which are kept and so released
+# while their pins move
+proc release_spare {inst} {
+  lappend ::used [$inst getName]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SCD SCE}} continue
     set net [$iterm getNet]
     dict set ::touched $net 1
     $net setDoNotTouch 0
-    $best setDoNotTouch 0
     $iterm disconnect
     $net setDoNotTouch 1
   }
-  $best setDoNotTouch 1
-  return $best
+  $inst setDoNotTouch 1
 }
 
 proc connect_pin {iterm net} {
@@ -169,15 +181,118 @@ proc connect_pin {iterm net} {
   $inst setDoNotTouch $kept
 }
 
-proc centre_of {iterms} {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [pin_centre $iterm] x y
-    lappend xs $x
-    lappend ys $y
+# ---------------------------------------------------------------------------
+# Register bits
+# ---------------------------------------------------------------------------
+# Each bit takes the free spare flop nearest the pin that gives its reset
+set flops [dict create]
+foreach {output input master reset} $patch_flops {
+  set reset_pin [base_pin $reset]
+  set best ""
+  foreach inst [free_spares $master] {
+    set cost [distance [inst_centre $inst] [pin_centre $reset_pin]]
+    if {$best eq "" || $cost < $least} {
+      set best  $inst
+      set least $cost
+    }
   }
-  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  if {$best eq ""} {
+    error "spare eco: no free $master left"
+  }
+  claim $best
+  dict set flops $output [list $best $input $reset_pin]
+}
+
+# ---------------------------------------------------------------------------
+# Gate binding
+# ---------------------------------------------------------------------------
+# Each patch net's fixed ends, the pins of the base layout and the flops,
+# and the gates at its other ends
+set fixed [dict create]
+set ends  [dict create]
+foreach {name net} $nets {
+  set driver [net_driver_pin $net]
+  if {$driver ne "NULL"} {
+    dict lappend fixed $name [pin_centre $driver]
+  }
+}
+dict for {output entry} $flops {
+  lassign $entry inst input
+  dict lappend fixed $output [inst_centre $inst]
+  dict lappend fixed $input [inst_centre $inst]
+}
+dict for {name iterms} $takes {
+  foreach iterm $iterms {
+    dict lappend fixed $name [pin_centre $iterm]
+  }
+}
+set index 0
+foreach gate $patch_gates {
+  lassign $gate master output net_name pins
+  dict lappend ends $net_name $index
+  foreach {pin name} $pins {
+    dict lappend ends $name $index
+  }
+  incr index
+}
+
+# The cost of a gate at a place is the distance to the middle of each of
+# its nets' other ends that are placed so far
+proc gate_cost {index place} {
+  lassign [lindex $::patch_gates $index] master output net_name pins
+  set cost 0
+  foreach name [concat $net_name [dict values $pins]] {
+    set points [expr {[dict exists $::fixed $name] ? [dict get $::fixed $name] : {}}]
+    foreach other [dict get $::ends $name] {
+      if {$other != $index && [dict exists $::bound $other]} {
+        lappend points [inst_centre [dict get $::bound $other]]
+      }
+    }
+    if {![llength $points]} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set cost [expr {$cost + [distance $place [list $x $y]]}]
+  }
+  return $cost
+}
+
+proc bind_gate {index} {
+  set master [lindex $::patch_gates $index 0]
+  if {[dict exists $::bound $index]} {
+    unclaim [dict get $::bound $index]
+    dict unset ::bound $index
+  }
+  set best ""
+  foreach inst [free_spares $master] {
+    set cost [gate_cost $index [inst_centre $inst]]
+    if {$best eq "" || $cost < $least} {
+      set best  $inst
+      set least $cost
+    }
+  }
+  if {$best eq ""} {
+    error "spare eco: no free spare for a $master"
+  }
+  claim $best
+  dict set ::bound $index $best
+  return $least
+}
+
+# First in the order of their inputs, then again in passes, each gate moves
+# to the free spare that costs least, until a pass gains under 1%
+set bound [dict create]
+for {set index 0} {$index < [llength $patch_gates]} {incr index} {
+  bind_gate $index
+}
+set previous ""
+for {set pass 1} {$pass <= 20} {incr pass} {
+  set total 0
+  for {set index 0} {$index < [llength $patch_gates]} {incr index} {
+    set total [expr {$total + [bind_gate $index]}]
+  }
+  puts [format "spare eco: binding pass %d, %.0f um of distance" $pass [expr {$total / double($dbu)}]]
+  if {$previous ne "" && $total > 0.99 * $previous} break
+  set previous $total
 }
 
 # ---------------------------------------------------------------------------
@@ -187,47 +302,34 @@ proc centre_of {iterms} {
 set_routing_layers -signal met1-$::env(TOP_LAYER) -clock met3-$::env(TOP_LAYER)
 global_route -start_incremental
 
-# Register bits, on spare flops near the pin that gives their reset
 set flop_inputs [dict create]
-foreach {output input master reset} $patch_flops {
-  set reset_pin [base_pin $reset]
-  lassign [centre_of [list $reset_pin]] x y
-  set flop [take_spare $master $x $y]
-  [$flop findITerm RESET_B] connect [$reset_pin getNet]
-  dict set ::touched [$reset_pin getNet] 1
+dict for {output entry} $flops {
+  lassign $entry flop input reset_pin
+  release_spare $flop
+  connect_pin [$flop findITerm RESET_B] [$reset_pin getNet]
   dict set nets $output [[$flop findITerm Q] getNet]
   dict set flop_inputs $input [$flop findITerm D]
   puts "spare eco: $output on [$flop getName]"
 }
 
-# Gates, each on the free spare nearest the pins that it joins
-set outputs [dict create]
+set index 0
 foreach gate $patch_gates {
   lassign $gate master output net_name pins
-  set near {}
-  foreach {pin name} $pins {
-    set driver [net_driver_pin [dict get $nets $name]]
-    if {$driver ne "NULL"} {
-      lappend near $driver
-    }
+  set inst [dict get $bound $index]
+  release_spare $inst
+  set cell [[$inst getMaster] getName]
+  if {$cell ne $master} {
+    set pins [list A [dict get $pins A] B [dict get $pins A]]
+    set output Y
   }
-  if {[dict exists $takes $net_name]} {
-    lappend near {*}[dict get $takes $net_name]
-  }
-  if {[dict exists $flop_inputs $net_name]} {
-    lappend near [dict get $flop_inputs $net_name]
-  }
-  lassign [centre_of $near] x y
-  set inst [take_spare $master $x $y]
   foreach {pin name} $pins {
     connect_pin [$inst findITerm $pin] [dict get $nets $name]
   }
   set net [odb::dbNet_create $block eco_[string map {[ _ ] {}} $net_name]]
   connect_pin [$inst findITerm $output] $net
   dict set nets $net_name $net
-  lassign [inst_centre $inst] sx sy
-  puts [format "spare eco: %-22s %-26s %.1f um from the middle of its pins" $net_name [$inst getName] \
-    [expr {(abs($sx - $x) + abs($sy - $y)) / double($dbu)}]]
+  puts [format "spare eco: %-22s %-18s %s" $net_name [$inst getName] [string range $cell 16 end]]
+  incr index
 }
 
 # Outputs take over their pins
@@ -240,6 +342,24 @@ foreach name $patch_outputs {
       connect_pin $iterm [dict get $nets $name]
     }
   }
+}
+
+# Length of each changed net, as the half perimeter of its pins
+set lengths {}
+foreach net [dict keys $touched] {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [pin_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} continue
+  lappend lengths [list [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}] [$net getName]]
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $lengths] 0 9] {
+  puts [format "spare eco: net %-36s %7.1f um" [lindex $entry 1] [lindex $entry 0]]
 }
 
 # ---------------------------------------------------------------------------
