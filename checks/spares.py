@@ -19,7 +19,7 @@ import common
 # Spare plan of the integration notes, section 5
 REACH_UM = 150.0
 SHARE = (0.010, 0.020)
-CLUSTER_SIZE = 8
+CLUSTER_SIZE = {"btm_engine": 8, "btm_top": 7}
 NAME = re.compile(r"spare_(\d+)_(\w+)")
 CLOCK_BUFFER = re.compile(r"sky130_fd_sc_hd__(clkbuf|clkinv|buf|inv)_\d+$")
 
@@ -95,7 +95,7 @@ def measure(block, used):
         prefix = f"spare_{number:02d}"
         low, high = block.findNet(f"{prefix}_low"), block.findNet(f"{prefix}_high")
         ties = [inst for inst in members if "__conb_" in inst.getMaster().getName()]
-        if len(members) != CLUSTER_SIZE or len(ties) != 1 or low is None or high is None:
+        if len(members) != CLUSTER_SIZE[block.getName()] or len(ties) != 1 or low is None or high is None:
             faults.append(f"{prefix}: {len(members)} cells, {len(ties)} tie cells, tie nets "
                           f"{'present' if low and high else 'missing'}")
             continue

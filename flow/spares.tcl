@@ -6,10 +6,11 @@
 # Cluster contents
 # ---------------------------------------------------------------------------
 # Every cluster holds an inverter, a nand2, a nor2 and a scan flop, from
-# which any patch can be built, and three of the other gates in turn, so
-# that each of those stands in every third cluster. The flops take turns
-# among the kinds that the level uses. One tie cell's low output holds every
-# spare input.
+# which any patch can be built, and some of the other gates in turn: three
+# in the engine, so that each of those stands in every third cluster, and
+# two at the top, whose 59 clusters would otherwise make 2.2% of its cells.
+# The flops take turns among the kinds that the level uses. One tie cell's
+# low output holds every spare input.
 set spare_common {
   inv   sky130_fd_sc_hd__inv_2
   nand2 sky130_fd_sc_hd__nand2_2
@@ -30,12 +31,13 @@ set spare_flops [dict get {
   btm_engine {sky130_fd_sc_hd__sdfxtp_1}
   btm_top    {sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__sdfrtp_1}
 } $::env(BLOCK)]
-set spare_size 8
+set spare_count [dict get {btm_engine 3 btm_top 2} $::env(BLOCK)]
+set spare_size  [expr {[dict size $spare_common] + $spare_count + 2}]
 
 proc spare_cluster {index} {
   set cells $::spare_common
-  for {set i 0} {$i < 3} {incr i} {
-    set turn [expr {(3 * $index + $i) % ([llength $::spare_turns] / 2)}]
+  for {set i 0} {$i < $::spare_count} {incr i} {
+    set turn [expr {($::spare_count * $index + $i) % ([llength $::spare_turns] / 2)}]
     lappend cells {*}[lrange $::spare_turns [expr {2 * $turn}] [expr {2 * $turn + 1}]]
   }
   lappend cells flop [lindex $::spare_flops [expr {$index % [llength $::spare_flops]}]]
@@ -45,9 +47,17 @@ proc spare_cluster {index} {
 # ---------------------------------------------------------------------------
 # Cluster sites
 # ---------------------------------------------------------------------------
-# Logic cells as placed, without taps, fill, tie cells or macros
+# Logic cells as placed, without taps, fill, tie cells or macros, and the
+# signal pins, beside which the port buffers and repeaters of later stages
+# go: at the top's south strip, which is closed to global placement, the
+# port buffers lay up to 390 um from a cluster placed for the logic alone.
 proc spare_logic_cells {} {
   set cells {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    set box [$bterm getBBox]
+    lappend cells [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
@@ -179,5 +189,5 @@ proc place_spares {clock target fraction} {
     }
     incr cluster
   }
-  puts "spares: $added cells in $cluster clusters of $::spare_size, [expr {[llength $cells] / 2}] logic cells"
+  puts "spares: $added cells in $cluster clusters of $::spare_size, for [expr {[llength $cells] / 2}] logic cells and pins"
 }
