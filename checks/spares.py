@@ -71,7 +71,7 @@ def on_chain(net):
         master = source.getInst().getMaster().getName()
         if "__sdf" in master:
             return True
-        if not re.search(r"__(buf|dlygate|clkbuf)_", master):
+        if not re.search(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$", master):
             return False
         inputs = [iterm for iterm in source.getInst().getITerms() if iterm.isInputSignal()]
         net = inputs[0].getNet() if inputs else None

@@ -866,7 +866,7 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   (mean insertion 6.323 ns, skew 1.896 ns), which every path across the
   engine boundary pays for in OCV.
 * Three mutants of the engine and one of the top survive (verification
-  document, section 3.3).
+  document, section 3.4).
 * A second make in a finished build folder could run a level's final
   stage again, though no digest changed; the results had the same digest
   (engine) or the same sizes (top). Make's debug output gave "unknown

@@ -192,7 +192,50 @@ set in the mask (engine ``e``, macro ``m``, 0 even and 1 odd) gets bit 19 of
 word 421 stuck at one. The two ``bist_fault`` runs use the masks 0x96 and
 0x69, so that each fail bit is set in one run and clear in the other.
 
-3.3 Mutants that no run can catch
+3.3 ENGINE_OFF runs of the ECO
+------------------------------
+
+The ECO's bench (``eco/engine_off.tb.patch``, on the sources that
+``make eco-source`` patches) adds the ``ENGINE_OFF`` tests of the
+specification, section 4.8, to the two ``regs`` runs, which keep the run
+count at twelve. The engines cannot be told apart at the ports, so each run
+gives two engines a stuck cell in their macros with ``+ram_fault``
+(``09``: engines 0 and 1, ``90``: engines 2 and 3). A track whose best beam
+word lies in the stuck slot is offered only while every engine with the
+fault is out of service, and its record comes back with score 8 if it
+reaches one of them. The following table gives the tests.
+
+==================================  =====================================================
+Test                                What it checks
+==================================  =====================================================
+Read-back                           the register in the walking-ones and decode tests,
+                                    its alias at 0x0068, bits above 3:0 read as 0, kept
+                                    by the register reset and cleared by the core reset
+Each engine off in turn             masks 0x1, 0x2, 0x4 and 0x8 under traffic: records
+                                    exact, none lost or repeated, 21 tracks held with
+                                    ``match_ready`` low, the rate of three engines
+A faulty engine taken out           the write made with the block full, the last four
+                                    tracks accepted bound for engines left on
+All four off, then one back on      0xF then 0xB or 0xE: tracks in flight finish,
+                                    ``down_ready`` low for 200 cycles, no record of a
+                                    track accepted meanwhile, the held tracks all to
+                                    the engine put back
+A write during traffic              back to 0x0 with 26 tracks held, 5.00 cycles a
+                                    track
+Core reset with all engines off     ``ENGINE_OFF`` reads 0 and the waiting tracks get
+                                    their records
+==================================  =====================================================
+
+On the ECO's sources the bench passes all 16 items, coverage is 100% of
+lines and branches, and the mutants are caught 30 of 30 and 20 of 20.
+The workload's figures stay at 7.967 cycles a track and 51 cycles of idle
+latency. The tests fail on the base RTL and on an RTL that reverses the
+engine bits or applies the mask 64 cycles late. A mask applied 16 cycles
+late passes, because the tests judge the write's effect only to within
+about 10 core cycles of ``reg_ack``. Each run identifies the engine that
+took a track for two engines only, and BIST with a bit set is not run.
+
+3.4 Mutants that no run can catch
 ---------------------------------
 
 Four mutants of the engine's sign-off draw change no output for any input
@@ -460,6 +503,14 @@ Script                Fault                                  Caught by
 ``clock_tree.py``     the release 1.4 databases              2 unloaded clock buffers
                                                              in the engine, 11 at the
                                                              top
+``clock_tree.py``     a ``clkbuf_1`` planted on ``core_clk``  clock cells without loads
+                      with no load
+``spares.py``         a spare input taken off its tie        cluster faults
+``spares.py``         a spare output on a net                cluster faults
+``spares.py``         a spare flop's clock cut               cluster faults
+``spares.py``         a spare gate no longer kept            cluster faults
+``spares.py``         a spare removed                        cluster faults
+``spares.py``         every cluster moved to one corner      reach
 ====================  =====================================  ==========================
 
 The last fault is no option of the script. It is the run of the script on

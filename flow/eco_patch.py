@@ -17,10 +17,10 @@ from pathlib import Path
 
 # Spare gates for the mapper, each with its cost, output pin and function.
 # Every cluster holds an inverter, a nand2 and a nor2, any of which can
-# serve as an inverter, and each of the others stands in every third
-# cluster only. At a cost of 2 for those the ENGINE_OFF patch takes 52 gates
-# from at least 13 clusters; at 1 it takes 15 and2 (45 clusters), at 3 it
-# takes 23 nor2 (19 clusters).
+# serve as an inverter, and each of the others stands in two of nine top
+# clusters only. At a cost of 2 for those the ENGINE_OFF patch takes 52
+# gates from at least 18 clusters; at 1 it takes 15 and2, and at 3 or more
+# it takes 23 nor2 (19 clusters).
 GATES = [
     ("sky130_fd_sc_hd__inv_2",   1, "Y", "!A",                 "A"),
     ("sky130_fd_sc_hd__nand2_2", 1, "Y", "!(A*B)",             "A B"),

@@ -16,5 +16,26 @@ gds   = "build/btm_top_eco/8_final.gds"
 # stays in place with its size, and so do the pins and the outline.
 [frozen]
 start  = "build/btm_top/8_final.odb"
-keep   = ["base_layers", "placement", "pins", "pin_order", "outline"]
+keep   = ["base_layers", "placement", "ports", "clock_tree", "pins", "pin_order", "outline"]
 reason = "ENGINE_OFF is added by rewiring spare cells of the routed base; its base layers are those of release 1.6"
+
+# The change's own targets: no cell of the base added, removed, resized or
+# moved; the rerouted nets are recorded
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
