@@ -400,3 +400,134 @@ fixed yet. Runs are the testbench's ``+test`` names and the flow's stages.
      - The release 1.5 run record gives the trials, the tool's lines and
        the figures before and after.
      - the release 1.5 run record, sections 1 to 8
+
+Rows S1 to S14 come from a separate reading of the spare-cell plan of both
+levels and of the metal-only ``ENGINE_OFF`` change of the top, made before
+the ECO's release run. Their cases rest on the engine with spares of trial
+T2, the top with spares of trial T3, ECO trial E0 on a copy of T3's routed
+database before its hold and antenna rounds, and on OpenROAD, OpenSTA,
+Yosys and sign-off sessions on these databases (release 1.6 run record,
+sections 2 to 5). Each row gives what the release holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Ref.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Sign-off's electrical check on trial E0 finds 196 pins over the
+       0.75 ns slew limit at ss (11 on its base) and 22 over their
+       capacitance limit. The worst is ``spare_23_inv/A`` at 4.673 ns,
+       behind the base cell ``u_dispatch/_4831_`` (o21ai_0), which a
+       metal-only change cannot resize.
+     - must fix
+     - Not fixed. The binding was rewritten (S6, S12) and trial E2 on
+       T3's final top still left 161 pins over, and spare repeaters made
+       it worse (trial E4). The patch needs the gates of about 18
+       clusters, which stand some 280 um apart.
+     - release 1.6 ECO run, ``electrical``: listed
+   * - S2
+     - Sign-off's slack check on trial E0 reads -0.594 ns of setup at ss
+       from ``u_regs/u_pending_sync/data_out`` through seven spare gates
+       to ``spare_49_flop/D``, the register's flops lying 260 and 380 um
+       south of ``u_regs/done``.
+     - must fix
+     - The flops are bound with the gates, to the spares nearest their
+       nets' other ends. Trial E2 read -0.335 ns, from
+       ``u_reg_port/access_addr[9]`` to a register flop, behind the slew
+       of S1.
+     - release 1.6 ECO run, ``slack``: listed
+   * - S3
+     - 23 of the 113 rerouted nets of trial E0 break the antenna rule,
+       ten of them new nets, such as ``eco_waiting_next_3`` (4,851
+       against 2,851 on met4). No cluster holds a diode, and the frozen
+       base layers admit no new cell.
+     - must fix
+     - Not fixed. The router's layer jumpers (``repair_antennas
+       -jumper_only``) left nets whose guides miss a pin, and detailed
+       routing stopped with DRT-0206 (trial E3). Trial E2 left 28 nets
+       over the rule.
+     - release 1.6 ECO run, ``antenna``: listed
+   * - S4
+     - ``checks/spares.py`` on T3's routed top reports seven chain faults,
+       such as ``spare_04_flop/SCD`` behind the hold cell ``hold9170``
+       (dlygate4sd3_1), where every chain traces intact.
+     - must fix
+     - The chain trace passes every buffer and delay cell kind (ff7b8a2).
+     - ``spares.py`` on the release 1.6 tops
+   * - S5
+     - At the top, 59 clusters of seven (413 cells) reach 138.6 um at
+       global placement but are 2.17% of T3's 19,000 routed logic cells,
+       over the plan's 2%.
+     - must fix
+     - Not fixed: the release's spare plan holds the reach, and its share
+       is listed.
+     - ``spares.py`` on the release 1.6 top: listed
+   * - S6
+     - With two gates in turn per top cluster each kind stands in two of
+       nine clusters, while the mapper's costs assumed one of three.
+     - should fix
+     - The costs were tried again for two of nine. A cost of 2 still
+       needs the fewest clusters (18); at 3 or more the patch takes 23
+       nor2 (19 clusters).
+     - ``flow/eco_patch.py`` output of the release run
+   * - S7
+     - The register flops take their reset from the synchroniser's root
+       net ``core_rst_sync_n``, which grows to 1,027 um, reaches 0.81 ns
+       of slew at ss and breaks the met1 antenna rule.
+     - should fix
+     - Each flop's reset comes from the nearest leaf of the same reset
+       tree (ff7b8a2).
+     - release 1.6 ECO run, ``electrical`` and ``antenna``
+   * - S8
+     - The ECO uses ``detailed_route_again`` of ``flow/common.tcl``,
+       which every base stage digests, so an edit for the ECO reruns the
+       base and changes the database that [frozen] starts from.
+     - should fix
+     - Not changed. The ECO's release run was made with no base file
+       changed since the base's run, so no base stage ran again.
+     - the release 1.6 ECO run's log: listed
+   * - S9
+     - ``signoff/btm_top_eco.toml`` holds no target of its own and keeps
+       neither the clock tree nor the ports.
+     - should fix
+     - Both kept, and goals hold cells added, removed, resized and moved
+       to 0 (ff7b8a2).
+     - release 1.6 ECO run, ``frozen`` and ``goals``
+   * - S10
+     - A Yosys proof shows the patch equal to the RTL patch in every
+       state (442 points of the dispatch, 126 of the register file), and
+       it fails without the mask on ``waiting_next``.
+     - note
+     - The proof rests on every logic load of ``waiting_q`` moving to
+       ``busy``, and is not a step of CI.
+     - release 1.6 ECO run, ``equiv`` and ``rtl``
+   * - S11
+     - A chain load behind a clkbuf, dlymetal or clkdlybuf cell would be
+       moved onto ``busy``, and the chain would then shift the patch's
+       value.
+     - note
+     - Every buffer and delay cell kind counts as a chain load
+       (ff7b8a2).
+     - ``scan_shift.py`` on the release 1.6 ECO top
+   * - S12
+     - The binding's second pass was worse than its first and was kept.
+     - note
+     - The best pass is kept (ff7b8a2).
+     - the binding lines of the ECO's log
+   * - S13
+     - Repair sized 38 of T3's 50 spare flops up, and 9 of T2's 24.
+     - note
+     - The binding takes flops by kind, so no spare is lost.
+     - ``spares.py`` note lines
+   * - S14
+     - Not run in the reading: hold at ff beyond sign-off's slack check,
+       equivalence of the whole ECO netlist, the bench on it, IR, DRC and
+       LVS, and a trial on a finished base.
+     - note
+     - The release run judges them all.
+     - release 1.6 ECO run

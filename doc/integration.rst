@@ -18,6 +18,9 @@ database, with the engine's views standing for the four engines.
 
 ``make handoff`` gathers the views of both levels into
 ``build/handoff/LEVEL/`` and fails when any of them is missing or empty.
+Since release 1.6 the top that it hands off is the top after the
+``ENGINE_OFF`` change (section 5), built in ``build/btm_top_eco/`` and
+handed off under the name ``btm_top``.
 The following table gives the files of each level.
 
 =========================  ==============================================
@@ -436,7 +439,80 @@ drives (release 1.3 run record, section 1), so no chain's first or last
 flop hangs from an early gated tree, as the head of chain 2 did in
 release 1.2 (0.695 ns before the mean).
 
-5. Building
+5. Spare cells and metal-only changes
+=====================================
+
+5.1 Spare plan
+--------------
+
+Both levels carry spare cells in clusters, so that a functional fix found
+after tape-out needs new metal only. Each cluster holds one tie cell
+(``conb_1``), whose low output holds every spare input, an inverter
+(``inv_2``), a nand2 and a nor2 (``_2``), a scan flop, and some of the
+other gates in turn. The engine's clusters hold three of those and the
+top's two, so that the top's spares stay near 2% of its cells. The
+following table gives the gates in turn and the flops.
+
+=============================  =====================================================
+Cells                          Kinds
+=============================  =====================================================
+Gates in turn                  ``and2_2``, ``or2_2``, ``mux2_2``, ``xor2_2``,
+                               ``a21oi_2``, ``o21ai_2``, ``buf_4``, ``xnor2_2``,
+                               ``dlygate4sd3_1``
+Flops, engine                  ``sdfxtp_1``
+Flops, top                     ``sdfxtp_1`` and ``sdfrtp_1`` in turn
+=============================  =====================================================
+
+Any of the inverter, nand2 and nor2 serves as an inverter, with both inputs
+of a gate on one net. The clusters are placed after global placement, at
+the logic cell or signal pin farthest from every cluster so far, until none
+is more than 140 um from a cluster or the clusters reach 2.5% of those
+cells and pins (``flow/spares.tcl``). The pins count because port buffers
+and repeaters are placed beside them by later stages. The detailed placer
+then legalises each cluster's cells side by side.
+
+Every spare is named ``spare_NN_KIND`` after its cluster, and its tie nets
+``spare_NN_low`` and ``spare_NN_high``. The gates, tie cells and tie nets
+are kept from every repair step. The spare flops are left free, because a
+kept flop stops the tree builder. Their clock pins sit on the clock port's
+net when the tree is built, so they are clocked as registers of the
+ungated tree, their scan enable is ``scan_en`` and the chains take them in
+by location. Repair may size a spare flop up, but it keeps its function and
+place. ``checks/spares.py`` holds each level to this plan (section 5.3).
+
+5.2 Using the spares
+--------------------
+
+A functional change is written as a small patch module whose inputs are
+nets of the base layout and whose outputs take over pins of it
+(``eco/engine_off.v``, with its hookup in ``eco/engine_off.tcl``). A
+register of the change is a spare flop outside the patch module, reset
+from the nearest leaf of the named reset tree. ``flow/eco_patch.py`` maps
+the patch onto the spare gates' functions, with a higher cost for the kinds
+in turn, and ``flow/spare_eco.tcl`` runs on the base's final database. It
+binds every gate and flop to a free spare, first in the order of their
+inputs and then in passes that move each cell to the free spare nearest
+its nets' other ends, and keeps the best binding. It then takes each spare's
+inputs off its tie nets, makes the connections, removes the wires of every
+net whose pins changed, routes them again incrementally and checks the
+routing and the antenna rule. A load that carries only the scan chain
+keeps the base's value, so the chains still shift the base registers.
+
+The result is a level of its own, ``btm_top_eco``, which takes the base's
+final stage and GDS rules and its own sign-off configuration
+(``signoff/btm_top_eco.toml``). Its [frozen] table holds the base layers,
+placement, ports, clock tree, pins, pin order and outline of the base's
+final database, and its goals hold the cells added, removed, resized and
+moved to zero. The change's RTL and bench stand as patches in ``eco/``,
+which ``make eco-source`` applies to a copy of the sources, and the copy is
+synthesised again for the equivalence check. No cell is ever added, so an
+antenna, slew or hold violation left by the new routes can only be
+repaired with spare cells and routing.
+
+5.3 Spare figures
+-----------------
+
+6. Building
 ===========
 
 ``make synth`` synthesises both levels, ``make btm_engine-gds`` and

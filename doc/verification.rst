@@ -503,8 +503,8 @@ Script                Fault                                  Caught by
 ``clock_tree.py``     the release 1.4 databases              2 unloaded clock buffers
                                                              in the engine, 11 at the
                                                              top
-``clock_tree.py``     a ``clkbuf_1`` planted on ``core_clk``  clock cells without loads
-                      with no load
+``clock_tree.py``     a ``clkbuf_1`` without loads on        clock cells without loads
+                      ``core_clk``
 ``spares.py``         a spare input taken off its tie        cluster faults
 ``spares.py``         a spare output on a net                cluster faults
 ``spares.py``         a spare flop's clock cut               cluster faults

@@ -1,0 +1,151 @@
+.. ===========================================================================
+.. release-1.6.rst : spare cells and the ENGINE_OFF ECO, release 1.6
+.. ===========================================================================
+
+========================================
+Run record: release 1.6 and its ECO
+========================================
+
+1. Clock balance and the engine pin driver
+==========================================
+
+Release 1.5 balanced each engine with the latency that its views gave for
+the SDC's ``clkbuf_8`` at the clock pin, while the top's tree and ECO sized
+each pin's own driver from ``clkbuf_4`` to ``clkbuf_16``. The engine's
+first clock buffer sees the driver's slew, so its latency follows the
+driver. Trial A3 of release 1.5 drove ``u_engine2`` with a ``clkbuf_4`` and
+left its flops 0.173 ns after the top's mean in flat timing, against 0.15.
+
+The engine's views now state the driver. Each corner's latency file gives,
+beside the SDC driver's line, one line ``core_clk:CELL`` for each size that
+the top may put at the pin, read in the same session with that cell as the
+port's driver (``flow/abstract.tcl``). The top's tree stage, its driver
+sizing and its first ECO round read the line of each pin's own driver, and
+a stage stops when the view has none for it (``block_latency`` in
+``flow/common.tcl``). The following table gives the lines for release
+1.5's engine and for release 1.6's.
+
+==============  ==========  ============  ============  =============
+Engine          Corner      ``clkbuf_4``  ``clkbuf_8``  ``clkbuf_16``
+==============  ==========  ============  ============  =============
+release 1.5     ss          3.468 ns      3.396 ns      3.357 ns
+release 1.5     tt          1.908 ns      1.876 ns      1.859 ns
+release 1.5     ff          1.256 ns      1.244 ns      1.235 ns
+release 1.6     ss          3.140 ns      3.065 ns      3.023 ns
+release 1.6     tt          1.729 ns      1.695 ns      1.677 ns
+release 1.6     ff          1.135 ns      1.124 ns      1.113 ns
+==============  ==========  ============  ============  =============
+
+Trial T1 ran the release 1.6 tree, route, ECO and final stages of the top
+on release 1.5's placement and engine, whose views were written again by
+the release 1.6 flow. The tree stage gave the engines ``clkbuf_8``,
+``clkbuf_8``, ``clkbuf_16`` and ``clkbuf_8`` at +0.042, +0.024, +0.080 and
++0.043 ns from the top's mean, and the first ECO round sized two of them
+to ``clkbuf_16`` on the extracted wires:
+
+::
+
+   eco: u_engine0/core_clk at +0.096 ns (ss) and +0.063 ns (ff) with its _clkbuf_8, resized to _clkbuf_16: +0.005 and +0.037 ns
+   eco: u_engine1/core_clk at +0.096 ns (ss) and +0.065 ns (ff) with its _clkbuf_8, resized to _clkbuf_16: -0.002 and +0.036 ns
+   eco: u_engine2/core_clk at -0.010 ns (ss) and +0.041 ns (ff) with its _clkbuf_16, kept
+   eco: u_engine3/core_clk at -0.088 ns (ss) and +0.005 ns (ff) with its _clkbuf_8, kept
+
+``checks/clock_tree.py`` on T1's final top over release 1.5's engine
+passed all 38 items. The following table compares the engine flops'
+offsets from the top's mean in flat timing.
+
+==========================================  ==================  ==================
+Build                                       ss                  ff
+==========================================  ==================  ==================
+release 1.5 (its own placement)             -0.067 to +0.082    +0.015 to +0.056
+trial A3 of release 1.5                     up to +0.173        not read
+trial T1, release 1.6 flow on 1.5's place   -0.102 to +0.008    +0.002 to +0.040
+==========================================  ==================  ==================
+
+T1 also left no clock buffer or inverter without loads (0 of 2,112). The
+figures on release 1.6's own placement are in section 4.
+
+2. The balance's alternation
+============================
+
+In release 1.5 two engine points alternated between a delay buffer more
+and a buffer less from round to round, and the last round left them
+0.113 ns late. A point that loses a delay buffer now gets none back in a
+later round (``delay_loads`` in ``flow/cts.tcl``), so every point changes
+direction at most once and ends within half a step plus one buffer's
+spread of the target. On release 1.6's engine the rounds read:
+
+::
+
+   clock balance: core_clk round 1, 64 points from 2.625 to 3.255 ns, target 3.255 ns, 46 early and 0 late
+   clock balance: 69 delay buffers added, 0 taken out
+   clock balance: core_clk round 2, 64 points from 3.136 to 3.615 ns, target 3.255 ns, 2 early and 25 late
+   clock balance: 2 delay buffers added, 25 taken out
+   clock balance: core_clk round 3, 64 points from 3.170 to 3.438 ns, target 3.255 ns, 0 early and 4 late
+   clock balance: 0 delay buffers added, 4 taken out
+   clock balance: core_clk round 4, 64 points from 3.165 to 3.355 ns, target 3.255 ns, 0 early and 1 late
+   clock balance: 0 delay buffers added, 1 taken out
+   clock balance: core_clk round 5, 64 points from 3.155 to 3.351 ns, target 3.255 ns, 1 early and 0 late
+   clock balance: 0 delay buffers added, 0 taken out
+
+The last round found one point 0.1 ns early whose delay buffer had been
+taken out, gave it none back, and stopped with every point within
+0.10 ns of the target.
+
+3. Spare cells
+==============
+
+The spare plan of the integration notes, section 5, places clusters at
+the logic cell farthest from every cluster so far. Three trials and a
+first release candidate shaped it.
+
+- Trial T2 (engine, 19f55c6, four threads, to the tree stage) placed 24
+  clusters of eight before the macro pin drivers existed. After the tree
+  those drivers, 6 um outside the macros' edges, lay up to 251 um from a
+  cluster. The clusters now follow the drivers.
+- Trial T3 (top, 19f55c6, on release 1.5's floorplan and engine, to its
+  final database) placed 50 clusters of eight. Its port buffers in the
+  south strip, which is closed to global placement, lay up to 389.5 um
+  from a cluster (``output8193``), and the spares were 2.10% of 19,091
+  logic cells.
+- The first release candidate (19f55c6) built the engine to sign-off,
+  which passed 28 checks with the die area open. One repeater of the
+  ECO, at the engine's west edge, lay 156.1 um from a cluster.
+
+So the sites now also cover the signal pins, beside which later stages
+place port buffers and repeaters, and the top's clusters hold two gates in
+turn instead of three, seven cells in all (ea3a53d). On release 1.5's
+placements that gives the engine 29 clusters at a reach of 134.6 um and the
+top 59 at 138.6 um after global placement.
+
+A spare flop is left free for the tree builder, and repair sized 38 of
+T3's 50 spare flops up for their scan-chain hops. The binding of an ECO
+takes flops by kind, so no spare is lost.
+
+5. The ENGINE_OFF change
+========================
+
+``ENGINE_OFF`` (0x0028, RW, reset 0, bits 3:0) takes engines out of
+service, for instance one whose macro failed BIST (specification, sections
+4.8 and 6). Its RTL is ``eco/engine_off.rtl.patch``: four flops in
+``btm_regs`` with their write decode and read-back, a port through
+``btm_top``, and in ``btm_dispatch`` an engine counts as free only while its
+bit is clear, so the choice never picks it and a track already in the
+dispatch register still goes out. The base RTL in ``rtl/`` is unchanged.
+
+Its tests are ``eco/engine_off.tb.patch`` (verification document, section
+3.3), written from the specification by an engineer other than the RTL's
+author. On the sources of ``make eco-source``:
+
+::
+
+   PASS  coverage     10 of 10 items passed   lines 100 % (865 of 865), branches 100 % (329 of 329)
+   PASS  bench        16 of 16 items passed
+   PASS  mutants      2 of 2 items passed     all 30 of 30 caught (3 proved equivalent); control 20 of 20 caught (2 proved equivalent)
+   figures: bench_cycles_per_track=7.967 bench_idle_latency_cycles=51 bench_pair_pipes=1 bench_bist_cycles=5128
+
+The tests failed on the base RTL (74 and 80 errors in the two ``regs``
+runs), on an RTL with the engine bits reversed and on one that applies
+the mask 64 cycles late. A mask applied 16 cycles late passed, because the
+tests judge the write's effect only to within about 10 core cycles of
+``reg_ack``.
