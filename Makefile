@@ -217,7 +217,7 @@ $(BUILD)/%/klayout.lyt: $(KLAYOUT_TECH) $(CELL_LEFS) $(SRAM_FLOW_LEF) FORCE
 
 $(BUILD)/%/8_final.gds: $(BUILD)/%/8_final.def $(BUILD)/%/klayout.lyt
 	@echo "$* gds"
-	@$(PIN) klayout -zz -rd design_name=$* -rd in_def=$< -rd tech_file=$(BUILD)/$*/klayout.lyt \
+	@$(PIN) klayout -zz -rd design_name=$(or $($*_DESIGN),$*) -rd in_def=$< -rd tech_file=$(BUILD)/$*/klayout.lyt \
 	  -rd in_files="$(abspath $(CELL_GDS) $($*_MACRO_GDS))" -rd seal_file= -rd layer_map= \
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$*/logs/gds.log 2>&1 \
 	  || { tail -40 $(BUILD)/$*/logs/gds.log; rm -f $@; exit 1; }

@@ -55,6 +55,7 @@ $(BUILD)/synth/eco/btm_top.v: $(BUILD)/synth/eco/btm_top.sum
 ECO_HOOKUP := eco/engine_off.tcl
 ECO_PATCH  := eco/engine_off.v
 
+btm_top_eco_DESIGN      = btm_top
 btm_top_eco_SDC         = $(btm_top_SDC)
 btm_top_eco_CHAINS      = $(btm_top_CHAINS)
 btm_top_eco_MACRO_LEFS  = $(btm_top_MACRO_LEFS)

@@ -149,3 +149,128 @@ runs), on an RTL with the engine bits reversed and on one that applies
 the mask 64 cycles late. A mask applied 16 cycles late passed, because the
 tests judge the write's effect only to within about 10 core cycles of
 ``reg_ack``.
+
+6. The metal-only ECO
+=====================
+
+6.1 Procedure
+-------------
+
+The change is made on the base's final database, and nothing of the base
+is rebuilt.
+
+1. ``make eco-source`` copies ``rtl/``, ``tb/``, ``model/``, ``tests/``
+   and ``design.json`` to ``build/eco/src`` and applies ``eco/*.patch``.
+   The copy is synthesised as the base was (``build/synth/eco/btm_top.v``),
+   for the equivalence check.
+2. The patch logic is written by hand as a module whose inputs are base
+   nets and whose outputs take over base pins (``eco/engine_off.v``), with
+   its hookup in ``eco/engine_off.tcl``. For ``ENGINE_OFF`` each engine's
+   waiting flag is replaced, for the choice alone, by ``busy = waiting |
+   engine_off``: every logic load of ``u_dispatch/waiting_q[e]`` moves to
+   ``busy[e]``, and the flag's own D takes ``waiting_next_base & (waiting
+   | ~engine_off)``, so that the base's hold term, which now reads
+   ``busy``, cannot set the flag of an engine out of service. The write
+   decode and the read-back OR are added in front of the register's flops
+   and of ``u_regs/core_rdata[3:0]``.
+3. ``flow/eco_patch.py`` maps the module onto the spare gates' functions
+   (52 gates for ``ENGINE_OFF``).
+4. ``flow/spare_eco.tcl`` binds the gates and the four register flops to
+   free spares, takes their inputs off the tie nets, connects them, removes
+   the wires of every net whose pins changed, routes those nets again with
+   ``global_route -start_incremental`` and ``-end_incremental`` and
+   ``detailed_route``, and checks the routing and the antenna rule.
+5. The base's final stage (``flow/finish.tcl``) then writes the database,
+   DEF, netlist and parasitics, and the GDS rule streams it, as level
+   ``btm_top_eco``. Fill finds no free site, so no cell is added.
+6. ``signoff/btm_top_eco.toml`` judges it, with the locked top limits, the
+   patched sources as its design and a [frozen] table against the base.
+
+6.2 Trials on T3's top
+----------------------
+
+The following table gives the ECO trials, each on trial T3's top (spare
+clusters of eight), judged by sign-off's checks with ``--only``.
+
+======  =================================================  =========  ========  ========  ========
+Trial   Binding and repair                                 Setup      Slew      Antenna   Frozen,
+                                                           at ss      pins      nets      equiv
+======  =================================================  =========  ========  ========  ========
+E0      in input order, reset from the root; base before   -0.594 ns  196       263       pass
+        its hold and antenna rounds
+E1      as E0, on T3's final database                      -0.943 ns  180       21        not run
+E2      passes to the spare nearest the nets' other ends,  -0.335 ns  161       28        pass
+        flops bound with the gates, reset from a leaf
+E3      E2 and ``repair_antennas -jumper_only``            not run    not run   not run   not run
+E4      E2, placed as if unbound first, base wire three    -8.527 ns  162       28        pass
+        times, spare repeaters on far loads
+======  =================================================  =========  ========  ========  ========
+
+Trial E0 was the separate reading's (design review, rows S1 to S3), on a
+copy of T3's routed database before its hold and antenna rounds. In trial
+E3 the router's jumpers left nets whose guides missed a pin, and detailed
+routing stopped:
+
+::
+
+   Error: eco_patch_net_28 1 pin not visited #guides = 37
+   Error: checkConnectivity break, net eco_patch_net_28
+   [ERROR DRT-0206] checkConnectivity error.
+
+In trial E4 the repeaters were ``and2`` and ``or2`` spares with both
+inputs on the net, and the worst of them saw 5.079 ns of slew at its
+input. The release keeps E2's binding. Its worst pins in trial E2 were:
+
+::
+
+   fail slew/func/ss_100C_1v60: 161 pins over; worst spare_12_inv/A 4.996 ns (at most 0.75), u_dispatch/_2631_/Y 4.996 ns (at most 0.75)
+   fail capacitance/func/ss_100C_1v60: 21 pins over; worst spare_17_nand2/Y 276.2 fF (at most 184), spare_45_flop/Q 188.7 fF (at most 115.4)
+
+The patch needs the gates of about 18 clusters, which stand some 280 um
+apart, and its nets run up to 1.2 mm (``runs/eco-trial-e2.png``). Its
+inputs come from registers 500 um apart, from ``u_reg_port``'s address
+flops in the channel between the south engines to the waiting flags of
+``u_dispatch``. Base cells as small as ``o21ai_0`` drive patch nets, and a
+metal-only change cannot resize them. Meeting the slew limit would take a
+denser spare plan around the register file and the dispatch, spare
+diodes, or spare buffers placed along the patch's routes.
+
+7. Findings of the release 1.5 reading
+======================================
+
+The slow view of release 1.5's top gives 2.21 ns as its shortest rising
+``core_clk`` path, below the typical view's 2.93 ns. Traced on release
+1.5's final top, one corner a session with that corner's extracted wires
+and no port driver, as the views are written (``min.tcl`` sessions of
+OpenSTA's ``arrival_min_rise`` over every clock pin):
+
+::
+
+   slow SINK 2.205887 u_engine2/core_clk btm_engine
+   slow FLOP 5.329451 {u_extrap/input_fine_q[3]$_DFF_P_/CLK} sky130_fd_sc_hd__sdfxtp_1
+   typical SINK 1.239980 u_engine1/core_clk btm_engine
+   typical FLOP 2.928486 {u_extrap/input_fine_q[3]$_DFF_P_/CLK} sky130_fd_sc_hd__sdfxtp_1
+   fast SINK 0.819887 u_engine1/core_clk btm_engine
+   fast FLOP 1.933513 {u_extrap/input_fine_q[3]$_DFF_P_/CLK} sky130_fd_sc_hd__sdfxtp_1
+
+The slow figure is the arrival at an engine's clock pin, and the typical
+and fast figures are the arrival at the top's earliest flop, so the view
+writer takes the engine pins as sinks of the shortest path at the slow
+corner only. Why it treats the corners differently was not found. The
+figure holds no register, and it is listed in the integration notes,
+section 4.3, for a level above that reads the clock tree paths.
+
+``checks/clock_tree.py --selftest`` now plants a ``clkbuf_1`` with no
+load on ``core_clk`` in a copy of the netlist, and on release 1.5's engine
+the unloaded-cell item caught it (one failure). The same self-test run
+showed that the balance fault ("a balance of 0 ps") is caught only where a
+top is given, since the engine alone has no engines to balance:
+
+::
+
+   FAIL  self-test: 'a balance of 0 ps' is caught (0 failures)
+   pass  self-test: 'a clock buffer without loads' is caught (1 failures)
+
+The ECO hold list still takes its reference from the top alone, not from
+flat timing (design review, C8). It was not changed, and flat hold is
+judged by ``checks/flat_timing.py`` (section 4).
