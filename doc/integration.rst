@@ -512,6 +512,29 @@ repaired with spare cells and routing.
 5.3 Spare figures
 -----------------
 
+The following table gives the spares of release 1.6 as built (release 1.6
+run record, section 4). The share counts the spares against the level's
+other logic cells, and the reach is the distance from any placed logic
+cell to the middle of its nearest cluster.
+
+====================  ==================  ==================
+Figure                Engine              Top
+====================  ==================  ==================
+Clusters              29 of eight         59 of seven
+Spare cells           232                 413
+Share of cells        1.36% of 17,055     2.14% of 19,294
+Spare area            2,260 um2 (1.66%)   4,209 um2 (2.01%)
+Reach                 149.0 um            326.5 um
+Spare flops           29 ``sdfxtp``       30 ``sdfxtp``, 29 ``sdfrtp``
+====================  ==================  ==================
+
+At the top one clock trunk buffer, ``clkbuf_1_0_1_core_clk_regs`` in the
+channel between the north engines, lies 326.5 um from a cluster, because
+no logic stood there when the clusters were placed. Six repair buffers lie
+152 to 160 um away, and every other cell within 150 um. The share and the
+reach at the top are listed misses. The ``ENGINE_OFF`` change took 56 of
+the top's spares (release 1.6 run record, section 6).
+
 6. Building
 ===========
 

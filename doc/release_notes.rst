@@ -6,7 +6,148 @@
 Volans-BTM release notes
 ========================
 
-1. Release 1.5
+1. Release 1.6
+==============
+
+Release 1.6 adds spare cells to both levels and the register ``ENGINE_OFF``
+to the top as a metal-only change on those spares. It has two builds.
+Release 1.6 (base) is the build of commit ``ea3a53d``, without
+``ENGINE_OFF``. Release 1.6 ECO is the base's routed top changed by
+``flow/spare_eco.tcl`` at commit ``af01a0e``, level ``btm_top_eco``, and it
+is the top that ``make handoff`` gives. **Neither is signed off.** The
+engine ends SIGNOFF OPEN, the base top SIGNOFF FAIL on one antenna net and
+the ECO'd top SIGNOFF FAIL on antenna, slew and setup, and every one of
+those misses is now listed in ``signoff/pending``.
+
+1.1 How it was made
+-------------------
+
+Both builds ran in one clean clone with an empty build folder, on eight
+threads for the base and six for the ECO, with other runs on the machine
+(release 1.6 run record, section 4)::
+
+  git clone <repository> release && cd release        # at ea3a53d
+  make -j2 signoff-btm_engine signoff-btm_top NUM_CORES=8 SIGNOFF_FLAGS=--record
+  git pull                                            # to af01a0e
+  make build/btm_top_eco/8_final.gds build/eco/src/design.json build/synth/eco/btm_top.v NUM_CORES=6
+  signoff run signoff/btm_top_eco.toml -j 6 --record --out build/signoff/btm_top_eco
+  make checks
+
+The commits between ``ea3a53d`` and ``af01a0e`` change no input of a base
+stage, so the pull rebuilt nothing of the base, as the content digests
+showed. ``make signoff`` runs the same steps in one call. The engine's
+sign-off was run once more in the same folder after its electrical miss
+was listed, and the base top's after its antenna miss was.
+
+The base differs from release 1.5 as follows (release 1.6 run record,
+sections 1 to 3):
+
+* Spare cell clusters at both levels (integration notes, section 5): 29
+  clusters of eight in the engine (232 cells) and 59 of seven at the top
+  (413 cells), kept from repair, with their flops on the core clock tree
+  and on the chains.
+* The engine's latency files give its clock latency for each driver of
+  its pin (``clkbuf_4``, ``clkbuf_8``, ``clkbuf_16``), and the top's tree
+  and ECO read the one that drives each pin.
+* A balance point that loses a delay buffer gets none back.
+* ``checks/spares.py`` holds both levels to the spare plan, and
+  ``checks/clock_tree.py --selftest`` plants an unloaded clock buffer.
+
+The ECO adds ``ENGINE_OFF`` (specification, sections 4.8 and 6) as 52
+spare gates and four spare flops, with no cell added, removed, resized or
+moved (release 1.6 run record, section 6).
+
+1.2 Results
+-----------
+
+The following table gives the figures of each sign-off. Verdicts are
+those of the runs, before the listed rows.
+
+======================  ==========================  ==========================  ==========================
+Item                    btm_engine                  btm_top (base)              btm_top_eco
+======================  ==========================  ==========================  ==========================
+Verdict                 SIGNOFF OPEN, 27 passed     SIGNOFF FAIL, 28 passed     SIGNOFF FAIL, 27 passed
+Failed checks           none                        antenna (1 net)             antenna (22 nets), slack,
+                                                                                electrical
+Open checks             electrical, goals           levels                      levels
+Setup (func, ss)        +0.137 ns (scan input)      +0.974 ns                   -3.387 ns
+Hold (worst corner)     +0.060 ns                   +0.059 ns                   +0.054 ns
+Port register skew      0.127 ns (ss)               0.343 (ss), 0.205 (tt),     0.352 (ss), 0.211 (tt),
+                                                    0.146 (ff) ns               0.148 (ff) ns
+Clock skew              0.452 ns                    0.864 ns                    0.862 ns
+Spare cells             232 in 29 clusters, 1.36%   413 in 59 clusters, 2.14%   56 of them used
+Power (workload, tt)    31.49 mW                    139.33 mW                   139.33 mW
+Static IR drop          0.468%                      0.033%                      0.035%
+Frozen against base     not judged                  not judged                  0 cells added, removed,
+                                                                                resized or moved; 329
+                                                                                nets rerouted
+======================  ==========================  ==========================  ==========================
+
+DRC, LVS, routing, equivalence, RTL, crossings, bench, gatesim, coverage
+and mutants pass at every level, the ECO'd top included.
+
+1.3 Failed and open items
+-------------------------
+
+The following rows stand in ``signoff/pending``.
+
+* ``btm_engine:goals:die_area_um2`` and ``engine_utilization``, as before.
+* ``btm_engine:electrical``: 15 pins over the slew limit at ss (1.985 ns
+  at worst), all on one repeater net of the second ECO round, on which
+  the fourth antenna round put 11 diodes after the last electrical check.
+* ``btm_top:antenna``: one net (``net7433`` at ``u_engine1/ring_word[25]``,
+  ratio 2,878 against 2,778) that the fourth antenna round left.
+* ``engine_clock_balance``: ``u_engine3``'s flops lie +0.362 ns after the
+  top's mean at ss and +0.193 ns at ff in flat timing, against 0.15 ns.
+  The first ECO round sized its driver for +0.020 ns, and the antenna
+  rounds after it moved the engine to +0.344 ns.
+* ``spare_share_top`` (2.14% against 2%) and ``spare_reach_top``
+  (326.5 um, a clock trunk buffer between the north engines; six repair
+  buffers at 152 to 160 um).
+* ``btm_top_eco:antenna``, ``btm_top_eco:electrical`` (179 pins over the
+  slew limit at ss, 23 over capacitance) and ``btm_top_eco:slack``
+  (-3.387 ns at ss on two endpoints). The patch takes gates from about 18
+  clusters some 280 um apart, its nets run up to 1.95 mm from base drivers
+  that cannot be resized, and a metal-only change can add no diode.
+
+Figures of release 1.5 not kept: the engine's setup slack (+0.137 against
++0.714 ns, on a scan input into the spare flop ``spare_14_flop``), the
+top's setup slack (+0.974 against +1.271 ns), the port register skew at
+the top (0.343 against 0.296 ns at ss, under the 0.40 ns target), the
+memory write and read slacks (3.454 and 2.511 ns against 5.360 and
+3.646 ns, against a 0.5 ns margin) and the IR sum (0.501% against 0.491%).
+
+1.4 What was not run
+--------------------
+
+* ``signoff run --release`` was not run, because its bars fail on any
+  open check.
+* The ECO's scan shift, BIST and flat timing on the ECO'd netlists are in
+  ``make checks`` of the same folder (release 1.6 run record, section 6).
+* The flow's own ``make lvs`` fails as installed and is not used.
+* The SRAM macro has a typical Liberty view only, so every figure on a
+  macro path is an estimate. No silicon exists.
+
+1.5 Known weaknesses
+--------------------
+
+* The flow's last antenna round is followed by no electrical check or
+  engine driver sizing, and in this build it left the engine's slew miss,
+  the top's antenna miss and ``u_engine3``'s balance miss.
+* The spare plan places one cluster for about 280 um of logic. A change
+  that reaches from the register port to the dispatch, as ``ENGINE_OFF``
+  does, needs 18 clusters and cannot meet slew on them. No cluster holds a
+  diode or a strong buffer for antenna and slew repair.
+* ``repair_antennas -jumper_only`` left guides that miss pins, and the
+  detailed router stopped with DRT-0206 (trial E3).
+* The ECO's tests identify the engine that took a track for two engines a
+  run, and check a write's effect only to within about 10 cycles.
+* The ECO hold list still judges the top against its own mean (design
+  review, C8).
+* The slow top view's shortest clock path is an engine pin's arrival
+  (integration notes, section 4.3).
+
+2. Release 1.5
 ==============
 
 Release 1.5 is the build of commit ``ccba67c``. **It is not signed off**:
@@ -14,7 +155,7 @@ both levels end SIGNOFF OPEN, the engine with its die-area goal open and
 the top with only its levels check open. No sign-off check fails, and all
 13 of the project's checks pass.
 
-1.1 How it was made
+2.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -59,7 +200,7 @@ record, sections 1 to 6):
   loads, which it finds in release 1.4's databases (65 in the engine, 447
   in the flat top), and holds the engines to 0.15 ns of the top's mean.
 
-1.2 Results
+2.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -109,7 +250,7 @@ A second build of the top on release 1.4's engine and placement (trial A3,
 release 1.5 run record, section 8) met the port register skew too: 0.221 ns
 at ss, 0.110 ns at tt and 0.067 ns at ff.
 
-1.3 Failed and open items
+2.3 Failed and open items
 -------------------------
 
 * ``btm_engine:goals:die_area_um2`` and ``engine_utilization`` (listed),
@@ -123,9 +264,9 @@ at ss, 0.110 ns at tt and 0.067 ns at ff.
   No attempt was made to recover them, and each keeps its limit with room.
 * In trial A3 the flat clock-tree check fails u_engine2, +0.173 ns from the
   top's mean at ss against 0.15 ns, and its flat hold at ff is +0.037 ns
-  inside release 1.4's engine (section 1.5).
+  inside release 1.4's engine (section 2.5).
 
-1.4 What was not run
+2.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -136,7 +277,7 @@ at ss, 0.110 ns at tt and 0.067 ns at ff.
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-1.5 Known weaknesses
+2.5 Known weaknesses
 --------------------
 
 * The engines' latency depends on the size of their pin driver, which the
@@ -158,7 +299,7 @@ at ss, 0.110 ns at tt and 0.067 ns at ff.
 * The unloaded-cell section of ``checks/clock_tree.py`` has no fault of its
   own in ``--selftest``; its fault run is release 1.4's databases.
 
-1.6 Changes after the release
+2.6 Changes after the release
 -----------------------------
 
 * ``flow/cts.tcl`` names the trials that show the need of the far-sink
@@ -166,7 +307,7 @@ at ss, 0.110 ns at tt and 0.067 ns at ff.
   build runs every stage from the clock tree on again, since its digests
   change.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
 Release 1.4 is the build of commit ``cbd695e``. **It is not signed off**:
@@ -175,7 +316,7 @@ the top with only its levels check open. No sign-off check fails, and all
 13 of the project's checks pass, flat timing across both levels among
 them.
 
-2.1 How it was made
+3.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -204,7 +345,7 @@ gathers the edges of the ECO's wire graph into one procedure of
 ``flow/eco.tcl`` and builds the same graph. The engine's database is byte
 for byte that of release 1.3.
 
-2.2 Results
+3.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -244,7 +385,7 @@ The project checks (``make checks``) on the release databases all pass:
 * the cell-source check counts 90,382 cells as placed without the 5,470
   antenna diodes (+3.9% against about 87,000).
 
-2.3 Failed and open items
+3.3 Failed and open items
 -------------------------
 
 * ``btm_engine:goals:die_area_um2`` and ``engine_utilization`` (listed),
@@ -252,7 +393,7 @@ The project checks (``make checks``) on the release databases all pass:
   adds why outlines with the macros stacked or turned were not built.
 * The top's ``levels`` check is open because the engine's report is OPEN.
 
-2.4 What was not run
+3.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -261,7 +402,7 @@ The project checks (``make checks``) on the release databases all pass:
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-2.5 Known weaknesses
+3.5 Known weaknesses
 --------------------
 
 * The engines' balance still rests on an allowance for the rise of the
@@ -291,13 +432,13 @@ The project checks (``make checks``) on the release databases all pass:
 * The top's port register skew passes at 0.401 ns against 0.5 ns, and no
   step of the top's tree balances the port registers to the mean. A build
   that removed the unloaded buffers above changed the engine's views and
-  so the top's placement, and failed it at 0.577 ns (section 2.6).
-* The other weaknesses of releases 1.1 and 1.2 (sections 5.5 and 4.5)
+  so the top's placement, and failed it at 0.577 ns (section 3.6).
+* The other weaknesses of releases 1.1 and 1.2 (sections 6.5 and 5.5)
   stand, among them route-stage hold with three corners loaded, the
   antenna buffer that does not shorten a piece and three engine mutants
   that survive.
 
-2.6 Changes after the release
+3.6 Changes after the release
 -----------------------------
 
 * 8372edd removed every clock buffer that the far-sink step leaves
@@ -313,15 +454,15 @@ The project checks (``make checks``) on the release databases all pass:
   had too little at ff. None is adopted (release 1.4 run record,
   section 5).
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 is the build of commit ``1ba5dd3``. **It is not signed off**:
 both levels end SIGNOFF OPEN, the engine with its die-area goal open and
 the top with only its levels check open, and the project's flat timing
-check misses hold by 0.012 ns at ff on one input path (section 3.3).
+check misses hold by 0.012 ns at ff on one input path (section 4.3).
 
-3.1 How it was made
+4.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -357,7 +498,7 @@ The release differs from release 1.2 in these commits:
   run the engine flops of ``u_engine0`` lay 0.550 ns after the top's mean,
   which failed the clock-tree check.
 
-3.2 Results
+4.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -384,7 +525,7 @@ The project checks (``make checks``) on the release databases:
 * flat timing across both levels, on extracted wires of both: setup
   +0.204 ns at ss in func and bist and hold +0.251 ns at ss, every engine
   port group met; **hold -0.012 ns at ff** in every mode, on one endpoint
-  (section 3.3);
+  (section 4.3);
 * the memory paths keep at least 2.895 ns of setup slack on every read
   group, 5.826 ns on every write group and 6.979 ns on every address and
   select group (estimates on the SRAM's typical-only view);
@@ -398,7 +539,7 @@ The project checks (``make checks``) on the release databases:
 * the cell-source check counts 90,390 cells as placed without the 5,584
   antenna diodes (+3.9% against about 87,000).
 
-3.3 Failed and open items
+4.3 Failed and open items
 -------------------------
 
 * ``checks/flat_timing.py`` fails on hold at ff: the input path from
@@ -412,7 +553,7 @@ The project checks (``make checks``) on the release databases:
   as in releases 1.0 to 1.2.
 * The top's ``levels`` check is open because the engine's report is OPEN.
 
-3.4 What was not run
+4.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -424,7 +565,7 @@ The project checks (``make checks``) on the release databases:
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-3.5 Known weaknesses
+4.5 Known weaknesses
 --------------------
 
 * The engines are balanced at the tree stage, on placement parasitics, and
@@ -440,12 +581,12 @@ The project checks (``make checks``) on the release databases:
   ss, on a falling arc, against 4.76 ns on the rising one (4.82 ns in
   release 1.2). That arc was not traced to its register (integration
   notes, section 4.3).
-* The weaknesses of release 1.2 (section 4.5) stand, except the dispatch
+* The weaknesses of release 1.2 (section 5.5) stand, except the dispatch
   inputs' 5 ps hold-budget miss at ff, which the flat group figures of this
   release no longer show (dispatch hold +0.304 ns at ff, +0.204 ns at the
   edge).
 
-3.6 Changes after the release
+4.6 Changes after the release
 -----------------------------
 
 * 172ca4d folds two copies of one loop of the ECO's wire graph into a
@@ -456,14 +597,14 @@ The project checks (``make checks``) on the release databases:
   mean at ss), and the top's sign-off passed every design check (release
   1.3 run record, section 6). It is not part of release 1.3.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 is the build of commit ``9a1368a``. **It is not signed off**:
 the engine ends SIGNOFF OPEN with its die-area goal open, and the top ends
-SIGNOFF FAIL on one check, the port register skew (section 4.3).
+SIGNOFF FAIL on one check, the port register skew (section 5.3).
 
-4.1 How it was made
+5.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -479,7 +620,7 @@ synthesis to its views, the top 1 h 4 min from its floorplan to its GDS,
 and both sign-offs were done 2 h 2 min after the start. The project's
 checks (``make checks``) followed in the same run, and ``--record`` wrote
 ``runs/signoff.csv``, which the repository holds. An earlier run of
-d95c7d9 stopped in the top's first ECO round (section 4.4).
+d95c7d9 stopped in the top's first ECO round (section 5.4).
 
 The release differs from release 1.1 in these commits:
 
@@ -498,7 +639,7 @@ The release differs from release 1.1 in these commits:
   and c750d1a and d2336d5 name the dispatch gate delay and the antenna
   buffers in the cell-source check.
 
-4.2 Results
+5.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -537,7 +678,7 @@ Every project check (``make checks``) passed on the release databases:
 * the cell-source check counts 90,275 cells as placed without the 5,894
   antenna diodes (+3.8% against about 87,000).
 
-4.3 Failed and open items
+5.3 Failed and open items
 -------------------------
 
 * The top's ``clocks`` check fails on the port register skew at ss in func
@@ -553,7 +694,7 @@ Every project check (``make checks``) passed on the release databases:
   as in releases 1.0 and 1.1.
 * The top's ``levels`` check is open because the engine's report is OPEN.
 
-4.4 What was not run
+5.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -570,7 +711,7 @@ Every project check (``make checks``) passed on the release databases:
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-4.5 Known weaknesses
+5.5 Known weaknesses
 --------------------
 
 * The route stage still repairs hold with three corners loaded, where one
@@ -585,21 +726,21 @@ Every project check (``make checks``) passed on the release databases:
   engine's mean clock arrival, which misses their hold budget of 0.0 ns by
   5 ps, although the flat path keeps +0.302 ns (integration notes,
   section 3).
-* The weaknesses of release 1.1 (section 5.5) stand, except port hold,
+* The weaknesses of release 1.1 (section 6.5) stand, except port hold,
   which this release removes. The top's tree halves an overloaded net by
   distance, the engine's tree leaves two ``clkbuf_16`` delay buffers
   without loads, the ECO's wire graph is approximate, the scan inputs
   reach the engine's edge at 8.582 ns against the 7.0 ns budget (flat
   timing, func, ss), and three engine mutants survive.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 is the build of commit ``2fe561d``. **It is not signed off**:
 the engine ends SIGNOFF OPEN with its die-area goal open, and the top ends
-SIGNOFF FAIL with the failed and open checks of section 5.3.
+SIGNOFF FAIL with the failed and open checks of section 6.3.
 
-5.1 How it was made
+6.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -635,7 +776,7 @@ The release differs from release 1.0 in these commits:
   the ECO's repeaters, and e4ee4bf makes the final stage's DEF and netlist
   hang on its database alone.
 
-5.2 Results
+6.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -661,7 +802,7 @@ Mutants caught          96.7% and 85%                   100% and 100%
 The project's checks (``make checks``) passed, except two:
 
 * ``checks/flat_timing.py`` fails on hold at the fast corner, -0.028 ns on
-  the same scan input path as the top's sign-off (section 5.3). Setup is
+  the same scan input path as the top's sign-off (section 6.3). Setup is
   +0.444 ns at ss in func and bist, and every engine port group is met.
 * ``checks/cell_sources.py`` failed, because its entry for the dispatch
   gate delay did not allow the number that ``insert_buffer`` appends to
@@ -677,7 +818,7 @@ named), the reset checks, the clock balance across the levels (engine
 flops -0.027 to +0.147 ns from the top's mean at ss), the floorplan
 checks and the IR drop across levels (0.493% summed on VDD) passed.
 
-5.3 Failed and open items
+6.3 Failed and open items
 -------------------------
 
 * The top's ``antenna`` check fails on one net, ``u_regs/_0267_``, at a
@@ -698,7 +839,7 @@ checks and the IR drop across levels (0.493% summed on VDD) passed.
   as in release 1.0.
 * The top's ``levels`` check is open because the engine's report is OPEN.
 
-5.4 What was not run
+6.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -711,11 +852,11 @@ checks and the IR drop across levels (0.493% summed on VDD) passed.
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-5.5 Known weaknesses
+6.5 Known weaknesses
 --------------------
 
 * Port hold at the top is judged by the flow on a different reference
-  register for the port delays than sign-off's (section 5.3).
+  register for the port delays than sign-off's (section 6.3).
 * The top's clock tree halves an overloaded net by distance, which can
   give one copy loads at both ends of the spine.
 * The engine's tree leaves two ``clkbuf_16`` delay buffers without loads,
@@ -723,21 +864,21 @@ checks and the IR drop across levels (0.493% summed on VDD) passed.
 * The ECO's wire graph joins layers wherever two points coincide, and it
   places repeaters on the routed wire's longest branch only, one branch a
   round.
-* The weaknesses of release 1.0 (section 6.5) stand, except the survivor
+* The weaknesses of release 1.0 (section 7.5) stand, except the survivor
   of the top, the final-stage rerun, the missing check after the antenna
   stage and the dispatch inputs' hold-budget miss, which this release
   removes. The top's part of the scan inputs' path now reaches the
   engine's edge at 8.680 ns against the 7.0 ns budget (integration notes,
   section 3.1).
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is commit ``39a2247``. **It is not signed off**: the engine
 ends SIGNOFF OPEN with its die-area goal open, and the top ends
-SIGNOFF OPEN with the open items of section 6.3.
+SIGNOFF OPEN with the open items of section 7.3.
 
-6.1 How it was made
+7.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -766,7 +907,7 @@ of the README's table come from that run, and ``runs/signoff.csv`` holds
 the figures that its ``--record`` wrote. The release run record, section
 17, gives each step and its times.
 
-6.2 Results
+7.2 Results
 -----------
 
 ======================  ==============================  ==============================
@@ -806,11 +947,11 @@ found and named),
 the reset checks, the clock balance across the levels (engine flops
 -0.064 to +0.212 ns from the top's mean) and the floorplan checks passed.
 
-6.3 Open items
+7.3 Open items
 --------------
 
 These rows stand in ``signoff/pending`` at the release commit, and the
-memory-path miss of section 6.2 is open besides:
+memory-path miss of section 7.2 is open besides:
 
 * ``btm_engine:goals:die_area_um2`` and ``engine_utilization``: the
   engine is 917,201 um2 against 830,000, and its synthesized cells fill
@@ -827,7 +968,7 @@ memory-path miss of section 6.2 is open besides:
 
 The top's ``levels`` check is open because the engine's report is OPEN.
 
-6.4 What was not run
+7.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any open
@@ -845,7 +986,7 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   macro path is an estimate.
 * No silicon exists.
 
-6.5 Known weaknesses
+7.5 Known weaknesses
 --------------------
 
 * The engine's timing view gives its clock latency without the clock
@@ -876,7 +1017,7 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   ran no final stage, with one job and with two.
 * No electrical check or repair follows the antenna stage.
 
-6.6 Changes after the release
+7.6 Changes after the release
 -----------------------------
 
 * Commit fb0b45f gives the cell-source check the clock-split cells as a

@@ -845,3 +845,83 @@ cause and the fix.
      - 0
      - 210,922
      - Release 1.5
+   * - trial T1, release 1.6 tree on release 1.5's placement
+     - top
+     - final, flat clock check 38 of 38, engines -0.102 to +0.008 ns at ss
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.6
+   * - trial T3, top with spares of eight on release 1.5's floorplan
+     - top
+     - final, spare reach 389.5 um (south strip)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.6
+   * - candidate 19f55c6, engine with spares
+     - engine
+     - sign-off OPEN (goals), reach 156.1 um
+     - +0.153
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 139,820
+     - Release 1.6
+   * - ECO trial E2 on T3's final top
+     - top
+     - ECO sign-off subset: frozen and equiv pass
+     - -0.335
+     - -
+     - +0.058
+     - 0
+     - 0
+     - -
+     - Release 1.6
+   * - ECO trial E4, with spare repeaters
+     - top
+     - ECO sign-off subset, not kept
+     - -8.527
+     - -
+     - +0.058
+     - 0
+     - 0
+     - -
+     - Release 1.6
+   * - release 1.6 engine (ea3a53d)
+     - engine
+     - sign-off OPEN (electrical, goals listed)
+     - +0.137
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 140,634
+     - Release 1.6
+   * - release 1.6 base top (ea3a53d)
+     - top
+     - sign-off FAIL on 1 antenna net, listed
+     - +0.974
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 220,858
+     - Release 1.6
+   * - release 1.6 ECO top (af01a0e)
+     - top
+     - sign-off FAIL on antenna, slew and setup, listed; frozen pass
+     - -3.387
+     - -3.673
+     - +0.054
+     - 0
+     - 0
+     - 220,858
+     - Release 1.6

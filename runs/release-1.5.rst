@@ -229,7 +229,7 @@ C6     the unloaded-cell check missed outputs         ``NULL`` nets counted as n
        without a net (2 of 65 listed)                 ``bufinv`` taken; 65 now listed
 C7     the 9.5 ns scan-in budget leaves the engine    kept; the engine meets it (+0.714 ns)
        2.625 ns
-C8     the fixed ECO hold margin against the moving   kept; open (release notes, section 1.5)
+C8     the fixed ECO hold margin against the moving   kept; open (release notes, section 2.5)
        flat reference
 C9     no error without a latency file, and the       error, and the views and latency files
        ECO's digest without the views                 in the ECO's digest

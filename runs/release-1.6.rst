@@ -122,6 +122,78 @@ A spare flop is left free for the tree builder, and repair sized 38 of
 T3's 50 spare flops up for their scan-chain hops. The binding of an ECO
 takes flops by kind, so no spare is lost.
 
+4. The release 1.6 base run
+===========================
+
+The base was built from a clean clone of ea3a53d into an empty build
+folder with ``make -j2 signoff-btm_engine signoff-btm_top NUM_CORES=8
+SIGNOFF_FLAGS=--record``, started at 04:54 UTC. The engine was done with
+its sign-off at 05:50 and the top's sign-off at 06:34, with trials and
+reviews on the machine beside it. An earlier candidate, the build of
+19f55c6, was stopped after the engine's sign-off because of the reach
+misses of section 3.
+
+The following table gives the main figures against release 1.5.
+
+================================  ======================  ======================
+Figure                            Release 1.5             Release 1.6 (base)
+================================  ======================  ======================
+Engine setup (func, ss)           +0.714 ns               +0.137 ns
+Engine hold                       +0.059 ns               +0.060 ns
+Engine port register skew (ss)    0.208 ns                0.127 ns
+Top setup (func, ss)              +1.271 ns               +0.974 ns
+Top hold                          +0.060 ns               +0.059 ns
+Top port register skew (ss)       0.296 ns                0.343 ns
+Flat setup, hold at ff            +1.289, +0.062 ns       +0.970, +0.060 ns
+Engine flops from the top's mean  -0.067 to +0.082 (ss)   +0.021 to +0.362 (ss)
+Clock cells without loads         0 and 0                 0 of 262 and 0 of 2,315
+Memory write, read slack          5.360, 3.646 ns         3.454, 2.511 ns
+IR sum on VDD                     0.491%                  0.501%
+Power, engine and block           30.95, 135.67 mW        31.49, 139.33 mW
+Scan chains, top                  839, 824, 832, 82       856, 846, 852, 82
+================================  ======================  ======================
+
+The engine's sign-off failed electrical on 15 pins of one net, which was
+then listed, and its second run in the same folder ended SIGNOFF OPEN with
+27 checks passed:
+
+::
+
+   fail slew/func/ss_100C_1v60: 15 pins over; worst ANTENNA_753/DIODE 1.985 ns (at most 0.75), ANTENNA_750/DIODE 1.985 ns (at most 0.75)
+
+The net is ``eco_repeater_net_4245``, the last net of a chain of repeaters
+that the second ECO round put on the route to
+``g_pipe[0].u_pipe/norm_carry[11]``, and the fourth antenna round gave it
+11 diodes (``antenna: round 4, 3 nets over the rule, 17 diodes``). No
+electrical check follows that round. The top's sign-off failed antenna on
+one net that the same round left:
+
+::
+
+   fail nets: 1 nets break an antenna rule: net7433 on met4 at u_engine1/ring_word[25] (ratio 2878.40, at most 2778.20)
+
+The engines' balance held at the tree stage and in the first ECO round,
+which sized ``u_engine3``'s driver to ``clkbuf_16`` for +0.020 ns on the
+extracted wires. The second round read it again after the antenna rounds:
+
+::
+
+   u_engine3/core_clk sky130_fd_sc_hd__clkbuf_16 0.020     (eco_engine_clocks_slow_1.txt)
+   u_engine3/core_clk sky130_fd_sc_hd__clkbuf_16 0.344     (eco_engine_clocks_slow_2.txt)
+
+and the flat check put its flops +0.362 ns after the top's mean at ss and
++0.193 ns at ff. The second round sizes no pin driver, because no hold
+check would follow the change (design review, C5). All three misses come
+from the last rounds of the flow, which end without a check of what they
+change. The fix proposed is a third check and ECO round, with the pin
+drivers sized again and a hold check after it, ahead of the final stage.
+It was not built, since a change of the flow would have rebuilt the base
+that the ECO starts from.
+
+The engine's least setup slack is on a scan input, from ``scan_in[2]`` to
+``spare_14_flop/SCD``, the spare flop that heads that chain. It was not
+traced further.
+
 5. The ENGINE_OFF change
 ========================
 
@@ -274,3 +346,64 @@ top is given, since the engine alone has no engines to balance:
 The ECO hold list still takes its reference from the top alone, not from
 flat timing (design review, C8). It was not changed, and flat hold is
 judged by ``checks/flat_timing.py`` (section 4).
+
+6.3 The release ECO run
+-----------------------
+
+The ECO ran at af01a0e in the base's folder, once the base top's GDS was
+written. Its first GDS stream stopped, because the stream took the level's
+name for the top cell (``'NoneType' object has no attribute
+'cell_index'``), and af01a0e names the design ``btm_top`` for it. The ECO
+stage itself was not run again. It bound the gates to 56 spares and
+rerouted 118 nets:
+
+::
+
+   spare eco: binding pass 1, 37375 um of wire to add
+   spare eco: binding pass 2, 36146 um of wire to add
+   spare eco: binding pass 3, 36188 um of wire to add
+   spare eco: engine_off[0]          spare_23_flop      reset from net6288, 139.6 um away
+   spare eco: engine_off[1]          spare_55_flop      reset from net6303, 9.8 um away
+   spare eco: engine_off[2]          spare_29_flop      reset from net6295, 77.8 um away
+   spare eco: engine_off[3]          spare_51_flop      reset from net6291, 17.9 um away
+   spare eco: 56 spares used, 118 nets rerouted
+   spare eco: net eco_patch_net_35                      1953.7 um
+   spare eco: 0 routing violations, 22 nets over the antenna rule
+
+``runs/release-1.6-eco-netlist.diff`` is the change to the final netlist,
+generated with ``diff -u`` from the base's and the ECO'd netlists, and
+``runs/top-eco-1.6.png`` shows the spares used and the rerouted nets.
+The sign-off of ``btm_top_eco`` passed 27 checks:
+
+::
+
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        12 of 12 items passed
+   FAIL  antenna      0 of 1 items passed
+   FAIL  electrical   1 of 19 items passed
+   FAIL  slack        58 of 60 items passed
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=329 setup_slack_ns=-3.386898 hold_slack_ns=0.053763
+
+The frozen check counts 329 rerouted nets against the 118 that the stage
+rerouted, because the detailed router also moved the wires of their
+neighbours. The failures are those of trial E2 at the scale of the
+release's spares (section 6.2):
+
+::
+
+   fail slew/func/ss_100C_1v60: 179 pins over; worst spare_55_mux2/A0 4.012 ns (at most 0.75), spare_42_nor2/A 4.007 ns (at most 0.75)
+   fail setup/func/ss_100C_1v60: -3.3869 ns (at least 0), u_dispatch/waiting_q[3]$_DFF_PN0_/Q to u_dispatch/waiting_q[3]$_DFF_PN0_/D; 2 of 6192 endpoints miss, by 3.673 ns in all
+
+The path of the setup miss runs from the waiting flag through the
+patch's ``busy`` gates (``spare_40_nor2``, 186 fF and 3.148 ns of slew,
+then ``spare_18_nand2``), the base's choice logic and the base's
+``u_dispatch/_4831_`` (o21ai_1), which now drives 133 fF to a far spare
+at 4.007 ns of slew, to the patch's ``waiting_next`` gate and back to the
+flag's own D. At tt the same mode's worst setup slack is +3.532 ns. All three
+failures are listed in ``signoff/pending``.

@@ -10,81 +10,90 @@ four times, holds one ring of two 512x32 1RW+1R SRAM macros and scores the
 candidates. Memory BIST (March C- on all eight macros) and full scan are
 built in.
 
-![Top level after routing, release 1.5](runs/top-route-1.5.png)
+![Top level after the ENGINE_OFF ECO, release 1.6: spare clusters red, spares in use cyan, rerouted nets yellow](runs/top-eco-1.6.png)
 
-**Release 1.5 (the build of commit ccba67c) is not signed off.** Its
-build is one `make signoff` from a clean checkout of commit ccba67c into
-an empty build folder (release 1.5 run record, section 7; release notes,
-section 1). Both levels end SIGNOFF OPEN and neither fails a check:
+**Release 1.6 is not signed off.** It adds spare cells to both levels
+and the register `ENGINE_OFF` (0x0028, engines out of service) to the top
+as a metal-only ECO on those spares. Release 1.6 (base) is the build of
+commit ea3a53d, and release 1.6 ECO is that build's routed top changed by
+`flow/spare_eco.tcl` at commit af01a0e, in the same clean clone
+(release notes, section 1; release 1.6 run record, sections 4 and 6).
 
-- the engine passes 28 checks and misses only its die-area goal, 917,201
-  against 830,000 um2, where three floorplans at the goal overflowed
-  global routing (engine outline trials record);
-- the top passes 29 checks, among them setup and hold in every mode and
-  corner, clocks (port register skew 0.296 ns at ss), antenna, electrical,
-  DRC, LVS, routing, IR drop and its outline goals. Only levels is open,
-  because the engine's report is OPEN.
+- The engine ends SIGNOFF OPEN with 27 checks passed. Its die area is
+  open as before, and its electrical check is open on 15 pins of one
+  repeater net that the flow's last antenna round loaded with diodes.
+- The base top passes 28 checks and fails antenna on one net, which the
+  last antenna round left (ratio 2,878 against 2,778), now listed.
+- The ECO'd top passes 27 checks, among them frozen (no cell added,
+  removed, resized or moved against the base, 329 nets rerouted),
+  equivalence with the resynthesised RTL, RTL, bench, gatesim, DRC and
+  LVS. It fails setup at ss (-3.387 ns on two endpoints), slew (179 pins)
+  and antenna (22 nets), now listed. The patch needs the gates of about
+  18 clusters some 280 um apart and its nets run up to 1.95 mm from base
+  drivers that a metal-only change cannot resize.
 
-All 13 project checks of `make checks` pass, flat timing across both
-levels among them (setup +1.289 ns, hold +0.062 ns at ff). Release 1.5
-rebuilds the clock trees of both levels. The tree builder's delay chains
-are taken out of the top's tree, every clock gate, leaf and engine pin is
-balanced on the timer's arrivals, and each engine pin's own driver is sized
-on the extracted wires in the first ECO round. The top's registers are
-0.60 ns apart at ss (1.61 ns in release 1.4), the engine flops lie -0.067
-to +0.082 ns from the top's mean, and neither database holds a clock buffer
-or inverter without loads (release 1.5 run record, sections 1 to 7). A
-second build of the top on release 1.4's placement kept its port register
-skew at 0.221 ns, but left one engine 0.173 ns after the top's mean in flat
-timing, because the engines' latency depends on the size of their pin
-driver (release 1.5 run record, section 8). The run built the engine in 37
-minutes and the top in 54 minutes on eight threads, with other runs on the
-machine, and both sign-offs were done 1 h 41 min after the start.
+The base's design is kept as the RTL, bench and model in `rtl/`, `tb/`,
+`model/` and `tests/`, which are not changed. `ENGINE_OFF` stands as the
+patches `eco/engine_off.rtl.patch` and `eco/engine_off.tb.patch`, which
+`make eco-source` applies to a copy in `build/eco/src`, and as the patch
+logic and hookup `eco/engine_off.v` and `eco/engine_off.tcl`. `make
+signoff` builds the base, the ECO on its routed top and the sign-off of
+every level, and `make handoff` gives the engine's views and those of the
+ECO'd top, under the name `btm_top`.
+
+The clock balance across the levels no longer depends on the engine pin
+driver: the engine's views give its latency for each driver size, and on
+release 1.5's placement the engines lie -0.102 to +0.008 ns from the top's
+mean at ss and +0.002 to +0.040 ns at ff (trial T1). On release 1.6's own
+placement `u_engine3` ends +0.362 ns late at ss, because the antenna
+rounds after its driver was sized moved it, and this is listed.
 
 ## Targets and results
 
 The following table gives each target of the requirements against its
-measured figure. "Release 1.5" is the release run (commit ccba67c from a
-clean checkout): the check named is that run's `signoff` check or the
-project's own check in `make checks`, all of which passed.
+measured figure. "Release 1.6" is the base build (commit ea3a53d from a
+clean checkout) and "1.6 ECO" the ECO'd top (commit af01a0e, same
+folder). The check named is that run's `signoff` check or the project's
+own check in `make checks`. A figure in bold is a listed miss.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 80 MHz (12.5 ns) | 12.5 ns in func and bist, 50 ns in shift | release 1.5, `sdc` |
-| Setup and hold, every mode and corner, engine | no negative slack | +0.714 ns setup (func, ss, on a scan input; +1.65 ns without them), +0.059 ns hold | release 1.5, engine `slack` |
-| Setup and hold, every mode and corner, top | no negative slack | +1.271 ns setup (func, ss), +0.060 ns hold | release 1.5, top `slack` |
-| Track interval x pipes | at most 8.0 cycles | 7.967 | release 1.5, `bench` (`workload`) |
-| Idle latency beyond the fetch | at most 24 cycles | 19 (51 - 32) | release 1.5, `bench` (`workload`) |
-| Pair pipes (`PAIR_PIPES`) | 1 to 2 | 1 | release 1.5, `bench` |
-| BIST cycles | at most 12,000 | 5,128 | release 1.5, `bench` (`bist`) |
-| Memory-path slack (estimates, typical-only SRAM model) | at least 0.5 ns | read 3.646 ns or more, write 5.360 ns, address 6.609 ns, select 5.414 ns | release 1.5, `checks/memory_paths.py` |
-| Size as placed | about 87,000 cells | 87,124 without antenna diodes (4 x 17,008 + 19,092, +0.1%), 92,782 with them | release 1.5, `checks/cell_sources.py` |
-| Engine cells | at most 36,000 | 14,875 synthesized, 17,761 placed | release 1.5, `size` and `placement` |
-| Top's own cells | 45,000 at most in synthesis | 13,691 synthesized | release 1.5, `size` |
-| Scan chains | at most 1,000 flops | top 839, 824, 832 and 82 flops, each engine 5 chains of its own (344 flops at most); 9,425 scan flops shifted end to end on the final netlists | release 1.5, `checks/scan_shift.py` |
-| Flat timing across both levels | no negative slack | setup +1.289 ns (func, bist, ss), hold +0.275 ns (ss) and +0.062 ns (ff); every engine port group met | release 1.5, `checks/flat_timing.py` |
-| Clock balance across the levels | engine flops within 0.15 ns of the top's mean (the plan's 0.3 ns) | -0.067 to +0.082 ns at ss, +0.015 to +0.056 ns at ff | release 1.5, `checks/clock_tree.py` |
-| Clock buffers and inverters without loads | none | 0 of 235 in the engine, 0 of 2,135 in the flat top (release 1.4: 65 and 447) | release 1.5, `checks/clock_tree.py` |
-| BIST on the final netlists | within 12,000 cycles, faulted macro reported | 5,137 cycles; a fault in macro 5 found and named (release 1.0 also faulted the other seven in turn) | release 1.5, `checks/bist_netlist.py` |
-| Engine outline | die area at most 830,000 um2 | **917,201 um2** (1,525.8 x 601.1 um), listed miss | release 1.5, engine `goals` |
-| Engine utilization | 50% start | **0.337** of the free core synthesized (listed miss), 0.439 routed | floorplan log and `checks/clock_tree.py`, release 1.5 |
-| Die | aspect 1.8 to 2.2, area at most 5,120,000 um2 | 2.00, 5,030,284 um2 (3,172.2 x 1,585.8 um) | release 1.5, top `goals` |
-| Macro area per engine | at least 569,000 um2 | 569,077 um2 | release 1.5, engine sign-off figures |
-| Static IR drop per rail | 1.5% a level, 3% together | engine 0.468% (8.42 mV); top 0.023% (0.410 mV, with the engines' 4 x 30.95 mW through its grid); sum 0.491% (8.83 mV) on VDD | release 1.5, `ir`; `checks/ir_levels.py` |
-| DRC and LVS | clean | clean at both levels, 0 router violations | release 1.5, `drc`, `lvs`, `routing` |
-| Antenna | no net over the rule | clean at both levels | release 1.5, `antenna` |
-| Electrical (slew, capacitance) | Liberty and SDC limits | clean at both levels | release 1.5, `electrical` |
-| Port-register skew | within 0.5 ns of the mean (0.40 ns at ss for release 1.5) | engine 0.208 ns; top 0.296 ns (ss), 0.158 ns (tt), 0.105 ns (ff); top on release 1.4's placement 0.221 ns (ss) | release 1.5 and trial A3, `clocks` |
-| Coverage, lines and branches | 90% | 100%, 100% | release 1.5, `coverage` (also in CI) |
-| Mutants caught, engine | 85% and 70% | 96.7% (29/30), 85% (17/20) | release 1.5, engine `mutants` |
-| Mutants caught, top | 85% and 70% | 100% (30/30), 100% (20/20) | release 1.5, top `mutants` |
-| Power | | engine 30.95 mW, block 135.67 mW with four engines (workload, tt) | release 1.5, `power` |
-| Sign-off | SIGNOFF PASS | **engine OPEN** (goals); **top OPEN** (levels only) | release 1.5 |
+| Clock | 80 MHz (12.5 ns) | 12.5 ns in func and bist, 50 ns in shift | release 1.6, `sdc` |
+| Setup and hold, every mode and corner, engine | no negative slack | +0.137 ns setup (func, ss, a scan input), +0.060 ns hold | release 1.6, engine `slack` |
+| Setup and hold, every mode and corner, top | no negative slack | base +0.974 ns setup, +0.059 ns hold; **ECO -3.387 ns setup at ss** (2 endpoints), +0.054 ns hold | release 1.6 and 1.6 ECO, top `slack` |
+| Track interval x pipes | at most 8.0 cycles | 7.967 (base and ECO, `ENGINE_OFF` = 0) | release 1.6, `bench` (`workload`) |
+| Idle latency beyond the fetch | at most 24 cycles | 19 (51 - 32) | release 1.6, `bench` (`workload`) |
+| Pair pipes (`PAIR_PIPES`) | 1 to 2 | 1 | release 1.6, `bench` |
+| BIST cycles | at most 12,000 | 5,128 | release 1.6, `bench` (`bist`) |
+| Memory-path slack (estimates, typical-only SRAM model) | at least 0.5 ns | read 2.511 ns or more, write 3.454 ns, address 5.902 ns, select 6.535 ns | release 1.6, `checks/memory_paths.py` |
+| Engine cells | at most 36,000 | 14,875 synthesized | release 1.6, `size` |
+| Top's own cells | 45,000 at most in synthesis | 13,691 synthesized (13,740 with `ENGINE_OFF`) | release 1.6 and 1.6 ECO, `size` |
+| Spare cells | about 1 to 2% of the cells, within about 150 um of every logic cell | engine 232 (1.36%), 149.0 um; top 413 (**2.14%**), **326.5 um** at one clock trunk buffer, 160 um at the next | release 1.6, `checks/spares.py` |
+| Scan chains | at most 1,000 flops | top 856, 846, 852 and 82 flops, each engine 5 chains of its own (349 flops at most), spare flops included; 9,600 scan flops shifted end to end | release 1.6, `checks/scan_shift.py` |
+| Flat timing across both levels | no negative slack, hold at least +0.05 ns at ff | setup +0.970 ns (ss), hold +0.358 ns (ss) and +0.060 ns (ff) | release 1.6, `checks/flat_timing.py` |
+| Clock balance across the levels | engine flops within 0.15 ns of the top's mean | u_engine0 to u_engine2 +0.021 to +0.142 ns at ss; **u_engine3 +0.362 ns at ss, +0.193 ns at ff**; on release 1.5's placement -0.102 to +0.008 ns at ss, +0.002 to +0.040 ns at ff | release 1.6 and trial T1, `checks/clock_tree.py` |
+| Clock buffers and inverters without loads | none | 0 of 262 in the engine, 0 of 2,315 in the flat top | release 1.6, `checks/clock_tree.py` |
+| BIST on the final netlists | within 12,000 cycles, faulted macro reported | 5,137 cycles; a fault in macro 5 found and named | release 1.6, `checks/bist_netlist.py` |
+| Engine outline | die area at most 830,000 um2 | **917,201 um2** (1,525.8 x 601.1 um), listed miss | release 1.6, engine `goals` |
+| Engine utilization | 50% start | **0.337** of the free core synthesized (listed miss), 0.450 routed | floorplan log and `checks/clock_tree.py`, release 1.6 |
+| Die | aspect 1.8 to 2.2, area at most 5,120,000 um2 | 2.00, 5,030,284 um2 (3,172.2 x 1,585.8 um) | release 1.6, top `goals` |
+| Static IR drop per rail | 1.5% a level, 3% together | engine 0.468% (8.42 mV); top 0.033% (0.588 mV); sum 0.501% (9.01 mV) on VDD; ECO top 0.035% | release 1.6, `ir`; `checks/ir_levels.py` |
+| DRC and LVS | clean | clean at every level, 0 router violations | release 1.6 and 1.6 ECO, `drc`, `lvs`, `routing` |
+| Antenna | no net over the rule | engine clean; **base top 1 net; ECO top 22 nets** | release 1.6 and 1.6 ECO, `antenna` |
+| Electrical (slew, capacitance) | Liberty and SDC limits | **engine 15 pins on one net**; base top clean; **ECO top 179 pins over slew, 23 over capacitance at ss** | release 1.6 and 1.6 ECO, `electrical` |
+| Port-register skew | within 0.5 ns of the mean (0.40 ns at ss since release 1.5) | engine 0.127 ns; base top 0.343 ns (ss), 0.205 (tt), 0.146 (ff); ECO top 0.352 ns (ss) | release 1.6 and 1.6 ECO, `clocks` |
+| Metal-only ECO | no base-layer change | 0 cells added, removed, resized or moved, base layers, placement, ports, clock tree, pins and outline unchanged, 329 nets rerouted | 1.6 ECO, `frozen` and `goals` |
+| ECO function | equal to the changed RTL | equivalence with the resynthesised RTL and RTL checks pass; bench 16 of 16 and gatesim 24 of 24 on the ECO'd netlist | 1.6 ECO, `equiv`, `rtl`, `bench`, `gatesim` |
+| Coverage, lines and branches | 90% | 100%, 100% (base and ECO sources) | release 1.6 and 1.6 ECO, `coverage` (also in CI) |
+| Mutants caught, top | 85% and 70% | 100% (30/30), 100% (20/20), base and ECO sources | release 1.6 and 1.6 ECO, `mutants` |
+| Mutants caught, engine | 85% and 70% | 96.7% (29/30), 85% (17/20) | release 1.6, engine `mutants` |
+| Power | | engine 31.49 mW, block 139.33 mW with four engines (workload, tt) | release 1.6, `power` |
+| Sign-off | SIGNOFF PASS | **engine OPEN** (electrical, goals); **base top FAIL** on 1 antenna net, now listed; **ECO top FAIL** on antenna, electrical and setup, now listed | release 1.6 and 1.6 ECO |
 
-Release 1.4 (commit cbd695e), release 1.3 (commit 1ba5dd3), release 1.2
-(commit 9a1368a), release 1.1 (commit 2fe561d) and release 1.0 (commit
-39a2247) and their figures are described in the release notes, sections 2
-to 6, and their run records.
+Release 1.5 (commit ccba67c), release 1.4 (commit cbd695e), release 1.3
+(commit 1ba5dd3), release 1.2 (commit 9a1368a), release 1.1 (commit
+2fe561d) and release 1.0 (commit 39a2247) and their figures are described
+in the release notes, sections 2 to 7, and their run records.
 
 ## Tools
 
