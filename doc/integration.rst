@@ -55,8 +55,10 @@ engine's netlist and GDS contain the ring macros
 2. Engine partition
 ===================
 
-The figures of sections 2 to 4 are those of the release 1.5 build, which
-is one run of ``make signoff`` from a clean checkout of commit ccba67c into
+The figures of sections 2 to 4 are those of the release 1.5 build, except
+in section 2.4, which gives release 1.6's clock latency and balance.
+Section 5 gives release 1.6's spares, and the release notes, section 1,
+its other figures. The release 1.5 build is one run of ``make signoff`` from a clean checkout of commit ccba67c into
 an empty build folder, followed by ``make handoff``. The checkout stayed at
 ccba67c for the whole run. The figures were read from that build's final
 databases and from the views that ``make handoff`` gathered from them in
@@ -67,7 +69,7 @@ are the databases that the sign-off runs judged. It marks the commit
 ``runs/signoff.csv``, the only file that differs. ``make handoff`` wrote
 the top's views and rebuilt no stage. Against release 1.4 the clock trees
 of both levels, the engine's latency files, its scan-in budget and the ECO
-have changed (release notes, section 1). Power and IR drop are those of the
+have changed (release notes, section 2). Power and IR drop are those of the
 sign-off runs, and flat timing and the clock balance across the levels
 those of ``make checks`` in the same build. The figures hold for that layout alone.
 
@@ -141,16 +143,17 @@ met5       0            45.1
 -----------------
 
 The engine's clock tree starts at its ``core_clk`` pin. The following table
-gives the shortest and longest clock path of its Liberty views, the mean
-arrival at its registers from its own sign-off run, from which its port
-budgets count, and the latency that its latency files give the top.
+gives, for release 1.6, the shortest and longest clock path of its Liberty
+views, the mean arrival at its registers from its own sign-off run, from
+which its port budgets count, and the latency that its latency files give
+the top for the SDC's driver.
 
 ================  ===========  ===========  =============  =============
 Corner            Liberty min  Liberty max  Register mean  Latency file
 ================  ===========  ===========  =============  =============
-``ss_100C_1v60``  3.08 ns      3.51 ns      3.58 ns        3.40 ns
-``tt_025C_1v80``  1.73 ns      1.94 ns      1.99 ns        1.88 ns
-``ff_n40C_1v95``  1.15 ns      1.28 ns      1.32 ns        1.24 ns
+``ss_100C_1v60``  2.72 ns      3.17 ns      3.26 ns        3.07 ns
+``tt_025C_1v80``  1.50 ns      1.78 ns      1.81 ns        1.70 ns
+``ff_n40C_1v95``  1.00 ns      1.18 ns      1.21 ns        1.12 ns
 ================  ===========  ===========  =============  =============
 
 The Liberty views take an ideal clock edge at the pin. The latency file is
@@ -160,11 +163,15 @@ clock buffer of its own and balances the engines with the top's clock gates
 and leaves, each engine counted at its pin's arrival plus that latency, at
 the slow corner on placement estimates. The size of each pin's driver then
 sets the engine's offset, at the tree stage at ss and in the first ECO
-round on the extracted wires at ss and ff. In release 1.5 the tree stage
-left the engines -0.018 to +0.077 ns from the top's mean of 6.225 ns, and
-the second ECO round read them at -0.024 to +0.008 ns at ss. In the flat
-design the engine flops lie -0.067 to +0.082 ns from the top's mean at ss
-and +0.015 to +0.056 ns at ff, within 0.15 ns. The latency also follows the slew that the pin's driver gives. Behind a
+round on the extracted wires at ss and ff. In release 1.6 the tree stage
+left the engines +0.019 to +0.066 ns from the top's mean of 5.838 ns, and
+the first ECO round read them at +0.011 to +0.078 ns at ss, after it had
+sized ``u_engine3``'s driver to ``clkbuf_16``. The antenna rounds that
+followed moved ``u_engine3`` to +0.344 ns, and in the flat design its flops
+lie +0.362 ns after the top's mean at ss and +0.193 ns at ff, while the
+other engines lie within +0.021 to +0.142 ns (release 1.6 run record,
+section 4). On release 1.5's placement the release 1.6 flow left every
+engine within -0.102 to +0.040 ns (trial T1). The latency also follows the slew that the pin's driver gives. Behind a
 ``clkbuf_4`` an engine of release 1.5 sat about 0.08 ns later in the flat
 design than its ``clkbuf_8`` latency said (release 1.5 run record,
 section 8). Since release 1.6 the latency file therefore gives one line for

@@ -15,9 +15,9 @@ Release 1.6 (base) is the build of commit ``ea3a53d``, without
 ``ENGINE_OFF``. Release 1.6 ECO is the base's routed top changed by
 ``flow/spare_eco.tcl`` at commit ``af01a0e``, level ``btm_top_eco``, and it
 is the top that ``make handoff`` gives. **Neither is signed off.** The
-engine ends SIGNOFF OPEN, the base top SIGNOFF FAIL on one antenna net and
-the ECO'd top SIGNOFF FAIL on antenna, slew and setup, and every one of
-those misses is now listed in ``signoff/pending``.
+engine and the base top end SIGNOFF OPEN, with one slew net and one
+antenna net listed, and the ECO'd top ends SIGNOFF FAIL on antenna, slew
+and setup, each of which is now listed in ``signoff/pending``.
 
 1.1 How it was made
 -------------------
@@ -60,16 +60,18 @@ moved (release 1.6 run record, section 6).
 1.2 Results
 -----------
 
-The following table gives the figures of each sign-off. Verdicts are
-those of the runs, before the listed rows.
+The following table gives the figures of each sign-off. The engine's
+first run and the base top's failed on the misses that are now listed, and
+their second runs in the same folder, with those rows, give the verdicts
+below. The ECO'd top's verdict is that of its first run.
 
 ======================  ==========================  ==========================  ==========================
 Item                    btm_engine                  btm_top (base)              btm_top_eco
 ======================  ==========================  ==========================  ==========================
-Verdict                 SIGNOFF OPEN, 27 passed     SIGNOFF FAIL, 28 passed     SIGNOFF FAIL, 27 passed
-Failed checks           none                        antenna (1 net)             antenna (22 nets), slack,
+Verdict                 SIGNOFF OPEN, 27 passed     SIGNOFF OPEN, 29 passed     SIGNOFF FAIL, 27 passed
+Failed checks           none                        none                        antenna (22 nets), slack,
                                                                                 electrical
-Open checks             electrical, goals           levels                      levels
+Open checks             electrical, goals           antenna (1 net), levels     levels
 Setup (func, ss)        +0.137 ns (scan input)      +0.974 ns                   -3.387 ns
 Hold (worst corner)     +0.060 ns                   +0.059 ns                   +0.054 ns
 Port register skew      0.127 ns (ss)               0.343 (ss), 0.205 (tt),     0.352 (ss), 0.211 (tt),

@@ -907,7 +907,7 @@ cause and the fix.
      - Release 1.6
    * - release 1.6 base top (ea3a53d)
      - top
-     - sign-off FAIL on 1 antenna net, listed
+     - sign-off OPEN (antenna listed, levels) on its second run
      - +0.974
      - 0
      - +0.059

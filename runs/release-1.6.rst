@@ -190,6 +190,13 @@ drivers sized again and a hold check after it, ahead of the final stage.
 It was not built, since a change of the flow would have rebuilt the base
 that the ECO starts from.
 
+``runs/engine-spares-1.6.png`` and ``runs/top-spares-1.6.png`` show the
+spare clusters of both levels as built (red), drawn by
+``runs/spare_map.py`` over the macros (grey) and the logic cells (green).
+The engine's 29 clusters reach every logic cell within 149.0 um. At the top
+the 59 clusters cover the spine, the channel and the south strip, and one
+clock trunk buffer between the north engines lies 326.5 um away.
+
 The engine's least setup slack is on a scan input, from ``scan_in[2]`` to
 ``spare_14_flop/SCD``, the spare flop that heads that chain. It was not
 traced further.
@@ -407,3 +414,33 @@ then ``spare_18_nand2``), the base's choice logic and the base's
 at 4.007 ns of slew, to the patch's ``waiting_next`` gate and back to the
 flag's own D. At tt the same mode's worst setup slack is +3.532 ns. All three
 failures are listed in ``signoff/pending``.
+
+``make checks`` in the same folder then ran the project's checks on the
+engine, the base top and the ECO'd top. On the ECO'd top scan shift (99
+items) and BIST on the netlists (9 items) pass, and flat timing fails
+setup on the same two endpoints (-3.387 ns at ss). ``make handoff`` rebuilt
+no stage and gathered 24 files with a manifest, which names the checkout
+``0fc08a7-modified`` (documents committed since af01a0e, and
+``runs/signoff.csv`` as ``--record`` wrote it). Its engine files are those
+of the base build: the engine's GDS has the SHA-256 ``a7fa9d0b`` (first
+eight digits) in both, since the change rebuilt nothing of the engine.
+
+8. Open items
+=============
+
+The following were not met or not run, and each miss stands in
+``signoff/pending``.
+
+* The base's engine electrical (one net), its top's antenna (one net) and
+  ``u_engine3``'s balance (+0.362 ns at ss), all left by the flow's last
+  antenna round, with the fix proposed in section 4 not built.
+* The top's spare share (2.14%) and reach (326.5 um).
+* The ECO'd top's antenna (22 nets), slew (179 pins), capacitance (23
+  pins) and setup (-3.387 ns at ss), with flat timing failing on the same
+  paths. No repair of them with routing and spares was found (section
+  6.2).
+* ``signoff run --release`` was not run. The self-tests of the project's
+  checks other than ``spares.py`` and ``clock_tree.py`` were not run again
+  on the release 1.6 databases.
+* No trial of the spare plan in its final form ran before the release: the
+  release build was its first build to a routed top.

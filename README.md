@@ -22,8 +22,9 @@ commit ea3a53d, and release 1.6 ECO is that build's routed top changed by
 - The engine ends SIGNOFF OPEN with 27 checks passed. Its die area is
   open as before, and its electrical check is open on 15 pins of one
   repeater net that the flow's last antenna round loaded with diodes.
-- The base top passes 28 checks and fails antenna on one net, which the
-  last antenna round left (ratio 2,878 against 2,778), now listed.
+- The base top ends SIGNOFF OPEN with 29 checks passed. Its antenna check
+  is open on one net, which the flow's last antenna round left (ratio
+  2,878 against 2,778), and its levels check because the engine's is.
 - The ECO'd top passes 27 checks, among them frozen (no cell added,
   removed, resized or moved against the base, 329 nets rerouted),
   equivalence with the resynthesised RTL, RTL, bench, gatesim, DRC and
@@ -88,7 +89,7 @@ own check in `make checks`. A figure in bold is a listed miss.
 | Mutants caught, top | 85% and 70% | 100% (30/30), 100% (20/20), base and ECO sources | release 1.6 and 1.6 ECO, `mutants` |
 | Mutants caught, engine | 85% and 70% | 96.7% (29/30), 85% (17/20) | release 1.6, engine `mutants` |
 | Power | | engine 31.49 mW, block 139.33 mW with four engines (workload, tt) | release 1.6, `power` |
-| Sign-off | SIGNOFF PASS | **engine OPEN** (electrical, goals); **base top FAIL** on 1 antenna net, now listed; **ECO top FAIL** on antenna, electrical and setup, now listed | release 1.6 and 1.6 ECO |
+| Sign-off | SIGNOFF PASS | **engine OPEN** (electrical, goals); **base top OPEN** (antenna, levels); **ECO top FAIL** on antenna, electrical and setup, now listed | release 1.6 and 1.6 ECO |
 
 Release 1.5 (commit ccba67c), release 1.4 (commit cbd695e), release 1.3
 (commit 1ba5dd3), release 1.2 (commit 9a1368a), release 1.1 (commit
@@ -112,29 +113,33 @@ The test command, which CI runs, is:
 
 It runs the reference model's self-test, checks that the committed test
 cases equal freshly generated ones, runs `signoff` on the RTL (bench,
-coverage and mutants), takes the engine through global placement with the
-tools' own checks in every mode and on to placement and its early views,
-holds the placed engine
-to the floorplan and scan targets (`flow/check_floorplan.py`, with its
-self-test), synthesises the top and runs `signoff --early` on both levels.
+coverage and mutants) and on the ECO's patched sources (`make
+eco-source`), takes the engine through global placement with the tools'
+own checks in every mode and on to placement and its early views, holds
+the placed engine to the floorplan and scan targets
+(`flow/check_floorplan.py`, with its self-test) and to the spare plan
+(`checks/spares.py`, with its self-test), maps the ECO's patch logic onto
+the spare gates, synthesises the top and runs `signoff --early` on both
+levels.
 
-It takes about 10 minutes on four cores. Other targets: `make synth`,
-`make btm_engine-place`, `make btm_engine-gds`, `make btm_engine-abstract`
-(the engine's views), `make btm_top-gds` (which builds the engine first),
-`make checks` (the project's own scripts in `checks/` on the final
-databases, see the verification document, section 4), `make handoff`
-(GDS, LEF, Liberty, netlist, SPEF and SDC of both levels with a manifest,
-see the integration notes, section 1) and `make signoff`,
-which builds every level to GDS, runs `signoff` on each as soon as its GDS
-is built (with `-j2` the engine is judged while the top is built; the
-top's run waits for the engine's) and then the checks. Each stage saves a
-database in `build/LEVEL/` and runs again only when the content of its
-inputs changes. `build/` holds every result and is rebuilt from the
-committed files. In the release 1.5 run, on eight threads and with other
-runs on the machine, the engine took 37 minutes from synthesis to its
-views, the top 54 minutes from its floorplan to its GDS, and both
-sign-offs were done 1 h 41 min after the start (release 1.5 run record,
-section 7).
+Other targets: `make synth`, `make btm_engine-place`, `make btm_engine-gds`,
+`make btm_engine-abstract` (the engine's views), `make btm_top-gds` (which
+builds the engine first), `make eco-source` (the sources with the patches
+of `eco/` applied, in `build/eco/src`), `make btm_top_eco-gds` (the
+`ENGINE_OFF` change on the base's routed top), `make checks` (the
+project's own scripts in `checks/` on the final databases of the engine,
+the base top and the ECO'd top, see the verification document, section 4),
+`make handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC of the engine and
+of the ECO'd top with a manifest, see the integration notes, section 1)
+and `make signoff`, which builds every level to GDS, the ECO included,
+runs `signoff` on each as soon as its GDS is built (each top's run waits
+for the engine's) and then the checks. Each stage saves a database in
+`build/LEVEL/` and runs again only when the content of its inputs changes.
+`build/` holds every result and is rebuilt from the committed files. In
+the release 1.6 run, on eight threads and with other runs on the machine,
+the base was built and signed off in 1 h 40 min, and the ECO stage and
+its sign-off took about 30 minutes beside the base top's sign-off
+(release 1.6 run record, sections 4 and 6).
 
 ## Layout of the repository
 
@@ -145,7 +150,8 @@ section 7).
 | `model/` | reference model and case generator |
 | `tests/cases/` | generated stimulus and expected records |
 | `constraints/` | SDC per level and mode |
-| `flow/` | Tcl flow library, per-block setup, floorplan and grid, own checks |
+| `flow/` | Tcl flow library, per-block setup, floorplan and grid, spares and the spare ECO, own checks |
+| `eco/` | the `ENGINE_OFF` change: RTL and bench patches, patch logic and hookup |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `doc/` | specification, interface, integration notes, verification, review |
 | `runs/` | run table and records, with layout pictures |
