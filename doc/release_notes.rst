@@ -16,8 +16,9 @@ Release 1.6 (base) is the build of commit ``ea3a53d``, without
 ``flow/spare_eco.tcl`` at commit ``af01a0e``, level ``btm_top_eco``, and it
 is the top that ``make handoff`` gives. **Neither is signed off.** The
 engine and the base top end SIGNOFF OPEN, with one slew net and one
-antenna net listed, and the ECO'd top ends SIGNOFF FAIL on antenna, slew
-and setup, each of which is now listed in ``signoff/pending``.
+antenna net listed, and the ECO'd top ends SIGNOFF OPEN with its antenna,
+slew and setup misses listed in ``signoff/pending``. Each level's first
+sign-off failed on those misses before they were listed.
 
 1.1 How it was made
 -------------------
@@ -35,9 +36,9 @@ threads for the base and six for the ECO, with other runs on the machine
 
 The commits between ``ea3a53d`` and ``af01a0e`` change no input of a base
 stage, so the pull rebuilt nothing of the base, as the content digests
-showed. ``make signoff`` runs the same steps in one call. The engine's
-sign-off was run once more in the same folder after its electrical miss
-was listed, and the base top's after its antenna miss was.
+showed. ``make signoff`` runs the same steps in one call. Each level's
+sign-off was run once more in the same folder after its misses were
+listed, without ``--record``.
 
 The base differs from release 1.5 as follows (release 1.6 run record,
 sections 1 to 3):
@@ -60,18 +61,17 @@ moved (release 1.6 run record, section 6).
 1.2 Results
 -----------
 
-The following table gives the figures of each sign-off. The engine's
-first run and the base top's failed on the misses that are now listed, and
-their second runs in the same folder, with those rows, give the verdicts
-below. The ECO'd top's verdict is that of its first run.
+The following table gives the figures of each sign-off. The first run of
+every level failed on the misses that are now listed, and the second runs
+in the same folder, with those rows, give the verdicts below.
 
 ======================  ==========================  ==========================  ==========================
 Item                    btm_engine                  btm_top (base)              btm_top_eco
 ======================  ==========================  ==========================  ==========================
-Verdict                 SIGNOFF OPEN, 27 passed     SIGNOFF OPEN, 29 passed     SIGNOFF FAIL, 27 passed
-Failed checks           none                        none                        antenna (22 nets), slack,
-                                                                                electrical
-Open checks             electrical, goals           antenna (1 net), levels     levels
+Verdict                 SIGNOFF OPEN, 27 passed     SIGNOFF OPEN, 29 passed     SIGNOFF OPEN, 28 passed
+Failed checks           none                        none                        none
+Open checks             electrical, goals           antenna (1 net), levels     antenna (22 nets), slack,
+                                                                                electrical, levels
 Setup (func, ss)        +0.137 ns (scan input)      +0.974 ns                   -3.387 ns
 Hold (worst corner)     +0.060 ns                   +0.059 ns                   +0.054 ns
 Port register skew      0.127 ns (ss)               0.343 (ss), 0.205 (tt),     0.352 (ss), 0.211 (tt),

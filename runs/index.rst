@@ -917,7 +917,7 @@ cause and the fix.
      - Release 1.6
    * - release 1.6 ECO top (af01a0e)
      - top
-     - sign-off FAIL on antenna, slew and setup, listed; frozen pass
+     - sign-off OPEN on its second run (antenna, slew and setup listed); frozen pass
      - -3.387
      - -3.673
      - +0.054

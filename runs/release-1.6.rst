@@ -380,7 +380,7 @@ rerouted 118 nets:
 ``runs/release-1.6-eco-netlist.diff`` is the change to the final netlist,
 generated with ``diff -u`` from the base's and the ECO'd netlists, and
 ``runs/top-eco-1.6.png`` shows the spares used and the rerouted nets.
-The sign-off of ``btm_top_eco`` passed 27 checks:
+The first sign-off of ``btm_top_eco`` passed 27 checks:
 
 ::
 
@@ -413,7 +413,9 @@ then ``spare_18_nand2``), the base's choice logic and the base's
 ``u_dispatch/_4831_`` (o21ai_1), which now drives 133 fF to a far spare
 at 4.007 ns of slew, to the patch's ``waiting_next`` gate and back to the
 flag's own D. At tt the same mode's worst setup slack is +3.532 ns. All three
-failures are listed in ``signoff/pending``.
+failures are listed in ``signoff/pending``, and the second sign-off in the
+same folder ended SIGNOFF OPEN with 28 checks passed (record included) and
+antenna, slack, electrical and levels open.
 
 ``make checks`` in the same folder then ran the project's checks on the
 engine, the base top and the ECO'd top. On the ECO'd top scan shift (99

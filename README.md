@@ -25,11 +25,11 @@ commit ea3a53d, and release 1.6 ECO is that build's routed top changed by
 - The base top ends SIGNOFF OPEN with 29 checks passed. Its antenna check
   is open on one net, which the flow's last antenna round left (ratio
   2,878 against 2,778), and its levels check because the engine's is.
-- The ECO'd top passes 27 checks, among them frozen (no cell added,
-  removed, resized or moved against the base, 329 nets rerouted),
-  equivalence with the resynthesised RTL, RTL, bench, gatesim, DRC and
-  LVS. It fails setup at ss (-3.387 ns on two endpoints), slew (179 pins)
-  and antenna (22 nets), now listed. The patch needs the gates of about
+- The ECO'd top ends SIGNOFF OPEN with 28 checks passed, among them
+  frozen (no cell added, removed, resized or moved against the base, 329
+  nets rerouted), equivalence with the resynthesised RTL, RTL, bench,
+  gatesim, DRC and LVS. It misses setup at ss (-3.387 ns on two
+  endpoints), slew (179 pins) and antenna (22 nets), which are listed. The patch needs the gates of about
   18 clusters some 280 um apart and its nets run up to 1.95 mm from base
   drivers that a metal-only change cannot resize.
 
@@ -89,7 +89,7 @@ own check in `make checks`. A figure in bold is a listed miss.
 | Mutants caught, top | 85% and 70% | 100% (30/30), 100% (20/20), base and ECO sources | release 1.6 and 1.6 ECO, `mutants` |
 | Mutants caught, engine | 85% and 70% | 96.7% (29/30), 85% (17/20) | release 1.6, engine `mutants` |
 | Power | | engine 31.49 mW, block 139.33 mW with four engines (workload, tt) | release 1.6, `power` |
-| Sign-off | SIGNOFF PASS | **engine OPEN** (electrical, goals); **base top OPEN** (antenna, levels); **ECO top FAIL** on antenna, electrical and setup, now listed | release 1.6 and 1.6 ECO |
+| Sign-off | SIGNOFF PASS | **engine OPEN** (electrical, goals); **base top OPEN** (antenna, levels); **ECO top OPEN** (antenna, electrical, slack, levels) | release 1.6 and 1.6 ECO |
 
 Release 1.5 (commit ccba67c), release 1.4 (commit cbd695e), release 1.3
 (commit 1ba5dd3), release 1.2 (commit 9a1368a), release 1.1 (commit
