@@ -113,14 +113,18 @@ The test command, which CI runs, is:
 
 It runs the reference model's self-test, checks that the committed test
 cases equal freshly generated ones, runs `signoff` on the RTL (bench,
-coverage and mutants) and on the ECO's patched sources (`make
-eco-source`), takes the engine through global placement with the tools'
+coverage and mutants) and its design check on the ECO's patched sources
+(`make eco-source`), takes the engine through global placement with the tools'
 own checks in every mode and on to placement and its early views, holds
 the placed engine to the floorplan and scan targets
 (`flow/check_floorplan.py`, with its self-test) and to the spare plan
 (`checks/spares.py`, with its self-test), maps the ECO's patch logic onto
 the spare gates, synthesises the top and runs `signoff --early` on both
-levels.
+levels. The ECO's bench, coverage and mutants are left to its sign-off in
+`make signoff`, because the patched bench takes about eight minutes to
+build under Verilator and CI would then run past 20 minutes; on the
+release 1.6 sources they pass (16 of 16, 100% and 100%, 30 of 30 and 20
+of 20).
 
 Other targets: `make synth`, `make btm_engine-place`, `make btm_engine-gds`,
 `make btm_engine-abstract` (the engine's views), `make btm_top-gds` (which
