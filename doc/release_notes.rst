@@ -38,7 +38,7 @@ The commits between ``ea3a53d`` and ``af01a0e`` change no input of a base
 stage, so the pull rebuilt nothing of the base, as the content digests
 showed. ``make signoff`` runs the same steps in one call. Each level's
 sign-off was run once more in the same folder after its misses were
-listed, without ``--record``.
+listed, the engine's with ``--record`` and the two tops' without.
 
 The base differs from release 1.5 as follows (release 1.6 run record,
 sections 1 to 3):
