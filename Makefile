@@ -265,7 +265,6 @@ $(BLOCKS:%=%-abstract):     %-abstract:     $(BUILD)/%/views/slow.lib
 $(BLOCKS:%=%-views-placed): %-views-placed: $(BUILD)/%/views_placed/slow.lib
 
 include flow/handoff.mk
-include flow/eco.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -280,7 +279,7 @@ include flow/eco.mk
 # takes its figures.
 SIGNOFF_JOBS   ?= $(NUM_CORES)
 SIGNOFF_FLAGS  ?=
-SIGNOFF_LEVELS := $(BLOCKS) btm_top_eco
+SIGNOFF_LEVELS := $(BLOCKS)
 
 signoff: $(SIGNOFF_LEVELS:%=signoff-%)
 	@status=0; \
@@ -294,10 +293,8 @@ signoff: $(SIGNOFF_LEVELS:%=signoff-%)
 # The top's LVS takes the engine as a black box on the strength of the
 # engine's sign-off report, which the engine's run empties when it starts:
 # run side by side, the top's LVS found no report (release run record,
-# section 17), so each top's run waits for the engine's.
+# section 17), so the top's run waits for the engine's.
 signoff-btm_top: | signoff-btm_engine
-signoff-btm_top_eco: | signoff-btm_engine
-signoff-btm_top_eco: $(ECO_SRC)/design.json $(BUILD)/synth/eco/btm_top.v
 
 $(SIGNOFF_LEVELS:%=signoff-%): signoff-%: $(BUILD)/%/8_final.gds
 	@mkdir -p $(BUILD)/signoff
@@ -306,14 +303,12 @@ $(SIGNOFF_LEVELS:%=signoff-%): signoff-%: $(BUILD)/%/8_final.gds
 	  || status=$$?; echo $$status > $(BUILD)/signoff/$*.status
 
 # The project's own checks on the final databases, with each level's
-# extracted parasitics at every corner: the engine, the base top and the
-# top after the functional ECO
+# extracted parasitics at every corner
 ENGINE_FINAL := $(BUILD)/btm_engine/8_final.odb
 TOP_FINAL    := $(BUILD)/btm_top/8_final.odb
-ECO_FINAL    := $(BUILD)/btm_top_eco/8_final.odb
 spefs = $(foreach corner,slow typical fast,$(1) $(corner)=$(BUILD)/$(2)/8_final.$(corner).spef)
 
-checks: $(ENGINE_FINAL) $(TOP_FINAL) $(ECO_FINAL)
+checks: $(ENGINE_FINAL) $(TOP_FINAL)
 	@status=0; \
 	run() { echo "check: $$*"; $(PIN) "$$@" || status=1; }; \
 	run python3 checks/scan_shift.py $(ENGINE_FINAL); \
@@ -323,21 +318,16 @@ checks: $(ENGINE_FINAL) $(TOP_FINAL) $(ECO_FINAL)
 	run python3 checks/clock_tree.py $(ENGINE_FINAL) $(call spefs,--spef,btm_engine); \
 	run openroad -python -exit flow/check_floorplan.py -- btm_engine $(ENGINE_FINAL); \
 	run openroad -python -exit checks/spares.py -- $(ENGINE_FINAL); \
-	for top in btm_top btm_top_eco; do \
-	  final=$(BUILD)/$$top/8_final.odb; \
-	  spef() { for corner in slow typical fast; do echo "$$1 $$corner=$(BUILD)/$$2/8_final.$$corner.spef"; done; }; \
-	  run python3 checks/scan_shift.py $$final --engine $(ENGINE_FINAL); \
-	  run python3 checks/bist_netlist.py $$final --engine $(ENGINE_FINAL); \
-	  run python3 checks/flat_timing.py $$final --engine $(ENGINE_FINAL) \
-	    $$(spef --top-spef $$top) $(call spefs,--engine-spef,btm_engine); \
-	  run python3 checks/clock_tree.py $$final --engine $(ENGINE_FINAL) \
-	    $$(spef --spef $$top) $(call spefs,--engine-spef,btm_engine); \
-	  run openroad -python -exit flow/check_floorplan.py -- btm_top $$final; \
-	  run openroad -python -exit checks/ir_levels.py -- $(BUILD)/signoff/$$top/ir $$final \
-	    --engine $(BUILD)/signoff/btm_engine/ir $(ENGINE_FINAL); \
-	done; \
+	run python3 checks/scan_shift.py $(TOP_FINAL) --engine $(ENGINE_FINAL); \
+	run python3 checks/bist_netlist.py $(TOP_FINAL) --engine $(ENGINE_FINAL); \
+	run python3 checks/flat_timing.py $(TOP_FINAL) --engine $(ENGINE_FINAL) \
+	  $(call spefs,--top-spef,btm_top) $(call spefs,--engine-spef,btm_engine); \
+	run python3 checks/clock_tree.py $(TOP_FINAL) --engine $(ENGINE_FINAL) \
+	  $(call spefs,--spef,btm_top) $(call spefs,--engine-spef,btm_engine); \
+	run openroad -python -exit flow/check_floorplan.py -- btm_top $(TOP_FINAL); \
+	run openroad -python -exit checks/ir_levels.py -- $(BUILD)/signoff/btm_top/ir $(TOP_FINAL) \
+	  --engine $(BUILD)/signoff/btm_engine/ir $(ENGINE_FINAL); \
 	run openroad -python -exit checks/spares.py -- $(TOP_FINAL); \
-	run openroad -python -exit checks/spares.py -- $(ECO_FINAL) --used $$(cat $(BUILD)/btm_top_eco/spares_used.txt); \
 	run openroad -python -exit checks/cell_sources.py -- $(TOP_FINAL) $(BUILD)/synth/btm_top.v \
 	  --engine $(ENGINE_FINAL) $(BUILD)/synth/btm_engine.v; \
 	exit $$status

@@ -63,11 +63,11 @@
       "+test=windows",
       "+test=stall_alias",
       "+test=long_wait",
-      "+test=regs",
+      "+test=regs +ram_fault=09",
       "+test=bist",
       "+test=resets",
       "+test=resets +seed=2 +verilator+rand+reset+2",
-      "+test=regs +seed=3",
+      "+test=regs +seed=3 +ram_fault=90",
       "+test=bist_fault +ram_fault=96",
       "+test=bist_fault +ram_fault=69"
     ]

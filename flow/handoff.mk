@@ -8,9 +8,7 @@ HANDOFF_MODES   := func bist shift
 handoff_names = $(1).gds $(1).lef $(HANDOFF_CORNERS:%=$(1).%.lib) $(1).v \
                 $(HANDOFF_CORNERS:%=$(1).%.spef) $(HANDOFF_MODES:%=$(1).%.sdc)
 
-# The released top is the ECO'd one, built in a folder of its own and
-# handed off under the top's name
-HANDOFF_LEVELS    := btm_engine:btm_engine btm_top_eco:btm_top
+HANDOFF_LEVELS    := btm_engine:btm_engine btm_top:btm_top
 handoff_folder     = $(firstword $(subst :, ,$(1)))
 handoff_name       = $(lastword $(subst :, ,$(1)))
 HANDOFF_FILES     := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(call handoff_name,$(level))/,$(call handoff_names,$(call handoff_name,$(level)))))

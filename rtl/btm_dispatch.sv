@@ -31,6 +31,7 @@ module btm_dispatch
   input  logic [23:0]                 threshold,
   input  logic [4:0]                  score_shift,
   input  logic [15:0]                 n_floor,
+  input  logic [ENGINES-1:0]          engine_off,
 
   output logic [ENGINES-1:0]          disp_valid,
   output track_t                      disp_data,
@@ -252,8 +253,10 @@ module btm_dispatch
   logic [ENGINES-1:0]      choice;
   logic [ENGINES-1:0]      disp_valid_next;
 
+  // Engines out of service are masked in the choice only. A track already
+  // latched in disp_valid_q still goes out to its engine.
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
-    assign free[e]   = ~waiting_q[e];
+    assign free[e]   = ~waiting_q[e] & ~engine_off[e];
     assign unused[e] = free[e] & (in_flight_q[e] == 3'd0);
   end
 

@@ -20,6 +20,7 @@ module btm_regs (
   output logic [4:0]  score_shift,
   output logic [15:0] n_floor,
   output logic [15:0] gap_limit,
+  output logic [3:0]  engine_off,
 
   input  logic [31:0] beam_dropped,
   input  logic        bist_status_done,
@@ -43,6 +44,7 @@ module btm_regs (
   localparam logic [15:0] ADDR_BEAM_DROPPED = 16'h001C;
   localparam logic [15:0] ADDR_BIST_STATUS  = 16'h0020;
   localparam logic [15:0] ADDR_BIST_CYCLES  = 16'h0024;
+  localparam logic [15:0] ADDR_ENGINE_OFF   = 16'h0028;
 
   localparam logic [31:0] BLOCK_ID          = 32'h4254_4D01;
 
@@ -53,6 +55,7 @@ module btm_regs (
   localparam logic [4:0]  RESET_SCORE_SHIFT = 5'h04;
   localparam logic [15:0] RESET_N_FLOOR     = 16'h0010;
   localparam logic [15:0] RESET_GAP_LIMIT   = 16'h0080;
+  localparam logic [3:0]  RESET_ENGINE_OFF  = 4'h0;
 
   // -------------------------------------------------------------------------
   // Request from the register port
@@ -94,6 +97,7 @@ module btm_regs (
   logic [4:0]  score_shift_q;
   logic [15:0] n_floor_q;
   logic [15:0] gap_limit_q;
+  logic [3:0]  engine_off_q;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -104,6 +108,7 @@ module btm_regs (
       score_shift_q <= RESET_SCORE_SHIFT;
       n_floor_q     <= RESET_N_FLOOR;
       gap_limit_q   <= RESET_GAP_LIMIT;
+      engine_off_q  <= RESET_ENGINE_OFF;
     end else if (write) begin
       case (access_addr)
         ADDR_DZ: begin
@@ -124,6 +129,9 @@ module btm_regs (
         end
         ADDR_GAP_LIMIT: begin
           gap_limit_q <= access_wdata[15:0];
+        end
+        ADDR_ENGINE_OFF: begin
+          engine_off_q <= access_wdata[3:0];
         end
         default: begin
         end
@@ -150,6 +158,7 @@ module btm_regs (
       ADDR_BEAM_DROPPED: read_value = beam_dropped;
       ADDR_BIST_STATUS:  read_value = {16'b0, bist_status_fail, 5'b0, bist_status_running, bist_status_pass, bist_status_done};
       ADDR_BIST_CYCLES:  read_value = {16'b0, bist_cycles};
+      ADDR_ENGINE_OFF:   read_value = {28'b0, engine_off_q};
       default:           read_value = '0;
     endcase
   end
@@ -173,5 +182,6 @@ module btm_regs (
   assign score_shift = score_shift_q;
   assign n_floor     = n_floor_q;
   assign gap_limit   = gap_limit_q;
+  assign engine_off  = engine_off_q;
 
 endmodule

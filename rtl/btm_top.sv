@@ -119,6 +119,7 @@ module btm_top
   logic [4:0]                  score_shift;
   logic [15:0]                 n_floor;
   logic [15:0]                 gap_limit;
+  logic [ENGINES-1:0]          engine_off;
 
   logic                        pending;
   logic                        access_write;
@@ -220,6 +221,7 @@ module btm_top
     .threshold     (threshold),
     .score_shift   (score_shift),
     .n_floor       (n_floor),
+    .engine_off    (engine_off),
     .disp_valid    (disp_valid),
     .disp_data     (disp_data),
     .disp_take     (disp_take),
@@ -374,6 +376,7 @@ module btm_top
     .score_shift         (score_shift),
     .n_floor             (n_floor),
     .gap_limit           (gap_limit),
+    .engine_off          (engine_off),
     .beam_dropped        (beam_dropped),
     .bist_status_done    (status_done),
     .bist_status_pass    (status_pass),
