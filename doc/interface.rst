@@ -161,9 +161,14 @@ BIST start with every engine out    the drain waits while the top holds a track,
 of service                          bit of ``ENGINE_OFF`` is cleared; with no track held
                                     the drain and the run proceed as usual
 register access during BIST         served normally; ``BIST_STATUS`` shows running
-core reset against a register       an access not yet acknowledged is performed after the
-access                              reset ends; an acknowledged one is never repeated;
-                                    ``reg_ack`` is low while the core is in reset
+core reset against a register       counting ``reg_clk`` edges after ``core_rst_n`` falls
+access                              from one, ``reg_ack`` is low from the fifth edge until
+                                    the sixth edge after ``core_rst_n`` rises at the
+                                    earliest; an access not acknowledged by the fifth edge
+                                    is performed after the reset ends, an acknowledged one
+                                    is never repeated, and an acknowledge sampled at one of
+                                    the first four edges may belong to a write that the
+                                    reset undoes
 register reset against a register   the pending flag clears; an access that the core has
 access                              already seen completes with the captured address and
                                     data; its acknowledge is not delivered

@@ -497,10 +497,25 @@ raises ``reg_ack`` with ``reg_rdata`` and clears pending. The core lowers
 done when pending falls, and the ``reg_clk`` side accepts no new request
 until it has seen done fall.
 
+The core reset reaches the ``reg_clk`` side through its own reset
+synchroniser, which asserts at once and releases after two ``reg_clk``
+edges, and then through a two-flop synchroniser, so ``reg_ack`` changes
+only at ``reg_clk`` edges. Counting the ``reg_clk`` rising edges after
+``core_rst_n`` falls from one, ``reg_ack`` is low from the fifth edge, and
+it rises again at the sixth edge after ``core_rst_n`` rises at the
+earliest. An acknowledge sampled at one of the first four edges may belong
+to an access that the core performed before the reset, and the reset then
+undoes a write. No access completes while the ``reg_clk`` side sees the
+reset, so an access not acknowledged by the fifth edge stays pending and is
+performed after the reset ends. Every acknowledge sampled from the fifth
+edge on thus belongs to an access performed after the reset.
+
 A core reset cannot repeat an acknowledged access, because pending is
-already clear. An access that was performed but not yet acknowledged when a
-core reset arrives is performed again after the reset, which is harmless
-because no register clears on read.
+already clear. A request still held high after its acknowledge gets the
+acknowledge again once the reset is over, without a new access. An access
+that was performed but not yet acknowledged when the ``reg_clk`` side sees
+a core reset is performed again after the reset, which is harmless because
+no register clears on read.
 
 8.3 Resets
 ----------
@@ -516,9 +531,10 @@ Reset           Effect alone                                         Minimum len
 ==============  ===================================================  ==============
 ``core_rst_n``  clears the pipeline, bin table, ``WSEQ``, engines,   4 ``core_clk``
                 records in flight, configuration registers and BIST  cycles
-                state; ``down_ready`` and ``reg_ack`` are low while
-                it lasts and an access pending on the register port
-                is performed after it ends
+                state; ``down_ready`` is low while it lasts,
+                ``reg_ack`` as section 8.2 gives, and an access
+                pending on the register port is performed after it
+                ends
 ``reg_rst_n``   clears the pending flag, ``reg_ack`` and the         4 ``reg_clk``
                 ``reg_clk`` side's state; configuration registers    cycles
                 keep their values and an access already seen by

@@ -31,13 +31,13 @@ module btm_reg_port (
   logic [23:0] wdata_q;
 
   logic        done_sync;
+  logic        core_ready;
   logic        accept;
   logic        complete;
   logic        acked_next;
-  logic        ack_rst_n;
 
   // -------------------------------------------------------------------------
-  // Done from the core
+  // Done and core reset from the core
   // -------------------------------------------------------------------------
 
   btm_sync u_done_sync (
@@ -45,6 +45,15 @@ module btm_reg_port (
     .rst_n    (reg_rst_n),
     .data_in  (done),
     .data_out (done_sync)
+  );
+
+  // core_rst_n falls asynchronously and is held low until reg_clk releases
+  // it, so it passes two more stages before any reg_clk logic sees it.
+  btm_sync u_core_ready_sync (
+    .clk      (reg_clk),
+    .rst_n    (reg_rst_n),
+    .data_in  (core_rst_n),
+    .data_out (core_ready)
   );
 
   // -------------------------------------------------------------------------
@@ -57,7 +66,7 @@ module btm_reg_port (
 
   // An access completes only while the core is out of reset. A done seen
   // from before a core reset is discarded, and the access is made again.
-  assign complete   = core_rst_n & pending_q & done_sync;
+  assign complete   = core_ready & pending_q & done_sync;
   assign acked_next = complete | (acked_q & reg_req);
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
@@ -82,16 +91,14 @@ module btm_reg_port (
   // Acknowledge and read data
   // -------------------------------------------------------------------------
 
-  // The core reset also clears the acknowledge, because the core cannot
-  // answer while it lasts. The acknowledged state survives it, so the access
-  // is not repeated and the acknowledge returns if the request is still held.
-  assign ack_rst_n = reg_rst_n & core_rst_n;
-
-  always_ff @(posedge reg_clk or negedge ack_rst_n) begin
-    if (!ack_rst_n) begin
+  // The acknowledge is low while the core reset is seen. The acknowledged
+  // state survives it, so the access is not repeated and the acknowledge
+  // returns if the request is still held.
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
       reg_ack_q <= 1'b0;
     end else begin
-      reg_ack_q <= acked_next;
+      reg_ack_q <= core_ready & acked_next;
     end
   end
 

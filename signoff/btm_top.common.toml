@@ -68,7 +68,7 @@ load_ff   = 10
 scheme = "reset"
 from   = ["core_rst_n", "reg_rst_n"]
 modes  = ["func", "bist"]
-reason = "asynchronous resets, released through their own synchronisers"
+reason = "asynchronous resets, each asserted at once and released through a two-flop synchroniser of its own clock; the core reset reaches reg_clk logic only through that synchroniser and a further two-flop synchroniser (u_reg_port.u_core_ready_sync), so reg_ack and the port state change only at reg_clk edges"
 
 [[crossing]]
 scheme = "synchroniser"
