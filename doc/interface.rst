@@ -35,7 +35,8 @@ Port                   Dir    Width   Clock        Function
 ``reg_wdata``          in     32      reg 18 ns    write data
 ``reg_ack``            out    1       reg 18 ns    acknowledge
 ``reg_rdata``          out    32      reg 18 ns    read data, valid with ``reg_ack``
-``bist_run``           in     1       async        rising edge starts a BIST run
+``bist_run``           in     1       async        high starts a BIST run when idle, held
+                                                   high until ``bist_done`` rises
 ``bist_done``          out    1       core         BIST run finished
 ``bist_pass``          out    1       core         no macro failed, valid with ``bist_done``
 ``test_mode``          in     1       static       scan test mode

@@ -447,9 +447,10 @@ then:
 4. reports: ``BIST_STATUS`` and ``BIST_CYCLES`` are written, ``bist_done``
    rises and ``bist_pass`` shows that no macro failed.
 
-Normal operation resumes after step 4. ``bist_done`` and ``bist_pass`` stay
-high until ``bist_run`` falls, and the sequencer is idle again only then. The registers keep the result until the next
-run.
+Normal operation resumes after step 4. ``bist_run`` must stay high until
+``bist_done`` rises. ``bist_done`` and ``bist_pass`` stay high until
+``bist_run`` falls, and the sequencer is idle again only then. The registers
+keep the result until the next run.
 
 Each engine's controller runs March C- (10N operations, N = 512) on both
 macros in parallel:
