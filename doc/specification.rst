@@ -395,11 +395,13 @@ four cycles when every window holds 32 candidates.
 6. Registers
 ============
 
-The register port reaches the registers below. Addresses are byte addresses
-of 32-bit words. A read of an unmapped address returns 0, and a write to it
-or to a read-only register is acknowledged and ignored. No register clears
-on read. ``ENGINE_OFF`` is added by the ECO of release 1.6. The base build
-of release 1.6 lacks it, and there address 0x0028 is unmapped.
+The register port reaches the registers below, at byte addresses of 32-bit
+words. Every other address, unaligned ones included, is unmapped. A read of
+an unmapped address returns 0, and a write to it or to a read-only register
+is acknowledged and ignored. Bits outside the fields read 0 and ignore
+writes. No register clears on read. ``ENGINE_OFF`` is added by the ECO of
+release 1.6. The base build of release 1.6 lacks it, and there address
+0x0028 is unmapped.
 
 =======  ================  ====  ===========  =========================================
 Address  Name              Type  Reset        Fields

@@ -209,8 +209,9 @@ reaches one of them. The following table gives the tests.
 Test                                What it checks
 ==================================  =====================================================
 Read-back                           the register in the walking-ones and decode tests,
-                                    its alias at 0x0068, bits above 3:0 read as 0, kept
-                                    by the register reset and cleared by the core reset
+                                    0x0068 (address bit 6 added) unmapped, bits above
+                                    3:0 read as 0, kept by the register reset and
+                                    cleared by the core reset
 Each engine off in turn             masks 0x1, 0x2, 0x4 and 0x8 under traffic: records
                                     exact, none lost or repeated, 21 tracks held with
                                     ``match_ready`` low, the rate of three engines
