@@ -177,7 +177,9 @@ core reset against register reset   each clears its own side; a request made aft
                                     end is served normally
 core reset against BIST             the run stops and the status is cleared; if
                                     ``bist_run`` is still high when the reset ends, a
-                                    new run starts
+                                    new run starts once ``bist_run`` has passed its
+                                    synchroniser, and tracks accepted before then get
+                                    their records first
 bist_run held high after a run      no new run starts until ``bist_run`` falls
 ==================================  ====================================================
 
