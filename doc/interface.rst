@@ -59,7 +59,9 @@ A beam word is taken in every cycle in which ``beam_valid`` is high. Words
 must be in time order: each word's bin is the previous word's bin or up to
 63 bins later (mod 256). A larger step clears the bin table. The stream must
 change bin at least once every 32,768 words. Words are dropped while the
-core domain is in reset and while BIST runs.
+core domain is in reset and while BIST runs. A word is taken from the third
+``core_clk`` edge after ``core_rst_n`` rises, and after BIST from the edge at
+which ``bist_done`` rises.
 
 2.2 Downstream stream
 ---------------------

@@ -194,7 +194,9 @@ the ring, and slot bits 9:1 are the macro address. Each engine counts the
 writes it sees into its own copy of the write sequence.
 
 Beam words are dropped while the core domain is in reset and while BIST runs
-(section 7). Words dropped during BIST are counted in ``BEAM_DROPPED``.
+(section 7). A word is taken from the third ``core_clk`` edge after
+``core_rst_n`` rises, and after BIST from the edge at which ``bist_done``
+rises. Words dropped during BIST are counted in ``BEAM_DROPPED``.
 
 4.2 Bin table
 -------------

@@ -132,9 +132,10 @@ in traffic                                        the core reset
 First access after the core     ``resets``        a track driven in the last cycle of the reset
 reset: track                                      (case file and own traffic) must be accepted
                                                   once, after ``down_ready`` rises
-First access after the core     ``resets``        a beam word in the first cycle after the
-reset: beam word                                  release, which may be written or dropped;
-                                                  every later slot is checked for one of the two
+First access after the core     ``resets``        a beam word at the first edge after the
+reset: beam word                                  release; the check accepts it written or
+                                                  dropped, and every later slot is checked for
+                                                  one of the two
 First access after either       ``resets``        a read of ``WEIGHTS`` requested as the reset
 reset: register request                           ends, after the directed resets and in every
                                                   step of the register and both-reset sweeps
