@@ -488,6 +488,8 @@ Clock          Period       Domain
 scan shift     50 ns        both clock ports in mode ``shift``
 =============  ===========  =========================================
 
+``reg_clk`` may stop outside a reset.
+
 8.2 Register port crossing
 --------------------------
 
