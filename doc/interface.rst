@@ -89,11 +89,12 @@ between engines is free.
 
 The port uses a four-phase handshake on ``reg_clk``. The requester raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and the
-block captures them in the first cycle of the request. The block raises
-``reg_ack``, with ``reg_rdata`` valid for a read. The requester then lowers
-``reg_req``, and the block lowers ``reg_ack`` in the next cycle. A new request
-may start once ``reg_ack`` is low. The register map is in the
-specification, section 6. An access takes about four ``reg_clk`` cycles.
+block captures them in the first cycle of the request. They may change after
+that cycle. The block raises ``reg_ack``, with ``reg_rdata`` valid for a read.
+The requester then lowers ``reg_req``, and the block lowers ``reg_ack`` in the
+next cycle. A new request may start once ``reg_ack`` is low. The register map
+is in the specification, section 6. An access takes about four ``reg_clk``
+cycles.
 
 4. Engine ports
 ===============
