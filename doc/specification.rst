@@ -401,9 +401,7 @@ The register port reaches the registers below, at byte addresses of 32-bit
 words. Every other address, unaligned ones included, is unmapped. A read of
 an unmapped address returns 0, and a write to it or to a read-only register
 is acknowledged and ignored. Bits outside the fields read 0 and ignore
-writes. No register clears on read. ``ENGINE_OFF`` is added by the ECO of
-release 1.6. The base build of release 1.6 lacks it, and there address
-0x0028 is unmapped.
+writes. No register clears on read.
 
 =======  ================  ====  ===========  =========================================
 Address  Name              Type  Reset        Fields
@@ -455,6 +453,12 @@ Normal operation resumes after step 4. ``bist_run`` must stay high until
 ``bist_done`` rises. ``bist_done`` and ``bist_pass`` stay high until
 ``bist_run`` falls, and the sequencer is idle again only then. The registers
 keep the result until the next run.
+
+From the start of a run, drain included, until its report, bits 2:0 of
+``BIST_STATUS`` read 0x4 (running). ``BIST_CYCLES`` reads 0 through the
+drain and then counts the cycles of step 2. The fail bits (15:8) are loaded
+at the end of step 2, so they can show during the four clear cycles, before
+the report.
 
 Each engine's controller runs March C- (10N operations, N = 512) on both
 macros in parallel:
