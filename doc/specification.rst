@@ -220,9 +220,12 @@ For each accepted beam word of bin ``b``:
 * The word is then written, and ``WSEQ`` increments.
 
 The table is cleared (not started) by a core reset, at the end of BIST, and
-when no beam word has arrived for ``GAP_LIMIT`` core cycles. The gap timer
-restarts at every accepted beam word. An entry is made in the cycle that the
-word's write leaves the top.
+by the gap timer. The idle time is the number of core cycles since the last
+accepted beam word. The table is cleared in the first cycle in which the
+idle time reaches the ``GAP_LIMIT`` in force. A ``GAP_LIMIT`` of 0 counts as
+65,536 cycles. A word after exactly ``GAP_LIMIT`` idle cycles finds the
+table cleared. An entry is made in the cycle that the word's write leaves
+the top.
 
 4.3 Window lookup
 -----------------

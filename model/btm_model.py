@@ -296,6 +296,10 @@ def sequence_lost(first, wseq):
     return (wseq - first) % SEQ_MOD + LOST_MARGIN >= RING_SLOTS
 
 
+def gap_cycles(gap_limit):
+    return gap_limit if gap_limit else SEQ_MOD
+
+
 @dataclass(frozen=True)
 class WriterState:
     """The beam writer as a lookup sees it. Bins and sequences are unwrapped
@@ -389,7 +393,7 @@ class BeamWriter:
 
     def idle(self, cycles=1):
         self.idle_cycles += cycles
-        if self.started and self.idle_cycles >= self.gap_limit:
+        if self.started and self.idle_cycles >= gap_cycles(self.gap_limit):
             self.clear()
             return True
         return False
@@ -694,6 +698,28 @@ def selftest(verbose=False):
     expect("step of 64 restarts", restarted, (1, True))
     writer.idle(writer.gap_limit)
     expect("gap clears", writer.started, False)
+
+    # Gap timer edges
+    writer = BeamWriter(100)
+    writer.write(7, 0)
+    writer.idle(99)
+    writer.write(8, 0)
+    expect("word after 99 idle cycles of 100", writer.depth, 2)
+    cleared = writer.idle(100)
+    writer.write(9, 0)
+    expect("word after exactly 100 idle cycles", (cleared, writer.depth), (True, 1))
+    writer = BeamWriter(1000)
+    for bin_number in range(12):
+        writer.write(bin_number, 0)
+    writer.idle(300)
+    writer.gap_limit = 100
+    expect("GAP_LIMIT lowered below the idle time", writer.idle(), True)
+    writer = BeamWriter(0)
+    writer.write(5, 0)
+    writer.idle(SEQ_MOD - 1)
+    expect("GAP_LIMIT 0, 65,535 idle cycles", writer.started, True)
+    writer.idle()
+    expect("GAP_LIMIT 0, 65,536 idle cycles", writer.started, False)
 
     if failures:
         for line in failures:

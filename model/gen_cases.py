@@ -65,7 +65,7 @@ class BeamHistory:
         def gap_clear(before):
             nonlocal last_arrival
             if self.writer.started and last_arrival is not None:
-                clear_time = last_arrival + gap_limit + gap_shift
+                clear_time = last_arrival + model.gap_cycles(gap_limit) + gap_shift
                 if clear_time < before:
                     self.writer.clear()
                     snap(clear_time)
@@ -277,7 +277,8 @@ class Run:
     # Scene building
     def put(self, bin_number, word=None, gap=1):
         word = random_word(self.rng) if word is None else word
-        if self.last_word is not None and self.time - self.last_word > self.config().gap_limit:
+        limit = model.gap_cycles(self.config().gap_limit)
+        if self.last_word is not None and self.time - self.last_word > limit:
             self.live.clear()
         self.beam.append((self.time, bin_number % 256, word))
         self.live.write(bin_number % 256, word)

@@ -88,11 +88,16 @@ module btm_beam_writer
   // -------------------------------------------------------------------------
 
   logic [15:0] gap_count_q;
-  logic [15:0] gap_count_next;
+  logic [16:0] gap_count_next;
+  logic [16:0] gap_cycles;
   logic        gap_expired;
 
-  assign gap_count_next = gap_count_q + 16'd1;
-  assign gap_expired    = started_q & ~write & (gap_count_next == gap_limit);
+  // Expire at or above the limit, so that a limit lowered below the idle
+  // time already counted clears the table at once. A limit of 0 stands for
+  // 65,536 cycles.
+  assign gap_count_next = {1'b0, gap_count_q} + 17'd1;
+  assign gap_cycles     = {gap_limit == 16'd0, gap_limit};
+  assign gap_expired    = started_q & ~write & (gap_count_next >= gap_cycles);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -100,7 +105,7 @@ module btm_beam_writer
     end else if (bist_clear | write | gap_expired | ~started_q) begin
       gap_count_q <= '0;
     end else begin
-      gap_count_q <= gap_count_next;
+      gap_count_q <= gap_count_next[15:0];
     end
   end
 
