@@ -35,6 +35,7 @@ module bank_read_tb;
   logic [9:0]         ring_slot;
   logic [31:0]        ring_word;
   logic [7:0][15:0]   bank_start;
+  logic [7:0]         bank_recent;
   logic [7:0]         newest_bin;
   logic [5:0]         table_depth;
   logic               table_started;
@@ -61,6 +62,7 @@ module bank_read_tb;
     .ring_word     (ring_word),
     .lookup_bin    (track_bin[5:0]),
     .bank_start    (bank_start),
+    .bank_recent   (bank_recent),
     .newest_bin    (newest_bin),
     .table_depth   (table_depth),
     .table_started (table_started),
@@ -85,6 +87,7 @@ module bank_read_tb;
     .lookup_ready  (lookup_ready),
     .lookup_full   (lookup_full),
     .bank_start    (bank_start),
+    .bank_recent   (bank_recent),
     .newest_bin    (newest_bin),
     .table_started (table_started),
     .write_seq     (write_seq),

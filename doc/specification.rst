@@ -204,7 +204,7 @@ rises. Words dropped during BIST are counted in ``BEAM_DROPPED``.
 The bin table holds, for each of the last 64 bins, the sequence number of
 the first beam word of that bin. An empty bin holds the sequence number of
 the next word written after it. The table also holds the newest bin
-``NEWEST``, a started flag and a depth ``DEPTH`` (the number of bins known,
+``NEWEST``, a started flag and a depth ``DEPTH`` (the number of bins held,
 1 to 60). Bin ``c`` is held in entry ``c mod 64``, and the 64 entries form
 eight banks of eight rows, with entry ``i`` in bank ``i mod 8`` at row
 ``i / 8``.
@@ -236,23 +236,28 @@ signed 8-bit number (-128 to 127). The downstream stream must lag the beam
 stream by less than 128 bins (``bin_d`` within 127 bins of the newest
 beam bin).
 
-The start of bin ``c`` is its table entry if ``c`` is at or before
-``NEWEST``, and ``WSEQ`` if ``c`` is after ``NEWEST``. With ``S`` the start
-of bin ``t - 2`` and ``E`` the start of bin ``t + 3``:
+Bin ``t + d`` is after ``NEWEST`` when ``L - d`` is below 0. The start of a
+bin after ``NEWEST`` is ``WSEQ``, and the start of any other bin is its
+table entry. The age of a bin is the number of beam words written since its
+start, counted in full rather than mod 65,536. Bin ``t + d`` at or before
+``NEWEST`` is known when ``L - d`` is below ``DEPTH`` and its age is below
+976.
 
-* the window holds ``E - S`` beam words (mod 65,536), at sequences ``S`` to
+The window is lost when the table is not started, or when bin ``t - 2`` is
+at or before ``NEWEST`` and is not known. The age limit of 976 leaves 48 of
+the ring's 1,024 slots for the longest fetch and the write pipeline, so the
+ring has not overwritten a window that is not lost, and will not during its
+fetch. With ``S`` the start of bin ``t - 2`` and ``E`` the start of bin
+``t + 3``, a window that is not lost has these properties:
+
+* it holds ``E - S`` beam words (fewer than 976), at sequences ``S`` to
   ``E - 1``;
 * candidate ``i`` (0 to 31) has bin offset ``j``, the number of bins
   ``t - 1`` to ``t + 2`` whose start is at most ``S + i``;
-* the window is incomplete when ``L`` is 2 or less, because bin ``t + 2``
-  can still receive words;
-* only the first 32 words are scanned, and the record is truncated when the
-  window holds more.
-
-The window is lost when the table is not started, when ``L + 2`` is at
-least ``DEPTH`` (its oldest bin is not among the bins known), or when
-``(WSEQ - S) mod 65536 + 48`` is at least 1,024 (the ring may already have
-overwritten it, or will during the fetch).
+* it is incomplete when ``L`` is 2 or less, because bin ``t + 2`` can still
+  receive words;
+* only its first 32 words are scanned, and the record is truncated when it
+  holds more.
 
 The six starts of bins ``t - 2`` to ``t + 3`` are read in the cycle that
 loads the lookup register, so the read adds no cycle to the latency of
@@ -268,12 +273,22 @@ the output of bank ``(t - 2 + k) mod 8``. The two banks that hold no start
 are not used, and ``WSEQ`` replaces the start of every bin after
 ``NEWEST``.
 
+``WSEQ`` and the entries are 16 bits wide, so they alone cannot give the
+age. Each entry also holds a recent flag, which is set when the entry is
+made and cleared once bits 11:10 of ``WSEQ`` lead those of the entry by 2
+(mod 4), 1,025 to 2,048 words after its start. While the flag of bin
+``t - 2`` is set, its age is at most 2,048 and equals
+``(WSEQ - S) mod 65536``, which the dispatch compares with 976 in the cycle
+after the lookup. A window whose first bin is at or before ``NEWEST`` and
+whose flag is clear is lost at lookup.
+
 The bank reads are made in the beam writer, beside the entries, from the
-low six bits of ``t``, and only the eight 16-bit bank outputs pass to the
-dispatch. The select lines of each read then serve the 128 bits of one bank
-rather than the whole table, and every cell that reads an entry belongs to
-the beam writer's instance (``u_beam_writer``), so the floorplan can place
-the table and its reads as one group.
+low six bits of ``t``, and only the eight bank outputs (a 16-bit start and
+a recent flag each) pass to the dispatch. The select lines of each read
+then serve the 136 bits of one bank rather than the whole table, and every
+cell that reads an entry belongs to the beam writer's instance
+(``u_beam_writer``), so the floorplan can place the table and its reads as
+one group.
 
 4.4 Lost tracking while a track waits
 -------------------------------------

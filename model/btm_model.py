@@ -293,7 +293,9 @@ def lag_of(newest, t):
 
 
 def sequence_lost(first, wseq):
-    return (wseq - first) % SEQ_MOD + LOST_MARGIN >= RING_SLOTS
+    # Both are unwrapped, so a window of 65,536 words or more is not taken
+    # for a short one.
+    return wseq - first + LOST_MARGIN >= RING_SLOTS
 
 
 def gap_cycles(gap_limit):
@@ -437,8 +439,8 @@ class BeamWriter:
         first = start(oldest)
         if sequence_lost(first, state.wseq):
             return Window(t, lost=True)
-        count = (start(oldest + 5) - first) % SEQ_MOD
-        bounds = tuple((start(oldest + k) - first) % SEQ_MOD for k in range(1, 5))
+        count = start(oldest + 5) - first
+        bounds = tuple(start(oldest + k) - first for k in range(1, 5))
         return Window(t, lost=False, incomplete=lag <= 2, first=first % SEQ_MOD, count=count,
                       bounds=bounds)
 
@@ -720,6 +722,26 @@ def selftest(verbose=False):
     expect("GAP_LIMIT 0, 65,535 idle cycles", writer.started, True)
     writer.idle()
     expect("GAP_LIMIT 0, 65,536 idle cycles", writer.started, False)
+
+    # Window age in words
+    writer = BeamWriter(0xFFFF)
+    writer.write(40, 0)
+    for _ in range(RING_SLOTS - LOST_MARGIN - 2):
+        writer.write(41, 0)
+    expect("bin 40 passed by 975 words", writer.lookup(42).lost, False)
+    writer.write(41, 0)
+    expect("bin 40 passed by 976 words", writer.lookup(42).lost, True)
+    for extra in (5, 40):
+        writer = BeamWriter(0xFFFF)
+        for bin_number in (20, 21):
+            for _ in range(SEQ_MOD // 2 - 1):
+                writer.write(bin_number, 0)
+        for _ in range(extra):
+            writer.write(22, 0)
+        waiting = TrackWait(DownTrack(x=0, y=0, tx=0, ty=0, bin=22, fine=0, id=2))
+        waiting.looked_up(writer)
+        expect(f"window of {writer.wseq} words", waiting.record(Config()),
+               Record(id=2, code=CODE_LOST))
 
     if failures:
         for line in failures:

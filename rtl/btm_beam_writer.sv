@@ -22,6 +22,7 @@ module btm_beam_writer
 
   input  logic [5:0]                  lookup_bin,
   output logic [7:0][15:0]            bank_start,
+  output logic [7:0]                  bank_recent,
   output logic [7:0]                  newest_bin,
   output logic [5:0]                  table_depth,
   output logic                        table_started,
@@ -146,13 +147,16 @@ module btm_beam_writer
   localparam int TABLE_ROWS  = TABLE_BINS / TABLE_BANKS;
 
   logic [TABLE_BINS-1:0][15:0] entry_start;
+  logic [TABLE_BINS-1:0]       entry_recent;
 
   // Every bin from the one after the newest up to the word's own bin gets
   // the word's sequence, so skipped bins read as empty.
   for (genvar i = 0; i < TABLE_BINS; i++) begin : g_entry
     logic [15:0] entry_q;
+    logic        recent_q;
     logic [5:0]  distance;
     logic        enter;
+    logic [1:0]  lead;
     logic        entry_clk;
 
     assign distance = bin[5:0] - 6'(i);
@@ -169,7 +173,24 @@ module btm_beam_writer
       entry_q <= write_seq_q;
     end
 
-    assign entry_start[i] = entry_q;
+    // The recent flag falls once the write sequence leads the entry by two
+    // blocks of 1,024 words, 1,025 to 2,048 words after its start. The lead
+    // stays there for 1,024 writes, so the flag falls long before the 16-bit
+    // distance to the entry can wrap.
+    assign lead = write_seq_q[11:10] - entry_q[11:10];
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        recent_q <= 1'b0;
+      end else if (enter) begin
+        recent_q <= 1'b1;
+      end else if (lead >= 2'd2) begin
+        recent_q <= 1'b0;
+      end
+    end
+
+    assign entry_start[i]  = entry_q;
+    assign entry_recent[i] = recent_q;
   end
 
   // -------------------------------------------------------------------------
@@ -204,9 +225,11 @@ module btm_beam_writer
                         | ({TABLE_ROWS{~use_previous & ~use_next}} & row_here);
 
     always_comb begin
-      bank_start[b] = '0;
+      bank_start[b]  = '0;
+      bank_recent[b] = 1'b0;
       for (int r = 0; r < TABLE_ROWS; r++) begin
-        bank_start[b] = bank_start[b] | (entry_start[r * TABLE_BANKS + b] & {16{row_select[r]}});
+        bank_start[b]  = bank_start[b] | (entry_start[r * TABLE_BANKS + b] & {16{row_select[r]}});
+        bank_recent[b] = bank_recent[b] | (entry_recent[r * TABLE_BANKS + b] & row_select[r]);
       end
     end
   end

@@ -22,6 +22,7 @@ module btm_dispatch
   output logic                        lookup_full,
 
   input  logic [7:0][15:0]            bank_start,
+  input  logic [7:0]                  bank_recent,
   input  logic [7:0]                  newest_bin,
   input  logic                        table_started,
   input  logic [15:0]                 write_seq,
@@ -72,7 +73,9 @@ module btm_dispatch
   logic [TABLE_BANKS-1:0][15:0]  rotate_1;
   logic [TABLE_BANKS-1:0][15:0]  rotate_2;
   logic [TABLE_BANKS-1:0][15:0]  rotate_4;
+  logic [WINDOW_EDGES-1:0]       after_newest;
   logic [WINDOW_EDGES-1:0][15:0] start;
+  logic                          first_passed;
 
   assign lag        = newest_bin - track_bin;
   assign incomplete = $signed(lag) <= 8'sd2;
@@ -86,11 +89,14 @@ module btm_dispatch
   for (genvar k = 0; k < WINDOW_EDGES; k++) begin : g_start
     localparam logic signed [7:0] OFFSET = 8'(k - 2);
 
-    logic after_newest;
-
-    assign after_newest = $signed(lag) < OFFSET;
-    assign start[k]     = after_newest ? write_seq : rotate_4[k];
+    assign after_newest[k] = $signed(lag) < OFFSET;
+    assign start[k]        = after_newest[k] ? write_seq : rotate_4[k];
   end
+
+  // A window whose first bin is at or before the newest and no longer recent
+  // is lost. The ring check on the 16-bit start wraps, so it is exact only
+  // for younger windows.
+  assign first_passed = ~after_newest[0] & ~bank_recent[first_bank];
 
   // -------------------------------------------------------------------------
   // Lookup register
@@ -154,7 +160,7 @@ module btm_dispatch
       lookup_lost_q  <= 1'b0;
     end else if (lookup_load) begin
       lookup_valid_q <= 1'b1;
-      lookup_lost_q  <= track_lost | ~table_started;
+      lookup_lost_q  <= track_lost | ~table_started | first_passed;
     end else begin
       lookup_valid_q <= lookup_valid_next;
       lookup_lost_q  <= lookup_lost & ~lookup_advance;

@@ -83,6 +83,7 @@ module btm_top
   logic [9:0]                  ring_slot;
   logic [31:0]                 ring_word;
   logic [7:0][15:0]            bank_start;
+  logic [7:0]                  bank_recent;
   logic [7:0]                  newest_bin;
   logic [5:0]                  table_depth;
   logic                        table_started;
@@ -158,6 +159,7 @@ module btm_top
     .ring_word     (ring_word),
     .lookup_bin    (track_bin[5:0]),
     .bank_start    (bank_start),
+    .bank_recent   (bank_recent),
     .newest_bin    (newest_bin),
     .table_depth   (table_depth),
     .table_started (table_started),
@@ -213,6 +215,7 @@ module btm_top
     .lookup_ready  (lookup_ready),
     .lookup_full   (lookup_full),
     .bank_start    (bank_start),
+    .bank_recent   (bank_recent),
     .newest_bin    (newest_bin),
     .table_started (table_started),
     .write_seq     (write_seq),
