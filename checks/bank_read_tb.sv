@@ -96,6 +96,7 @@ module bank_read_tb;
     .threshold     (24'hFFFFFF),
     .score_shift   (5'd4),
     .n_floor       (16'd16),
+    .engine_off    (4'h0),
     .disp_valid    (disp_valid),
     .disp_data     (disp_data),
     .disp_take     (disp_take),

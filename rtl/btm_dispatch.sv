@@ -46,9 +46,9 @@ module btm_dispatch
   localparam int TABLE_BANKS  = 8;
 
   // Window overwritten by the ring, or close enough to be during its fetch
-  function automatic logic ring_overrun(input logic [15:0] first_seq);
+  function automatic logic ring_overrun(input logic [15:0] current_seq, input logic [15:0] first_seq);
     logic [15:0] behind;
-    behind = write_seq - first_seq;
+    behind = current_seq - first_seq;
     return ({1'b0, behind} + 17'(LOST_MARGIN)) >= 17'(RING_SLOTS);
   endfunction
 
@@ -126,7 +126,7 @@ module btm_dispatch
 
   assign lookup_load       = track_valid & lookup_ready;
   assign lookup_valid_next = lookup_load | (lookup_valid_q & ~lookup_advance);
-  assign lookup_lost       = lookup_lost_q | (lookup_valid_q & ring_overrun(lookup_start_q[0]));
+  assign lookup_lost       = lookup_lost_q | (lookup_valid_q & ring_overrun(write_seq, lookup_start_q[0]));
 
   btm_clock_gate u_lookup_gate (
     .clk       (core_clk),
@@ -243,7 +243,7 @@ module btm_dispatch
     end else if (lookup_advance) begin
       dispatch_lost_q <= lookup_lost;
     end else begin
-      dispatch_lost_q <= hold_q & ~sending & (dispatch_lost_q | ring_overrun(dispatch_first_q));
+      dispatch_lost_q <= hold_q & ~sending & (dispatch_lost_q | ring_overrun(write_seq, dispatch_first_q));
     end
   end
 
