@@ -485,8 +485,8 @@ the all-zeros word and 1 the all-ones word. Every read reads the address
 through port 0 and port 1 in the same cycle and compares both words. A
 write never meets a read of the same address on the other port. A run takes
 about 5,200 cycles, against the limit of 12,000. The collars are 2:1
-selects in front of each port, and ``test_mode`` holds both chip selects of
-every macro inactive.
+selects in front of each port. While ``test_mode`` is 1, the scan wrap of
+each macro holds both its chip selects inactive (section 8.4).
 
 A run tests all eight macros whatever ``ENGINE_OFF`` holds, and a run does
 not change it. While every engine is out of service and the top holds a
@@ -597,6 +597,51 @@ Mode        Settings
 ``shift``   ``test_mode`` = 1, ``scan_en`` = 1, every clock at 50 ns
 ==========  ============================================================
 
+Each ring macro sits in a scan wrap in ``btm_ring_sram``. While
+``test_mode`` is 1 the wrap holds both chip selects of the macro inactive,
+so that no shift or capture reads or writes it, and its observe flops load
+every signal input of the macro at each capture edge. The chip selects are
+observed as the collars drive them, ahead of the hold. The observe flops are
+ordinary flops, which the flow turns into scan flops and stitches into the
+engine's chains with the rest. Their clock gate opens while ``test_mode`` is
+1 and during BIST, with the read capture of port 0, so they hold still in
+normal operation. A gate opened by ``test_mode`` alone would leave them
+without a clock in the timing of ``func`` and ``bist``, where ``test_mode``
+is held at 0. Nothing is added between the macro's read-data pins and the
+capture flops. The following table gives the wrap of one macro, of which
+each engine holds two.
+
+=====================  =====  ===================================================
+Part                   Count  Inputs or function
+=====================  =====  ===================================================
+observe flops          53     ``csb0``, ``web0``, ``addr0[8:0]``, ``din0[31:0]``,
+                              ``csb1``, ``addr1[8:0]``, one flop for each
+observe clock gate     1      ``sdlclkp``, enabled by ``test_mode`` or BIST
+chip-select hold       2      ``csb0`` and ``csb1`` forced to 1 by ``test_mode``
+=====================  =====  ===================================================
+
+Scan capture therefore observes the collars in front of both ports, with
+their functional and BIST selects, and the logic behind them: the write word
+and write slot registers, the ring write enable, the candidate fetch's read
+address and read enable, and the BIST operation registers. ``din0``,
+``addr0`` and ``web0`` are common to both macros of an engine up to the
+buffers in front of each macro, and both wraps observe them.
+
+The wrap leaves the following uncovered by scan, and BIST covers part of it.
+
+* The macro itself and the buffer in front of each of its input pins. BIST
+  drives every pin through these buffers and detects a pin stuck at either
+  value, except a chip select stuck active.
+* A chip select stuck active (0) behind its hold, at the hold gate's output
+  or the pin. Scan sees only the select ahead of the hold, and BIST gives
+  such a select only extra reads, whose data it does not compare. Neither
+  detects it.
+* The read data. The macro is deselected in capture, so the 64 capture flops
+  of each macro load outputs that no pattern controls, and their unloaded
+  values must be masked. The wires and buffers from the ``dout`` pins to
+  those flops are tested by BIST alone.
+* ``wmask0``, which is tied to 1, and the macro clock pins.
+
 9. Floorplan
 ============
 
@@ -670,8 +715,9 @@ from it (section 9).
 
 The RTL was first frozen at commit 7d11a37, the carry-save pair pipe. It
 was changed once after that, in the top's window lookup, and the freeze is
-now commit ``ce0e289``, which carries that change. Later commits change the
-testbench, the constraints and the flow, never ``rtl/``.
+now commit ``ce0e289``, which carries that change. The scan wrap of the ring
+macros (section 8.4) later changed the engine's ring wrapper and BIST
+collars, and left their function unchanged.
 
 The lookup read the six starts of section 4.3 through six 64:1
 multiplexers of the bin table, whose select lines served all 1,024 entry

@@ -187,7 +187,6 @@ module btm_engine
     .core_clk        (core_clk),
     .core_rst_n      (reset_n),
     .scan_en         (scan_en),
-    .test_mode       (test_mode),
     .bist_sel        (bist_select),
     .write_enable    (ring_write),
     .write_slot      (write_slot),
@@ -209,6 +208,7 @@ module btm_engine
 
   btm_ring_sram u_ring_even (
     .core_clk        (core_clk),
+    .test_mode       (test_mode),
     .scan_en         (scan_en),
     .csb0            (csb0[0]),
     .web0            (web0[0]),
@@ -223,6 +223,7 @@ module btm_engine
 
   btm_ring_sram u_ring_odd (
     .core_clk        (core_clk),
+    .test_mode       (test_mode),
     .scan_en         (scan_en),
     .csb0            (csb0[1]),
     .web0            (web0[1]),

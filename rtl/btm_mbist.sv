@@ -6,7 +6,6 @@ module btm_mbist (
   input  logic             core_clk,
   input  logic             core_rst_n,
   input  logic             scan_en,
-  input  logic             test_mode,
   input  logic             bist_sel,
 
   // Ring write
@@ -213,12 +212,12 @@ module btm_mbist (
 
     assign write_here = write_enable && write_slot[0] == 1'(m);
 
-    assign csb0[m]  = test_mode || (bist_sel ? !(op_read || op_write) : !write_here);
+    assign csb0[m]  = bist_sel ? !(op_read || op_write) : !write_here;
     assign web0[m]  = bist_sel && !op_write;
     assign addr0[m] = bist_sel ? op_address : write_slot[9:1];
     assign din0[m]  = bist_sel ? {32{op_value}} : write_word;
 
-    assign csb1[m]  = test_mode || (bist_sel ? !op_read : !read_enable[m]);
+    assign csb1[m]  = bist_sel ? !op_read : !read_enable[m];
     assign addr1[m] = bist_sel ? op_address : read_address[m];
   end
 
