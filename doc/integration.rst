@@ -18,9 +18,6 @@ database, with the engine's views standing for the four engines.
 
 ``make handoff`` gathers the views of both levels into
 ``build/handoff/LEVEL/`` and fails when any of them is missing or empty.
-Since release 1.6 the top that it hands off is the top after the
-``ENGINE_OFF`` change (section 5), built in ``build/btm_top_eco/`` and
-handed off under the name ``btm_top``.
 The following table gives the files of each level.
 
 =========================  ==============================================
@@ -490,6 +487,14 @@ place. ``checks/spares.py`` holds each level to this plan (section 5.3).
 5.2 Using the spares
 --------------------
 
+The procedure below made the ``ENGINE_OFF`` register a metal-only change
+of release 1.6, which took 56 of the top's spares (release 1.6 run record,
+section 6). The register is part of the RTL from release 1.7 on, so the
+procedure's files (``flow/eco.mk``, ``flow/eco_patch.py``,
+``flow/spare_eco.tcl``, ``signoff/btm_top_eco.toml`` and ``eco/``) stand
+outside the build and CI. They run at commit 1450a8e, where ``make
+btm_top_eco-gds`` builds the change.
+
 A functional change is written as a small patch module whose inputs are
 nets of the base layout and whose outputs take over pins of it
 (``eco/engine_off.v``, with its hookup in ``eco/engine_off.tcl``). A
@@ -539,8 +544,7 @@ At the top one clock trunk buffer, ``clkbuf_1_0_1_core_clk_regs`` in the
 channel between the north engines, lies 326.5 um from a cluster, because
 no logic stood there when the clusters were placed. Six repair buffers lie
 152 to 160 um away, and every other cell within 150 um. The share and the
-reach at the top are listed misses. The ``ENGINE_OFF`` change took 56 of
-the top's spares (release 1.6 run record, section 6).
+reach at the top are listed misses.
 
 6. Building
 ===========
