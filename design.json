@@ -60,13 +60,13 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
-      "+test=windows",
-      "+test=stall_alias",
+      "+test=windows+long_windows",
+      "+test=stall_alias+gap_limit",
       "+test=long_wait",
       "+test=regs +ram_fault=09",
       "+test=bist",
-      "+test=resets",
-      "+test=resets +seed=2 +verilator+rand+reset+2",
+      "+test=resets+reg_core_reset",
+      "+test=resets+reg_core_reset +seed=2 +verilator+rand+reset+2",
       "+test=regs +seed=3 +ram_fault=90",
       "+test=bist_fault +ram_fault=96",
       "+test=bist_fault +ram_fault=69"

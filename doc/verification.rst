@@ -86,9 +86,31 @@ Run                             What it exercises
 ``resets`` (two seeds)          each reset alone and together at minimum length, at
                                 power-up, in traffic and in every cycle of a register
                                 access, first access after each reset (section 3.1)
+``reg_core_reset`` (in both     a core reset swept in 1.5 ns steps over a write and
+``resets`` runs)                over a read (section 3.1)
+``gap_limit`` (in the           a word after ``GAP_LIMIT`` - 1 and after
+``stall_alias`` run)            ``GAP_LIMIT`` idle cycles, for 100 and for 0 (65,536),
+                                and ``GAP_LIMIT`` lowered from 1,000 to 100 after 300
+                                idle cycles (section 3.5)
+``long_windows`` (in the        windows of 65,539 and 65,574 words, and windows 975
+``windows`` run)                and 976 words old at lookup (section 3.5)
 ==============================  =====================================================
 
+A run's ``+test`` can name several tests joined by ``+``, which run in turn
+(``+test=resets+reg_core_reset``). The last three tests of the table ride
+on earlier runs in this way, so the bench keeps the twelve runs that the
+sign-off allows. Each of them starts with a core reset of its own.
+
 The macro model adds its port 0 check to every run (section 3.2).
+
+Every run also checks ``reg_ack`` against the core reset (specification,
+section 8.2). The testbench takes ``reg_ack`` and ``reg_rdata`` just before
+each rising edge of ``reg_clk``, which is the value that the edge samples.
+A run fails when ``reg_ack`` changes at any other moment while ``reg_rst_n``
+is high, and when it is sampled high from the fifth edge after
+``core_rst_n`` falls up to the fifth edge after it rises. The handshake
+checks let ``reg_ack`` fall under a held request between the first edge
+after the fall and that point, and return for it afterwards.
 
 The testbench judges neither side of the register port until the reset of
 that side has been held for its minimum length (4 cycles of its clock) with
@@ -152,7 +174,20 @@ Resets from traffic states      ``resets``        six resets, the kinds in turn,
 Core reset in each core cycle   ``resets``        from the request to 4 ``reg_clk`` cycles past
 of a register write and of a                      the fall of ``reg_ack``, one access a step,
 read                                              the register read back as the reset ends and
-                                                  again once the port is idle
+                                                  again once the port is idle; either value is
+                                                  accepted for an access acknowledged at edges
+                                                  1 to 4 after the fall, and none for one whose
+                                                  ``reg_ack`` rose before it
+Core reset in 1.5 ns steps      ``resets``        a write of 9 to ``SCORE_SHIFT`` (reset value
+over a register write and a     (test             4), and a read of ``THRESHOLD`` (set to
+read                            ``reg_core_``     0x5A3C96) after a read of ``ID``; each access
+                                ``reset``)        starts on the same phase of ``core_clk``, and
+                                                  the reset (4 core cycles) falls from 0.75 ns
+                                                  after the request's edge to one cycle past
+                                                  the acknowledge's, 160 steps; the requester
+                                                  samples ``reg_ack`` at rising edges of
+                                                  ``reg_clk``; the register is then read back
+                                                  (section 3.5 gives the rule)
 Register reset in each core     ``resets``        as above, the request dropped at the reset;
 cycle of a write and of a read                    a write that the core saw may land
 Both resets in each core cycle  ``resets``        as above; the register must hold its reset
@@ -323,6 +358,91 @@ compare, which is enabled two edges after a March read. At that edge the
 capture flops hold the data of that read, whatever the macro reads in the
 cycle after it, so no output changes. In the sign-off draw the model's
 check now fails the ``bist_fault`` run with the mask 0x96 on it.
+
+3.5 Register port, gap timer and long windows
+---------------------------------------------
+
+The three tests check their records and read values directly from the
+rules of the specification, without case files. Each plans its beam words
+cycle by cycle and sends them through the case-file driver. Tracks are
+offered four cycles after the last word, and each has an exact match in its
+own bin (score 0) unless the window is lost.
+
+``reg_core_reset`` sorts each acknowledge by the ``reg_clk`` edge, counted
+from the fall of ``core_rst_n``, at which the requester samples it. The
+following table gives the value that the read after the access must return.
+
+===========================  =====================  ==========================
+Acknowledge sampled          After the write        Read of ``THRESHOLD``
+===========================  =====================  ==========================
+before the fall              4                      0x5A3C96
+at edges 1 to 4              4 or 9                 0x5A3C96 or 0xFFFFFF
+at edge 5 or later           9                      0xFFFFFF
+===========================  =====================  ==========================
+
+The test also fails when an access gets no acknowledge within 64 edges, or
+a second one within four edges of the later of its acknowledge and the
+sixth edge after the reset ends. It needs ``core_clk`` at 12.5 ns, where five
+``reg_clk`` cycles are exactly 16 core cycles, and fails on any other
+period. Of the 160 steps of each access, 27 are acknowledged before the
+fall, 80 at edges 1 to 4 and 53 at edge 5 or later, at both seeds.
+
+``gap_limit`` writes six words of bins ``b`` to ``b + 5``, waits a number
+of idle cycles and writes a word of bin ``b + 6``. A track of bin ``b + 2``
+then gets its match after ``GAP_LIMIT`` - 1 idle cycles and a lost record
+after ``GAP_LIMIT``. This is run with ``GAP_LIMIT`` at 100 and at 0. It then
+writes one word in each of 12 bins with ``GAP_LIMIT`` at 1,000, waits 300
+cycles, writes 100, and after 50, 500 or 5,000 more cycles two words of bin
+``b + 12``. A track of bin ``b + 8`` must get a lost record.
+
+``long_windows`` writes 32,767 words in each of bins ``t - 2`` and
+``t - 1`` and 5 words of bin ``t`` with ``GAP_LIMIT`` at 65,535, offers a
+track of bin ``t`` at lag 0, then adds 35 words of bin ``t`` and offers
+another. Both must get lost records. Two windows of three bins at lag 0
+follow, of 975 and 976 words with the stream stopped, so that ``WSEQ`` has
+passed bin ``t - 2`` by that many words at lookup. The first is kept, and
+its record gives the first word (fine time 15 against 0, score 17) with
+``truncated`` and ``incomplete`` set. The second is lost.
+
+All three tests fail on the RTL before the changes of the register port,
+the gap timer and the window lookup (commit 51fc302). In ``reg_core_reset``
+26 of the 160 steps of each access put the fall between the edge that
+raises ``reg_ack`` and the next one. The acknowledge then comes back at
+edge 5 or 6 after the fall, and the write reads 4 and the read returns
+0x5A3C96. ``reg_ack`` also falls between edges (106 times), and is sampled
+high at the fourth or fifth edge after the rise. In ``gap_limit`` the
+three lowered limits leave the old table in use (code 0), and in
+``long_windows`` both long windows are matched (code 0). The other cases
+of these tests pass there.
+
+The tests were also seen to fail on copies of the present RTL with one
+fault each, given in the following table.
+
+==============================================  =====================================
+Fault                                           Failing case
+==============================================  =====================================
+gap timer expires one cycle late                ``GAP_LIMIT`` 100 after 100, 0 after
+                                                65,536 idle cycles
+gap timer expires one cycle early               ``GAP_LIMIT`` 100 after 99, 0 after
+                                                65,535 idle cycles
+``GAP_LIMIT`` 0 taken as 0 cycles               0 after 65,535 idle cycles
+recent flag never clears                        both long windows
+ring margin one word larger                     the window 975 words old
+ring margin one word smaller, top and engine    the window 976 words old
+``reg_ack`` raised again after it falls         a second acknowledge
+pending access dropped by the core reset        no acknowledge within 64 edges
+upper half of ``reg_rdata`` not loaded while    54 reads acknowledged at edges 1 to
+the core reset is asserted                      4 (0x42543C96)
+upper half of ``reg_rdata`` not loaded within   53 reads acknowledged at edge 5 or
+8 edges after the core reset                    later (0x4254FFFF)
+bit 0 of ``reg_rdata`` stuck at 1               reads before the fall and at edges
+                                                1 to 4
+``SCORE_SHIFT`` reset to 5                      writes acknowledged before the fall
+                                                and at edges 1 to 4
+==============================================  =====================================
+
+A ring margin one word smaller in the top alone is not seen, because the
+engine's own check on its write count then marks the window lost.
 
 4. Own checks
 =============

@@ -171,11 +171,19 @@ module btm_tb;
     end
   endtask
 
+  // The values that each rising edge of reg_clk acts on are taken here,
+  // just before the edge, so no process has to race the design's flops.
   task automatic run_reg_clock();
     reg_clk = 1'b0;
     #(reg_phase_ns);
     forever begin
       #(REG_PERIOD_NS / 2.0);
+      if (reg_clk === 1'b0) begin
+        reg_edge++;
+        reg_rise_ns   = $realtime;
+        ack_at_edge   = reg_ack;
+        rdata_at_edge = reg_rdata;
+      end
       reg_clk = ~reg_clk;
     end
   endtask
@@ -771,8 +779,8 @@ module btm_tb;
     own_seq_unsure  = 1'b0;
     first_beam_word = 1'b0;
     #(0.1);
-    if (checks_armed && (down_ready !== 1'b0 || reg_ack !== 1'b0)) begin
-      fail($sformatf("core reset asserted but down_ready %b reg_ack %b", down_ready, reg_ack));
+    if (checks_armed && down_ready !== 1'b0) begin
+      fail($sformatf("core reset asserted but down_ready %b", down_ready));
     end
   end
 
@@ -787,6 +795,7 @@ module btm_tb;
   // =========================================================================
 
   real         first_ack_ns;
+  int          first_ack_edge;
   real         ack_fall_ns;
   real         request_ns;
   bit          reg_reset_seen;
@@ -805,10 +814,8 @@ module btm_tb;
 
   always @(posedge reg_ack) begin
     if (first_ack_ns < 0.0) begin
-      first_ack_ns = $realtime;
-    end
-    if (checks_armed && core_rst_n === 1'b0) begin
-      fail("reg_ack rose during the core reset");
+      first_ack_ns   = $realtime;
+      first_ack_edge = reg_edge;
     end
   end
 
@@ -828,7 +835,8 @@ module btm_tb;
   always @(negedge reg_clk) begin
     bit reset_hit;
 
-    reset_hit       = core_reset_mark || reg_reset_mark || core_rst_n !== 1'b1 || reg_rst_n !== 1'b1;
+    reset_hit       = core_reset_mark || reg_reset_mark || core_rst_n !== 1'b1 || reg_rst_n !== 1'b1
+                   || core_reset_reaches_port();
     core_reset_mark = 1'b0;
     reg_reset_mark  = 1'b0;
 
@@ -854,9 +862,6 @@ module btm_tb;
     if (reg_rst_n !== 1'b1 && reg_ack !== 1'b0) begin
       fail("reg_ack is high during the register reset");
     end
-    if (core_rst_n !== 1'b1 && reg_ack !== 1'b0) begin
-      fail("reg_ack is high during the core reset");
-    end
 
     // Four-phase handshake
     if (reg_req === 1'b1 && last_req !== 1'b1) begin
@@ -881,6 +886,94 @@ module btm_tb;
       fail($sformatf("reg_rdata changed from %h to %h while reg_ack stayed high", last_rdata, reg_rdata));
     end
   endfunction
+
+  // =========================================================================
+  // Register acknowledge against the core reset
+  // =========================================================================
+
+  // Edges are the rising edges of reg_clk, numbered from the start of the
+  // run. Edge n after a core_rst_n change is its number plus n.
+  localparam int ACK_LOW_EDGE  = 5;
+  localparam int ACK_BACK_EDGE = 6;
+
+  int          reg_edge;
+  real         reg_rise_ns;
+  logic        ack_at_edge;
+  logic [31:0] rdata_at_edge;
+  int          core_fall_edge;
+  int          core_rise_edge;
+  bit          core_reset_open;
+  bit          ack_window_failed;
+
+  always @(negedge core_rst_n) begin
+    core_fall_edge    = reg_edge;
+    core_reset_open   = 1'b1;
+    ack_window_failed = 1'b0;
+  end
+
+  always @(posedge core_rst_n) begin
+    core_rise_edge  = reg_edge;
+    core_reset_open = 1'b0;
+  end
+
+  // Only reg_rst_n may change reg_ack away from a rising edge of reg_clk
+  always @(reg_ack) begin
+    if (reg_armed && reg_rst_n === 1'b1 && (reg_clk !== 1'b1 || $realtime != reg_rise_ns)) begin
+      fail($sformatf("reg_ack changed to %b %0.2f ns after a reg_clk rising edge", reg_ack,
+                     $realtime - reg_rise_ns));
+    end
+  end
+
+  // An acknowledge sampled at edge 1 to 4 after the fall may belong to an
+  // access that the reset undid. One sampled later belongs to an access
+  // made after the reset.
+  typedef enum logic [1:0] {
+    ACK_BEFORE,
+    ACK_EARLY,
+    ACK_LATE
+  } ack_class_t;
+
+  function automatic ack_class_t ack_class(int sampled_edge, int fall_edge);
+    if (sampled_edge <= fall_edge) begin
+      return ACK_BEFORE;
+    end
+    return sampled_edge - fall_edge < ACK_LOW_EDGE ? ACK_EARLY : ACK_LATE;
+  endfunction
+
+  function automatic string ack_class_name(ack_class_t kind);
+    case (kind)
+      ACK_BEFORE : return "before core_rst_n fell";
+      ACK_EARLY  : return "at edges 1 to 4 after core_rst_n fell";
+      default    : return "at edge 5 or later after core_rst_n fell";
+    endcase
+  endfunction
+
+  // From edge 1 after the fall until the acknowledge may return, reg_ack
+  // may fall under a held request and come back for it
+  function automatic bit core_reset_reaches_port();
+    return reg_edge > core_fall_edge && (core_reset_open || reg_edge < core_rise_edge + ACK_BACK_EDGE);
+  endfunction
+
+  function automatic bit ack_held_low(int edge_number);
+    if (edge_number < core_fall_edge + ACK_LOW_EDGE) begin
+      return 1'b0;
+    end
+    return core_reset_open || edge_number < core_rise_edge + ACK_BACK_EDGE;
+  endfunction
+
+  // One error for each core reset
+  always @(posedge reg_clk) begin
+    if (reg_armed && ack_held_low(reg_edge) && ack_at_edge !== 1'b0 && !ack_window_failed) begin
+      ack_window_failed = 1'b1;
+      if (core_reset_open) begin
+        fail($sformatf("reg_ack sampled %b at reg_clk edge %0d after core_rst_n fell, with the core still in reset",
+                       ack_at_edge, reg_edge - core_fall_edge));
+      end else begin
+        fail($sformatf("reg_ack sampled %b at reg_clk edge %0d after core_rst_n fell and %0d after it rose",
+                       ack_at_edge, reg_edge - core_fall_edge, reg_edge - core_rise_edge));
+      end
+    end
+  end
 
   // =========================================================================
   // Stimulus driver
@@ -1295,6 +1388,20 @@ module btm_tb;
     end
   endtask
 
+  // The register holds its shadow value or the other one given
+  task automatic accept_either(int index, logic [31:0] other, string what);
+    logic [31:0] value;
+    logic [31:0] masked;
+
+    masked = other & register_mask(index);
+    read_register(register_address(index), value);
+    if (value !== config_shadow[index] && value !== masked) begin
+      fail($sformatf("%s: %s read 0x%08h, expected 0x%08h or 0x%08h", what,
+                     register_name(register_address(index)), value, config_shadow[index], masked));
+    end
+    config_shadow[index] = value;
+  endtask
+
   task automatic write_defaults();
     for (int index = 0; index < REGISTERS; index++) begin
       if (is_config(index)) begin
@@ -1312,11 +1419,11 @@ module btm_tb;
         && ready_next > ready_count && reset_next > reset_count && resets_running == 0;
   endfunction
 
-  task automatic run_case();
+  task automatic run_case(string name);
     bit loaded;
     int last_cycle;
 
-    load_case(test_name, loaded);
+    load_case(name, loaded);
     if (!loaded) begin
       return;
     end
@@ -1368,7 +1475,7 @@ module btm_tb;
     check_all_records();
     check_config("configuration after traffic");
 
-    if (test_name == "workload") begin
+    if (name == "workload") begin
       report_workload();
     end
     file_ready  = 1'b0;
@@ -2301,6 +2408,7 @@ module btm_tb;
     logic [31:0] unused;
     bit          acknowledged;
     bit          acked_before;
+    ack_class_t  ack_kind;
     real         reset_ns;
     int          span;
     int          resets_before_ack;
@@ -2377,12 +2485,19 @@ module btm_tb;
         end
       join
       acked_before = first_ack_ns >= 0.0 && first_ack_ns < reset_ns;
+      ack_kind     = ack_class(first_ack_edge + 1, core_fall_edge);
       if (!acknowledged) begin
         fail($sformatf("write cut by a core reset %0d cycles in was never acknowledged", step));
       end
       if (!acked_before) begin
-        config_shadow[REG_WEIGHTS] = intended;
         resets_before_ack++;
+        if (ack_kind == ACK_LATE) begin
+          config_shadow[REG_WEIGHTS] = intended;
+        end else begin
+          accept_either(REG_WEIGHTS, intended,
+                        $sformatf("core reset %0d cycles into a write of 0x%08h, reg_ack sampled %s",
+                                  step, intended, ack_class_name(ack_kind)));
+        end
       end
       check_config($sformatf("core reset %0d cycles into a write of 0x%08h (reset at +%0.1f ns, reg_ack at +%0.1f ns)",
                              step, intended, reset_ns - request_ns, first_ack_ns - request_ns));
@@ -2554,29 +2669,41 @@ module btm_tb;
   // WEIGHTS held the value previous before the access. A read comes back
   // with it unless a core reset made the port repeat the access. A write
   // lands when a core reset arrives before its acknowledge, may land when a
-  // register reset cuts it, and is lost to both resets. The register is
-  // then read as the reset ends and once more.
+  // register reset cuts it, and is lost to both resets. Under a core reset
+  // an acknowledge sampled at edges 1 to 4 after the fall allows either
+  // outcome. The register is then read as the reset ends and once more.
   task automatic check_access_outcome(logic [7:0] kind, bit write, logic [31:0] previous,
                                       logic [31:0] intended, bit acknowledged,
                                       logic [31:0] read_data, bit acked_before, string what);
     logic [31:0] expected;
     logic [31:0] value;
+    ack_class_t  ack_kind;
     bit          read_acknowledged;
     bit          either;
+    bit          early;
 
+    ack_kind = ack_class(first_ack_edge + 1, core_fall_edge);
+    early    = kind == 8'd1 && !acked_before && ack_kind != ACK_LATE;
     if (kind == 8'd1 && !acknowledged) begin
       fail($sformatf("%s: the access was never acknowledged", what));
     end
     if (!write && acknowledged) begin
       expected = (kind == 8'd1 && !acked_before) ? register_reset(REG_WEIGHTS) : previous;
-      if (read_data !== expected) begin
-        fail($sformatf("%s: read data 0x%08h, expected 0x%08h", what, read_data, expected));
+      if (read_data !== expected && !(early && read_data === previous)) begin
+        fail($sformatf("%s: read data 0x%08h, expected 0x%08h%s", what, read_data, expected,
+                       early ? $sformatf(" or 0x%08h", previous) : ""));
       end
     end
 
     either = 1'b0;
     case (kind)
-      8'd1    : expected = (write && !acked_before) ? intended : register_reset(REG_WEIGHTS);
+      8'd1    : begin
+        expected = (write && !acked_before) ? intended : register_reset(REG_WEIGHTS);
+        either   = write && early;
+        if (either) begin
+          expected = register_reset(REG_WEIGHTS);
+        end
+      end
       8'd2    : begin
         expected = (write && acked_before) ? intended : previous;
         either   = write && !acked_before;
@@ -2719,6 +2846,497 @@ module btm_tb;
   endtask
 
   // =========================================================================
+  // Core reset swept over a register access
+  // =========================================================================
+
+  // Five reg_clk cycles are exactly 16 core cycles at 12.5 ns, so every
+  // access started on an edge of this phase meets the core alike.
+  localparam int  PHASE_EDGES       = 5;
+  localparam real SWEEP_CORE_NS     = 12.5;
+  localparam real SWEEP_STEP_NS     = 1.5;
+  localparam real SWEEP_FIRST_NS    = 0.75;
+  localparam int  SWEEP_SETTLE      = 4;
+
+  localparam logic [31:0] SHIFT_WRITTEN  = 32'h0000_0009;
+  localparam logic [31:0] THRESHOLD_SET  = 32'h005A_3C96;
+
+  // The requester samples reg_ack at rising edges of reg_clk and lowers
+  // reg_req after the first edge that shows it high. A core reset of the
+  // minimum length asserts fall_ns after the request's edge, when fall_ns
+  // is not negative.
+  task automatic edge_access(bit write, logic [15:0] address, logic [31:0] data, real fall_ns,
+                             output int ack_edges, output ack_class_t kind,
+                             output logic [31:0] read_data);
+    int    request_edge;
+    int    ack_edge;
+    int    quiet_edge;
+    int    fall_edge;
+    logic  previous_ack;
+    string reset_text;
+
+    ack_edges = -1;
+    kind      = ACK_BEFORE;
+    read_data = '0;
+    ack_edge  = -1;
+    do begin
+      @(posedge reg_clk);
+    end while (reg_edge % PHASE_EDGES != 0 || ack_at_edge !== 1'b0);
+    request_edge = reg_edge;
+    fall_edge    = -1;
+    reset_text   = "no core reset";
+    if (fall_ns >= 0.0) begin
+      reset_text = $sformatf("a core reset %0.2f ns after the request's edge", fall_ns);
+    end
+
+    fork
+      begin
+        if (fall_ns >= 0.0) begin
+          #(fall_ns);
+          fall_edge = reg_edge;
+          pulse_core_reset();
+        end
+      end
+      begin
+        #(REG_DRIVE_NS);
+        reg_write = write;
+        reg_addr  = address;
+        reg_wdata = data;
+        reg_req   = 1'b1;
+        while (ack_edge < 0 && reg_edge - request_edge < REG_TIMEOUT) begin
+          @(posedge reg_clk);
+          if (ack_at_edge === 1'b1) begin
+            ack_edge  = reg_edge;
+            read_data = rdata_at_edge;
+          end
+        end
+        #(REG_DRIVE_NS);
+        reg_req   = 1'b0;
+        reg_write = 1'($urandom);
+        reg_addr  = 16'($urandom);
+        reg_wdata = $urandom;
+      end
+    join
+
+    if (ack_edge < 0) begin
+      fail($sformatf("no reg_ack within %0d reg_clk edges for a %s of %s with %0s", REG_TIMEOUT,
+                     access_name(write), register_name(address), reset_text));
+      return;
+    end
+    ack_edges = ack_edge - request_edge;
+    if (fall_edge >= 0) begin
+      kind = ack_class(ack_edge, fall_edge);
+    end
+
+    // One acknowledge for the request, also once the reset has passed
+    quiet_edge = ack_edge + SWEEP_SETTLE;
+    if (fall_edge >= 0 && core_rise_edge + ACK_BACK_EDGE + SWEEP_SETTLE > quiet_edge) begin
+      quiet_edge = core_rise_edge + ACK_BACK_EDGE + SWEEP_SETTLE;
+    end
+    previous_ack = 1'b1;
+    while (reg_edge < quiet_edge) begin
+      @(posedge reg_clk);
+      if (ack_at_edge === 1'b1 && previous_ack !== 1'b1) begin
+        fail($sformatf("second reg_ack at edge %0d after the request for a %s of %s (first at edge %0d), with %0s",
+                       reg_edge - request_edge, access_name(write), register_name(address), ack_edges,
+                       reset_text));
+      end
+      previous_ack = ack_at_edge;
+    end
+  endtask
+
+  // An access of the same phase with no reset, which sets the sweep
+  task automatic edge_access_plain(bit write, logic [15:0] address, logic [31:0] data,
+                                   output int ack_edges, output logic [31:0] read_data);
+    ack_class_t kind;
+
+    edge_access(write, address, data, -1.0, ack_edges, kind, read_data);
+  endtask
+
+  task automatic edge_check(logic [15:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    int          ack_edges;
+
+    edge_access_plain(1'b0, address, 32'd0, ack_edges, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: %s read 0x%08h, expected 0x%08h", what, register_name(address), value,
+                     expected));
+    end
+  endtask
+
+  // The reset is swept from the request's edge to one reg_clk cycle past
+  // the acknowledge's, off every edge of either clock
+  function automatic real sweep_fall_ns(int step);
+    return SWEEP_FIRST_NS + step * SWEEP_STEP_NS;
+  endfunction
+
+  function automatic int sweep_steps(int ack_edges);
+    return int'($floor(((ack_edges + 1) * REG_PERIOD_NS - SWEEP_FIRST_NS) / SWEEP_STEP_NS));
+  endfunction
+
+  // A write of 9 to SCORE_SHIFT, which holds its reset value of 4, with a
+  // core reset over the write. Then a read of SCORE_SHIFT.
+  task automatic sweep_write_reset();
+    logic [31:0] value;
+    logic [31:0] unused;
+    ack_class_t  kind;
+    int          ack_edges;
+    int          reference;
+    int          steps;
+    int          counts [3];
+    real         fall_ns;
+    string       what;
+
+    edge_access_plain(1'b1, register_address(REG_SCORE_SHIFT), SHIFT_WRITTEN, reference, unused);
+    edge_check(register_address(REG_SCORE_SHIFT), SHIFT_WRITTEN, "write with no reset");
+    edge_access_plain(1'b1, register_address(REG_SCORE_SHIFT), register_reset(REG_SCORE_SHIFT),
+                      ack_edges, unused);
+    edge_check(register_address(REG_SCORE_SHIFT), register_reset(REG_SCORE_SHIFT),
+               "write of the reset value with no reset");
+
+    counts = '{0, 0, 0};
+    steps  = sweep_steps(reference);
+    for (int step = 0; step <= steps; step++) begin
+      fall_ns = sweep_fall_ns(step);
+      edge_access(1'b1, register_address(REG_SCORE_SHIFT), SHIFT_WRITTEN, fall_ns, ack_edges, kind,
+                  unused);
+      if (ack_edges < 0) begin
+        continue;
+      end
+      counts[kind]++;
+      what = $sformatf("write of 9 to SCORE_SHIFT, core reset %0.2f ns after the request's edge, reg_ack sampled %s (edge %0d of the access)",
+                       fall_ns, ack_class_name(kind), ack_edges);
+
+      edge_access_plain(1'b0, register_address(REG_SCORE_SHIFT), 32'd0, ack_edges, value);
+      case (kind)
+        ACK_LATE : begin
+          if (value !== SHIFT_WRITTEN) begin
+            fail($sformatf("%s: SCORE_SHIFT read 0x%08h, expected 0x%08h", what, value, SHIFT_WRITTEN));
+          end
+        end
+        ACK_EARLY : begin
+          if (value !== SHIFT_WRITTEN && value !== register_reset(REG_SCORE_SHIFT)) begin
+            fail($sformatf("%s: SCORE_SHIFT read 0x%08h, expected 0x%08h or 0x%08h", what, value,
+                           SHIFT_WRITTEN, register_reset(REG_SCORE_SHIFT)));
+          end
+        end
+        default : begin
+          if (value !== register_reset(REG_SCORE_SHIFT)) begin
+            fail($sformatf("%s: SCORE_SHIFT read 0x%08h, expected 0x%08h", what, value,
+                           register_reset(REG_SCORE_SHIFT)));
+          end
+        end
+      endcase
+
+      // Back to the reset value for the next step
+      config_shadow[REG_SCORE_SHIFT] = value;
+      if (value !== register_reset(REG_SCORE_SHIFT)) begin
+        edge_access_plain(1'b1, register_address(REG_SCORE_SHIFT), register_reset(REG_SCORE_SHIFT),
+                          ack_edges, unused);
+        edge_check(register_address(REG_SCORE_SHIFT), register_reset(REG_SCORE_SHIFT),
+                   "SCORE_SHIFT written back to its reset value");
+        config_shadow[REG_SCORE_SHIFT] = register_reset(REG_SCORE_SHIFT);
+      end
+    end
+    $display("core reset over a write acknowledged at edge %0d: %0d steps, reg_ack sampled %0d times before the reset, %0d at edges 1 to 4, %0d later",
+             reference, steps + 1, counts[ACK_BEFORE], counts[ACK_EARLY], counts[ACK_LATE]);
+  endtask
+
+  // A read of THRESHOLD, after a read of ID that leaves another word in the
+  // port, with a core reset over the read
+  task automatic sweep_read_reset();
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic [31:0] reset_value;
+    ack_class_t  kind;
+    int          ack_edges;
+    int          reference;
+    int          steps;
+    int          counts [3];
+    real         fall_ns;
+    string       what;
+    bit          agrees;
+
+    reset_value = register_reset(REG_THRESHOLD);
+    edge_access_plain(1'b1, register_address(REG_THRESHOLD), THRESHOLD_SET, ack_edges, unused);
+    edge_access_plain(1'b0, register_address(REG_THRESHOLD), 32'd0, reference, value);
+    if (value !== THRESHOLD_SET) begin
+      fail($sformatf("read with no reset: THRESHOLD read 0x%08h, expected 0x%08h", value, THRESHOLD_SET));
+    end
+
+    counts = '{0, 0, 0};
+    steps  = sweep_steps(reference);
+    for (int step = 0; step <= steps; step++) begin
+      fall_ns = sweep_fall_ns(step);
+      edge_access_plain(1'b1, register_address(REG_THRESHOLD), THRESHOLD_SET, ack_edges, unused);
+      edge_check(register_address(REG_ID), register_reset(REG_ID), "read ahead of the swept read");
+      edge_access(1'b0, register_address(REG_THRESHOLD), 32'd0, fall_ns, ack_edges, kind, value);
+      config_shadow[REG_THRESHOLD] = reset_value;
+      if (ack_edges < 0) begin
+        continue;
+      end
+      counts[kind]++;
+      what = $sformatf("read of THRESHOLD, core reset %0.2f ns after the request's edge, reg_ack sampled %s (edge %0d of the access)",
+                       fall_ns, ack_class_name(kind), ack_edges);
+      case (kind)
+        ACK_LATE : agrees = value === reset_value;
+        ACK_EARLY : agrees = value === THRESHOLD_SET || value === reset_value;
+        default : agrees = value === THRESHOLD_SET;
+      endcase
+      if (!agrees) begin
+        fail($sformatf("%s: read 0x%08h, expected %s", what, value,
+                       kind == ACK_LATE ? $sformatf("0x%08h", reset_value)
+                     : kind == ACK_EARLY ? $sformatf("0x%08h or 0x%08h", THRESHOLD_SET, reset_value)
+                     : $sformatf("0x%08h", THRESHOLD_SET)));
+      end
+    end
+    $display("core reset over a read acknowledged at edge %0d: %0d steps, reg_ack sampled %0d times before the reset, %0d at edges 1 to 4, %0d later",
+             reference, steps + 1, counts[ACK_BEFORE], counts[ACK_EARLY], counts[ACK_LATE]);
+  endtask
+
+  task automatic test_reg_core_reset();
+    set_deadline(400000);
+    if (core_period_ns != SWEEP_CORE_NS) begin
+      fail($sformatf("the register sweep needs core_clk at %0.1f ns, the run has %0.3f ns", SWEEP_CORE_NS,
+                     core_period_ns));
+      return;
+    end
+    @(posedge core_clk);
+    #(reset_skew_ns);
+    pulse_core_reset();
+    repeat (10) @(posedge core_clk);
+    edge_check(register_address(REG_SCORE_SHIFT), register_reset(REG_SCORE_SHIFT),
+               "reset value before the sweep");
+
+    sweep_write_reset();
+    sweep_read_reset();
+    check_config("after the core reset sweeps");
+  endtask
+
+  // =========================================================================
+  // Planned beam streams
+  // =========================================================================
+
+  // Words are planned cycle by cycle and then sent from the case-file
+  // driver. plan_seq follows WSEQ, so a test must start from a core reset.
+  localparam int MATCH_X = -60;
+  localparam int MATCH_Y = 44;
+
+  logic [71:0] beam_plan [$];
+  int          plan_cycle;
+  int          plan_seq;
+
+  function automatic logic [31:0] filler_word(int seq);
+    return {9'(FILLER_X), 9'sd0, 5'(OWN_TX), 5'(OWN_TY), 4'(seq % 16)};
+  endfunction
+
+  function automatic logic [31:0] match_word(int x, int y, int fine);
+    return {9'(x), 9'(y), 5'(OWN_TX), 5'(OWN_TY), 4'(fine)};
+  endfunction
+
+  // Returns the sequence number that the word will be written with
+  function automatic int plan_word(int bin, logic [31:0] word);
+    beam_plan.push_back({32'(plan_cycle), 8'(bin), word});
+    plan_cycle++;
+    return plan_seq + beam_plan.size() - 1;
+  endfunction
+
+  function automatic void plan_fillers(int bin, int count);
+    for (int k = 0; k < count; k++) begin
+      void'(plan_word(bin, filler_word(plan_seq + beam_plan.size())));
+    end
+  endfunction
+
+  function automatic void plan_idle(int cycles);
+    plan_cycle += cycles;
+  endfunction
+
+  task automatic send_plan();
+    foreach (beam_plan[k]) begin
+      beam_entry[k + 1] = beam_plan[k];
+    end
+    beam_count = beam_plan.size();
+    beam_next  = 1;
+    @(posedge core_clk);
+    traffic_start_edge = core_edge + 3;
+    file_beam          = 1'b1;
+    while (beam_next <= beam_count) begin
+      @(posedge core_clk);
+    end
+    file_beam  = 1'b0;
+    plan_seq  += beam_plan.size();
+    plan_cycle = 0;
+    beam_plan.delete();
+  endtask
+
+  // Every planned test starts from a core reset, with WSEQ at 0
+  task automatic start_planned(int core_cycles);
+    set_deadline(core_cycles);
+    start_own_traffic();
+    @(posedge core_clk);
+    #(reset_skew_ns);
+    pulse_core_reset();
+    repeat (10) @(posedge core_clk);
+    plan_seq   = 0;
+    plan_cycle = 0;
+    beam_plan.delete();
+  endtask
+
+  // A track whose window holds its exact match, or a lost one. The words
+  // written last must reach the table before the track is offered.
+  task automatic push_planned_track(int bin, int match_seq, bit lost);
+    logic [7:0] id;
+
+    id = 8'(own_id);
+    own_id++;
+    repeat (4) @(posedge core_clk);
+    push_track(own_track_word(id, bin, MATCH_X, MATCH_Y, 0), 8'd0,
+               lost ? lost_record(id) : {id, 10'(match_seq), 10'd0, 1'b0, 1'b0, CODE_MATCH}, 32'd0);
+    wait_for_records();
+  endtask
+
+  // =========================================================================
+  // Gap timer
+  // =========================================================================
+
+  // A step of 80 bins from the newest restarts the table
+  localparam int GAP_BIN_STEP = 80;
+
+  int gap_bin;
+
+  // Words of bins b to b + 5, then idle cycles and a word of bin b + 6. A
+  // track of bin b + 2 is then matched from the kept table or finds it
+  // cleared.
+  task automatic gap_boundary(int idle, bit cleared);
+    int match_seq;
+
+    gap_bin = (gap_bin + GAP_BIN_STEP) % 256;
+    plan_fillers(gap_bin, 1);
+    plan_fillers(gap_bin + 1, 1);
+    match_seq = plan_word(gap_bin + 2, match_word(MATCH_X, MATCH_Y, 0));
+    plan_fillers(gap_bin + 3, 1);
+    plan_fillers(gap_bin + 4, 1);
+    plan_fillers(gap_bin + 5, 1);
+    plan_idle(idle);
+    plan_fillers(gap_bin + 6, 1);
+    send_plan();
+    $display("GAP_LIMIT %0d: word after %0d idle cycles, table %0s", config_shadow[REG_GAP_LIMIT][15:0],
+             idle, cleared ? "cleared" : "kept");
+    push_planned_track(gap_bin + 2, match_seq, cleared);
+  endtask
+
+  // Words of 12 bins, 300 idle cycles and GAP_LIMIT lowered from 1,000 to
+  // 100, then more idle cycles, two words of bin b + 12 and a track of
+  // bin b + 8, which must find the table cleared.
+  task automatic gap_lowered(int idle_after);
+    int match_seq;
+
+    write_register(register_address(REG_GAP_LIMIT), 32'd1000);
+    gap_bin = (gap_bin + GAP_BIN_STEP) % 256;
+    for (int bin = 0; bin < 12; bin++) begin
+      if (bin == 8) begin
+        match_seq = plan_word(gap_bin + bin, match_word(MATCH_X, MATCH_Y, 0));
+      end else begin
+        plan_fillers(gap_bin + bin, 1);
+      end
+    end
+    send_plan();
+    repeat (300) @(posedge core_clk);
+    write_register(register_address(REG_GAP_LIMIT), 32'd100);
+    repeat (idle_after) @(posedge core_clk);
+    plan_fillers(gap_bin + 12, 2);
+    send_plan();
+    $display("GAP_LIMIT lowered to 100 after 300 idle cycles: words %0d cycles after the acknowledge",
+             idle_after);
+    push_planned_track(gap_bin + 8, match_seq, 1'b1);
+  endtask
+
+  task automatic test_gap_limit();
+    start_planned(700000);
+    gap_bin = 0;
+    check_register(register_address(REG_GAP_LIMIT), register_reset(REG_GAP_LIMIT), "reset value");
+
+    write_register(register_address(REG_GAP_LIMIT), 32'd100);
+    gap_boundary(99, 1'b0);
+    gap_boundary(100, 1'b1);
+    // 0 stands for 65,536 cycles
+    write_register(register_address(REG_GAP_LIMIT), 32'd0);
+    gap_boundary(65535, 1'b0);
+    gap_boundary(65536, 1'b1);
+
+    gap_lowered(50);
+    gap_lowered(500);
+    gap_lowered(5000);
+
+    check_config("after the gap timer runs");
+    repeat (20) @(posedge core_clk);
+    check_all_records();
+  endtask
+
+  // =========================================================================
+  // Long windows
+  // =========================================================================
+
+  // A window that the ring has overwritten is lost, however its length
+  // aliases in the 16-bit write sequence. Bin t - 2 is known while fewer
+  // than AGE_LIMIT words have been written since its start.
+  localparam int LONG_BIN_WORDS = 32767;
+  localparam int AGE_LIMIT      = 976;
+
+  task automatic long_window(int t, int newest_words, int words);
+    plan_fillers(t, words);
+    send_plan();
+    $display("window of %0d words: bins of %0d, %0d and %0d words", 2 * LONG_BIN_WORDS + newest_words,
+             LONG_BIN_WORDS, LONG_BIN_WORDS, newest_words);
+    push_planned_track(t, 0, 1'b1);
+  endtask
+
+  // Bins t - 2, t - 1 and t with the given total, the first word the best
+  // candidate. The stream stops before the track of bin t is offered, so
+  // WSEQ has passed bin t - 2 by exactly that total at lookup. The track
+  // lags by 0, so its window is incomplete.
+  task automatic ring_boundary(int t, int words, bit lost);
+    logic [7:0]  id;
+    logic [31:0] record;
+    int          first_seq;
+
+    first_seq = plan_word(t - 2, match_word(MATCH_X, MATCH_Y, 15));
+    plan_fillers(t - 2, words / 3 - 1);
+    plan_fillers(t - 1, words / 3);
+    plan_fillers(t, words - 2 * (words / 3));
+    send_plan();
+    $display("window of %0d words at lag 0: %0s", words, lost ? "lost" : "kept");
+
+    // Best candidate at bin offset 0 with fine time 15 against 0: dt 17
+    id = 8'(own_id);
+    own_id++;
+    record = {id, 10'(first_seq), 10'(17 >> register_reset(REG_SCORE_SHIFT)), 1'b1, 1'b1, CODE_MATCH};
+    repeat (4) @(posedge core_clk);
+    push_track(own_track_word(id, t, MATCH_X, MATCH_Y, 0), 8'd0, lost ? lost_record(id) : record, 32'd0);
+    wait_for_records();
+  endtask
+
+  task automatic test_long_windows();
+    int t;
+
+    start_planned(300000);
+    write_register(register_address(REG_GAP_LIMIT), 32'd65535);
+
+    // 32,767 words of bins t - 2 and t - 1, then 5 and 40 of bin t
+    t = 60;
+    plan_fillers(t - 2, LONG_BIN_WORDS);
+    plan_fillers(t - 1, LONG_BIN_WORDS);
+    long_window(t, 5, 5);
+    long_window(t, 40, 35);
+
+    ring_boundary(t + 100, AGE_LIMIT - 1, 1'b0);
+    ring_boundary(t + 200, AGE_LIMIT, 1'b1);
+
+    check_config("after the long windows");
+    repeat (20) @(posedge core_clk);
+    check_all_records();
+  endtask
+
+  // =========================================================================
   // Main sequence
   // =========================================================================
 
@@ -2739,6 +3357,14 @@ module btm_tb;
   function automatic void initialise_bench();
     error_count         = 0;
     core_edge           = 0;
+    reg_edge            = 0;
+    reg_rise_ns         = 0.0;
+    ack_at_edge         = 1'b0;
+    rdata_at_edge       = '0;
+    core_fall_edge      = 0;
+    core_rise_edge      = 0;
+    core_reset_open     = 1'b1;
+    ack_window_failed   = 1'b0;
     core_armed          = 1'b0;
     reg_armed           = 1'b0;
     checks_armed        = 1'b0;
@@ -2761,6 +3387,7 @@ module btm_tb;
     last_stalled        = 1'b0;
     last_match_data     = '0;
     first_ack_ns        = -1.0;
+    first_ack_edge      = 0;
     ack_fall_ns         = 0.0;
     request_ns          = 0.0;
     reg_reset_seen      = 1'b0;
@@ -2809,7 +3436,29 @@ module btm_tb;
     reset_shadow();
   endfunction
 
+  task automatic run_test(string name);
+    case (name)
+      "regs" : begin
+        test_regs();
+        test_engine_off();
+      end
+      "bist"           : test_bist();
+      "bist_fault"     : test_bist_fault();
+      "reg_core_reset" : test_reg_core_reset();
+      "gap_limit"      : test_gap_limit();
+      "long_windows"   : test_long_windows();
+      "resets" : begin
+        run_case(name);
+        test_reset_directed();
+      end
+      default : run_case(name);
+    endcase
+  endtask
+
   initial begin : main
+    string tests [$];
+    int    first;
+
     initialise_bench();
     read_options();
     core_rst_n  = 1'b0;
@@ -2841,8 +3490,18 @@ module btm_tb;
       run_watchdog();
     join_none
 
+    // Tests of one run, joined by "+"
+    tests = {};
+    first = 0;
+    for (int k = 0; k <= test_name.len(); k++) begin
+      if (k == test_name.len() || test_name[k] == "+") begin
+        tests.push_back(test_name.substr(first, k - 1));
+        first = k + 1;
+      end
+    end
+
     // Both resets from the start, long enough for either clock
-    if (test_name == "resets") begin
+    if (tests[0] == "resets") begin
       power_up_minimum();
     end else begin
       fork
@@ -2864,18 +3523,8 @@ module btm_tb;
 
     $display("run %s: seed %0d, core_clk %0.3f ns, reg_clk %0.1f ns from %0.2f ns, %0d pair pipes",
              test_name, seed, core_period_ns, REG_PERIOD_NS, reg_phase_ns, PAIR_PIPES);
-    if (test_name == "regs") begin
-      test_regs();
-      test_engine_off();
-    end else if (test_name == "bist") begin
-      test_bist();
-    end else if (test_name == "bist_fault") begin
-      test_bist_fault();
-    end else if (test_name == "resets") begin
-      run_case();
-      test_reset_directed();
-    end else begin
-      run_case();
+    foreach (tests[k]) begin
+      run_test(tests[k]);
     end
     finish_run();
   end
