@@ -228,13 +228,11 @@ set in the mask (engine ``e``, macro ``m``, 0 even and 1 odd) gets bit 19 of
 word 421 stuck at one. The two ``bist_fault`` runs use the masks 0x96 and
 0x69, so that each fail bit is set in one run and clear in the other.
 
-3.3 ENGINE_OFF runs of the ECO
-------------------------------
+3.3 ENGINE_OFF runs
+-------------------
 
-The ECO's bench (``eco/engine_off.tb.patch``, on the sources that
-``make eco-source`` patches) adds the ``ENGINE_OFF`` tests of the
-specification, section 4.8, to the two ``regs`` runs, which keep the run
-count at twelve. The engines cannot be told apart at the ports, so each run
+The ``ENGINE_OFF`` tests of the specification, section 4.8, ride on the two
+``regs`` runs. The engines cannot be told apart at the ports, so each run
 gives two engines a stuck cell in their macros with ``+ram_fault``
 (``09``: engines 0 and 1, ``90``: engines 2 and 3). A track whose best beam
 word lies in the stuck slot is offered only while every engine with the
@@ -263,11 +261,10 @@ Core reset with all engines off     ``ENGINE_OFF`` reads 0 and the waiting track
                                     their records
 ==================================  =====================================================
 
-On the ECO's sources the bench passes all 16 items, coverage is 100% of
-lines and branches, and the mutants are caught 30 of 30 and 20 of 20.
-The workload's figures stay at 7.967 cycles a track and 51 cycles of idle
-latency. The tests fail on the base RTL and on an RTL that reverses the
-engine bits or applies the mask 64 cycles late. A mask applied 16 cycles
+The workload's figures with ``ENGINE_OFF`` at 0 are 7.967 cycles a track
+and 51 cycles of idle latency. The tests fail on an RTL without the
+register and on one that reverses the engine bits or applies the mask 64
+cycles late. A mask applied 16 cycles
 late passes, because the tests judge the write's effect only to within
 about 10 core cycles of ``reg_ack``. Each run identifies the engine that
 took a track for two engines only, and BIST with a bit set is not run.
