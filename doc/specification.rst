@@ -714,10 +714,12 @@ from it (section 9).
 ==============
 
 The RTL was first frozen at commit 7d11a37, the carry-save pair pipe. It
-was changed once after that, in the top's window lookup, and the freeze is
-now commit ``ce0e289``, which carries that change. The scan wrap of the ring
-macros (section 8.4) later changed the engine's ring wrapper and BIST
-collars, and left their function unchanged.
+was changed in the top's window lookup at commit ``ce0e289``, and for
+release 1.7 in the ``ENGINE_OFF`` register (section 4.8), the register
+port's core-reset crossing (section 8.2), the gap timer (section 4.2), the
+window age (section 4.3) and the scan wrap of the macros (section 8.4),
+which leaves the function unchanged. The freeze is now the RTL of release
+1.7 (release notes, section 1).
 
 The lookup read the six starts of section 4.3 through six 64:1
 multiplexers of the bin table, whose select lines served all 1,024 entry
