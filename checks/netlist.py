@@ -157,11 +157,20 @@ def connect(module, instance, words):
 
 
 def index(module, modules):
-    """Net to (instance, pin bit) for every connection, bus pins split by bit."""
+    """Net to (instance, pin bit) for every connection, bus pins split by bit.
+
+    A cell that the netlists do not define, such as a macro, has its bus pins
+    taken as PIN[msb] down to PIN[0].
+    """
     for instance in module.instances.values():
         child = modules.get(instance.cell)
         for pin, bits in list(instance.pins.items()):
-            names = child.port_bits(pin) if child else [pin] * len(bits)
+            if child:
+                names = child.port_bits(pin)
+            elif len(bits) > 1:
+                names = [f"{pin}[{i}]" for i in range(len(bits) - 1, -1, -1)]
+            else:
+                names = [pin]
             if child and len(names) != len(bits):
                 raise ValueError(f"{module.name}/{instance.name}: {pin} has {len(bits)} bits, {len(names)} declared")
             instance.pins[pin] = dict(zip(names, [module.net(bit) for bit in bits]))

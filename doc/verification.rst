@@ -445,15 +445,15 @@ engine's own check on its write count then marks the window lost.
 =============
 
 The scripts in ``checks/`` measure what the sign-off command leaves out:
-scan shift through every chain, a four-state reset simulation, BIST on the
-netlists, memory-path slack, flat timing over both levels and the clock
-trees of both levels. Each takes the netlists or databases of the levels as
-arguments. A database is first written out as a netlist, with parasitics
-estimated from its placement where no SPEF is given, and every tool runs in
-``build/checks/``. Each script prints one line for each item, closes with
-``N passed, M failed`` and exits with 1 on any failure. A check that cannot
-run (a missing file, a tool error or a result line that is not read) counts
-as a failure.
+scan shift through every chain, capture through the macro wraps, a
+four-state reset simulation, BIST on the netlists, memory-path slack, flat
+timing over both levels and the clock trees of both levels. Each takes the
+netlists or databases of the levels as arguments. A database is first
+written out as a netlist, with parasitics estimated from its placement where
+no SPEF is given, and every tool runs in ``build/checks/``. Each script
+prints one line for each item, closes with ``N passed, M failed`` and exits
+with 1 on any failure. A check that cannot run (a missing file, a tool error
+or a result line that is not read) counts as a failure.
 
 The following table gives the scripts and their arguments, where ``TOP`` and
 ``ENGINE`` are a netlist (``.v``) or a database (``.odb``) of each level.
@@ -498,6 +498,25 @@ The script also checks the number of chains (5 in the engine, 24 at the
 top), the specification's limit on chain length (section 8.4), that every
 flop is a scan flop on exactly one chain, and that top chain ``4 + 5e + i``
 runs through chain ``i`` of engine ``e`` and through nothing else.
+
+On a level that holds the ring macros, the engine, a capture test through
+the macros' scan wraps follows (specification, section 8.4). The netlist
+is traced from every signal input of each macro back through buffers and
+inverters to the gate that drives it, and forward again to the scan flops
+whose D input that net reaches. Each input must have a flop of its own.
+Where the flops of both wraps sit on one net, the flop of the macro's own
+wrapper is taken. The flop of a chip select must sit on the other input of
+a two-input gate whose first input is ``test_mode``. Icarus then runs 32
+patterns with ``test_mode`` at 1. The chains are loaded with random bits,
+``scan_en`` falls for one capture edge, and the chains are unloaded while
+the next pattern is shifted in. The macro pins, and the chip selects ahead
+of their hold, are read 5 ns before the capture edge. At every capture the
+bit unloaded from each input's flop must equal the value read, and over the
+patterns every input must be seen at 0 and at 1, so that a stuck input
+would show at unload. Both chip selects of each macro must be 1 at every
+capture. The capture run takes about 7 minutes on the placed engine, and
+each of its two self-test faults (section 4.7) as long again. The top's run
+shifts only, because the wraps lie inside the engine.
 
 Cells are read from the kit's typical Liberty by Yosys. The Liberty gives
 the clock gate ``sdlclkp`` no function, so ``checks/`` holds its model. The
@@ -601,6 +620,10 @@ Script                Fault                                  Caught by
 ``scan_shift.py``     scan enable of a flop in the middle    shift length
                       of chain 0 tied low
 ``scan_shift.py``     scan input of the same flop cut        trace, flop count, shift
+``scan_shift.py``     D input of a ``din0`` observe flop     capture
+                      stuck at 0 behind a buffer of its own
+``scan_shift.py``     an ``addr1`` input stuck at 1 ahead    0 and 1 seen
+                      of its pin and its flop
 ``reset_xprop.py``    reset synchroniser without its         X on every control output
                       asynchronous reset
 ``reset_xprop.py``    core reset never asserted              X on the core outputs
