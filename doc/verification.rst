@@ -514,9 +514,10 @@ of their hold, are read 5 ns before the capture edge. At every capture the
 bit unloaded from each input's flop must equal the value read, and over the
 patterns every input must be seen at 0 and at 1, so that a stuck input
 would show at unload. Both chip selects of each macro must be 1 at every
-capture. The capture run takes about 7 minutes on the placed engine, and
-each of its two self-test faults (section 4.7) as long again. The top's run
-shifts only, because the wraps lie inside the engine.
+capture. The capture run takes about 7 minutes on the placed engine and 12
+on the final one, and each of its two self-test faults (section 4.7) about
+as long again. The top's run shifts only, because the wraps lie inside the
+engine.
 
 Cells are read from the kit's typical Liberty by Yosys. The Liberty gives
 the clock gate ``sdlclkp`` no function, so ``checks/`` holds its model. The
