@@ -6,7 +6,83 @@
 Volans-BTM release notes
 ========================
 
-1. Release 1.6
+1. Release 1.7
+==============
+
+Release 1.7 is a new build of both levels. Its RTL mends five faults of
+release 1.6 and carries ``ENGINE_OFF``, which release 1.6 added as a
+metal-only change. The flow, constraints and floorplan are release 1.6's.
+**It is not signed off.** The engine ends SIGNOFF OPEN with its die area
+listed. The top's first sign-off ends SIGNOFF FAIL on the port register
+skew of one spare flop, now listed, and on a stale pending row, now
+removed. A second run was not made.
+
+1.1 How it was made
+-------------------
+
+Both levels were built in one clean clone on eight threads, from commit
+605ef77, which carried every RTL change (release 1.7 run record, section
+2). Later commits changed only the bench, checks and documents, and
+``git pull`` rebuilt no stage::
+
+  git clone <repository> release17 && cd release17      # at 605ef77
+  make btm_top-gds NUM_CORES=8
+  git pull
+  make signoff-btm_engine NUM_CORES=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record
+  git pull
+  signoff run signoff/btm_engine.toml -j 5 --record --out build/signoff/btm_engine_2
+  signoff run signoff/btm_top.toml -j 12 --record --out build/signoff/btm_top
+
+The checks of ``make checks`` were run one by one on the final databases.
+The RTL differs from release 1.6 as follows:
+
+* ``ENGINE_OFF`` (specification, section 4.8) is in the RTL and the bench.
+* The core reset reaches the register port's ``reg_clk`` logic only
+  through a synchroniser, and ``reg_ack`` changes only at ``reg_clk``
+  edges (specification, section 8.2).
+* The gap timer clears the bin table once the idle time reaches
+  ``GAP_LIMIT`` (section 4.2).
+* A window whose first bin the ring has passed by 976 words is lost,
+  counted in full (section 4.3).
+* Each ring macro has a scan wrap of 53 observe flops (section 8.4).
+
+1.2 Results
+-----------
+
+The following table gives the figures of each sign-off.
+
+======================  ==========================  ==========================
+Item                    btm_engine                  btm_top
+======================  ==========================  ==========================
+Verdict                 SIGNOFF OPEN, 28 passed     SIGNOFF FAIL, 27 passed
+Failed or open checks   goals (die area, listed)    clocks, antenna (stale
+                                                    row), levels
+Setup (func, ss)        +0.131 ns                   +0.862 ns
+Hold (ff)               +0.056 ns                   +0.061 ns
+Port register skew      0.100 ns (ss)               1.691 ns (ss) on one
+                                                    spare flop
+Power (workload, tt)    31.55 mW                    141.02 mW
+Static IR drop          0.468%                      0.030% (sum 0.498%)
+Mutants                 29/30, 17/20                30/30, 20/20
+======================  ==========================  ==========================
+
+DRC, LVS, routing, slew, equivalence, crossings, bench, gatesim and
+coverage pass at both levels. Flat timing (+0.848 ns setup, +0.061 ns
+hold at ff), clock balance (engines -0.039 to +0.084 ns at ss), scan shift
+and capture, BIST on the netlists and the IR sum pass. The spare check
+fails at the top on share (2.02%) and reach (224.0 um), both listed.
+
+1.3 Open and not run
+--------------------
+
+* ``btm_top:clocks``, ``spare_share_top``, ``spare_reach_top``, and the
+  engine's die area and utilization stand in ``signoff/pending``.
+* The top's second sign-off, ``make handoff`` and ``signoff run
+  --release`` were not run.
+* The metal-only change of release 1.6 is no longer built. Its files run
+  at commit 1450a8e (integration notes, section 5.2).
+
+2. Release 1.6
 ==============
 
 Release 1.6 adds spare cells to both levels and the register ``ENGINE_OFF``
@@ -20,7 +96,7 @@ antenna net listed, and the ECO'd top ends SIGNOFF OPEN with its antenna,
 slew and setup misses listed in ``signoff/pending``. Each level's first
 sign-off failed on those misses before they were listed.
 
-1.1 How it was made
+2.1 How it was made
 -------------------
 
 Both builds ran in one clean clone with an empty build folder, on eight
@@ -58,7 +134,7 @@ The ECO adds ``ENGINE_OFF`` (specification, sections 4.8 and 6) as 52
 spare gates and four spare flops, with no cell added, removed, resized or
 moved (release 1.6 run record, section 6).
 
-1.2 Results
+2.2 Results
 -----------
 
 The following table gives the figures of each sign-off. The first run of
@@ -88,7 +164,7 @@ Frozen against base     not judged                  not judged                  
 DRC, LVS, routing, equivalence, RTL, crossings, bench, gatesim, coverage
 and mutants pass at every level, the ECO'd top included.
 
-1.3 Failed and open items
+2.3 Failed and open items
 -------------------------
 
 The following rows stand in ``signoff/pending``.
@@ -119,7 +195,7 @@ the top (0.343 against 0.296 ns at ss, under the 0.40 ns target), the
 memory write and read slacks (3.454 and 2.511 ns against 5.360 and
 3.646 ns, against a 0.5 ns margin) and the IR sum (0.501% against 0.491%).
 
-1.4 What was not run
+2.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -130,7 +206,7 @@ memory write and read slacks (3.454 and 2.511 ns against 5.360 and
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-1.5 Known weaknesses
+2.5 Known weaknesses
 --------------------
 
 * The flow's last antenna round is followed by no electrical check or
@@ -149,7 +225,7 @@ memory write and read slacks (3.454 and 2.511 ns against 5.360 and
 * The slow top view's shortest clock path is an engine pin's arrival
   (integration notes, section 4.3).
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
 Release 1.5 is the build of commit ``ccba67c``. **It is not signed off**:
@@ -157,7 +233,7 @@ both levels end SIGNOFF OPEN, the engine with its die-area goal open and
 the top with only its levels check open. No sign-off check fails, and all
 13 of the project's checks pass.
 
-2.1 How it was made
+3.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -202,7 +278,7 @@ record, sections 1 to 6):
   loads, which it finds in release 1.4's databases (65 in the engine, 447
   in the flat top), and holds the engines to 0.15 ns of the top's mean.
 
-2.2 Results
+3.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -252,7 +328,7 @@ A second build of the top on release 1.4's engine and placement (trial A3,
 release 1.5 run record, section 8) met the port register skew too: 0.221 ns
 at ss, 0.110 ns at tt and 0.067 ns at ff.
 
-2.3 Failed and open items
+3.3 Failed and open items
 -------------------------
 
 * ``btm_engine:goals:die_area_um2`` and ``engine_utilization`` (listed),
@@ -268,7 +344,7 @@ at ss, 0.110 ns at tt and 0.067 ns at ff.
   top's mean at ss against 0.15 ns, and its flat hold at ff is +0.037 ns
   inside release 1.4's engine (section 2.5).
 
-2.4 What was not run
+3.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -279,7 +355,7 @@ at ss, 0.110 ns at tt and 0.067 ns at ff.
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-2.5 Known weaknesses
+3.5 Known weaknesses
 --------------------
 
 * The engines' latency depends on the size of their pin driver, which the
@@ -301,7 +377,7 @@ at ss, 0.110 ns at tt and 0.067 ns at ff.
 * The unloaded-cell section of ``checks/clock_tree.py`` has no fault of its
   own in ``--selftest``; its fault run is release 1.4's databases.
 
-2.6 Changes after the release
+3.6 Changes after the release
 -----------------------------
 
 * ``flow/cts.tcl`` names the trials that show the need of the far-sink
@@ -309,7 +385,7 @@ at ss, 0.110 ns at tt and 0.067 ns at ff.
   build runs every stage from the clock tree on again, since its digests
   change.
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
 Release 1.4 is the build of commit ``cbd695e``. **It is not signed off**:
@@ -318,7 +394,7 @@ the top with only its levels check open. No sign-off check fails, and all
 13 of the project's checks pass, flat timing across both levels among
 them.
 
-3.1 How it was made
+4.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -347,7 +423,7 @@ gathers the edges of the ECO's wire graph into one procedure of
 ``flow/eco.tcl`` and builds the same graph. The engine's database is byte
 for byte that of release 1.3.
 
-3.2 Results
+4.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -387,7 +463,7 @@ The project checks (``make checks``) on the release databases all pass:
 * the cell-source check counts 90,382 cells as placed without the 5,470
   antenna diodes (+3.9% against about 87,000).
 
-3.3 Failed and open items
+4.3 Failed and open items
 -------------------------
 
 * ``btm_engine:goals:die_area_um2`` and ``engine_utilization`` (listed),
@@ -395,7 +471,7 @@ The project checks (``make checks``) on the release databases all pass:
   adds why outlines with the macros stacked or turned were not built.
 * The top's ``levels`` check is open because the engine's report is OPEN.
 
-3.4 What was not run
+4.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -404,7 +480,7 @@ The project checks (``make checks``) on the release databases all pass:
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-3.5 Known weaknesses
+4.5 Known weaknesses
 --------------------
 
 * The engines' balance still rests on an allowance for the rise of the
@@ -440,7 +516,7 @@ The project checks (``make checks``) on the release databases all pass:
   antenna buffer that does not shorten a piece and three engine mutants
   that survive.
 
-3.6 Changes after the release
+4.6 Changes after the release
 -----------------------------
 
 * 8372edd removed every clock buffer that the far-sink step leaves
@@ -456,7 +532,7 @@ The project checks (``make checks``) on the release databases all pass:
   had too little at ff. None is adopted (release 1.4 run record,
   section 5).
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
 Release 1.3 is the build of commit ``1ba5dd3``. **It is not signed off**:
@@ -464,7 +540,7 @@ both levels end SIGNOFF OPEN, the engine with its die-area goal open and
 the top with only its levels check open, and the project's flat timing
 check misses hold by 0.012 ns at ff on one input path (section 4.3).
 
-4.1 How it was made
+5.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -500,7 +576,7 @@ The release differs from release 1.2 in these commits:
   run the engine flops of ``u_engine0`` lay 0.550 ns after the top's mean,
   which failed the clock-tree check.
 
-4.2 Results
+5.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -541,7 +617,7 @@ The project checks (``make checks``) on the release databases:
 * the cell-source check counts 90,390 cells as placed without the 5,584
   antenna diodes (+3.9% against about 87,000).
 
-4.3 Failed and open items
+5.3 Failed and open items
 -------------------------
 
 * ``checks/flat_timing.py`` fails on hold at ff: the input path from
@@ -555,7 +631,7 @@ The project checks (``make checks``) on the release databases:
   as in releases 1.0 to 1.2.
 * The top's ``levels`` check is open because the engine's report is OPEN.
 
-4.4 What was not run
+5.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -567,7 +643,7 @@ The project checks (``make checks``) on the release databases:
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-4.5 Known weaknesses
+5.5 Known weaknesses
 --------------------
 
 * The engines are balanced at the tree stage, on placement parasitics, and
@@ -588,7 +664,7 @@ The project checks (``make checks``) on the release databases:
   release no longer show (dispatch hold +0.304 ns at ff, +0.204 ns at the
   edge).
 
-4.6 Changes after the release
+5.6 Changes after the release
 -----------------------------
 
 * 172ca4d folds two copies of one loop of the ECO's wire graph into a
@@ -599,14 +675,14 @@ The project checks (``make checks``) on the release databases:
   mean at ss), and the top's sign-off passed every design check (release
   1.3 run record, section 6). It is not part of release 1.3.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 is the build of commit ``9a1368a``. **It is not signed off**:
 the engine ends SIGNOFF OPEN with its die-area goal open, and the top ends
 SIGNOFF FAIL on one check, the port register skew (section 5.3).
 
-5.1 How it was made
+6.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -641,7 +717,7 @@ The release differs from release 1.1 in these commits:
   and c750d1a and d2336d5 name the dispatch gate delay and the antenna
   buffers in the cell-source check.
 
-5.2 Results
+6.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -680,7 +756,7 @@ Every project check (``make checks``) passed on the release databases:
 * the cell-source check counts 90,275 cells as placed without the 5,894
   antenna diodes (+3.8% against about 87,000).
 
-5.3 Failed and open items
+6.3 Failed and open items
 -------------------------
 
 * The top's ``clocks`` check fails on the port register skew at ss in func
@@ -696,7 +772,7 @@ Every project check (``make checks``) passed on the release databases:
   as in releases 1.0 and 1.1.
 * The top's ``levels`` check is open because the engine's report is OPEN.
 
-5.4 What was not run
+6.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -713,7 +789,7 @@ Every project check (``make checks``) passed on the release databases:
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-5.5 Known weaknesses
+6.5 Known weaknesses
 --------------------
 
 * The route stage still repairs hold with three corners loaded, where one
@@ -735,14 +811,14 @@ Every project check (``make checks``) passed on the release databases:
   reach the engine's edge at 8.582 ns against the 7.0 ns budget (flat
   timing, func, ss), and three engine mutants survive.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 is the build of commit ``2fe561d``. **It is not signed off**:
 the engine ends SIGNOFF OPEN with its die-area goal open, and the top ends
 SIGNOFF FAIL with the failed and open checks of section 6.3.
 
-6.1 How it was made
+7.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -778,7 +854,7 @@ The release differs from release 1.0 in these commits:
   the ECO's repeaters, and e4ee4bf makes the final stage's DEF and netlist
   hang on its database alone.
 
-6.2 Results
+7.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -820,7 +896,7 @@ named), the reset checks, the clock balance across the levels (engine
 flops -0.027 to +0.147 ns from the top's mean at ss), the floorplan
 checks and the IR drop across levels (0.493% summed on VDD) passed.
 
-6.3 Failed and open items
+7.3 Failed and open items
 -------------------------
 
 * The top's ``antenna`` check fails on one net, ``u_regs/_0267_``, at a
@@ -841,7 +917,7 @@ checks and the IR drop across levels (0.493% summed on VDD) passed.
   as in release 1.0.
 * The top's ``levels`` check is open because the engine's report is OPEN.
 
-6.4 What was not run
+7.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -854,7 +930,7 @@ checks and the IR drop across levels (0.493% summed on VDD) passed.
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-6.5 Known weaknesses
+7.5 Known weaknesses
 --------------------
 
 * Port hold at the top is judged by the flow on a different reference
@@ -873,14 +949,14 @@ checks and the IR drop across levels (0.493% summed on VDD) passed.
   engine's edge at 8.680 ns against the 7.0 ns budget (integration notes,
   section 3.1).
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 is commit ``39a2247``. **It is not signed off**: the engine
 ends SIGNOFF OPEN with its die-area goal open, and the top ends
 SIGNOFF OPEN with the open items of section 7.3.
 
-7.1 How it was made
+8.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -909,7 +985,7 @@ of the README's table come from that run, and ``runs/signoff.csv`` holds
 the figures that its ``--record`` wrote. The release run record, section
 17, gives each step and its times.
 
-7.2 Results
+8.2 Results
 -----------
 
 ======================  ==============================  ==============================
@@ -949,7 +1025,7 @@ found and named),
 the reset checks, the clock balance across the levels (engine flops
 -0.064 to +0.212 ns from the top's mean) and the floorplan checks passed.
 
-7.3 Open items
+8.3 Open items
 --------------
 
 These rows stand in ``signoff/pending`` at the release commit, and the
@@ -970,7 +1046,7 @@ memory-path miss of section 7.2 is open besides:
 
 The top's ``levels`` check is open because the engine's report is OPEN.
 
-7.4 What was not run
+8.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any open
@@ -988,7 +1064,7 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   macro path is an estimate.
 * No silicon exists.
 
-7.5 Known weaknesses
+8.5 Known weaknesses
 --------------------
 
 * The engine's timing view gives its clock latency without the clock
@@ -1019,7 +1095,7 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   ran no final stage, with one job and with two.
 * No electrical check or repair follows the antenna stage.
 
-7.6 Changes after the release
+8.6 Changes after the release
 -----------------------------
 
 * Commit fb0b45f gives the cell-source check the clock-split cells as a

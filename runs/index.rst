@@ -925,3 +925,23 @@ cause and the fix.
      - 0
      - 220,858
      - Release 1.6
+   * - release 1.7 engine (605ef77)
+     - engine
+     - sign-off OPEN (goals listed) on its second run
+     - +0.131
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 145,681
+     - Release 1.7
+   * - release 1.7 top (605ef77)
+     - top
+     - sign-off FAIL on its first run (clocks: port skew of one spare flop; stale antenna row)
+     - +0.862
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 232,508
+     - Release 1.7
