@@ -21,6 +21,12 @@ REACH_UM = 150.0
 SHARE = (0.010, 0.020)
 CLUSTER_SIZE = {"btm_engine": 8, "btm_top": 7}
 NAME = re.compile(r"spare_(\d+)_(\w+)")
+# A cluster holds its flop only where a register lies within 400 um of its
+# site at global placement (flow/spares.tcl); the final cells may lie up to
+# 100 um from there after legalisation.
+FLOP_REACH_UM = 400.0
+LEGALISE_UM = 100.0
+REGISTER = re.compile(r"__s?e?df[a-z]*_\d+$")
 CLOCK_BUFFER = re.compile(r"sky130_fd_sc_hd__(clkbuf|clkinv|buf|inv)_\d+$")
 
 
@@ -81,24 +87,42 @@ def on_chain(net):
 # ---------------------------------------------------------------------------
 # Measure
 # ---------------------------------------------------------------------------
+def nearest_register(registers, x, y):
+    return min((abs(x - rx) + abs(y - ry) for rx, ry in registers), default=math.inf)
+
+
 def measure(block, used):
     dbu = block.getDbUnitsPerMicron()
     clusters = collections.defaultdict(list)
+    registers = []
     for inst in block.getInsts():
         match = NAME.fullmatch(inst.getName())
         if match:
             clusters[int(match.group(1))].append(inst)
+        elif REGISTER.search(inst.getMaster().getName()):
+            registers.append(centre(inst))
     faults = []
     kinds = collections.Counter()
     unused = 0
+    flopless = []
     for number, members in sorted(clusters.items()):
         prefix = f"spare_{number:02d}"
         low, high = block.findNet(f"{prefix}_low"), block.findNet(f"{prefix}_high")
         ties = [inst for inst in members if "__conb_" in inst.getMaster().getName()]
-        if len(members) != CLUSTER_SIZE[block.getName()] or len(ties) != 1 or low is None or high is None:
+        has_flop = any("__sdf" in inst.getMaster().getName() for inst in members)
+        size = CLUSTER_SIZE[block.getName()] - (0 if has_flop else 1)
+        if len(members) != size or len(ties) != 1 or low is None or high is None:
             faults.append(f"{prefix}: {len(members)} cells, {len(ties)} tie cells, tie nets "
                           f"{'present' if low and high else 'missing'}")
             continue
+        site = tuple(sum(values) / len(values) for values in zip(*[centre(inst) for inst in members]))
+        nearest = nearest_register(registers, *site) / dbu
+        if not has_flop:
+            flopless.append(prefix)
+            if nearest <= FLOP_REACH_UM - LEGALISE_UM:
+                faults.append(f"{prefix}: no flop, with a register {nearest:.0f} um away")
+        elif nearest > FLOP_REACH_UM + LEGALISE_UM:
+            faults.append(f"{prefix}: a flop, with no register within {nearest:.0f} um")
         for inst in members:
             master = inst.getMaster().getName()
             kinds[re.sub(r"sky130_fd_sc_hd__", "", master)] += 1
@@ -141,7 +165,7 @@ def measure(block, used):
             farthest = max(farthest, min(math.hypot(x - sx, y - sy) for sx, sy in sites))
     spares = sum(len(members) for members in clusters.values())
     return {"clusters": len(clusters), "spares": spares, "unused": unused, "cells": len(cells),
-            "kinds": kinds, "faults": faults, "farthest": farthest / dbu}
+            "kinds": kinds, "faults": faults, "farthest": farthest / dbu, "flopless": flopless}
 
 
 def report(tally, name, level, used):
@@ -153,6 +177,8 @@ def report(tally, name, level, used):
                 f"{level['cells']:,} logic cells (plan {100 * SHARE[0]:.0f} to {100 * SHARE[1]:.0f}%)")
     tally.check(level["farthest"] <= REACH_UM, f"{name}: farthest logic cell {level['farthest']:.1f} um "
                 f"from its nearest cluster (plan at most {REACH_UM:.0f} um)")
+    tally.note(f"{name}: {len(level['flopless'])} clusters without a flop, no register near: "
+               + (", ".join(level["flopless"]) or "none"))
     tally.note(f"{name}: {level['unused']} spares unused, {len(used)} named as used; "
                + ", ".join(f"{count} {kind}" for kind, count in sorted(level["kinds"].items())))
 
@@ -202,6 +228,18 @@ def selftest(tally, path, used, clean):
                 iterm.getNet().setDoNotTouch(False)
         odb.dbInst.destroy(inst)
 
+    def unflop(block):
+        import odb
+        registers = [centre(inst) for inst in block.getInsts()
+                     if REGISTER.search(inst.getMaster().getName()) and not NAME.fullmatch(inst.getName())]
+        flops = [inst for inst in block.getInsts()
+                 if NAME.fullmatch(inst.getName()) and inst.getName().endswith("_flop")]
+        inst = min(flops, key=lambda flop: nearest_register(registers, *centre(flop)))
+        for iterm in inst.getITerms():
+            if iterm.getNet() is not None:
+                iterm.getNet().setDoNotTouch(False)
+        odb.dbInst.destroy(inst)
+
     def gather(block):
         for inst in block.getInsts():
             if NAME.fullmatch(inst.getName()):
@@ -209,7 +247,8 @@ def selftest(tally, path, used, clean):
 
     for label, plant in (("a spare input off its tie", untie), ("a spare output driving a net", drive),
                          ("a spare flop without a clock", unclock), ("a spare gate left free for repair", release),
-                         ("a spare removed", drop), ("every cluster in one corner", gather)):
+                         ("a spare removed", drop), ("a flop taken from a cluster among registers", unflop),
+                         ("every cluster in one corner", gather)):
         faulty(label, plant)
 
 

@@ -5,10 +5,11 @@
 # ---------------------------------------------------------------------------
 # Cluster contents
 # ---------------------------------------------------------------------------
-# Every cluster holds an inverter, a nand2, a nor2 and a scan flop, from
-# which any patch can be built, and some of the other gates in turn: three
-# in the engine, so that each of those stands in every third cluster, and
-# two at the top, whose 59 clusters would otherwise make 2.2% of its cells.
+# Every cluster holds an inverter, a nand2, a nor2, a scan flop where a
+# register lies near (Spare flops, below), from which any patch can be
+# built, and some of the other gates in turn: three in the engine, so that
+# each of those stands in every third cluster, and two at the top, whose 59
+# clusters would otherwise make 2.2% of its cells.
 # The flops take turns among the kinds that the level uses. One tie cell's
 # low output holds every spare input.
 set spare_common {
@@ -125,6 +126,44 @@ proc spare_sites {cells target limit} {
 }
 
 # ---------------------------------------------------------------------------
+# Spare flops
+# ---------------------------------------------------------------------------
+# A cluster holds its flop only where a register of the level lies within
+# this distance of its site at global placement, measured along x and y. A
+# flop farther from every register makes a clock branch of its own, whose
+# wire the tree balances on placement estimates. At release 1.7's top, the
+# sites at the south strip under the engines and at the east end of the
+# middle strip lay about 470 to 1,090 um from any register. The branch to
+# spare_07_flop, 640 um from its driver, was routed 2,483 um round u_engine1,
+# and the four clock repeaters that the ECO put on it for slew left the flop
+# 1.69 ns after the mean of the port registers, whose check binds it since
+# it ends a chain; three on another such branch left spare_09_flop and
+# spare_46_flop 1.18 ns after that mean. The engine's farthest sites, 187 to
+# 337 um from a register in the strips along its edges, legalise to within
+# 160 um of one, and their flops met the engine's clock limits.
+set spare_flop_reach 400.0
+
+proc spare_register_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {__s?e?df[a-z]*_\d+$} [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend cells [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return $cells
+}
+
+proc near_register {registers x y reach} {
+  foreach {rx ry} $registers {
+    if {abs($rx - $x) + abs($ry - $y) <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ---------------------------------------------------------------------------
 # Clusters
 # ---------------------------------------------------------------------------
 # Spare cells and their tie nets are kept from every repair. The flops stay
@@ -134,9 +173,12 @@ proc spare_sites {cells target limit} {
 proc place_spares {clock target fraction} {
   set db    [ord::get_db]
   set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
   set cells [spare_logic_cells]
   set limit [expr {max(1, int([llength $cells] / 2 * $fraction / $::spare_size))}]
   set sites [spare_sites $cells $target $limit]
+  set registers [spare_register_cells]
+  set flopless {}
 
   set clock_net   [[$block findBTerm $clock] getNet]
   set scan_enable [[$block findBTerm scan_en] getNet]
@@ -151,7 +193,12 @@ proc place_spares {clock target fraction} {
     [$tie findITerm HI] connect $high
 
     set members [list $tie]
+    set flop [near_register $registers {*}$site [expr {$::spare_flop_reach * $dbu}]]
+    if {!$flop} {
+      lappend flopless $prefix
+    }
     foreach {name cell} [spare_cluster $cluster] {
+      if {$name eq "flop" && !$flop} continue
       set inst [odb::dbInst_create $block [$db findMaster $cell] ${prefix}_$name]
       lappend members $inst
       foreach iterm [$inst getITerms] {
@@ -190,4 +237,6 @@ proc place_spares {clock target fraction} {
     incr cluster
   }
   puts "spares: $added cells in $cluster clusters of $::spare_size, for [expr {[llength $cells] / 2}] logic cells and pins"
+  puts "spares: [llength $flopless] clusters without a flop, no register within $::spare_flop_reach um:\
+    [join $flopless {, }]"
 }
