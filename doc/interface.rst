@@ -169,10 +169,10 @@ core reset against a register       counting ``reg_clk`` edges after ``core_rst_
 access                              from one, ``reg_ack`` is low from the fifth edge until
                                     the sixth edge after ``core_rst_n`` rises at the
                                     earliest; an access not acknowledged by the fifth edge
-                                    is performed after the reset ends, an acknowledged one
-                                    is never repeated, and an acknowledge sampled at one of
-                                    the first four edges may belong to a write that the
-                                    reset undoes
+                                    is performed after the reset ends, an access
+                                    acknowledged at one of the first four edges may be
+                                    undone by the reset or performed again after it, and
+                                    no other acknowledged access is repeated
 register reset against a register   the pending flag clears; an access that the core has
 access                              already seen completes with the captured address and
                                     data; its acknowledge is not delivered

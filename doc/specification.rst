@@ -474,9 +474,9 @@ keep the result until the next run.
 
 From the start of a run, drain included, until its report, bits 2:0 of
 ``BIST_STATUS`` read 0x4 (running). ``BIST_CYCLES`` reads 0 through the
-drain and then counts the cycles of step 2. The fail bits (15:8) are loaded
-at the end of step 2, so they can show during the four clear cycles, before
-the report.
+drain and then counts the cycles of step 2. The fail bits (15:8) read 0
+from the start of the run and are loaded at the end of step 2, so they can
+show during the four clear cycles, before the report.
 
 Each engine's controller runs March C- (10N operations, N = 512) on both
 macros in parallel:
@@ -532,15 +532,16 @@ edges, and then through a two-flop synchroniser, so ``reg_ack`` changes
 only at ``reg_clk`` edges. Counting the ``reg_clk`` rising edges after
 ``core_rst_n`` falls from one, ``reg_ack`` is low from the fifth edge, and
 it rises again at the sixth edge after ``core_rst_n`` rises at the
-earliest. An acknowledge sampled at one of the first four edges may belong
-to an access that the core performed before the reset, and the reset then
-undoes a write. No access completes while the ``reg_clk`` side sees the
+earliest. An access acknowledged at one of the first four edges was
+performed before the reset, which undoes a write. After a short reset the
+core can perform it again, so such a write may or may not be in force after
+the reset. No access completes while the ``reg_clk`` side sees the
 reset, so an access not acknowledged by the fifth edge stays pending and is
 performed after the reset ends. Every acknowledge sampled from the fifth
 edge on thus belongs to an access performed after the reset.
 
-A core reset cannot repeat an acknowledged access, because pending is
-already clear. A request still held high after its acknowledge gets the
+No other acknowledged access is repeated, because pending is already clear
+when the core leaves reset. A request still held high after its acknowledge gets the
 acknowledge again once the reset is over, without a new access. An access
 that was performed but not yet acknowledged when the ``reg_clk`` side sees
 a core reset is performed again after the reset, which is harmless because
