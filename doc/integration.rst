@@ -54,7 +54,7 @@ engine's netlist and GDS contain the ring macros
 
 The figures of sections 2 to 4 are those of the release 1.5 build, except
 in section 2.4, which gives release 1.6's clock latency and balance.
-Section 5 gives release 1.6's spares, and the release notes, section 1,
+Section 5 gives release 1.8's spares, and the release notes, section 1,
 its other figures. The release 1.5 build is one run of ``make signoff`` from a clean checkout of commit ccba67c into
 an empty build folder, followed by ``make handoff``. The checkout stayed at
 ccba67c for the whole run. The figures were read from that build's final
@@ -66,7 +66,7 @@ are the databases that the sign-off runs judged. It marks the commit
 ``runs/signoff.csv``, the only file that differs. ``make handoff`` wrote
 the top's views and rebuilt no stage. Against release 1.4 the clock trees
 of both levels, the engine's latency files, its scan-in budget and the ECO
-have changed (release notes, section 2). Power and IR drop are those of the
+have changed (release notes, section 4). Power and IR drop are those of the
 sign-off runs, and flat timing and the clock balance across the levels
 those of ``make checks`` in the same build. The figures hold for that layout alone.
 
@@ -452,8 +452,8 @@ release 1.2 (0.695 ns before the mean).
 Both levels carry spare cells in clusters, so that a functional fix found
 after tape-out needs new metal only. Each cluster holds one tie cell
 (``conb_1``), whose low output holds every spare input, an inverter
-(``inv_2``), a nand2 and a nor2 (``_2``), a scan flop, and some of the
-other gates in turn. The engine's clusters hold three of those and the
+(``inv_2``), a nand2 and a nor2 (``_2``), a scan flop where a register lies
+near, and some of the other gates in turn. The engine's clusters hold three of those and the
 top's two, so that the top's spares stay near 2% of its cells. The
 following table gives the gates in turn and the flops.
 
@@ -472,8 +472,15 @@ of a gate on one net. The clusters are placed after global placement, at
 the logic cell or signal pin farthest from every cluster so far, until none
 is more than 140 um from a cluster or the clusters reach 2.5% of those
 cells and pins (``flow/spares.tcl``). The pins count because port buffers
-and repeaters are placed beside them by later stages. The detailed placer
-then legalises each cluster's cells side by side.
+and repeaters are placed beside them by later stages. A cluster gets its
+flop only where a register of the level lies within 400 um of its site,
+measured along x and y. A flop farther from every register hangs on a
+clock branch of its own, which the tree balances on placement estimates,
+while its routed wire can run round an engine: at the top's south strip,
+under the engines, a spare flop so placed ended 1.69 ns after the port
+registers' mean once the slew repair had buffered its branch (release 1.8
+run record, section 1). The detailed placer then legalises each cluster's
+cells side by side.
 
 Every spare is named ``spare_NN_KIND`` after its cluster, and its tie nets
 ``spare_NN_low`` and ``spare_NN_high``. The gates, tie cells and tie nets
@@ -524,27 +531,26 @@ repaired with spare cells and routing.
 5.3 Spare figures
 -----------------
 
-The following table gives the spares of release 1.6 as built (release 1.6
-run record, section 4). The share counts the spares against the level's
-other logic cells, and the reach is the distance from any placed logic
-cell to the middle of its nearest cluster.
+The following table gives the spares of release 1.8 as built (release 1.8
+run record, sections 3 and 4). The share counts the spares against the
+level's other logic cells, and the reach is the distance from any placed
+logic cell to the middle of its nearest cluster.
 
 ====================  ==================  ==================
 Figure                Engine              Top
 ====================  ==================  ==================
-Clusters              29 of eight         59 of seven
-Spare cells           232                 413
-Share of cells        1.36% of 17,055     2.14% of 19,294
-Spare area            2,260 um2 (1.66%)   4,209 um2 (2.01%)
-Reach                 149.0 um            326.5 um
-Spare flops           29 ``sdfxtp``       30 ``sdfxtp``, 29 ``sdfrtp``
+Clusters              28 of eight         58 of seven or six
+Without a flop        none                11
+Spare cells           224                 395
+Share of cells        1.30% of 17,266     1.98% of 19,961
+Reach                 139.3 um            185.8 um
+Spare flops           28 ``sdfxtp``       25 ``sdfxtp``, 22 ``sdfrtp``
 ====================  ==================  ==================
 
-At the top one clock trunk buffer, ``clkbuf_1_0_1_core_clk_regs`` in the
-channel between the north engines, lies 326.5 um from a cluster, because
-no logic stood there when the clusters were placed. Six repair buffers lie
-152 to 160 um away, and every other cell within 150 um. The share and the
-reach at the top are listed misses.
+At the top, 11 repair buffers at the east end of the middle strip lie 151
+to 186 um from a cluster, because no logic stood there when the clusters
+were placed. Every other cell lies within 150 um. The reach at the top is
+a listed miss.
 
 6. Building
 ===========

@@ -6,7 +6,85 @@
 Volans-BTM release notes
 ========================
 
-1. Release 1.7
+1. Release 1.8
+==============
+
+Release 1.8 is a new build of both levels from release 1.7's RTL,
+constraints and floorplan. Only the spare plan changed: a spare cluster
+holds its flop only where a register of the level lies within 400 um of
+its site (integration notes, section 5.1). **It is not signed off.** The
+engine ends SIGNOFF OPEN with its die area listed, as before, and the top
+ends SIGNOFF OPEN with every check of its own passed; its ``levels`` check
+is open only because it reads the engine's OPEN report. The top's spare
+reach misses the spare plan and is listed, so ``make signoff`` ends with a
+failed check.
+
+1.1 How it was made
+-------------------
+
+Both levels were built, signed off and checked in one ``make signoff``
+call from a clean clone of commit 20972bf on eight threads, and ``make
+handoff`` then gathered the views (release 1.8 run record, section 2)::
+
+  git clone <repository> release18 && cd release18       # at 20972bf
+  make -j2 signoff NUM_CORES=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record
+  make handoff NUM_CORES=8
+
+The hand-off manifest marks the commit ``20972bf-modified`` because
+sign-off writes its figures into the tracked ``runs/signoff.csv``.
+
+Release 1.7's top failed its clocks check on ``spare_07_flop``, a spare
+flop at the south strip under ``u_engine1`` that ends scan chain 0. No
+register lay within 631 um of it, its clock branch was routed 2,483 um
+round the engine, and the four clock repeaters that the ECO put on that
+branch for slew left it 1.69 ns after the port registers' mean (release
+1.8 run record, section 1). At the top, 11 of the 58 clusters now hold no
+flop. The engine's clusters all keep theirs, and its cells and figures are
+release 1.7's.
+
+1.2 Results
+-----------
+
+The following table gives the figures of each sign-off.
+
+======================  ==========================  ==========================
+Item                    btm_engine                  btm_top
+======================  ==========================  ==========================
+Verdict                 SIGNOFF OPEN, 28 passed     SIGNOFF OPEN, 29 passed
+Open checks             goals (die area, listed)    levels (the engine's OPEN
+                                                    report)
+Setup (func, ss)        +0.131 ns                   +0.858 ns
+Hold (ff)               +0.056 ns                   +0.060 ns
+Port register skew      0.100 ns (ss)               0.309 ns (ss), 0.180 (tt),
+                                                    0.111 (ff)
+Power (workload, tt)    31.55 mW                    139.66 mW
+Static IR drop          0.468%                      0.043% (sum 0.511%)
+Mutants                 29/30, 17/20                30/30, 20/20
+======================  ==========================  ==========================
+
+DRC, LVS, antenna, routing, slew, equivalence, crossings, bench, gatesim
+and coverage pass at both levels. Of the project's checks, flat timing
+(+0.889 ns setup at ss, +0.061 ns hold at ff), clock balance (engines
+-0.117 to +0.022 ns at ss, +0.000 to +0.051 ns at ff), scan shift and
+capture, BIST on the netlists (5,137 cycles), the IR sum (0.511% on VDD),
+memory paths, floorplan, reset, bank read and cell sources pass. The spare
+check passes at the engine and at the top fails on reach alone: the
+farthest logic cell lies 185.8 um from a cluster, against 150 um. The
+top's spare share, 1.98% of 19,961 logic cells, now meets the plan.
+
+1.3 Open and not run
+--------------------
+
+* The engine's die area and utilization, and the top's spare reach, stand
+  in ``signoff/pending``. The 11 cells beyond 150 um are repair buffers
+  (``buf_6``, among ``wire9663`` to ``wire9682``) at the east end of the
+  middle strip, where no logic stood when the clusters were placed.
+* ``signoff run --release`` was not run, because its bars fail on any
+  open check.
+* The metal-only change of release 1.6 is no longer built. Its files run
+  at commit 1450a8e (integration notes, section 5.2).
+
+2. Release 1.7
 ==============
 
 Release 1.7 is a new build of both levels. Its RTL mends five faults of
@@ -17,7 +95,7 @@ listed. The top's first sign-off ends SIGNOFF FAIL on the port register
 skew of one spare flop, now listed, and on a stale pending row, now
 removed. A second run was not made.
 
-1.1 How it was made
+2.1 How it was made
 -------------------
 
 Both levels were built in one clean clone on eight threads, from commit
@@ -46,7 +124,7 @@ The RTL differs from release 1.6 as follows:
   counted in full (section 4.3).
 * Each ring macro has a scan wrap of 53 observe flops (section 8.4).
 
-1.2 Results
+2.2 Results
 -----------
 
 The following table gives the figures of each sign-off.
@@ -72,7 +150,7 @@ hold at ff), clock balance (engines -0.039 to +0.084 ns at ss), scan shift
 and capture, BIST on the netlists and the IR sum pass. The spare check
 fails at the top on share (2.02%) and reach (224.0 um), both listed.
 
-1.3 Open and not run
+2.3 Open and not run
 --------------------
 
 * ``btm_top:clocks``, ``spare_share_top``, ``spare_reach_top``, and the
@@ -82,7 +160,7 @@ fails at the top on share (2.02%) and reach (224.0 um), both listed.
 * The metal-only change of release 1.6 is no longer built. Its files run
   at commit 1450a8e (integration notes, section 5.2).
 
-2. Release 1.6
+3. Release 1.6
 ==============
 
 Release 1.6 adds spare cells to both levels and the register ``ENGINE_OFF``
@@ -96,7 +174,7 @@ antenna net listed, and the ECO'd top ends SIGNOFF OPEN with its antenna,
 slew and setup misses listed in ``signoff/pending``. Each level's first
 sign-off failed on those misses before they were listed.
 
-2.1 How it was made
+3.1 How it was made
 -------------------
 
 Both builds ran in one clean clone with an empty build folder, on eight
@@ -134,7 +212,7 @@ The ECO adds ``ENGINE_OFF`` (specification, sections 4.8 and 6) as 52
 spare gates and four spare flops, with no cell added, removed, resized or
 moved (release 1.6 run record, section 6).
 
-2.2 Results
+3.2 Results
 -----------
 
 The following table gives the figures of each sign-off. The first run of
@@ -164,7 +242,7 @@ Frozen against base     not judged                  not judged                  
 DRC, LVS, routing, equivalence, RTL, crossings, bench, gatesim, coverage
 and mutants pass at every level, the ECO'd top included.
 
-2.3 Failed and open items
+3.3 Failed and open items
 -------------------------
 
 The following rows stand in ``signoff/pending``.
@@ -195,7 +273,7 @@ the top (0.343 against 0.296 ns at ss, under the 0.40 ns target), the
 memory write and read slacks (3.454 and 2.511 ns against 5.360 and
 3.646 ns, against a 0.5 ns margin) and the IR sum (0.501% against 0.491%).
 
-2.4 What was not run
+3.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -206,7 +284,7 @@ memory write and read slacks (3.454 and 2.511 ns against 5.360 and
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-2.5 Known weaknesses
+3.5 Known weaknesses
 --------------------
 
 * The flow's last antenna round is followed by no electrical check or
@@ -225,7 +303,7 @@ memory write and read slacks (3.454 and 2.511 ns against 5.360 and
 * The slow top view's shortest clock path is an engine pin's arrival
   (integration notes, section 4.3).
 
-3. Release 1.5
+4. Release 1.5
 ==============
 
 Release 1.5 is the build of commit ``ccba67c``. **It is not signed off**:
@@ -233,7 +311,7 @@ both levels end SIGNOFF OPEN, the engine with its die-area goal open and
 the top with only its levels check open. No sign-off check fails, and all
 13 of the project's checks pass.
 
-3.1 How it was made
+4.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -278,7 +356,7 @@ record, sections 1 to 6):
   loads, which it finds in release 1.4's databases (65 in the engine, 447
   in the flat top), and holds the engines to 0.15 ns of the top's mean.
 
-3.2 Results
+4.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -328,7 +406,7 @@ A second build of the top on release 1.4's engine and placement (trial A3,
 release 1.5 run record, section 8) met the port register skew too: 0.221 ns
 at ss, 0.110 ns at tt and 0.067 ns at ff.
 
-3.3 Failed and open items
+4.3 Failed and open items
 -------------------------
 
 * ``btm_engine:goals:die_area_um2`` and ``engine_utilization`` (listed),
@@ -342,9 +420,9 @@ at ss, 0.110 ns at tt and 0.067 ns at ff.
   No attempt was made to recover them, and each keeps its limit with room.
 * In trial A3 the flat clock-tree check fails u_engine2, +0.173 ns from the
   top's mean at ss against 0.15 ns, and its flat hold at ff is +0.037 ns
-  inside release 1.4's engine (section 2.5).
+  inside release 1.4's engine (section 4.5).
 
-3.4 What was not run
+4.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -355,7 +433,7 @@ at ss, 0.110 ns at tt and 0.067 ns at ff.
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-3.5 Known weaknesses
+4.5 Known weaknesses
 --------------------
 
 * The engines' latency depends on the size of their pin driver, which the
@@ -377,7 +455,7 @@ at ss, 0.110 ns at tt and 0.067 ns at ff.
 * The unloaded-cell section of ``checks/clock_tree.py`` has no fault of its
   own in ``--selftest``; its fault run is release 1.4's databases.
 
-3.6 Changes after the release
+4.6 Changes after the release
 -----------------------------
 
 * ``flow/cts.tcl`` names the trials that show the need of the far-sink
@@ -385,7 +463,7 @@ at ss, 0.110 ns at tt and 0.067 ns at ff.
   build runs every stage from the clock tree on again, since its digests
   change.
 
-4. Release 1.4
+5. Release 1.4
 ==============
 
 Release 1.4 is the build of commit ``cbd695e``. **It is not signed off**:
@@ -394,7 +472,7 @@ the top with only its levels check open. No sign-off check fails, and all
 13 of the project's checks pass, flat timing across both levels among
 them.
 
-4.1 How it was made
+5.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -423,7 +501,7 @@ gathers the edges of the ECO's wire graph into one procedure of
 ``flow/eco.tcl`` and builds the same graph. The engine's database is byte
 for byte that of release 1.3.
 
-4.2 Results
+5.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -463,7 +541,7 @@ The project checks (``make checks``) on the release databases all pass:
 * the cell-source check counts 90,382 cells as placed without the 5,470
   antenna diodes (+3.9% against about 87,000).
 
-4.3 Failed and open items
+5.3 Failed and open items
 -------------------------
 
 * ``btm_engine:goals:die_area_um2`` and ``engine_utilization`` (listed),
@@ -471,7 +549,7 @@ The project checks (``make checks``) on the release databases all pass:
   adds why outlines with the macros stacked or turned were not built.
 * The top's ``levels`` check is open because the engine's report is OPEN.
 
-4.4 What was not run
+5.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -480,7 +558,7 @@ The project checks (``make checks``) on the release databases all pass:
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-4.5 Known weaknesses
+5.5 Known weaknesses
 --------------------
 
 * The engines' balance still rests on an allowance for the rise of the
@@ -510,13 +588,13 @@ The project checks (``make checks``) on the release databases all pass:
 * The top's port register skew passes at 0.401 ns against 0.5 ns, and no
   step of the top's tree balances the port registers to the mean. A build
   that removed the unloaded buffers above changed the engine's views and
-  so the top's placement, and failed it at 0.577 ns (section 3.6).
+  so the top's placement, and failed it at 0.577 ns (section 5.6).
 * The other weaknesses of releases 1.1 and 1.2 (sections 6.5 and 5.5)
   stand, among them route-stage hold with three corners loaded, the
   antenna buffer that does not shorten a piece and three engine mutants
   that survive.
 
-4.6 Changes after the release
+5.6 Changes after the release
 -----------------------------
 
 * 8372edd removed every clock buffer that the far-sink step leaves
@@ -532,15 +610,15 @@ The project checks (``make checks``) on the release databases all pass:
   had too little at ff. None is adopted (release 1.4 run record,
   section 5).
 
-5. Release 1.3
+6. Release 1.3
 ==============
 
 Release 1.3 is the build of commit ``1ba5dd3``. **It is not signed off**:
 both levels end SIGNOFF OPEN, the engine with its die-area goal open and
 the top with only its levels check open, and the project's flat timing
-check misses hold by 0.012 ns at ff on one input path (section 4.3).
+check misses hold by 0.012 ns at ff on one input path (section 6.3).
 
-5.1 How it was made
+6.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -576,7 +654,7 @@ The release differs from release 1.2 in these commits:
   run the engine flops of ``u_engine0`` lay 0.550 ns after the top's mean,
   which failed the clock-tree check.
 
-5.2 Results
+6.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -603,7 +681,7 @@ The project checks (``make checks``) on the release databases:
 * flat timing across both levels, on extracted wires of both: setup
   +0.204 ns at ss in func and bist and hold +0.251 ns at ss, every engine
   port group met; **hold -0.012 ns at ff** in every mode, on one endpoint
-  (section 4.3);
+  (section 6.3);
 * the memory paths keep at least 2.895 ns of setup slack on every read
   group, 5.826 ns on every write group and 6.979 ns on every address and
   select group (estimates on the SRAM's typical-only view);
@@ -617,7 +695,7 @@ The project checks (``make checks``) on the release databases:
 * the cell-source check counts 90,390 cells as placed without the 5,584
   antenna diodes (+3.9% against about 87,000).
 
-5.3 Failed and open items
+6.3 Failed and open items
 -------------------------
 
 * ``checks/flat_timing.py`` fails on hold at ff: the input path from
@@ -631,7 +709,7 @@ The project checks (``make checks``) on the release databases:
   as in releases 1.0 to 1.2.
 * The top's ``levels`` check is open because the engine's report is OPEN.
 
-5.4 What was not run
+6.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -643,7 +721,7 @@ The project checks (``make checks``) on the release databases:
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-5.5 Known weaknesses
+6.5 Known weaknesses
 --------------------
 
 * The engines are balanced at the tree stage, on placement parasitics, and
@@ -659,12 +737,12 @@ The project checks (``make checks``) on the release databases:
   ss, on a falling arc, against 4.76 ns on the rising one (4.82 ns in
   release 1.2). That arc was not traced to its register (integration
   notes, section 4.3).
-* The weaknesses of release 1.2 (section 5.5) stand, except the dispatch
+* The weaknesses of release 1.2 (section 7.5) stand, except the dispatch
   inputs' 5 ps hold-budget miss at ff, which the flat group figures of this
   release no longer show (dispatch hold +0.304 ns at ff, +0.204 ns at the
   edge).
 
-5.6 Changes after the release
+6.6 Changes after the release
 -----------------------------
 
 * 172ca4d folds two copies of one loop of the ECO's wire graph into a
@@ -675,14 +753,14 @@ The project checks (``make checks``) on the release databases:
   mean at ss), and the top's sign-off passed every design check (release
   1.3 run record, section 6). It is not part of release 1.3.
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
 Release 1.2 is the build of commit ``9a1368a``. **It is not signed off**:
 the engine ends SIGNOFF OPEN with its die-area goal open, and the top ends
-SIGNOFF FAIL on one check, the port register skew (section 5.3).
+SIGNOFF FAIL on one check, the port register skew (section 7.3).
 
-6.1 How it was made
+7.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -698,7 +776,7 @@ synthesis to its views, the top 1 h 4 min from its floorplan to its GDS,
 and both sign-offs were done 2 h 2 min after the start. The project's
 checks (``make checks``) followed in the same run, and ``--record`` wrote
 ``runs/signoff.csv``, which the repository holds. An earlier run of
-d95c7d9 stopped in the top's first ECO round (section 5.4).
+d95c7d9 stopped in the top's first ECO round (section 7.4).
 
 The release differs from release 1.1 in these commits:
 
@@ -717,7 +795,7 @@ The release differs from release 1.1 in these commits:
   and c750d1a and d2336d5 name the dispatch gate delay and the antenna
   buffers in the cell-source check.
 
-6.2 Results
+7.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -756,7 +834,7 @@ Every project check (``make checks``) passed on the release databases:
 * the cell-source check counts 90,275 cells as placed without the 5,894
   antenna diodes (+3.8% against about 87,000).
 
-6.3 Failed and open items
+7.3 Failed and open items
 -------------------------
 
 * The top's ``clocks`` check fails on the port register skew at ss in func
@@ -772,7 +850,7 @@ Every project check (``make checks``) passed on the release databases:
   as in releases 1.0 and 1.1.
 * The top's ``levels`` check is open because the engine's report is OPEN.
 
-6.4 What was not run
+7.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -789,7 +867,7 @@ Every project check (``make checks``) passed on the release databases:
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-6.5 Known weaknesses
+7.5 Known weaknesses
 --------------------
 
 * The route stage still repairs hold with three corners loaded, where one
@@ -804,21 +882,21 @@ Every project check (``make checks``) passed on the release databases:
   engine's mean clock arrival, which misses their hold budget of 0.0 ns by
   5 ps, although the flat path keeps +0.302 ns (integration notes,
   section 3).
-* The weaknesses of release 1.1 (section 6.5) stand, except port hold,
+* The weaknesses of release 1.1 (section 8.5) stand, except port hold,
   which this release removes. The top's tree halves an overloaded net by
   distance, the engine's tree leaves two ``clkbuf_16`` delay buffers
   without loads, the ECO's wire graph is approximate, the scan inputs
   reach the engine's edge at 8.582 ns against the 7.0 ns budget (flat
   timing, func, ss), and three engine mutants survive.
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
 Release 1.1 is the build of commit ``2fe561d``. **It is not signed off**:
 the engine ends SIGNOFF OPEN with its die-area goal open, and the top ends
 SIGNOFF FAIL with the failed and open checks of section 6.3.
 
-7.1 How it was made
+8.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -854,7 +932,7 @@ The release differs from release 1.0 in these commits:
   the ECO's repeaters, and e4ee4bf makes the final stage's DEF and netlist
   hang on its database alone.
 
-7.2 Results
+8.2 Results
 -----------
 
 The following table gives the figures of each level's sign-off.
@@ -896,7 +974,7 @@ named), the reset checks, the clock balance across the levels (engine
 flops -0.027 to +0.147 ns from the top's mean at ss), the floorplan
 checks and the IR drop across levels (0.493% summed on VDD) passed.
 
-7.3 Failed and open items
+8.3 Failed and open items
 -------------------------
 
 * The top's ``antenna`` check fails on one net, ``u_regs/_0267_``, at a
@@ -917,7 +995,7 @@ checks and the IR drop across levels (0.493% summed on VDD) passed.
   as in release 1.0.
 * The top's ``levels`` check is open because the engine's report is OPEN.
 
-7.4 What was not run
+8.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any
@@ -930,7 +1008,7 @@ checks and the IR drop across levels (0.493% summed on VDD) passed.
 * The SRAM macro has a typical Liberty view only, so every figure on a
   macro path is an estimate. No silicon exists.
 
-7.5 Known weaknesses
+8.5 Known weaknesses
 --------------------
 
 * Port hold at the top is judged by the flow on a different reference
@@ -949,14 +1027,14 @@ checks and the IR drop across levels (0.493% summed on VDD) passed.
   engine's edge at 8.680 ns against the 7.0 ns budget (integration notes,
   section 3.1).
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 is commit ``39a2247``. **It is not signed off**: the engine
 ends SIGNOFF OPEN with its die-area goal open, and the top ends
 SIGNOFF OPEN with the open items of section 7.3.
 
-8.1 How it was made
+9.1 How it was made
 -------------------
 
 The build is one run of the sign-off target from a clean clone into an
@@ -985,7 +1063,7 @@ of the README's table come from that run, and ``runs/signoff.csv`` holds
 the figures that its ``--record`` wrote. The release run record, section
 17, gives each step and its times.
 
-8.2 Results
+9.2 Results
 -----------
 
 ======================  ==============================  ==============================
@@ -1025,7 +1103,7 @@ found and named),
 the reset checks, the clock balance across the levels (engine flops
 -0.064 to +0.212 ns from the top's mean) and the floorplan checks passed.
 
-8.3 Open items
+9.3 Open items
 --------------
 
 These rows stand in ``signoff/pending`` at the release commit, and the
@@ -1046,7 +1124,7 @@ memory-path miss of section 7.2 is open besides:
 
 The top's ``levels`` check is open because the engine's report is OPEN.
 
-8.4 What was not run
+9.4 What was not run
 --------------------
 
 * ``signoff run --release`` was not run, because its bars fail on any open
@@ -1064,7 +1142,7 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   macro path is an estimate.
 * No silicon exists.
 
-8.5 Known weaknesses
+9.5 Known weaknesses
 --------------------
 
 * The engine's timing view gives its clock latency without the clock
@@ -1095,7 +1173,7 @@ The top's ``levels`` check is open because the engine's report is OPEN.
   ran no final stage, with one job and with two.
 * No electrical check or repair follows the antenna stage.
 
-8.6 Changes after the release
+9.6 Changes after the release
 -----------------------------
 
 * Commit fb0b45f gives the cell-source check the clock-split cells as a

@@ -653,6 +653,8 @@ Script                Fault                                  Caught by
 ``spares.py``         a spare flop's clock cut               cluster faults
 ``spares.py``         a spare gate no longer kept            cluster faults
 ``spares.py``         a spare removed                        cluster faults
+``spares.py``         the flop taken from the cluster        cluster faults
+                      nearest a register
 ``spares.py``         every cluster moved to one corner      reach
 ====================  =====================================  ==========================
 
@@ -885,52 +887,44 @@ diodes on read-data nets and outputs that drive no net (the tree's dummy
 loads) are no longer counted against the read-path structure and the
 annotation.
 
-The release 1.6 build (commit ea3a53d, and af01a0e for the ECO; release
-1.6 run record, sections 4 and 6) ran every script on the final databases
-of the engine, the base top and the ECO'd top. The following table gives
-the results, which replace those above for the released layouts.
+The release 1.8 build (commit 20972bf; release 1.8 run record, sections
+3 and 4) ran every script on the final databases of both levels, in the
+same ``make signoff`` call. The following table gives the results, which
+replace those above for the released layouts.
 
 =====================  ======================================================  ======
 Check                  Figure                                                  Result
 =====================  ======================================================  ======
-scan shift, engine     5 chains of 348 and 349 flops, 1,741 flops, 18 items    pass
-scan shift, top        24 chains: 856, 846 and 852 (``core_clk``) and 82       pass
-                       (``reg_clk``), 9,600 flops with the spare flops, 99
-                       items, base and ECO
-reset X                17 controls known for 400 cycles after reset            pass
+scan shift and         engine: 5 chains of 357 to 381 flops, 106 macro inputs  pass
+capture, engine        captured, 56 items
+scan shift, top        24 chains: 883, 857 and 870 (``core_clk``), 84          pass
+                       (``reg_clk``) and 20 of 357 to 381 through the
+                       engines, 10,078 flops with the spare flops, 99 items
+reset X                17 items                                                pass
 bank read              4 items                                                 pass
 BIST on netlists       5,137 cycles to ``bist_done`` (``BIST_CYCLES`` 5,128),  pass
-                       macro 5 alone fails with its fault, base and ECO
-memory paths           least slack 5.90 ns at addresses, 6.54 ns at selects,   pass
-                       3.454 ns at write data, 2.511 ns at read data (port
-                       0), 3.885 ns on port 1 (estimates), 21 items
-flat timing, base      setup WNS +0.970 ns (func and bist, slow), hold WNS     pass
-                       +0.358 ns (slow) and +0.060 ns (fast), 117 items
-flat timing, ECO       setup WNS -3.387 ns (func and bist, slow) on two        fail
-                       endpoints, ``u_dispatch/waiting_q[3]`` at worst; hold
-                       +0.054 ns (fast), 115 of 117 items
-clock trees, engine    no clock buffer or inverter without loads (0 of 262),   pass
-                       14 items
-clock trees, top       engine flops +0.021 to +0.142 ns from the top's mean    fail
-                       at ss for ``u_engine0`` to ``u_engine2``,
-                       ``u_engine3`` +0.362 ns at ss and +0.193 ns at ff
-                       (ECO +0.371 and +0.195 ns), 0 of 2,315 clock cells
-                       without loads, 32 of 38 items
-floorplan              engine 1,055 items, top 629 items, base and ECO         pass
-supply drop            0.501% summed on VDD (base), 28 items, base and ECO     pass
-spares, engine         29 clusters, 232 cells, 1.36%, reach 149.0 um           pass
-spares, top            59 clusters, 413 cells, 2.14% against 2%, reach         fail
-                       326.5 um against 150 um; the ECO's 56 used spares
-                       named and the other 298 still tied
-cells as placed        87,533 without spares (+0.6% against 87,000, +0.5%      pass
-                       against release 1.5's 87,124), 88,874 with the 1,341
-                       spares, 10 items
+                       the planted fault found, 9 items
+memory paths           least slack 6.598 ns at addresses, 6.552 ns at          pass
+                       selects, 5.081 ns at write data, 2.830 ns at read data
+                       (port 0), 3.870 ns on port 1 (estimates), 21 items
+flat timing            setup WNS +0.889 ns (func and bist, slow), hold WNS     pass
+                       +0.290 ns (slow) and +0.061 ns (fast), 117 items
+clock trees, engine    14 items                                                pass
+clock trees, top       engine flops -0.117 to +0.022 ns from the top's mean    pass
+                       at ss and +0.000 to +0.051 ns at ff, 38 items
+floorplan              engine 1,055 items, top 629 items                       pass
+supply drop            0.511% summed on VDD, 28 items                          pass
+spares, engine         28 clusters, 224 cells, 1.30%, reach 139.3 um           pass
+spares, top            58 clusters (11 without a flop), 395 cells, 1.98%,      fail
+                       reach 185.8 um against 150 um
+cells as placed        89,044 without spares (+2.3% against about 87,000),     pass
+                       90,335 with the 1,291 spares, 10 items
 =====================  ======================================================  ======
 
 Every failure is listed in ``signoff/pending``. The self-tests of
-``spares.py`` (six faults) were run on the engine's global placement in
-CI, and that of ``clock_tree.py`` (the planted buffer) on release 1.5's
-engine. The other self-tests were not run again on the release 1.6
+``spares.py`` (seven faults) were run on the engine's global placement in
+CI and on the release 1.7 final databases of both levels, where all are
+caught. The other self-tests were not run again on the release 1.8
 databases.
 
 4.10 Banked table read

@@ -945,3 +945,23 @@ cause and the fix.
      - 0
      - 232,508
      - Release 1.7
+   * - release 1.8 engine (20972bf)
+     - engine
+     - sign-off OPEN (goals listed), in one make signoff call
+     - +0.131
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 145,681
+     - Release 1.8
+   * - release 1.8 top (20972bf)
+     - top
+     - sign-off OPEN (levels, on the engine's report); clocks pass, port skew 0.309 ns
+     - +0.858
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 229,808
+     - Release 1.8

@@ -19,23 +19,23 @@ btm_top,bench_bist_cycles,5128
 btm_top,bench_cycles_per_track,7.967
 btm_top,bench_idle_latency_cycles,51
 btm_top,bench_pair_pipes,1
-btm_top,cell_area_um2,232508
+btm_top,cell_area_um2,229808
 btm_top,core_area_um2,4.90014e+06
 btm_top,die_area_um2,5.03028e+06
 btm_top,die_aspect,2.0004
 btm_top,excepted_endpoints,996
 btm_top,exceptions,15
-btm_top,hold_slack_ns,0.060531
+btm_top,hold_slack_ns,0.059929
 btm_top,latency_beyond_fetch,19
 btm_top,max_delays_ns,12.5
 btm_top,pair_pipes,1
 btm_top,period_ns,12.5
-btm_top,power_mw,141.017
-btm_top,setup_slack_ns,0.862116
+btm_top,power_mw,139.663
+btm_top,setup_slack_ns,0.857927
 btm_top,synth_cells,14202
-btm_top,timed_endpoints,20111
+btm_top,timed_endpoints,20078
 btm_top,track_interval_scaled,7.967
-btm_top,wire_length_um,1.90581e+06
+btm_top,wire_length_um,1.88234e+06
 btm_top_eco,bench_bist_cycles,5128
 btm_top_eco,bench_cycles_per_track,7.967
 btm_top_eco,bench_idle_latency_cycles,51
