@@ -476,10 +476,8 @@ and repeaters are placed beside them by later stages. A cluster gets its
 flop only where a register of the level lies within 400 um of its site,
 measured along x and y. A flop farther from every register hangs on a
 clock branch of its own, which the tree balances on placement estimates,
-while its routed wire can run round an engine: at the top's south strip,
-under the engines, a spare flop so placed ended 1.69 ns after the port
-registers' mean once the slew repair had buffered its branch (release 1.8
-run record, section 1). The detailed placer then legalises each cluster's
+while its routed wire can run round an engine (release 1.8 run record,
+section 1). The detailed placer then legalises each cluster's
 cells side by side.
 
 Every spare is named ``spare_NN_KIND`` after its cluster, and its tie nets

@@ -14,8 +14,8 @@ constraints and floorplan. Only the spare plan changed: a spare cluster
 holds its flop only where a register of the level lies within 400 um of
 its site (integration notes, section 5.1). **It is not signed off.** The
 engine ends SIGNOFF OPEN with its die area listed, as before, and the top
-ends SIGNOFF OPEN with every check of its own passed; its ``levels`` check
-is open only because it reads the engine's OPEN report. The top's spare
+ends SIGNOFF OPEN with 29 checks passed; its only open check, ``levels``,
+reads the engine's OPEN report. The top's spare
 reach misses the spare plan and is listed, so ``make signoff`` ends with a
 failed check.
 
@@ -33,14 +33,10 @@ handoff`` then gathered the views (release 1.8 run record, section 2)::
 The hand-off manifest marks the commit ``20972bf-modified`` because
 sign-off writes its figures into the tracked ``runs/signoff.csv``.
 
-Release 1.7's top failed its clocks check on ``spare_07_flop``, a spare
-flop at the south strip under ``u_engine1`` that ends scan chain 0. No
-register lay within 631 um of it, its clock branch was routed 2,483 um
-round the engine, and the four clock repeaters that the ECO put on that
-branch for slew left it 1.69 ns after the port registers' mean (release
-1.8 run record, section 1). At the top, 11 of the 58 clusters now hold no
-flop. The engine's clusters all keep theirs, and its cells and figures are
-release 1.7's.
+The change mends release 1.7's port register skew at the top, whose cause
+the release 1.8 run record gives in section 1. At the top, 11 of the 58
+clusters hold no flop. The engine's clusters all keep theirs, and its
+cells and figures are release 1.7's.
 
 1.2 Results
 -----------
