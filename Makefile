@@ -29,6 +29,8 @@ SRAM_LIB      := $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_GDS      := $(KIT)/sky130_sram_macros/gds/$(SRAM).gds
 SRAM_FLOW_LIB := $(BUILD)/synth/kit/$(SRAM).lib
 SRAM_FLOW_LEF := $(BUILD)/synth/kit/$(SRAM).lef
+CELL_LEF      := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+CELL_FLOW_LEF := $(BUILD)/synth/kit/sky130_fd_sc_hd.lef
 KLAYOUT_TECH  := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 
 # Probe and power-gating cells, and flops that have no scan twin
@@ -74,7 +76,7 @@ define openroad
 	  NETLIST=$(BUILD)/synth/$*.v SDC="$($*_SDC)" CHAINS="$($*_CHAINS)" \
 	  MACRO_LEFS="$($*_MACRO_LEFS)" MACRO_SLOW_LIBS="$($*_MACRO_SLOW_LIBS)" \
 	  MACRO_TYPICAL_LIBS="$(call macro_typical_libs,$*)" MACRO_FAST_LIBS="$($*_MACRO_FAST_LIBS)" \
-	  DONT_USE="$(DONT_USE)" TOP_LAYER=$($*_TOP_LAYER) ROUTE_CORES=$(ROUTE_CORES) \
+	  DONT_USE="$(DONT_USE)" TOP_LAYER=$($*_TOP_LAYER) ROUTE_CORES=$(ROUTE_CORES) CELL_LEF=$(CELL_FLOW_LEF) \
 	  QT_QPA_PLATFORM=offscreen \
 	  $(PIN) openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/$(1).tcl \
 	  > $(BUILD)/$*/logs/$(1)$(call log_suffix,$(2)).log 2>&1 \
@@ -97,6 +99,17 @@ $(SRAM_FLOW_LIB): $(SRAM_LIB)
 $(SRAM_FLOW_LEF): $(SRAM_LEF)
 	@mkdir -p $(@D)
 	sed '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# The kit's LEF gives the antenna diode's DIODE pin a gate area (0.4347 um2)
+# beside its diffusion area. A diode has no gate, and counted as one, each
+# diode on a net raised the gate area that its metal is divided by, so that
+# antenna repair and check_antennas passed nets whose metal was up to 17
+# times the rule's allowance. The copy drops that one line.
+$(CELL_FLOW_LEF): $(CELL_LEF)
+	@mkdir -p $(@D)
+	awk '/^MACRO /{macro=$$2} !(macro == "sky130_fd_sc_hd__diode_2" && $$1 == "ANTENNAGATEAREA")' $< > $@.new
+	@test $$(($$(wc -l < $<) - $$(wc -l < $@.new))) -eq 1 || { echo "$@: not one line dropped"; exit 1; }
+	@mv $@.new $@
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -121,8 +134,8 @@ synth: $(BLOCKS:%=$(BUILD)/synth/%.v)
 # ---------------------------------------------------------------------------
 # Physical stages
 # ---------------------------------------------------------------------------
-$(BUILD)/%/floorplan.sum: $(BUILD)/synth/%.v $(SRAM_FLOW_LIB) $(SRAM_FLOW_LEF) FORCE
-	$(call digest,$< $(call macro_views,$*) flow/common.tcl flow/floorplan.tcl flow/scan.tcl \
+$(BUILD)/%/floorplan.sum: $(BUILD)/synth/%.v $(SRAM_FLOW_LIB) $(SRAM_FLOW_LEF) $(CELL_FLOW_LEF) FORCE
+	$(call digest,$< $(CELL_FLOW_LEF) $(call macro_views,$*) flow/common.tcl flow/floorplan.tcl flow/scan.tcl \
 	  flow/$*/floorplan.tcl $($*_SDC),$($*_CHAINS))
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.sum
@@ -318,6 +331,7 @@ checks: $(ENGINE_FINAL) $(TOP_FINAL)
 	run python3 checks/clock_tree.py $(ENGINE_FINAL) $(call spefs,--spef,btm_engine); \
 	run openroad -python -exit flow/check_floorplan.py -- btm_engine $(ENGINE_FINAL); \
 	run openroad -python -exit checks/spares.py -- $(ENGINE_FINAL); \
+	run openroad -python -exit checks/antenna.py -- $(ENGINE_FINAL) --selftest; \
 	run python3 checks/scan_shift.py $(TOP_FINAL) --engine $(ENGINE_FINAL); \
 	run python3 checks/bist_netlist.py $(TOP_FINAL) --engine $(ENGINE_FINAL); \
 	run python3 checks/flat_timing.py $(TOP_FINAL) --engine $(ENGINE_FINAL) \
@@ -328,6 +342,7 @@ checks: $(ENGINE_FINAL) $(TOP_FINAL)
 	run openroad -python -exit checks/ir_levels.py -- $(BUILD)/signoff/btm_top/ir $(TOP_FINAL) \
 	  --engine $(BUILD)/signoff/btm_engine/ir $(ENGINE_FINAL); \
 	run openroad -python -exit checks/spares.py -- $(TOP_FINAL); \
+	run openroad -python -exit checks/antenna.py -- $(TOP_FINAL) --engine $(ENGINE_FINAL) --selftest; \
 	run openroad -python -exit checks/cell_sources.py -- $(TOP_FINAL) $(BUILD)/synth/btm_top.v \
 	  --engine $(ENGINE_FINAL) $(BUILD)/synth/btm_engine.v; \
 	exit $$status
@@ -344,7 +359,7 @@ ci: $(BUILD)/btm_engine/4_global_place.odb
 	@for mode in $(CI_MODES); do \
 	  echo "btm_engine checks, $$mode mode"; \
 	  log=$(BUILD)/btm_engine/logs/ci_$$mode.log; \
-	  BLOCK=btm_engine BLOCK_DIR=$(BUILD)/btm_engine MODE=$$mode \
+	  BLOCK=btm_engine BLOCK_DIR=$(BUILD)/btm_engine MODE=$$mode CELL_LEF=$(CELL_FLOW_LEF) \
 	    MACRO_LEFS="$(btm_engine_MACRO_LEFS)" MACRO_SLOW_LIBS="$(btm_engine_MACRO_SLOW_LIBS)" \
 	    MACRO_TYPICAL_LIBS="$(call macro_typical_libs,btm_engine)" \
 	    MACRO_FAST_LIBS="$(btm_engine_MACRO_FAST_LIBS)" \

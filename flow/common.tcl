@@ -11,8 +11,10 @@ file mkdir $reports
 # ---------------------------------------------------------------------------
 # Physical views
 # ---------------------------------------------------------------------------
+# The cells' LEF is the run-time copy whose antenna diode has no gate area
+# (Makefile).
 read_lef $cells/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $cells/lef/sky130_fd_sc_hd.lef
+read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }

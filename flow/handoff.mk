@@ -48,10 +48,10 @@ $(HANDOFF)/$(2)/$(2).%.spef: $(BUILD)/$(1)/8_final.odb
 # writes together only the LEF is named, because make reruns that rule when
 # more than one of them is asked for.
 $(HANDOFF)/$(2)/$(2).%.sdc: $(BUILD)/$(1)/8_final.odb constraints/$(2).%.sdc constraints/$(2).ports.sdc \
-  flow/handoff.tcl $$(filter-out $$(HANDOFF_VIEW_LIBS),$$(call macro_views,$(1)))
+  flow/handoff.tcl $$(CELL_FLOW_LEF) $$(filter-out $$(HANDOFF_VIEW_LIBS),$$(call macro_views,$(1)))
 	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
 	@echo "$(1) handoff $$*"
-	@BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) CONSTRAINTS=$(2) MODE=$$* HANDOFF_SDC=$$@ \
+	@BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) CONSTRAINTS=$(2) MODE=$$* HANDOFF_SDC=$$@ CELL_LEF=$$(CELL_FLOW_LEF) \
 	  MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_SLOW_LIBS="$$($(1)_MACRO_SLOW_LIBS)" \
 	  MACRO_TYPICAL_LIBS="$$(call macro_typical_libs,$(1))" MACRO_FAST_LIBS="$$($(1)_MACRO_FAST_LIBS)" \
 	  $$(PIN) openroad -no_init -no_splash -threads $$(NUM_CORES) -exit flow/handoff.tcl \
