@@ -38,6 +38,10 @@ import common
 
 TECH_LEF = "sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef"
 WORST = 12
+# On release 1.8's databases the ratios came out 0.4 to 2.3% below those
+# that a measurement on the GDS gave for the same 15 nets, so nets above 97%
+# of the limit are counted apart.
+NEAR = 0.97
 
 
 # ---------------------------------------------------------------------------
@@ -382,15 +386,20 @@ def judge(net, rules, dbu):
 def check(tally, nets, rules, dbu, name, quiet=False):
     violations = []
     worst_margin = None
+    near = 0
     for net in nets:
         worst = None
+        close = False
         for layer, ratio, limit, label in judge(net, rules, dbu):
+            close = close or NEAR * limit < ratio <= limit
             if ratio > limit and (worst is None or ratio / limit > worst[1] / worst[2]):
                 worst = (layer, ratio, limit, label)
             if worst_margin is None or ratio / limit > worst_margin[0]:
                 worst_margin = (ratio / limit, net.name, layer, ratio, limit, label)
         if worst:
             violations.append((net.name,) + worst)
+        elif close:
+            near += 1
     violations.sort(key=lambda v: -v[2] / v[3])
     if not quiet:
         for net, layer, ratio, limit, label in violations[:WORST]:
@@ -398,6 +407,7 @@ def check(tally, nets, rules, dbu, name, quiet=False):
         if worst_margin:
             tally.note(f"highest ratio against its limit: {worst_margin[0]:.3f} ({worst_margin[5]}, net "
                        f"{worst_margin[1]}, {worst_margin[3]:.0f} on {worst_margin[2]} against {worst_margin[4]:.0f})")
+        tally.note(f"{near} nets within the rule but above {NEAR:.0%} of it somewhere")
     return tally.check(not violations, f"{name}: {len(violations)} of {len(nets)} nets over the antenna rule")
 
 
