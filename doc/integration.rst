@@ -443,6 +443,27 @@ drives (release 1.3 run record, section 1), so no chain's first or last
 flop hangs from an early gated tree, as the head of chain 2 did in
 release 1.2 (0.695 ns before the mean).
 
+4.5 Antenna rule at the engine's edge
+-------------------------------------
+
+The engine's abstract LEF gives each of its inputs an ``ANTENNAGATEAREA``
+of 0.06 um2 (``flow/abstract.tcl``) and its outputs no diffusion area. The
+top's antenna repair therefore holds the metal at an engine input to a
+small gate, and the metal at an engine output to the limit without a
+driver, until a diode of the top joins it. Inside the engine, every port
+meets a buffer ahead of any logic (a ``buf_4``, or at some inputs a hold
+buffer that repair put ahead of it), and the engine's own repair holds the
+metal from each input pin with no driver joined. The ring macros' inputs get 0.06 um2 in the same way, in the flow's
+copy of their LEF.
+
+Both levels read the cells' LEF through a run-time copy in which the
+antenna diode has no gate area (Makefile). With the kit's LEF, OpenROAD
+counted each diode's 0.4347 um2 as gate area, and release 1.8 broke the
+rule in the GDS on nets that repair and sign-off passed (antenna rebuild
+run record, section 1). ``checks/antenna.py`` judges the top with each
+engine pin replaced by the engine's routed net behind it (verification,
+section 4.13).
+
 5. Spare cells and metal-only changes
 =====================================
 

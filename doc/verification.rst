@@ -476,6 +476,9 @@ Script               Arguments                          Tool
                      ``ENGINE`` (sign-off ir folders)
 ``cell_sources.py``  ``TOP TOP_NETLIST --engine``       Python
                      ``ENGINE ENGINE_NETLIST``
+``antenna.py``       ``ENGINE``, or ``TOP --engine``    OpenROAD's
+                     ``ENGINE`` (databases); ``--unit`` Python
+                     alone draws its own nets
 ===================  =================================  ==========
 
 Extracted parasitics are given with ``--spef``, ``--top-spef`` and
@@ -656,6 +659,15 @@ Script                Fault                                  Caught by
 ``spares.py``         the flop taken from the cluster        cluster faults
                       nearest a register
 ``spares.py``         every cluster moved to one corner      reach
+``antenna.py``        2 mm of met3 added to a net that       the level's nets
+                      reaches a gate
+``antenna.py``        met2 for a ratio of 1,000 added, and   the level's nets (the same
+                      the net's diffusion joined by no       met2 with the diffusion
+                      metal                                  joined passes)
+``antenna.py``        ``--unit``: 200 um of met3 on a 0.2    over 400, as drawn
+                      um2 gate whose driver joins only
+                      through met4
+``antenna.py``        the release 1.8 databases              3 engine nets, 27 top nets
 ====================  =====================================  ==========================
 
 The last fault is no option of the script. It is the run of the script on
@@ -967,3 +979,31 @@ cells), names the nets and modules that carry the most repair buffers, and
 gives the design's total as placed, four engines and the top, against the
 requirements' about 87,000 cells.
 
+
+4.13 Antenna rule through the macros
+------------------------------------
+
+``antenna.py`` holds each level's routed layout to the technology LEF's
+antenna rule as the GDS draws it, where sign-off's ``antenna`` check reads
+the cells' LEF values and sees a macro only through its LEF. Each signal
+net's wires, vias and pin shapes are joined layer by layer from li1 up. At
+each metal layer, the side area of that layer's metal in one connected
+piece (its merged perimeter times the layer's thickness) over the gate
+area that the piece joins is held to the layer's
+``ANTENNADIFFSIDEAREARATIO`` at the diffusion that the piece joins at that
+step; each cut layer's area is held to its ``ANTENNADIFFAREARATIO`` in the
+same way, on the pieces below it. A driver or diode therefore protects a
+gate only from the layer at which metal joins them. The antenna diode's pin
+counts as diffusion only, and an output's gate area is not counted. At the
+top, each engine pin is replaced by the engine's routed net behind it, with
+its wires, vias and cells placed as the instance is.
+
+The following are not seen. The metal inside the ring macros is not seen;
+their inputs count with the 0.06 um2 of the flow's copy of their LEF, and
+their outputs with no diffusion. The metal inside the cells counts only
+through the cells' LEF pin shapes. On the release 1.8 databases the script
+found every net that a measurement on the GDS had named, at the same
+limits, with ratios 0.4 to 2.3% lower (antenna rebuild run record,
+section 3). For that reason it counts the nets above 97% of the limit
+apart. The script's figures are therefore estimates that read slightly
+low, not a reading of the GDS.
