@@ -184,7 +184,11 @@ $(BUILD)/%/eco.sum: $(BUILD)/%/7_route.odb FORCE
 # Up to three antenna rounds follow the ECO, each in a session of its own.
 # Their diodes and reroutes can put a net over the slew limit again, so the
 # extracted block is checked once more and a second ECO round and a fourth
-# antenna round follow; each leaves the block as it is when it finds nothing.
+# antenna round follow. The second round's clock repeaters can move a
+# capture clock after its hold check: in the engine of the antenna rebuild,
+# two repeaters on a leaf net left spare_23_flop/SCD 0.070 ns short of hold
+# at ff. A third check, ECO round and antenna round therefore follow; each
+# round leaves the block as it is when it finds nothing.
 # Hold is judged on each check's extraction one corner a session, as at
 # sign-off (eco_hold.tcl).
 $(BUILD)/%/7_eco.odb: $(BUILD)/%/eco.sum
@@ -202,6 +206,12 @@ $(BUILD)/%/7_eco.odb: $(BUILD)/%/eco.sum
 	$(call openroad,eco_hold,CORNERS=fast ECO_ROUND=2)
 	$(call openroad,eco,ECO_ROUND=2)
 	$(call openroad,antenna,ROUND=4)
+	$(call openroad,eco_check,ECO_ROUND=3)
+	$(call openroad,eco_hold,CORNERS=slow ECO_ROUND=3)
+	$(call openroad,eco_hold,CORNERS=typical ECO_ROUND=3)
+	$(call openroad,eco_hold,CORNERS=fast ECO_ROUND=3)
+	$(call openroad,eco,ECO_ROUND=3)
+	$(call openroad,antenna,ROUND=5)
 
 $(BUILD)/%/finish.sum: $(BUILD)/%/7_eco.odb FORCE
 	$(call digest,$< flow/common.tcl flow/finish.tcl $($*_SDC))

@@ -4,10 +4,11 @@
 source flow/common.tcl
 
 # The first round repairs the routed block; the second, after the antenna
-# rounds, repairs what their diodes and reroutes left (Makefile).
+# rounds, repairs what their diodes and reroutes left; the third repairs what
+# the second's own repeaters and hold delays left (Makefile).
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set source [dict get {1 7_route 2 7_eco} $round]
-set routing_report [dict get {1 route_drc.rpt 2 eco_drc.rpt} $round]
+set source [dict get {1 7_route 2 7_eco 3 7_eco} $round]
+set routing_report [dict get {1 route_drc.rpt 2 eco_drc.rpt 3 eco_drc.rpt} $round]
 read_db $build/$source.odb
 set ::clock_tree_built 1
 read_constraints

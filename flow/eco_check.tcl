@@ -8,9 +8,9 @@ set ::env(CORNERS) "slow typical fast"
 source flow/common.tcl
 
 # The first round checks the routed block, the second the block after the
-# antenna rounds (eco.tcl).
+# antenna rounds, the third the block after the second round (eco.tcl).
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-read_db $build/[dict get {1 7_route 2 7_eco} $round].odb
+read_db $build/[dict get {1 7_route 2 7_eco 3 7_eco} $round].odb
 
 set set_ups {slow max typical nom fast min}
 define_process_corner -ext_model_index 0 X

@@ -13,7 +13,7 @@ if {[llength $corners] != 1} {
 }
 
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-read_db $build/[dict get {1 7_route 2 7_eco} $round].odb
+read_db $build/[dict get {1 7_route 2 7_eco 3 7_eco} $round].odb
 set ::clock_tree_built 1
 read_constraints {read_spef $build/eco_$round.$corners.spef}
 
