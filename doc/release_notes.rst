@@ -59,8 +59,9 @@ Mutants                 29/30, 17/20                30/30, 20/20
 ======================  ==========================  ==========================
 
 DRC, LVS, antenna, routing, slew, equivalence, crossings, bench, gatesim
-and coverage pass at both levels. Of the project's checks, flat timing
-(+0.889 ns setup at ss, +0.061 ns hold at ff), clock balance (engines
+and coverage pass at both levels; section 1.4 gives the antenna faults
+that sign-off's ``antenna`` check did not see. Of the project's checks,
+flat timing (+0.889 ns setup at ss, +0.061 ns hold at ff), clock balance (engines
 -0.117 to +0.022 ns at ss, +0.000 to +0.051 ns at ff), scan shift and
 capture, BIST on the netlists (5,137 cycles), the IR sum (0.511% on VDD),
 memory paths, floorplan, reset, bank read and cell sources pass. The spare
@@ -79,6 +80,29 @@ top's spare share, 1.98% of 19,961 logic cells, now meets the plan.
   open check.
 * The metal-only change of release 1.6 is no longer built. Its files run
   at commit 1450a8e (integration notes, section 5.2).
+
+1.4 Antenna faults found after the release
+------------------------------------------
+
+Release 1.8's GDS breaks the kit's antenna rule on 3 nets of the engine and
+on 19 to 27 nets of the top, although sign-off's ``antenna`` check passed
+at both levels (antenna rebuild run record, sections 1 and 3). The kit's
+LEF gives the antenna diode a gate area beside its diffusion area, and
+OpenROAD counts it as gate area, so every diode that repair placed hid
+metal from repair and from the check. The flow now reads a run-time copy
+of the cells' LEF without that gate area, and ``checks/antenna.py`` judges
+both levels through the engine's pins. The second ECO round's clock
+repeaters are now followed by a third hold check and ECO round.
+
+The antenna rebuild of both levels (commits c7eebfb and 1e45f6a, built in
+a working folder, not a release) has no net over the rule at either level
+by ``checks/antenna.py``, whose highest ratio is 0.991 of the limit in the
+engine (one met1 piece) and 0.697 at the top. Its engine ends SIGNOFF OPEN
+with 28 checks passed (die area only), setup +0.154 ns and hold
++0.061 ns. The top's sign-off of the rebuild had not finished when this was written. Flat timing (+0.631 ns setup at ss, +0.061 ns
+hold at ff), clock balance, scan shift and capture, BIST on the netlists,
+floorplan and cell sources pass; the top's spare reach, 186.8 um, stays
+listed. It holds 8,107 antenna diodes, against 6,248 in release 1.8.
 
 2. Release 1.7
 ==============

@@ -965,3 +965,13 @@ cause and the fix.
      - 0
      - 229,808
      - Release 1.8
+   * - antenna rebuild engine (1e45f6a)
+     - engine
+     - sign-off OPEN (goals listed); the diode as diffusion only, third ECO round; antenna script 0 nets over
+     - +0.154
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 146,439
+     - Antenna rule after release 1.8

@@ -12,6 +12,19 @@ built in.
 
 ![Top level of release 1.8 after routing, with the four engines and the spine between them](runs/top-route-1.8.png)
 
+**Release 1.8's GDS breaks the kit's antenna rule**, on 3 nets of the
+engine and 27 of the top by `checks/antenna.py` (19 of the top by a
+measurement on the GDS), although sign-off's `antenna` check passed. The
+kit's LEF gives the antenna diode a gate area, which OpenROAD added to each
+net's gates, so every diode that repair placed hid metal from repair and
+from the check. The flow now reads a run-time copy of the cells' LEF in
+which the diode has no gate area, and `checks/antenna.py` judges each
+level, the top through the engines' own nets behind their pins. The
+antenna rebuild of both levels (commits c7eebfb and 1e45f6a, in a working
+build folder, not a release; antenna rebuild run record) has no net over
+the rule at either level by that script, and its engine ends SIGNOFF OPEN
+with 28 checks passed (die area only). The top's sign-off of the rebuild had not finished when this was written.
+
 **Release 1.8 is not signed off.** It is a new build of both levels from
 commit 20972bf, made, signed off and checked in one `make signoff` call
 from a clean checkout, with `make handoff` after it (release notes,
@@ -65,7 +78,7 @@ is a listed miss.
 | Engine outline | die area at most 830,000 um2 | **917,201 um2** (1,525.8 x 601.1 um) | engine `goals` |
 | Die | aspect 1.8 to 2.2, area at most 5,120,000 um2 | 2.00, 5,030,284 um2 | top `goals` |
 | Static IR drop per rail | 1.5% a level, 3% together | engine 0.468%, top 0.043%, sum 0.511% on VDD | `ir`, `checks/ir_levels.py` |
-| DRC, LVS, antenna | clean | clean at both levels, 0 router violations | `drc`, `lvs`, `antenna`, `routing` |
+| DRC, LVS, antenna | clean | DRC, LVS and sign-off's `antenna` clean at both levels, 0 router violations; but **3 engine and 27 top nets over the antenna rule** through the diodes and the engines' pins (antenna rebuild: 0 and 0) | `drc`, `lvs`, `antenna`, `routing`, `checks/antenna.py` |
 | Electrical (slew, capacitance) | Liberty and SDC limits | pass at both levels | `electrical` |
 | Port-register skew | within 0.5 ns of the mean | engine 0.100 ns; top 0.309 ns at ss (0.180 tt, 0.111 ff) | `clocks` |
 | Coverage, lines and branches | 90% | 100%, 100% | `coverage` (also in CI) |
@@ -101,7 +114,8 @@ coverage and mutants), takes the engine through global placement with the
 tools' own checks in every mode and on to placement and its early views,
 holds the placed engine to the floorplan and scan targets
 (`flow/check_floorplan.py`, with its self-test) and to the spare plan
-(`checks/spares.py`, with its self-test), synthesises the top and runs
+(`checks/spares.py`, with its self-test), judges the antenna check's own
+drawn nets (`checks/antenna.py --unit`), synthesises the top and runs
 `signoff --early` on both levels.
 
 Other targets: `make synth`, `make btm_engine-place`, `make btm_engine-gds`,
