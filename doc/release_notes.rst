@@ -99,7 +99,9 @@ a working folder, not a release) has no net over the rule at either level
 by ``checks/antenna.py``, whose highest ratio is 0.991 of the limit in the
 engine (one met1 piece) and 0.697 at the top. Its engine ends SIGNOFF OPEN
 with 28 checks passed (die area only), setup +0.154 ns and hold
-+0.061 ns. The top's sign-off of the rebuild had not finished when this was written. Flat timing (+0.631 ns setup at ss, +0.061 ns
++0.061 ns. Its top ends SIGNOFF OPEN with 29 checks passed (``levels`` only, on the
+engine's OPEN report), setup +0.730 ns, hold +0.059 ns, port register
+skew 0.357 ns at ss and 139.36 mW. Flat timing (+0.631 ns setup at ss, +0.061 ns
 hold at ff), clock balance, scan shift and capture, BIST on the netlists,
 floorplan and cell sources pass; the top's spare reach, 186.8 um, stays
 listed. It holds 8,107 antenna diodes, against 6,248 in release 1.8.

@@ -2,9 +2,9 @@
 .. antenna-rebuild.rst : the antenna rule through the diode and the engine's pins
 .. ===========================================================================
 
-==============================================
-Run record: antenna rule after release 1.8
-==============================================
+===========================
+Run record: antenna rebuild
+===========================
 
 1. The fault
 ============
@@ -268,7 +268,22 @@ run; see below):
      - 10 passed: 4 x 17,272 + 19,718 = 88,806 cells placed, with 8,107
        antenna diodes apart (release 1.8 rebuilt: 4 x 856 + 2,824 = 6,248)
 
-The top's sign-off (``signoff run signoff/btm_top.toml -j 6 --record``, as ``make signoff-btm_top`` runs it) had not finished when this was written, and ``checks/ir_levels.py``, which reads its IR folder, had not run.
+The top's sign-off, run as ``make signoff-btm_top`` runs it
+(``signoff run signoff/btm_top.toml -j 6 --record --out
+build/signoff/btm_top``), since that target reruns the engine's first::
+
+  SIGNOFF OPEN btm_top (not signed off): 29 passed; open: levels
+  figures: setup_slack_ns=0.72971 hold_slack_ns=0.059096 power_mw=139.36
+    cell_area_um2=2.2896e+05 wire_length_um=1.8662e+06
+  pass  port_skew/func/ss_100C_1v60/core_clk: 0.35653 ns (at most 0.5),
+        u_regs/threshold[1]$_DFFE_PN1P_/CLK at 6.332, mean 5.975
+  pass  drop/VDD 0.035556 %, drop/VSS 0.026333 %
+  pass  mutants 30 of 30 and 20 of 20
+
+``antenna``, ``drc``, ``lvs`` and ``routing`` pass. ``levels`` is open
+because it reads the engine's OPEN report. ``checks/ir_levels.py`` on both
+sign-off IR folders then passed 28 items: 9.062 mV on VDD (0.503%) and
+8.790 mV on VSS (0.488%), within 3%.
 
 The layout pictures ``engine-route-antenna.png`` and
 ``top-route-antenna.png`` are the final stage's ``save_image`` of each

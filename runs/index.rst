@@ -974,4 +974,14 @@ cause and the fix.
      - 0
      - 0
      - 146,439
-     - Antenna rule after release 1.8
+     - Antenna rebuild
+   * - antenna rebuild top (1e45f6a)
+     - top
+     - sign-off OPEN (levels, on the engine's report); antenna script 0 nets over through the engines
+     - +0.730
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 228,960
+     - Antenna rebuild

@@ -23,7 +23,7 @@ level, the top through the engines' own nets behind their pins. The
 antenna rebuild of both levels (commits c7eebfb and 1e45f6a, in a working
 build folder, not a release; antenna rebuild run record) has no net over
 the rule at either level by that script, and its engine ends SIGNOFF OPEN
-with 28 checks passed (die area only). The top's sign-off of the rebuild had not finished when this was written.
+with 28 checks passed (die area only). Its top ends SIGNOFF OPEN with 29 checks passed (`levels` only, on the engine's OPEN report), setup +0.730 ns, hold +0.059 ns and port register skew 0.357 ns at ss; flat timing, clock balance, scan, BIST and the IR sum pass, and the top's spare reach (186.8 um) stays listed. The targets table below gives release 1.8's figures.
 
 **Release 1.8 is not signed off.** It is a new build of both levels from
 commit 20972bf, made, signed off and checked in one `make signoff` call
