@@ -236,9 +236,9 @@ release 1.8. ``checks/antenna.py`` through the engines::
   pass  btm_top: 0 of 20233 nets over the antenna rule
 
 The project's checks on the final databases of both levels, each run alone
-by the command that ``make checks`` gives it (``reset_xprop.py`` and
-``bank_read.py``, which read only the RTL, and ``ir_levels.py`` were not
-run; see below):
+by the command that ``make checks`` gives it. ``reset_xprop.py`` and
+``bank_read.py``, which read only the unchanged RTL, were not run;
+``ir_levels.py`` ran after the top's sign-off, below.
 
 .. list-table::
    :header-rows: 1
